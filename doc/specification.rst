@@ -1,0 +1,495 @@
+Ponoka-BSC specification
+========================
+
+Ponoka-BSC is the dual-beam beam-steering controller of a low-orbit satellite
+user terminal. It computes the phase and attenuation of 1,024 dual-channel
+antenna elements, split into four quadrants of 256, and streams them to the
+RFIC link block over four 32-bit lanes. Beam A and beam B are two fixed
+hardware channels of every element. One beam has the serving role and tracks
+the serving satellite. The other has the acquiring role and searches for the
+next satellite along a spiral. At a handover the roles swap, so no weight
+data moves between channels.
+
+The block is closed on IHP SG13G2 at 133 MHz (7.52 ns) at the slow corner
+(1.08 V, 125 C) with 5% OCV, and hold is also met at the fast corner. This
+document is the specification. :doc:`interface` gives what you see at the
+ports and registers, and :doc:`design_review` lists the review findings and
+the tests that cover them.
+
+Structure
+---------
+
+The top level, ``bsc_top``, holds four instances of one hardened partition,
+``bsc_tile``, and six SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - clock
+     - function
+   * - ``ahb_slave``
+     - top
+     - ``hclk``
+     - AHB-Lite slave, 32 bits. Forwards each access to the core domain over
+       one request and acknowledge handshake.
+   * - ``core_regs``
+     - top
+     - ``clk``
+     - Core side of the handshake, the register map and host access to the
+       six SRAMs.
+   * - ``pointing_engine``
+     - top
+     - ``clk``
+     - Evaluates each beam's ephemeris segment, rotates it by the attitude
+       rows and adds the beam's offset. One shared pipelined multiplier.
+   * - ``handover_ctrl``
+     - top
+     - ``clk``
+     - Frame strobes, roles, spiral search, quality reports, the swap, the
+       pass start and the epoch broadcast register.
+   * - ``feeder`` (x4)
+     - top
+     - ``clk``
+     - Reads one element table in address order and streams it to one tile.
+   * - ``lane_ports``
+     - top
+     - ``clk``
+     - East-edge lane output and ready registers, the stall signal and the
+       end of a pass.
+   * - ``bsc_tile`` (x4)
+     - partition
+     - ``clk``
+     - Weights of both beams for each element of one quadrant.
+
+SRAMs, clock gates and synchronizers are reached only through the wrappers
+``sram_256x64``, ``clock_gate`` and ``sync_2ff``. ``reset_sync`` builds each
+reset synchronizer from ``sync_2ff``.
+
+Data flow
+---------
+
+A pass is one regeneration of all 1,024 elements with one epoch. An epoch is
+the set of values that stay fixed for a pass: the direction cosines and gain
+of each beam, the serving beam and a 3-bit pass tag. Every weight word of a
+pass comes from one epoch, so an element never holds a mix of old and new
+weights.
+
+#. After each frame strobe the pointing engine computes the epoch of the next
+   frame.
+#. A frame strobe starts a pass when the epoch is ready and no pass is
+   running. The handover controller commits the epoch, with a swap of roles
+   when one is armed, and broadcasts it to the four tiles.
+#. Each feeder reads its quadrant's element table from address 0 to 255 and
+   streams one 64-bit record per cycle into its tile.
+#. Each tile computes both beams' weights for one element per cycle and packs
+   them into one 32-bit word.
+#. The east-edge lane port registers send the four lanes to the link.
+
+The four lanes move in lockstep. A pass sends 256 words on each lane in 256
+consecutive cycles while the link keeps ready high. A pass runs from its
+commit until its 256th word has been transferred on the lanes, stall cycles
+included.
+
+Frames and strobes
+~~~~~~~~~~~~~~~~~~
+
+A strobe is a rising edge of ``modem_frame``, sampled by ``clk``. Every
+strobe advances the frame counter ``FRAME`` by one. A strobe starts a pass
+only when all of these hold:
+
+* ``CTRL.ENABLE`` is set,
+* the pointing engine has finished the epoch for the new frame,
+* no pass is running.
+
+A strobe that fails the last two conditions while ``CTRL.ENABLE`` is set
+starts no pass and increments ``SKIPPED``. Because a pass must end before the
+next commit, a tile's epoch register never changes under records of an
+earlier pass.
+
+After every strobe, and when ``CTRL.ENABLE`` rises, the pointing engine
+starts a run for frame ``FRAME + 1``. A run that is still going at a strobe
+is abandoned and started again for the new frame, so the cosines always
+belong to the frame that the next strobe starts. At the start of each run
+the engine takes one snapshot of the active attitude set, the gains and the
+handover controller's next role state. Everything in one epoch therefore
+comes from one role state.
+
+Strobes, the commit, the broadcast register and the feeders' start are held
+by the stall like the tile's stages. A strobe seen during a stall stays
+pending and is processed in the first cycle without a stall. The frame
+counter advances when the strobe is processed.
+
+Acquisition and handover
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each beam has its own offset (du, dv) in Q1.15, added to its rotated
+direction. The handover controller keeps a search state for the acquiring
+beam.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - the acquiring beam's offset
+     - leaves on
+   * - ``PARKED``
+     - held at its last value
+     - ``CTRL.ARM``: to ``SEARCH`` at step 0, with a new search number
+   * - ``SEARCH``
+     - spiral table entry of the current step
+     - a passing report: to ``HOLD`` at the measured step
+   * - ``HOLD``
+     - spiral table entry of the held step
+     - a failing report on the held step: to ``SEARCH`` at the next step.
+       An accepted handover request arms the swap.
+
+While searching, the step advances once for every ``ACQ_CFG.DWELL`` passes
+sent at the current step, and wraps from ``ACQ_CFG.SPIRAL_LEN - 1`` to 0. A
+strobe that starts no pass does not count toward the dwell, and neither does
+a pass whose epoch was computed for another step.
+
+The modem reports a frame's quality ``ACQ_CFG.LATENCY`` frames later. The
+controller keeps an eight-entry history indexed by the low three bits of the
+frame number. For each processed strobe it writes the search number, the
+step, the acquiring beam and whether the search was active, as sent in that
+frame. A strobe that starts no pass repeats the entry of the last pass sent,
+because the elements still hold that pass's weights.
+
+A report (``modem_qual_valid`` high for one cycle) measures frame
+``FRAME - ACQ_CFG.LATENCY``. It is used only if that history entry was
+active, has the current search number and names ``modem_qual_beam`` as the
+acquiring beam, and the controller is searching or holding. A level at or
+above ``ACQ_CFG.THRESHOLD`` passes. In ``HOLD`` only reports that measured
+the held step are used. This keeps late reports of steps sent before the
+return from releasing the hold, and keeps reports of an earlier search from
+holding a new one.
+
+``modem_handover_req`` is accepted in any cycle in which it is high while the
+controller is in ``HOLD``. It arms the swap. From then on the search state
+is frozen and reports are ignored until the swap commits. An engine run that
+starts with the swap armed computes a swap epoch: the roles are exchanged,
+the new serving beam keeps the offset of the held step, and the beam that
+gives up the serving role keeps its own offset. The swap commits with the
+first pass that carries a swap epoch. The search state then becomes
+``PARKED`` until the host arms a new search. A request accepted after the
+engine has started a run therefore commits one frame later than one
+accepted before.
+
+Pointing engine
+~~~~~~~~~~~~~~~
+
+Each beam's SRAM holds 32 ephemeris segments and a spiral table of 128
+offsets. The active segment of each beam is selected by ``SEG``.
+
+.. list-table:: Beam SRAM layout
+   :header-rows: 1
+
+   * - word
+     - bits
+     - contents
+   * - 4s + 0, 4s + 1, 4s + 2
+     - [15:0], [31:16], [47:32]
+     - c0, c1, c2 of the x, y and z components of segment s, signed Q1.15
+   * - 4s + 3
+     - [15:0]
+     - start frame of segment s, unsigned
+   * - 128 + k
+     - [15:0], [31:16]
+     - du and dv of spiral step k, signed Q1.15
+
+Bits that the table does not name are ignored. For frame F the engine
+computes, with ``>>>`` an arithmetic shift right and ``sat`` a clamp to the
+signed 16-bit range:
+
+.. code-block:: text
+
+   t  = min(4095, (F - start) mod 65536)
+   a  = sat(c1 + ((c2 * t) >>> 12))
+   d  = sat(c0 + ((a * t) >>> 12))                  for d = dx, dy, dz
+   u  = sat(sat((R00*dx + R01*dy + R02*dz + 2^14) >>> 15) + du)
+   v  = sat(sat((R10*dx + R11*dy + R12*dz + 2^14) >>> 15) + dv)
+
+R00 to R12 are the active attitude rows in Q1.15. (du, dv) is the beam's
+offset: the spiral table entry of the current or held step for the acquiring
+beam while it searches or holds, and its offset register otherwise. The
+offset registers take the offsets of each committed epoch.
+
+Tile arithmetic
+~~~~~~~~~~~~~~~
+
+For each element and each beam:
+
+.. code-block:: text
+
+   s      = (x*u + y*v + cal * 2^17) mod 2^25
+   phase  = ((s + 2^18) >> 19) mod 64
+   atten  = min(31, (taper * gain + 2^9) >> 10)
+
+x*u + y*v has units of 2^-25 turn, so only its low 25 bits are needed, and
+the calibration phase (units of 2^-8 turn) is added at bit 17. cal, taper and
+gain are unsigned. Phase rounds half up and wraps. Attenuation rounds half up
+and saturates.
+
+Number formats and packing
+--------------------------
+
+.. list-table:: Element record
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - [15:0]
+     - x
+     - signed, units of lambda/1024
+   * - [31:16]
+     - y
+     - signed, units of lambda/1024
+   * - [39:32]
+     - cal_a, calibration phase of channel A
+     - unsigned, units of 2^-8 turn
+   * - [47:40]
+     - cal_b, calibration phase of channel B
+     - unsigned, units of 2^-8 turn
+   * - [55:48]
+     - taper
+     - unsigned
+   * - [56]
+     - en_a, enable of channel A
+     -
+   * - [57]
+     - en_b, enable of channel B
+     -
+   * - [63:58]
+     - reserved, ignored
+     -
+
+.. list-table:: Weight (16 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [5:0]
+     - phase
+   * - [10:6]
+     - attenuation
+   * - [11]
+     - channel enable, copied from the record
+   * - [12]
+     - serving role: 1 when this beam serves in the pass
+   * - [15:13]
+     - pass tag
+
+A lane word holds the weight of beam B in bits 31:16 and the weight of beam A
+in bits 15:0, for one element. Element order on a lane is address order in
+the quadrant's table, address 0 first. Lane N carries quadrant N. The pass
+tag is the number of passes committed since reset, modulo 8, so the first
+pass carries tag 0.
+
+Pipeline and latency
+--------------------
+
+Edges are rising edges of ``clk``, counted from the edge that samples
+``modem_frame`` high, with ready high throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - place
+     - register loaded
+   * - 0
+     - top, north edge
+     - ``modem_frame`` input register
+   * - 1
+     - ``handover_ctrl``
+     - commit: epoch, roles, tag, pass start
+   * - 2
+     - ``handover_ctrl``, ``feeder``
+     - epoch broadcast register; SRAM address 0 with ``A_MEN`` high
+   * - 3
+     - SRAM, tile
+     - SRAM read of address 0; tile epoch register
+   * - 4
+     - ``feeder``
+     - capture register at the SRAM pin edge: record 0 valid
+   * - 5
+     - tile
+     - input register
+   * - 6
+     - tile
+     - phase tree (carry-save), taper * gain
+   * - 7
+     - tile
+     - final adder with calibration
+   * - 8
+     - tile
+     - round, saturate and pack
+   * - 9
+     - tile
+     - output register at the tile edge
+   * - 10
+     - ``lane_ports``
+     - lane port register: the first word is visible at the port
+   * - 11
+     - link
+     - the first word is transferred
+
+The strobe latency, from the edge that samples ``modem_frame`` high to the
+edge that transfers the first word of the pass, is therefore 11 cycles,
+against a limit of 16. The tile's own latency is five registers, from
+``rec_valid`` to ``wt_valid``. One pass takes 256 cycles from its first word
+to its last.
+
+The SRAM clock-to-output time is about 5.2 ns at the slow corner, so each
+SRAM output goes straight into a register at the SRAM's pin edge.
+
+Weight lanes per tile
+~~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` in ``bsc_pkg`` is 2: each tile has one datapath per beam and takes
+one record every cycle. At ``LANES`` = 1 one datapath computes beam A and then
+beam B of each element, a record is sent every other cycle and a pass takes
+512 cycles. The feeders read the same constant, so the record rate always
+matches the tile. ``LANES`` can be set to 1 for a test build with the define
+``BSC_LANES=1``.
+
+Flow control and the stall
+--------------------------
+
+Each ready is registered at the east edge. ``stall`` is the OR of the four
+inverted registered readies. It holds, in the same cycle, every feeder, every
+tile pipeline register through its clock gate, the element SRAMs' ``A_MEN``,
+the pending strobe, the commit and the broadcast register.
+
+The lane port registers are never held. Each cycle they load ``valid`` as the
+tile's ``wt_valid`` and not ``stall``, together with the tile's word. The
+word that sits in a port when the stall begins is sent once, and the held
+word in the tile follows when the stall ends. At most 2 words leave on a lane
+after its ready is sampled low, against the link's 4.
+
+A pass ends at the edge that transfers its 256th word on lane 0. The next
+pass can be committed at the following edge.
+
+Memories
+--------
+
+All six SRAMs are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um),
+instantiated through ``sram_256x64``, which ties the BIST inputs off,
+``A_DLY`` to 1 and ``A_BM`` to all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - contents
+     - users
+   * - ``u_elem0`` to ``u_elem3``
+     - element table of quadrant 0 to 3
+     - feeder 0 to 3; host while no pass runs
+   * - ``u_beam_a``, ``u_beam_b``
+     - ephemeris segments and spiral table of beam A and beam B
+     - pointing engine; host while no engine run is going
+
+The host writes 64-bit words as two 32-bit halves. The lower half is staged,
+and the write of the upper half commits the whole word in one SRAM write, so
+the feeders and the engine never read a half-written word. The attitude rows
+and the segment pointers are written into a shadow set and copied to the
+active set by one write to ``COMMIT``. The engine snapshots the active set at
+the start of each run, and host accesses to a beam SRAM wait until the
+current run has ended, so a run never combines old and new coefficients.
+
+At the slow corner the SRAM inputs need up to 1.02 ns of hold and the read
+takes about 5.3 ns. Each SRAM's clock is therefore placed 1.0 ns ahead of the
+registers that launch into it and capture from it, as an offset built into
+the clock tree. The offset gives about 0.3 ns of hold slack on the inputs
+and 2.4 ns of setup slack on the read path. SRAM clock pins are held to this
+offset and left out of the 0.6 ns register skew figure.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 7.52 ns
+     - every unit except the bus side of ``ahb_slave``
+   * - ``hclk``
+     - 20 ns
+     - ``ahb_slave``; asynchronous to ``clk``
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. ``rst_n`` resets the core domain
+and ``hresetn`` the fabric domain. Each tile synchronizes its own ``rst_n``.
+In ``test_mode`` the synchronizers are bypassed so that the reset ports
+control the flip-flops directly.
+
+Each reset must be held low for at least 8 ``hclk`` periods (160 ns). That
+covers two ``hclk`` edges for the slave to see a core reset, one more for it
+to clear its request, and the core's two-stage synchronizer on the request,
+with margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Every core register returns to its reset value: a running pass and
+       an engine run are abandoned, the lanes go idle and the staged lower
+       half is cleared. SRAM contents are kept. The slave answers every
+       access with ERROR from the second ``hclk`` edge after ``rst_n`` falls
+       until the second edge after the core's reset ends, including an access
+       that was waiting for the core, and clears its request toggle.
+   * - ``hresetn`` alone
+     - The slave returns to idle with its request toggle at 0. The core side
+       of the handshake is held in reset through ``hresetn``'s own
+       synchronizer in the ``clk`` domain, so its acknowledge toggle is 0
+       when both sides leave reset. Core registers, passes and tables are
+       unaffected. An access that the core had not yet performed is dropped.
+   * - both
+     - Both of the above.
+
+The main crossing is the AHB request and acknowledge handshake. Each
+direction has one toggle that passes a two-stage synchronizer, with the
+address and data held stable until the toggle is seen. No access is lost,
+duplicated or performed without a request, whichever cycle of a transfer a
+reset falls in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - ``clk`` 7.52 ns, ``hclk`` 20 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - both 40 ns (25 MHz)
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Full scan covers every flip-flop of both levels. Chains never mix clock
+domains and never end on the first stage of a synchronizer. Every register
+bank with an enable is behind a ``clock_gate``, a wrapper around
+``sg13g2_slgcp_1`` whose test input is ``scan_en``.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - level
+     - ports
+     - chains
+   * - ``bsc_tile``
+     - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - two ``clk`` chains
+   * - ``bsc_top``
+     - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - bits 7:0 pass through the tiles' chains (tile N on bits 2N and
+       2N + 1), bit 8 is the top's ``clk`` chain, bit 9 the ``hclk`` chain

@@ -351,10 +351,22 @@ Weight lanes per tile
 
 ``LANES`` in ``bsc_pkg`` is 2: each tile has one datapath per beam and takes
 one record every cycle. At ``LANES`` = 1 one datapath computes beam A and then
-beam B of each element, a record is sent every other cycle and a pass takes
-512 cycles. The feeders read the same constant, so the record rate always
+beam B of each element, a word leaves every other cycle and a pass takes 512
+cycles. The feeders read the same constant, so the record rate always
 matches the tile. ``LANES`` can be set to 1 for a test build with the define
 ``BSC_LANES=1``.
+
+At ``LANES`` = 1 a record occupies two consecutive cycles without a stall at
+the tile input. ``rec_valid`` is high in the first and low in the second, and
+``rec_data`` carries the same record in both. The tile computes beam A in the
+first cycle and beam B in the second. Beam B's round and pack share edge 9
+with the output register, so ``wt_valid`` still follows ``rec_valid`` by five
+registers.
+
+The tile loads its epoch register only in a cycle with ``bc_load`` high and
+``stall`` low. The epoch must be loaded at least one edge before the first
+record of the pass reaches the input register, and the pipeline table gives
+two.
 
 Flow control and the stall
 --------------------------
@@ -430,7 +442,9 @@ and ``hresetn`` the fabric domain. Each tile synchronizes its own ``rst_n``.
 In ``test_mode`` the synchronizers are bypassed so that the reset ports
 control the flip-flops directly.
 
-Each reset must be held low for at least 8 ``hclk`` periods (160 ns). That
+Each reset must be held low for at least 8 ``hclk`` periods (160 ns). A
+domain's reset ends when its synchronizer releases, at the second edge of
+its own clock after the reset pin rises. That
 covers two ``hclk`` edges for the slave to see a core reset, one more for it
 to clear its request, and the core's two-stage synchronizer on the request,
 with margin.
@@ -446,13 +460,21 @@ with margin.
        half is cleared. SRAM contents are kept. The slave answers every
        access with ERROR from the second ``hclk`` edge after ``rst_n`` falls
        until the second edge after the core's reset ends, including an access
-       that was waiting for the core, and clears its request toggle.
+       that was waiting for the core, and clears its request toggle. An
+       access that the core performed in the last cycles before its reset
+       can still be answered ERROR, because the reset clears the acknowledge
+       before the slave sees it.
    * - ``hresetn`` alone
      - The slave returns to idle with its request toggle at 0. The core side
        of the handshake is held in reset through ``hresetn``'s own
        synchronizer in the ``clk`` domain, so its acknowledge toggle is 0
        when both sides leave reset. Core registers, passes and tables are
-       unaffected. An access that the core had not yet performed is dropped.
+       unaffected. An access that the core had not yet started is dropped.
+       A beam-table access that the core had started is completed without
+       an acknowledge. The fabric reset ends at the second ``hclk`` edge
+       after ``hresetn`` rises, when the slave's own synchronizer releases.
+       The master must start no transfer before that edge, since the slave
+       still holds ``hreadyout`` high without taking the transfer.
    * - both
      - Both of the above.
 

@@ -215,7 +215,7 @@ Outcomes where requests meet
      - ERROR at once, no effect. ``STATUS[0]`` tells you whether a pass
        runs. The access completes in bounded time whatever the link does.
    * - host access to a beam SRAM while the engine runs
-     - waits until the run ends, at most one run (under 200 cycles), then
+     - waits until the run ends, at most one run of 47 cycles, then
        completes. The next run sees the new contents.
    * - write to ``ATT0`` to ``ATT2``, ``SEG`` or ``COMMIT`` during an
        engine run

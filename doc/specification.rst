@@ -109,7 +109,7 @@ next commit, a tile's epoch register never changes under records of an
 earlier pass.
 
 After every strobe, and when ``CTRL.ENABLE`` rises, the pointing engine
-starts a run for frame ``FRAME + 1``. A run that is still going at a strobe
+starts a run for frame ``FRAME + 1``. A run takes 47 cycles. A run that is still going at a strobe
 is abandoned and started again for the new frame, so the cosines always
 belong to the frame that the next strobe starts. At the start of each run
 the engine takes one snapshot of the active attitude set, the gains and the
@@ -177,6 +177,15 @@ first pass that carries a swap epoch. The search state then becomes
 engine has started a run therefore commits one frame later than one
 accepted before.
 
+When several events meet in one cycle they act in this order: the commit of
+a swap, an accepted handover request, ``CTRL.ARM``, a quality report, the
+advance of the dwell. A failing report in ``SEARCH`` and a passing report of
+the held step in ``HOLD`` change nothing. Each accepted ``CTRL.ARM``
+increments the 4-bit search number, so the first search after reset is
+number 1. The step wraps to 0 when step + 1 reaches ``SPIRAL_LEN``. A strobe
+with ``ENABLE`` clear advances ``FRAME``, repeats the last history entry and
+starts an engine run, but starts no pass and is not counted.
+
 Pointing engine
 ~~~~~~~~~~~~~~~
 
@@ -189,9 +198,15 @@ offsets. The active segment of each beam is selected by ``SEG``.
    * - word
      - bits
      - contents
-   * - 4s + 0, 4s + 1, 4s + 2
+   * - 4s + 0
      - [15:0], [31:16], [47:32]
-     - c0, c1, c2 of the x, y and z components of segment s, signed Q1.15
+     - c0, c1 and c2 of the x component of segment s, signed Q1.15
+   * - 4s + 1
+     - [15:0], [31:16], [47:32]
+     - c0, c1 and c2 of the y component
+   * - 4s + 2
+     - [15:0], [31:16], [47:32]
+     - c0, c1 and c2 of the z component
    * - 4s + 3
      - [15:0]
      - start frame of segment s, unsigned

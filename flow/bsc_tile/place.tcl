@@ -1,0 +1,3 @@
+# Tile placement settings
+
+set place_density 0.70

@@ -1,0 +1,9 @@
+# Design settings
+
+# Keep excluded cells out of repair
+set_dont_use $::env(DONT_USE)
+
+# Use the platform's wire parasitics and route on the level's layers
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

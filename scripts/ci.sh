@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one named check and count its outcome
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -n 25 "$out/$name.log" | sed 's/^/   | /'
+    echo "   FAIL $name ($((SECONDS - start)) s); log in $out/$name.log"
+  fi
+}
+
+# A signoff run passes only on its own verdict line
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log.out" 2>&1
+  local status=$?
+  cat "$log.out"
+  [ $status -eq 0 ] && grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log.out"
+}
+
+# Bench, mutants and design at the top; the tile is tested where it stands
+step top-function signoff_step "$out/top-function" signoff/bsc_top.toml --only lock,design,bench,mutants --out "$out/signoff-top"
+step tile-function signoff_step "$out/tile-function" signoff/bsc_tile.toml --only lock,design,bench --out "$out/signoff-tile"
+
+# The bench at one weight datapath a tile
+step bench-lanes1 tb/run_bench.sh --lanes 1 --out "$out/bench"
+
+# The tile through placement, held to its floorplan, constraints and supplies
+step tile-place make bsc_tile-place
+step tile-floorplan make check LEVEL=bsc_tile
+step tile-stage make check-stage LEVEL=bsc_tile
+step tile-early signoff_step "$out/tile-early" signoff/bsc_tile.toml --early build/bsc_tile/place.odb --out "$out/early-tile"
+
+# The top's constraints on its synthesized netlist
+step top-synth make bsc_top-synth
+step top-early signoff_step "$out/top-early" signoff/bsc_top.toml --early build/bsc_top/synth.v --out "$out/early-top"
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

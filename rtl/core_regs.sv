@@ -97,8 +97,9 @@ module core_regs (
   end
 
   // access sequencer
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     EXEC,
     ELEM,
     BEAM
@@ -316,28 +317,35 @@ module core_regs (
     end
   end
 
+  // Decode the read select one cycle ahead. The sources of the read multiplexer lie across
+  // the die, so only a registered one-hot select may drive it.
+  logic [17:0] read_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                  read_select <= '0;
+    else if (state == DECODE)    read_select <= reg_space ? 18'(1) << reg_index : '0;
+  end
+
   // read the registers
   logic [31:0] reg_rdata;
 
   always_comb begin
-    case (reg_index)
-      5'd0:    reg_rdata = ID_VALUE;
-      5'd1:    reg_rdata = {31'd0, enable};
-      5'd2:    reg_rdata = {8'd0, search_id, 1'b0, last_tag, 1'b0, step, serving, swap_armed,
-                            search_state, 1'b0, engine_busy, epoch_ready, pass_running};
-      5'd3:    reg_rdata = {threshold, 5'd0, latency, 1'b0, spiral_len, dwell};
-      5'd4:    reg_rdata = {16'd0, gain_b, gain_a};
-      5'd5:    reg_rdata = {16'd0, frame};
-      5'd6:    reg_rdata = {16'd0, skipped};
-      5'd7:    reg_rdata = {16'd0, passes};
-      5'd8:    reg_rdata = att0_shadow;
-      5'd9:    reg_rdata = att1_shadow;
-      5'd10:   reg_rdata = att2_shadow;
-      5'd11:   reg_rdata = {19'd0, seg_b_shadow, 3'd0, seg_a_shadow};
-      5'd16:   reg_rdata = {epoch_v_a, epoch_u_a};
-      5'd17:   reg_rdata = {epoch_v_b, epoch_u_b};
-      default: reg_rdata = '0;
-    endcase
+    reg_rdata = '0;
+    if (read_select[0])  reg_rdata |= ID_VALUE;
+    if (read_select[1])  reg_rdata |= {31'd0, enable};
+    if (read_select[2])  reg_rdata |= {8'd0, search_id, 1'b0, last_tag, 1'b0, step, serving, swap_armed,
+                                       search_state, 1'b0, engine_busy, epoch_ready, pass_running};
+    if (read_select[3])  reg_rdata |= {threshold, 5'd0, latency, 1'b0, spiral_len, dwell};
+    if (read_select[4])  reg_rdata |= {16'd0, gain_b, gain_a};
+    if (read_select[5])  reg_rdata |= {16'd0, frame};
+    if (read_select[6])  reg_rdata |= {16'd0, skipped};
+    if (read_select[7])  reg_rdata |= {16'd0, passes};
+    if (read_select[8])  reg_rdata |= att0_shadow;
+    if (read_select[9])  reg_rdata |= att1_shadow;
+    if (read_select[10]) reg_rdata |= att2_shadow;
+    if (read_select[11]) reg_rdata |= {19'd0, seg_b_shadow, 3'd0, seg_a_shadow};
+    if (read_select[16]) reg_rdata |= {epoch_v_a, epoch_u_a};
+    if (read_select[17]) reg_rdata |= {epoch_v_b, epoch_u_b};
   end
 
   // stage the lower half
@@ -379,7 +387,8 @@ module core_regs (
     end else begin
       host_elem_en <= '0;
       case (state)
-        IDLE: if (start) state <= EXEC;
+        IDLE:   if (start) state <= DECODE;
+        DECODE: state <= EXEC;
         EXEC: begin
           if (elem_go) begin
             host_elem_en[table_index[1:0]] <= 1'b1;
@@ -402,6 +411,7 @@ module core_regs (
             state         <= IDLE;
           end
         end
+        default: state <= IDLE;
       endcase
     end
   end
@@ -419,7 +429,7 @@ module core_regs (
       EXEC: begin
         finish       = ~(elem_go | beam_go);
         finish_error = ~(reg_mapped | table_space) | (elem_space & pass_running);
-        finish_rdata = reg_space ? reg_rdata : '0;
+        finish_rdata = reg_rdata;
       end
       ELEM: begin
         finish       = (elem_count == 2'd2);

@@ -27,6 +27,8 @@ PINS_TCL = $($(LEVEL)_PINS_TCL)
 PDN_TCL = $($(LEVEL)_PDN_TCL)
 PLACE_TCL = $($(LEVEL)_PLACE_TCL)
 SCAN_CHAINS = $(or $($(LEVEL)_SCAN_CHAINS),0)
+SCAN_REPLACE = $(or $($(LEVEL)_SCAN_REPLACE),1)
+SCAN_CHAINS_PER_CLOCK = $(or $($(LEVEL)_SCAN_CHAINS_PER_CLOCK),$(SCAN_CHAINS))
 MODES = $($(LEVEL)_MODES)
 PICTURE_GROUPS = $($(LEVEL)_PICTURE_GROUPS)
 CORE_UTILIZATION = $($(LEVEL)_CORE_UTILIZATION)
@@ -38,7 +40,7 @@ EXTRA_FAST_LIBS = $($(LEVEL)_EXTRA_FAST_LIBS)
 NETLIST = $(BUILD_DIR)/synth.v
 
 export LEVEL BUILD_DIR TOP RTL DEFINES BLACKBOXES KEEP_MODULES SYNTH_LIBS SDC NETLIST
-export PICTURE_GROUPS FLOORPLAN_TCL PINS_TCL PDN_TCL PLACE_TCL SCAN_CHAINS CORE_UTILIZATION ASPECT_RATIO
+export PICTURE_GROUPS FLOORPLAN_TCL PINS_TCL PDN_TCL PLACE_TCL SCAN_CHAINS SCAN_REPLACE SCAN_CHAINS_PER_CLOCK CORE_UTILIZATION ASPECT_RATIO
 export TECH_LEF SC_LEF SLOW_LIB FAST_LIB SET_RC_TCL EXTRA_LEFS EXTRA_SLOW_LIBS EXTRA_FAST_LIBS
 export DONT_USE SYNTH_DONT_USE ABC_SCRIPT ABC_DRIVER ABC_LOAD SYNTH_BOOTH CLOCK_PERIOD_PS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER REMOVE_ABC_BUFFERS GPL_TIMING_DRIVEN SYNC_FIRST_STAGE THREADS
@@ -100,9 +102,9 @@ $(NETLIST): $(BUILD_DIR)/synth.digest
 floorplan: $(BUILD_DIR)/floorplan.odb
 
 $(BUILD_DIR)/floorplan.digest: $(NETLIST) FORCE
-	@$(call stamp,floorplan,$(TECH_LEF) $(SC_LEF) $(EXTRA_LEFS) $(EXTRA_SLOW_LIBS) $(EXTRA_FAST_LIBS) $(DONT_USE) \
-	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(REMOVE_ABC_BUFFERS) $(SCAN_CHAINS) $(CORE_UTILIZATION) \
-	  $(ASPECT_RATIO),$(NETLIST) $(SDC_FILES) /opt/signoff/sdc.tcl flow/common/libraries.tcl \
+	@$(call stamp,floorplan,$(TECH_LEF) $(SC_LEF) $(DONT_USE) \
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(REMOVE_ABC_BUFFERS) $(SCAN_CHAINS) $(SCAN_REPLACE) $(CORE_UTILIZATION) \
+	  $(ASPECT_RATIO),$(NETLIST) $(EXTRA_LEFS) $(EXTRA_SLOW_LIBS) $(EXTRA_FAST_LIBS) $(SDC_FILES) /opt/signoff/sdc.tcl flow/common/libraries.tcl \
 	  flow/common/settings.tcl flow/common/floorplan.tcl flow/common/pins.tcl $(FLOORPLAN_TCL) $(PINS_TCL) $(PDN_TCL))
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.digest
@@ -113,7 +115,7 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.digest
 place: $(BUILD_DIR)/place.odb picture
 
 $(BUILD_DIR)/place.digest: $(BUILD_DIR)/floorplan.odb FORCE
-	@$(call stamp,place,$(MODES) $(DONT_USE) $(GPL_TIMING_DRIVEN) $(SCAN_CHAINS) $(SYNC_FIRST_STAGE),$(BUILD_DIR)/floorplan.odb $(SDC_FILES) \
+	@$(call stamp,place,$(MODES) $(DONT_USE) $(GPL_TIMING_DRIVEN) $(SCAN_CHAINS) $(SCAN_CHAINS_PER_CLOCK) $(SYNC_FIRST_STAGE),$(BUILD_DIR)/floorplan.odb $(SDC_FILES) \
 	  flow/common/libraries.tcl flow/common/settings.tcl flow/common/place.tcl flow/common/mode_timing.tcl flow/common/scan_chains.tcl $(PLACE_TCL))
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.digest
@@ -140,7 +142,11 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/picture.digest
 
 # Checks
 check: $(BUILD_DIR)/place.odb
+ifeq ($(LEVEL),bsc_top)
+	$(MAKE) --no-print-directory top-check-floorplan LEVEL=bsc_top
+else
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+endif
 
 early: $(BUILD_DIR)/place.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD_DIR)/place.odb --out $(BUILD_DIR)/early
@@ -159,3 +165,8 @@ check-stage: $(BUILD_DIR)/place.odb
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Run a Tcl script of your own in OpenROAD with the level's settings, e.g. to read its reports
+.PHONY: openroad-script
+openroad-script:
+	$(OPENROAD) -no_init -no_splash -exit $(SCRIPT)

@@ -528,5 +528,6 @@ bank with an enable is behind a ``clock_gate``, a wrapper around
      - two ``clk`` chains
    * - ``bsc_top``
      - ``scan_in[9:0]``, ``scan_out[9:0]``
-     - bits 7:0 pass through the tiles' chains (tile N on bits 2N and
-       2N + 1), bit 8 is the top's ``clk`` chain, bit 9 the ``hclk`` chain
+     - bit 0 is the top's ``hclk`` chain, bit 1 the top's ``clk`` chain,
+       and bits 9:2 pass through the tiles' chains (tile N on bits
+       2N + 2 and 2N + 3)

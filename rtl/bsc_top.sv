@@ -471,7 +471,7 @@ module bsc_top (
     .rec_data  (rec_data[3])
   );
 
-  // Tile N takes top chains 2N and 2N + 1. Chains 8 and 9 are stitched by the flow.
+  // Tile N takes top chains 2N + 2 and 2N + 3. Chains 0 and 1 are stitched by the flow.
   bsc_tile u_tile0 (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -491,8 +491,8 @@ module bsc_top (
     .wt_data   (wt_data[0]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[1:0]),
-    .scan_out  (scan_out[1:0])
+    .scan_in   (scan_in[3:2]),
+    .scan_out  (scan_out[3:2])
   );
 
   bsc_tile u_tile1 (
@@ -514,8 +514,8 @@ module bsc_top (
     .wt_data   (wt_data[1]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[3:2]),
-    .scan_out  (scan_out[3:2])
+    .scan_in   (scan_in[5:4]),
+    .scan_out  (scan_out[5:4])
   );
 
   bsc_tile u_tile2 (
@@ -537,8 +537,8 @@ module bsc_top (
     .wt_data   (wt_data[2]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[5:4]),
-    .scan_out  (scan_out[5:4])
+    .scan_in   (scan_in[7:6]),
+    .scan_out  (scan_out[7:6])
   );
 
   bsc_tile u_tile3 (
@@ -560,11 +560,11 @@ module bsc_top (
     .wt_data   (wt_data[3]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[7:6]),
-    .scan_out  (scan_out[7:6])
+    .scan_in   (scan_in[9:8]),
+    .scan_out  (scan_out[9:8])
   );
 
-  assign scan_out[9:8] = '0;
+  assign scan_out[1:0] = '0;
 
   // east-edge lane ports
   logic [3:0]       lane_valid;

@@ -48,9 +48,11 @@ step tile-floorplan make check LEVEL=bsc_tile
 step tile-stage make check-stage LEVEL=bsc_tile
 step tile-early signoff_step "$out/tile-early" signoff/bsc_tile.toml --early build/bsc_tile/place.odb --out "$out/early-tile"
 
-# The top's constraints on its synthesized netlist
-step top-synth make bsc_top-synth
-step top-early signoff_step "$out/top-early" signoff/bsc_top.toml --early build/bsc_top/synth.v --out "$out/early-top"
+# The top through placement on the tile's views, held to the same checks
+step top-place make bsc_top-place
+step top-floorplan make check LEVEL=bsc_top
+step top-stage make check-stage LEVEL=bsc_top
+step top-early signoff_step "$out/top-early" signoff/bsc_top.toml --early build/bsc_top/place.odb --out "$out/early-top"
 
 echo
 if [ $failed -gt 0 ]; then

@@ -19,9 +19,33 @@ sta::with_output_to_variable report {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
 set mode [file rootname [file tail $sdc]]
-if {[string trim $report] ne ""} {
-  puts $report
-  fail "check_setup reports problems in mode $mode"
+
+# An endpoint that only a set_max_delay times (a reset into a block, say) counts as constrained
+set problems {}
+foreach line [split $report "\n"] {
+  set item [string trim $line]
+  if {$item eq "" || [regexp {^Warning: There are [0-9]+ unconstrained endpoints} $item]} {
+    continue
+  }
+  if {![regexp {^Warning} $item]} {
+    set pins [get_pins -quiet $item]
+    if {$pins eq ""} {
+      set pins [get_ports -quiet $item]
+    }
+    if {$pins ne ""} {
+      sta::redirect_string_begin
+      report_checks -path_delay max -to $pins -format end
+      set path [sta::redirect_string_end]
+      if {[regexp {slack|MET|VIOLATED} $path]} {
+        continue
+      }
+    }
+  }
+  lappend problems $item
+}
+if {[llength $problems] > 0} {
+  puts [join [lrange $problems 0 19] "\n"]
+  fail "check_setup reports [llength $problems] problems in mode $mode"
 } else {
   puts "check mode $mode: constraints complete"
 }

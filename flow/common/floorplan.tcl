@@ -41,7 +41,7 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
 
 # Swap flip-flops for their scan twins
 # This must come before the power grid, because scan_replace crashes on IHP once the grid is built.
-if {$::env(SCAN_CHAINS) > 0} {
+if {$::env(SCAN_REPLACE)} {
   scan_replace
 }
 

@@ -31,6 +31,9 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 repair_design
 
+# Repair setup, so that placement is judged on the paths that sizing can't mend
+repair_timing -setup
+
 # Connect the supplies of the cells that placement added
 global_connect
 

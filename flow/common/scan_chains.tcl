@@ -1,7 +1,8 @@
 # Scan chains
 
 # Stitch the scan flip-flops by location into the scan ports that the RTL declares
-set_dft_config -max_chains $::env(SCAN_CHAINS) -clock_mixing no_mix \
+# The limit counts chains per clock domain, and the level asks for one or more a domain.
+set_dft_config -max_chains $::env(SCAN_CHAINS_PER_CLOCK) -clock_mixing no_mix \
   -scan_enable_name_pattern scan_en \
   -scan_in_name_pattern {scan_in[{}]} \
   -scan_out_name_pattern {scan_out[{}]}

@@ -21,6 +21,11 @@ foreach module $::env(BLACKBOXES) {
 }
 read_slang {*}$slang_args {*}$::env(RTL)
 setattr -unset init
+
+# Drop the generate variables that a black box picks up as parameters, which OpenROAD can't read
+foreach module $::env(BLACKBOXES) {
+  setparam -unset lane t:$module
+}
 hierarchy -check -top $top
 
 # Keep the hierarchy of the named modules

@@ -1,0 +1,151 @@
+# Top outline, tiles and SRAMs
+
+# Look up the blocks
+set tile_master [[ord::get_db] findMaster bsc_tile]
+set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
+foreach master [list $tile_master $sram_master] {
+  if {$master eq "NULL"} {
+    error "floorplan: a tile or SRAM view is missing from EXTRA_LEFS"
+  }
+}
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+
+# Outline
+# The die is built up from the blocks and the strips of top-level logic between them, north up:
+#
+#   height = 3 SRAM rows + 2 tile rows + channel + 2 feeder strips + engine strip + 2 margins
+#   width  = west strip + wider of (2 tiles, 2 SRAMs) + channel + east strip + 2 margins
+#
+# The tile pair and the SRAM pairs are centred on one axis, each pair split by the channel. With tiles of
+# 499.20 x 332.64 um the SRAM rows (2 x 784.48 um) set the width, and 285 um beside each tile row is left
+# for logic: the west pocket takes core_regs, ahb_slave and the broadcast register at the mouth of the
+# channel, the east pocket the lane ports. The strips are sized from the first synthesis (163,000 um2 of
+# cells, 2,200 flip-flops) at about 50% utilization of the rows left after the 10 um halos, and for the
+# wires that run along them.
+#
+#   strip        holds                                              size
+#   west         handover_ctrl at the north, modem and bus pins     150 um
+#   east         lane pins                                           40 um
+#   engine       pointing_engine, beam SRAM capture registers       100 um
+#   feeder (2)   two feeders, lane 0 or 3, host write data           50 um
+#   channel      broadcast, stall and clock wires, repeaters          50 um
+#
+# About 290 nets join the engine strip to the west pocket across the north SRAM row, and over an SRAM they
+# have no vertical layer. The west strip is their way round: at 60 um global routing overflowed there.
+#
+# This gives a die of about 1829 x 1297 um. The margins keep the pins off the core, and the core starts on
+# the site and row grid.
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {21 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+set west_strip 150.0
+set east_strip 40.0
+set channel 50.0
+set feeder_strip 50.0
+set engine_strip 100.0
+
+set array_width [expr {2 * max($tile_width, $sram_width) + $channel}]
+set core_width [expr {$west_strip + $array_width + $east_strip}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {3 * $sram_height + 2 * $tile_height + $channel + 2 * $feeder_strip + $engine_strip}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um, tile %.2f x %.2f um" \
+  $die_width $die_height $core_width $core_height $tile_width $tile_height]
+
+# Fix a block at a lower-left corner, snapped to the site grid across and the manufacturing grid up
+proc place_block {pattern master x y orient} {
+  set matches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] eq $master && [regexp "^${pattern}$" [$inst getName]]} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "place_block: [llength $matches] instances of [$master getName] match $pattern"
+  }
+  set inst [lindex $matches 0]
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu [expr {round($x / 0.48) * 0.48}]] [ord::microns_to_dbu [expr {round($y / 0.005) * 0.005}]]
+  $inst setPlacementStatus FIRM
+  puts [format "Floorplan: %-16s %-4s at %8.2f %8.2f" [$inst getName] $orient $x $y]
+}
+
+# Place the tiles, the south row mirrored so that every tile's south edge faces the channel
+set axis [expr {$margin_x + $west_strip + $array_width / 2}]
+set west_column [expr {$axis - $channel / 2 - $tile_width}]
+set east_column [expr {$axis + $channel / 2}]
+set south_row [expr {$margin_y + $sram_height + $feeder_strip}]
+set north_row [expr {$south_row + $tile_height + $channel}]
+place_block u_tile0 $tile_master $west_column $north_row R0
+place_block u_tile1 $tile_master $east_column $north_row R0
+place_block u_tile2 $tile_master $east_column $south_row MX
+place_block u_tile3 $tile_master $west_column $south_row MX
+
+# Place the element SRAMs over and under their tiles, pins towards the tiles
+set sram_west [expr {$axis - $channel / 2 - $sram_width}]
+set sram_east [expr {$axis + $channel / 2}]
+set elem_north [expr {$north_row + $tile_height + $feeder_strip}]
+place_block {u_elem0[./]u_mem} $sram_master $sram_west $elem_north R0
+place_block {u_elem1[./]u_mem} $sram_master $sram_east $elem_north R0
+place_block {u_elem2[./]u_mem} $sram_master $sram_east $margin_y MX
+place_block {u_elem3[./]u_mem} $sram_master $sram_west $margin_y MX
+
+# Put the beam SRAMs against the north core edge, pins towards the engine strip
+set beam_row [expr {$margin_y + $core_height - $sram_height}]
+place_block {u_beam_a[./]u_mem} $sram_master $sram_west $beam_row R0
+place_block {u_beam_b[./]u_mem} $sram_master $sram_east $beam_row R0
+
+# Block Metal1 to Metal4 for signals wherever the tile view leaves them open
+# The view obstructs the tile's core on Metal1 to Metal3 and nothing on Metal4, so the top blocks Metal4
+# over the whole tile and the lower layers over the side margins, keeping 0.3 um from the pins there.
+# The obstructions spare the supply nets, whose vias reach the tile's Metal4 straps.
+set tech [ord::get_db_tech]
+proc block_signals {layer x1 y1 x2 y2} {
+  set obstruction [odb::dbObstruction_create [ord::get_db_block] $layer $x1 $y1 $x2 $y2]
+  $obstruction setExceptPGNetsObstruction
+}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tile_master} continue
+  set box [$inst getBBox]
+  foreach layer_name {Metal1 Metal2 Metal3 Metal4} {
+    set layer [$tech findLayer $layer_name]
+    set xs {}
+    foreach obstruction [$tile_master getObstructions] {
+      if {[$obstruction getTechLayer] eq $layer} {
+        lappend xs [$obstruction xMin] [$obstruction xMax]
+      }
+    }
+    if {[llength $xs] == 0} {
+      block_signals $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      continue
+    }
+    set gap [ord::microns_to_dbu 0.3]
+    set low [expr {[tcl::mathfunc::min {*}$xs] - $gap}]
+    set high [expr {[tcl::mathfunc::max {*}$xs] + $gap}]
+    if {$low > 0} {
+      block_signals $layer [$box xMin] [$box yMin] [expr {[$box xMin] + $low}] [$box yMax]
+    }
+    if {$high < [$tile_master getWidth]} {
+      block_signals $layer [expr {[$box xMin] + $high}] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
+# Remove the rows under the blocks and their halos
+set halo 10.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Record the plan for the floorplan check
+foreach {name value} [list west_strip $west_strip east_strip $east_strip channel $channel \
+                        feeder_strip $feeder_strip engine_strip $engine_strip halo $halo] {
+  odb::dbDoubleProperty_create $block floorplan_${name}_um $value
+}

@@ -30,7 +30,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=acquisition", "+test=handover", "+test=shadow", "+test=strobes", "+test=reset_core", "+test=reset_fabric", "+test=reset_both"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bsc_model.py",

@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second review of the plan added
 the cases R2-1 to R2-5. Each finding below shows a failing case of the plan as
 first written, the change that the specification now carries, and the test or
-run that covers it. The result column gives the state at the commit named in
-the README.
+run that covers it. The result column gives the state at the commit that
+the README names for its figures.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ the README.
        stall paths. The lane port registers are never held.
      - bench run ``backpressure`` (stalls of one and of many cycles at every
        record position); flat timing of the stall path to ``A_MEN``
-     - see README
+     - bench passes; flat timing not run yet
    * - DR-2
      - Request and acknowledge toggles are reset in different domains. After
        an odd number of accesses a core reset alone lets the next write be
@@ -39,9 +39,10 @@ the README.
        while it sees the core in reset and holds its request toggle at 0.
        ``hresetn`` is synchronized into ``clk`` and holds the core side of
        the handshake in reset. Each reset lasts at least 8 ``hclk`` periods.
-     - bench reset runs (each reset alone in every cycle of a handshake at
-       both toggle parities, then an access in the first cycle after release)
-     - see README
+     - bench runs ``reset_core``, ``reset_fabric`` and ``reset_both`` (each
+       reset alone in every cycle of a handshake at both toggle parities,
+       then an access in the first cycle after release)
+     - bench passes
    * - DR-3
      - A stall in the cycle after the commit makes the feeders miss a
        one-cycle pass start, or the tiles miss the epoch load, so a pass is
@@ -51,7 +52,7 @@ the README.
        feeders' start are held by ``stall`` like the tile stages.
      - bench run ``backpressure`` (ready falls in each cycle 0 to 9 after a
        strobe, including the swap strobe)
-     - see README
+     - bench passes
    * - DR-4
      - At the slow corner ``A_DIN`` needs 1.02 ns of hold. From a scan
        flip-flop with the SRAM clocked with the registers, hold slack is
@@ -61,15 +62,15 @@ the README.
        registers, as a stated offset in the clock tree.
      - clock-tree timing reports at both corners on every SRAM pin; the skew
        script's SRAM offset figure
-     - not run yet
+     - not run yet: no clock tree
    * - DR-5
      - At one lane the tile takes a record every other cycle, but a feeder
        that cannot see the tile's parameter sends one every cycle.
      - high
      - ``LANES`` is a constant of ``bsc_pkg``, read by the tile and the
        feeders.
-     - bench build with ``BSC_LANES=1`` (``make bench-lanes1``)
-     - see README
+     - bench built with ``BSC_LANES=1`` (``tb/run_bench.sh --lanes 1``, in CI)
+     - bench passes at both values
    * - DR-6
      - The spiral offset was added only to the acquiring beam. After a swap
        the new serving beam loses the offset that found the satellite, and
@@ -79,9 +80,9 @@ the README.
      - Each beam keeps its own offset, frozen when it becomes serving. Roles,
        offsets and steps are fixed at the start of each engine run, and a
        request after that commits one frame later.
-     - bench handover run (request before and after the engine starts,
+     - bench run ``handover`` (request before and after the engine starts,
        serving cosines in the swap pass and after)
-     - see README
+     - bench passes
    * - DR-7
      - With one epoch register per tile, a new pass that starts while the
        last records of the old one are in flight sends them with the new
@@ -90,16 +91,16 @@ the README.
      - A pass runs until its last word has left the lane ports, stalls
        included. A strobe in that time starts no pass and is counted.
      - bench run ``backpressure`` (last records held while a strobe
-       arrives) and the strobe run (strobes closer than a pass)
-     - see README
+       arrives) and run ``strobes`` (strobes closer than a pass)
+     - bench passes
    * - DR-8
      - With a dwell of one frame, a report on step k arrives after the next
        epoch has moved to k+1, so the hold lands one step past the find.
      - medium
      - The spiral advances per dwell of passes sent. The report latency is a
        register and the controller keeps each frame's step.
-     - bench acquisition run (report at a known step, two latencies)
-     - see README
+     - bench run ``acquisition`` (report at a known step, two latencies)
+     - bench passes
    * - DR-9
      - A host write to attitude row 1 between the engine's reads of rows 0
        and 1 gives an epoch that matches neither attitude.
@@ -107,8 +108,8 @@ the README.
      - Attitude rows and segment pointers are shadowed and made active by one
        commit write. The engine snapshots the active set at the start of a
        run.
-     - bench shadow run (commit at every cycle offset within an engine run)
-     - see README
+     - bench run ``shadow`` (commit at every cycle offset within an engine run)
+     - bench passes
    * - DR-10
      - Rotated beam SRAMs put their Metal4 supply bars parallel to the top's
        Metal5 straps, so no via reaches them.
@@ -116,7 +117,7 @@ the README.
      - No SRAM is rotated. The beam SRAMs sit along the north core edge.
      - floorplan check in CI (macro orientation); signoff ``macros`` and
        ``grid`` on the top
-     - see README
+     - floorplan check passes; signoff macros and grid not run yet
    * - R2-1
      - Report latency 3, dwell 1, only step 10 finds the satellite. Late
        reports of steps 11 to 13 fail and release the hold before any report
@@ -127,9 +128,9 @@ the README.
        Reports of earlier searches are ignored, and while holding only
        reports of the held step count. The hold lasts until a pass sent at
        the held step fails.
-     - bench acquisition run (late good and bad reports, a new search after
+     - bench run ``acquisition`` (late good and bad reports, a new search after
        a swap)
-     - see README
+     - bench passes
    * - R2-2
      - After a core reset alone with both toggles at 1, the core leaves reset
        before the slave has realigned and repeats the last write with a
@@ -141,17 +142,17 @@ the README.
        is reset by ``hresetn``'s synchronizer, which asserts asynchronously.
        The minimum reset length covers the slave's detection and the core's
        synchronizer.
-     - bench reset runs (odd parity, last access an upper-half write, access
-       after release)
-     - see README
+     - bench runs ``reset_core`` and ``reset_fabric`` (odd parity, last
+       access an upper-half write, access after release)
+     - bench passes
    * - R2-3
      - A link that keeps ready low leaves a pass running forever, and a host
        read of an element table then never completes, blocking the bus.
      - high
      - Element-table accesses while a pass runs end at once with ERROR and
        no effect. ``STATUS`` shows whether a pass runs.
-     - bench host run (element access while the link is stopped)
-     - see README
+     - bench run ``strobes`` (element access while the link is stopped)
+     - bench passes
    * - R2-4
      - A strobe that starts no pass leaves the engine's frame time and the
        report history one frame behind for good.
@@ -159,9 +160,9 @@ the README.
      - The frame counter advances on every strobe, the engine restarts for
        the next frame after every strobe, and the history is indexed by
        frame, repeating the last sent step where no pass started.
-     - bench strobe run (strobes that start no pass, then cosines and held
+     - bench run ``strobes`` (strobes that start no pass, then cosines and held
        step checked)
-     - see README
+     - bench passes
    * - R2-5
      - The snapshot protects the segment pointer but not the coefficients.
        The host refills the old segment while the engine still reads it, and
@@ -169,5 +170,5 @@ the README.
      - medium
      - Host accesses to a beam SRAM wait until the current engine run has
        ended.
-     - bench shadow run (beam SRAM write during a run)
-     - see README
+     - bench run ``shadow`` (beam SRAM write during a run)
+     - bench passes

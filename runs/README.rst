@@ -1,7 +1,10 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder.
+Each run that decided something has a record in this folder. Area is the
+placed standard-cell area, without macros and tiles. Timing is at the slow
+corner with 5% derates and 0.225 ns setup uncertainty and ideal clocks, hold
+at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -42,3 +45,12 @@ Each run that decided something has a record in this folder.
      - 193 (global route)
      - 
      - 191,256
+   * - :doc:`bsc_top_place` (repair and scan)
+     - ``bsc_top``
+     - placement
+     - +0.15
+     - 0
+     - -0.70 (SRAM inputs, ideal clocks)
+     - not estimated
+     -
+     - 224,782

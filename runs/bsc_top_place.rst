@@ -215,3 +215,43 @@ chain script numbers its chains from port bit 0. Flip-flops are
 not swapped for their scan twins at the top either, so placement and timing
 lack that area and the scan mux delay. The tile views come from the tile's
 placed database with ideal clocks. Nothing was routed in detail.
+
+Repair and scan stitching
+-------------------------
+
+The next run changed three things. The register read multiplexer of
+``core_regs`` now takes a one-hot select registered a cycle ahead, so the
+address decode left the path. Placement runs ``repair_timing -setup`` after
+``repair_design``. The top's own flip-flops became scan flip-flops, stitched
+into two chains (``scan_in[0]`` for ``hclk`` with 91 flip-flops and
+``scan_in[1]`` for ``clk`` with 2,146), because the DFT planner numbers chains
+from bit 0 and counts its limit per clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - placed cells
+     - cell area (um2)
+   * - before
+     - -0.256
+     - -0.26
+     - -0.79
+     - 11,606
+     - 191,256
+   * - read select registered, repair, scan
+     - +0.15
+     - 0
+     - -0.70
+     - 11,722
+     - 224,782
+
+The first stitched run put the bus chain on ``scan_in[9]`` only in the SDC,
+and the planner's third chain landed on a tile's scan input. Both showed as
+-3.75 ns and -1.71 ns port paths between ``hclk`` and a tile, and were fixed
+in the chain count and the SDC. The hold misses are still the SRAM inputs,
+which wait for the clock tree's early SRAM clock. Congestion was not
+estimated again for this run.

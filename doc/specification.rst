@@ -109,7 +109,9 @@ next commit, a tile's epoch register never changes under records of an
 earlier pass.
 
 After every strobe, and when ``CTRL.ENABLE`` rises, the pointing engine
-starts a run for frame ``FRAME + 1``. A run takes 47 cycles. A run that is still going at a strobe
+starts a run for frame ``FRAME + 1``. A run takes 47 cycles: a strobe
+sampled 48 or more cycles after the strobe that started the run finds the
+epoch ready, and one sampled 47 or fewer cycles after it does not. A run that is still going at a strobe
 is abandoned and started again for the new frame, so the cosines always
 belong to the frame that the next strobe starts. At the start of each run
 the engine takes one snapshot of the active attitude set, the gains and the

@@ -51,13 +51,15 @@ It writes these files, each with a header line that names the generator.
    * - ``elements.hex``
      - four element tables of 256 records, seeded, with the edge values
        x, y = -32768 and 32767, full taper, calibration near the wrap and
-       random reserved bits
+       random reserved bits, and records at a phase rounding boundary
    * - ``beams.hex``
      - both beam SRAMs: 32 segments (saturating coefficients, start frames
        ahead of the frame counter) and 128 spiral steps, with random bits
        in every unnamed field
    * - ``tile_vectors.hex``
-     - 600 records with epochs and the lane word that the model gives
+     - 600 records with random epochs and 200 boundary records with the
+       pass epoch that each was made for, each with the lane word that the
+       model gives
    * - ``workload_words.hex``
      - every lane word of the first two workload passes
    * - ``RUN.hex``
@@ -80,23 +82,58 @@ script is certain. It uses these bounds:
    * - pass, strobe to last word
      - at least 266
    * - engine run
-     - ends within 230, cannot end within 20 (24 products on one multiplier)
+     - ends within 230, cannot end within the run length
    * - bus access
      - 8 to 60, or up to 270 for a beam SRAM
+
+The run length is the one in the specification, section "Frames and
+strobes", and the model holds it as ``RUN_CYCLES``. When a strobe follows
+the strobe before it after plain waits only, with every ready high, the gap
+between their sampling edges is known exactly. A gap shorter than the run
+length then finds the epoch not ready and a longer one finds it ready. The
+generator refuses a gap of exactly the run length, because the specification
+does not say at which edge the run begins.
 
 A COMMIT or GAIN write that lands during an engine run leaves the run's
 snapshot open to either value. The script then lists both complete epochs
 and the bench accepts a pass that matches one of them in every word, and
 requires ``EPOCH_A`` and ``EPOCH_B`` to match the same one.
 
+Rounding-boundary records
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fault in the tile's carry-save tree moves s by a power of two. The phase
+changes only if s then crosses a rounding boundary, so random records
+rarely show it. Most ordinary records are therefore placed at a boundary
+for a pass that the runs send. The generator first builds every script and
+takes the epochs of all workload passes and of the first pass of each other
+run. For one beam of one such epoch it keeps the record's calibration, draws
+y at random and solves for x (or the reverse) so that
+(x*u + y*v + cal*2^17) mod 2^19 is one of 2^18 - 1, 2^18, 2^18 - 2,
+2^18 + 1, 2^18 - 16 and 2^18 + 15. A record just below the boundary shows
+every fault that adds, and one at the boundary every fault that subtracts.
+When u and v are both even, s takes only multiples of a power of two, and
+the nearest reachable residue on the same side is used.
+
+The records are spread round-robin over the distinct (u, v) pairs of both
+beams, in all four quadrants. The edge records, and every fourth entry of
+each table, keep their random x and y. The scripts do not depend on the
+element tables, and the generator builds them again from the new tables and
+checks that they are unchanged. Each workload pass then meets at least two
+records on each side of the boundary for each beam in each quadrant.
+
 Testbench
 ---------
 
 ``tb/bsc_tb.sv`` (top ``bsc_tb``) instantiates ``bsc_top`` as ``dut``. It
-drives ``clk`` from ``+period_ns`` and ``hclk`` at 20 ns, holds both resets
-for 200 ns at start, and then executes the script named by ``+test``. It
-uses no hierarchical references, DPI or file output, and reads only
-``tests/cases``.
+drives ``clk`` from ``+period_ns`` and ``hclk`` at 20 ns, keeps both resets
+released for 100 ns, holds both low for 200 ns, and then executes the script
+named by ``+test``. The first 100 ns let both reset synchronizers settle, so
+that the reset falls once. Registers start at zero in the simulator, and a
+reset that is low from time zero never falls, so flip-flops behind a closed
+clock gate would never see it. The lane and bus monitors judge nothing before
+that first reset. The bench uses no hierarchical references, DPI or file
+output, and reads only ``tests/cases``.
 
 The lane checker predicts every transfer. A strobe is processed at the
 first edge after its sampling edge at which the registered readies of the
@@ -171,7 +208,10 @@ SRAMs over the bus, because the SRAM contents are unknown after power-up.
        IDLE and BUSY transfers, an unselected transfer, element and beam
        table read-back, the shared staging register, strobes with ENABLE low,
        strobes closer than a pass, a strobe one edge before and one at the
-       end of a pass, a strobe before the epoch is ready, CLEAR, element
+       end of a pass, a strobe before the epoch is ready, strobes 3 to 46
+       cycles after the strobe before (skipped) and 48 to 60 cycles after
+       it (pass started), a burst of 32,768 skipped strobes 2 cycles apart
+       that sets the top bits of ``SKIPPED`` and ``FRAME``, CLEAR, element
        table accesses while the link is stopped in a pass
    * - ``+test=reset_core``
      - ``rst_n`` in mid-pass, shortly after a strobe, during a stall, and in
@@ -210,6 +250,10 @@ every reset.
      - backpressure
    * - skipped strobes and the frame counter
      - strobes, acquisition, backpressure
+   * - engine run length, every bit of ``SKIPPED``
+     - strobes
+   * - phase rounding at the boundary
+     - workload, and every run whose passes share an epoch with it
    * - dwell, spiral wrap, history, report latency, threshold bits
      - acquisition, workload
    * - hold, release, late reports, earlier search
@@ -248,3 +292,46 @@ At ``LANES`` = 1 a pass sends a word every other cycle, so the first and the
 last word of a pass are 510 cycles apart and the bench reports
 ``regen_cycles`` as 511. It prints these figures as plain lines, not as
 ``FIGURE`` lines.
+
+Mutation check
+--------------
+
+The sign-off mutation check (``signoff run signoff/bsc_top.toml --only
+mutants,coverage``) runs every bench run against single-bit mutants of the
+RTL. Three kinds of mutant need a directed test, and the bench has one for
+each:
+
+* A fault in the carry-save tree changes the phase only near a rounding
+  boundary, which the boundary records reach in every workload pass.
+* ``SKIPPED`` bit 15 needs 32,768 skipped strobes. The burst in
+  ``+test=strobes`` sends them 2 cycles apart, which adds about 0.6 s to the
+  run.
+* An epoch-ready signal raised before the run has ended, or after it,
+  shows only when a strobe follows a skipped one at a gap close to the run
+  length. The exact-gap strobes in ``+test=strobes`` cover both sides.
+
+These mutants survive the bench, with seeds 1 to 4 and 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - a reset synchronizer stage, or ``pass_start``, ``bc_load``,
+       ``off_a_v`` or a history entry, never reset
+     - The simulator powers up every register at 0, so a lost reset shows
+       only when the register holds a 1 as the reset falls. The reset runs
+       never reset the core in the cycle after a commit or after a swap.
+   * - ``rst_n_in`` stuck in ``reset_sync``
+     - the input is used only in ``test_mode``, which the bench holds low
+   * - ``bc_load`` inverted
+     - the tiles reload an unchanged epoch, which changes no output
+   * - a clock gate's test input stuck at 1 (``hrdata`` register)
+     - ``hrdata`` between accesses is not checked
+   * - ``step_next`` bit 5, ``dwell_next`` bit 3 while a swap is armed,
+       and the dwell count after a release from ``HOLD``
+     - no run searches past step 31, counts 8 or more passes at one step
+       with a swap armed, or releases a hold with ``DWELL`` above 1
+   * - ``snap_entry`` bit 0 stuck at 1, the offset gate one phase late, and
+       ``host_we`` stuck in the read enable of one feeder
+     - not yet analysed

@@ -20,6 +20,9 @@ PARKED, SEARCH, HOLD = 0, 1, 2
 
 CTRL_ENABLE, CTRL_ARM, CTRL_CLEAR = 1, 2, 4
 
+# engine run length in clk cycles
+RUN_CYCLES = 47
+
 
 def signed16(value):
     value &= MASK16

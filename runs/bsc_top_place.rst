@@ -15,7 +15,7 @@ Synthesis
 ---------
 
 The first synthesis of the top, with ``bsc_tile`` as a black box, gave 7,970
-cells and 161,922 um2. The run below used the current RTL: 8,069 cells and
+cells and 161,922 um2. The first run below used the RTL of that time: 8,069 cells and
 163,309 um2, of which 2,237 are ``sg13g2_dfrbpq_1``, 59 are clock gates and
 431 are buffers. Synthesis needs the partition's instances stripped of the
 parameter ``lane`` that the black box takes over from the tile's generate
@@ -221,7 +221,8 @@ Repair and scan stitching
 
 The next run changed three things. The register read multiplexer of
 ``core_regs`` now takes a one-hot select registered a cycle ahead, so the
-address decode left the path. Placement runs ``repair_timing -setup`` after
+address decode left the path, and synthesis gave 8,059 cells. Placement runs
+``repair_timing -setup`` after
 ``repair_design``. The top's own flip-flops became scan flip-flops, stitched
 into two chains (``scan_in[0]`` for ``hclk`` with 91 flip-flops and
 ``scan_in[1]`` for ``clk`` with 2,146), because the DFT planner numbers chains

@@ -24,16 +24,16 @@ with ideal clocks; runs/ has the records.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 7.52 ns, met at the slow corner | placed WNS +1.20 ns (tile), +0.15 ns (top) | runs/bsc_tile_place.rst, runs/bsc_top_place.rst |
-| hold | met at the fast corner | placed -0.70 ns at the SRAM inputs, which wait for the early SRAM clock; not measured after a clock tree | runs/bsc_top_place.rst |
-| fabric clock | 20 ns | no failing `hclk` path at placement | runs/bsc_top_place.rst |
+| core clock | 7.52 ns, met at the slow corner | placed WNS +1.20 ns (tile), +0.15 ns (top) | run records "Tile placement" and "Top placement" |
+| hold | met at the fast corner | placed -0.70 ns at the SRAM inputs, which wait for the early SRAM clock; not measured after a clock tree | run record "Top placement" |
+| fabric clock | 20 ns | no failing `hclk` path at placement | run record "Top placement" |
 | strobe to first word | at most 16 cycles | 11 | bench run `workload` |
 | full regeneration | 256 cycles | 256 | bench run `workload` |
-| weight lanes a tile | 1 to 2, planned 2 | 2 | runs/synthesis.rst |
-| cells | about 16,000 a tile, 13,000 at the top (estimates) | 8,414 a tile and 8,069 at the top after synthesis; 8,982 and 11,722 placed | runs/synthesis.rst, runs/bsc_top_place.rst |
-| tile outline | 1.5:1, 58% starting utilization | 499.20 x 332.64 um, 58.0% | runs/bsc_tile_place.rst |
+| weight lanes a tile | 1 to 2, planned 2 | 2 | run record "Tile synthesis" |
+| cells | about 16,000 a tile, 13,000 at the top (estimates) | 8,414 a tile and 8,059 at the top after synthesis; 8,982 and 11,722 placed | run records "Tile synthesis" and "Top placement" |
+| tile outline | 1.5:1, 58% starting utilization | 499.20 x 332.64 um, 58.0% | run record "Tile placement" |
 | channels between tiles | at most 50 um | 50 um | floorplan check |
-| die | about 2.1 x 1.85 mm (estimate) | 1829.28 x 1296.54 um | runs/bsc_top_place.rst |
+| die | about 2.1 x 1.85 mm (estimate) | 1829.28 x 1296.54 um | run record "Top placement" |
 | routing layers | tile Metal1 to Metal4, top Metal1 to Metal5 | flow settings and blockages held by the floorplan check; not routed yet | floorplan check |
 | core clock skew | 0.6 ns across the hierarchy | not run: no clock tree yet | |
 | static IR drop | 1.5% a level, 3% in all | not run | |

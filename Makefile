@@ -9,7 +9,7 @@ LEVEL ?= bsc_tile
 LEVELS :=
 include flow/*.mk
 
-# Clock tree, routing and the views of a finished level will follow placement as further stages.
+# Stages through placement; flow/stages.mk adds cts, grt, route and finish
 STAGES := synth floorplan place
 
 # Level settings
@@ -64,7 +64,7 @@ help:
 	@echo "  make STAGE [LEVEL=name]   run one level up to STAGE (default level: $(LEVEL))"
 	@echo "  make name-STAGE           the same, per level, e.g. make bsc_tile-place"
 	@echo
-	@echo "  stages: $(STAGES)"
+	@echo "  stages: $(STAGES) $(ROUTE_STAGES)"
 	@echo "  levels: $(LEVELS)"
 	@echo
 	@echo "  make check LEVEL=name     hold the placed database (or DATABASE=file) to the floorplan targets"

@@ -23,9 +23,9 @@ SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM).lef
 SRAM_SLOW_LIB = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 SRAM_FAST_LIB = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
-# Tile views, written from the tile's placed database
+# Tile views, written from the tile's finished database
 # TILE_VIEWS can point at another folder that holds bsc_tile.lef and bsc_tile_{slow,fast,typ}.lib.
-TILE_DB = build/bsc_tile/place.odb
+TILE_DB = build/bsc_tile/final.odb
 TILE_VIEWS ?= build/bsc_top/tile
 TILE_LEF = $(TILE_VIEWS)/bsc_tile.lef
 TILE_LIBS = $(foreach corner,slow fast typ,$(TILE_VIEWS)/bsc_tile_$(corner).lib)
@@ -35,6 +35,7 @@ bsc_top_EXTRA_LEFS = $(SRAM_LEF) $(TILE_LEF)
 bsc_top_EXTRA_SLOW_LIBS = $(SRAM_SLOW_LIB) $(TILE_VIEWS)/bsc_tile_slow.lib
 bsc_top_EXTRA_FAST_LIBS = $(SRAM_FAST_LIB) $(TILE_VIEWS)/bsc_tile_fast.lib
 bsc_top_SYNTH_LIBS = $(SRAM_SLOW_LIB)
+bsc_top_EXTRA_GDS = $(SRAM_DIR)/gds/$(SRAM).gds build/bsc_tile/final.gds
 
 # The top routes signals up to Metal5, over the tiles on Metal5 alone
 ifeq ($(LEVEL),bsc_top)
@@ -43,7 +44,7 @@ override MAX_ROUTING_LAYER = Metal5
 # Build the tile views ahead of the floorplan, and the tile ahead of them
 build/bsc_top/floorplan.digest: $(TILE_LEF) $(TILE_LIBS)
 $(TILE_DB):
-	$(MAKE) --no-print-directory bsc_tile-place
+	$(MAKE) --no-print-directory bsc_tile-finish
 endif
 
 .PHONY: bsc_top-tile-views

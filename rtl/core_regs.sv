@@ -403,7 +403,7 @@ module core_regs (
         end
         ELEM: begin
           elem_count <= elem_count + 2'd1;
-          if (elem_count == 2'd2) state <= IDLE;
+          if (elem_count == 2'd3) state <= IDLE;
         end
         BEAM: begin
           if (host_beam_done) begin
@@ -421,6 +421,20 @@ module core_regs (
 
   assign elem_entry = host_elem_rdata[table_index[1:0]];
 
+  // Register the selected half next to the response. The four feeders sit at the corners of the
+  // tile array, so their read data may not share a cycle with the response logic.
+  logic        clk_elem;
+  logic [31:0] elem_half;
+
+  clock_gate u_gate_elem (
+    .clk    (clk),
+    .enable ((state == ELEM) & (elem_count == 2'd2)),
+    .scan_en(scan_en),
+    .gclk   (clk_elem)
+  );
+
+  always_ff @(posedge clk_elem) elem_half <= upper ? elem_entry[63:32] : elem_entry[31:0];
+
   always_comb begin
     finish       = 1'b0;
     finish_error = 1'b0;
@@ -432,8 +446,8 @@ module core_regs (
         finish_rdata = reg_rdata;
       end
       ELEM: begin
-        finish       = (elem_count == 2'd2);
-        finish_rdata = upper ? elem_entry[63:32] : elem_entry[31:0];
+        finish       = (elem_count == 2'd3);
+        finish_rdata = elem_half;
       end
       BEAM: begin
         finish       = host_beam_done;

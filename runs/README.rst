@@ -54,3 +54,12 @@ at the fast corner.
      - not estimated
      -
      - 224,782
+   * - :doc:`bsc_tile_route` (propagated clock, extracted, signoff)
+     - ``bsc_tile``
+     - routing and GDS
+     - +0.750
+     - 0
+     - +0.067
+     - 0 (global route)
+     - 0 (router and KLayout deck)
+     - 103,787

@@ -1,0 +1,80 @@
+# Clock tree of one level
+
+# Read the placed level
+read_db $::env(BUILD_DIR)/place.odb
+source flow/common/libraries.tcl
+source flow/common/settings.tcl
+read_sdc $::env(SDC)
+set cts_cluster_size 8
+set cts_cluster_diameter 50
+set cts_buffer_distance 100
+set setup_margin 0.0
+set hold_margin 0.05
+if {$::env(CTS_TCL) ne ""} {
+  source $::env(CTS_TCL)
+}
+
+# Build the tree
+repair_clock_inverters
+set cts_args [list -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance -repair_clock_nets]
+if {[info exists cts_branch_distance]} {
+  lappend cts_args -branching_point_buffers_distance $cts_branch_distance
+}
+if {[info exists cts_buffers]} {
+  lappend cts_args -buf_list $cts_buffers
+}
+clock_tree_synthesis {*}$cts_args
+set_propagated_clock [all_clocks]
+
+# Legalize the tree buffers
+global_connect
+detailed_placement
+
+# Time the ports against the built tree
+# The SDC takes its port budgets from the mean register arrival once ::clock_tree_built is set, so it is read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the tree before repair
+set tree_report $::env(BUILD_DIR)/cts_tree.rpt
+report_cts -out_file $tree_report
+puts "cts: before repair"
+report_clock_latency -digits 3
+report_clock_skew -setup -digits 3
+report_clock_skew -hold -digits 3
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair slew and capacitance after the tree, then setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Legalize the repair
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report and write
+estimate_parasitics -placement
+set report $::env(BUILD_DIR)/cts_timing.rpt
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -digits 3 >> $report
+puts "cts: after repair"
+report_clock_latency -digits 3
+report_clock_skew -setup -digits 3
+report_clock_skew -hold -digits 3
+set arrival_label cts
+source flow/common/clock_arrivals.tcl
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $::env(BUILD_DIR)/cts.odb

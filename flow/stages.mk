@@ -1,0 +1,78 @@
+# Stages after placement
+
+# The level's folder, spelled out because BUILD_DIR is set only after the includes
+STAGE_DIR = build/$(LEVEL)$(VARIANT_SUFFIX)
+CTS_TCL = $(wildcard flow/$(LEVEL)/cts.tcl)
+ROUTE_TCL = $(wildcard flow/$(LEVEL)/route.tcl)
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT ?= klayout
+STREAM_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $($(LEVEL)_EXTRA_GDS)
+export CTS_TCL ROUTE_TCL RCX_RULES
+
+ROUTE_STAGES := cts grt route finish
+.PHONY: $(ROUTE_STAGES)
+
+# Per-level targets
+ROUTE_TARGETS := $(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES),$(level)-$(stage)))
+.PHONY: $(ROUTE_TARGETS)
+$(ROUTE_TARGETS):
+	$(MAKE) --no-print-directory $(lastword $(subst -, ,$@)) LEVEL=$(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
+
+# Clock tree, timing repair against it and legalization
+cts: $(STAGE_DIR)/cts.odb
+
+$(STAGE_DIR)/cts.digest: $(STAGE_DIR)/place.odb FORCE
+	@$(call stamp,cts,$(DONT_USE),$(STAGE_DIR)/place.odb $(SDC_FILES) /opt/signoff/sdc.tcl \
+	  flow/common/libraries.tcl flow/common/settings.tcl flow/common/cts.tcl flow/common/clock_arrivals.tcl $(CTS_TCL))
+
+$(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.digest
+	$(call run_openroad,cts,flow/common/cts.tcl)
+	$(call stage_done,cts)
+
+# Global routing, repair on its parasitics and antenna diodes
+grt: $(STAGE_DIR)/grt.odb
+
+$(STAGE_DIR)/grt.digest: $(STAGE_DIR)/cts.odb FORCE
+	@$(call stamp,grt,$(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(STAGE_DIR)/cts.odb $(SDC_FILES) \
+	  flow/common/libraries.tcl flow/common/settings.tcl flow/common/global_route.tcl $(ROUTE_TCL))
+
+$(STAGE_DIR)/grt.odb: $(STAGE_DIR)/grt.digest
+	$(call run_openroad,grt,flow/common/global_route.tcl)
+	$(call stage_done,grt)
+
+# Fill and detailed routing
+route: $(STAGE_DIR)/route.odb
+
+$(STAGE_DIR)/route.digest: $(STAGE_DIR)/grt.odb FORCE
+	@$(call stamp,route,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(STAGE_DIR)/grt.odb \
+	  flow/common/libraries.tcl flow/common/settings.tcl flow/common/route.tcl $(ROUTE_TCL))
+
+$(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.digest
+	$(call run_openroad,route,flow/common/route.tcl)
+	$(call stage_done,route)
+
+# Final database, DEF, extracted timing and GDS
+finish: $(STAGE_DIR)/final.gds
+
+$(STAGE_DIR)/finish.digest: $(STAGE_DIR)/route.odb FORCE
+	@$(call stamp,finish,,$(STAGE_DIR)/route.odb $(SDC_FILES) $(RCX_RULES) $(STREAM_GDS) \
+	  $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map flow/common/libraries.tcl flow/common/settings.tcl \
+	  flow/common/finish.tcl flow/common/clock_arrivals.tcl)
+
+$(STAGE_DIR)/final.odb: $(STAGE_DIR)/finish.digest
+	$(call run_openroad,finish,flow/common/finish.tcl)
+	$(call stage_done,finish)
+
+# The technology file's LEF paths count from the DEF's folder, so its run-time copy lives beside the DEF
+$(STAGE_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt | $(STAGE_DIR)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(EXTRA_LEFS) --reference-dir $(@D) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.odb $(STAGE_DIR)/klayout.lyt
+	$(call TIME,gds) $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(STREAM_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
+	@if grep -q '^\[ERROR\]' $(BUILD_DIR)/gds.log; then grep '^\[ERROR\]' $(BUILD_DIR)/gds.log | head; rm -f $@; exit 1; fi
+	@grep -i 'warn' $(BUILD_DIR)/gds.log | head -5 || true
+	$(call stage_done,gds)

@@ -72,3 +72,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so rst_n drives every clear directly and is held high while shifting"
+
+[[allow]]
+what = "unread_input"
+names = ["rec_data[58]", "rec_data[59]", "rec_data[60]", "rec_data[61]", "rec_data[62]", "rec_data[63]"]
+reason = "record bits 63:58 are reserved and ignored by the tile, so the record keeps its 64-bit SRAM word"

@@ -1,0 +1,18 @@
+name,figure,value
+bsc_tile,bench_regen_cycles,256
+bsc_tile,bench_strobe_latency_cycles,11
+bsc_tile,bench_traffic_end_ns,476
+bsc_tile,bench_traffic_start_ns,411
+bsc_tile,cell_area_um2,103787
+bsc_tile,core_area_um2,151495
+bsc_tile,die_area_um2,166054
+bsc_tile,excepted_endpoints,20
+bsc_tile,exceptions,8
+bsc_tile,hold_slack_ns,0.067321
+bsc_tile,max_delays_ns,12
+bsc_tile,period_ns,7.52
+bsc_tile,power_mw,4.35783
+bsc_tile,setup_slack_ns,0.749733
+bsc_tile,synth_cells,8414
+bsc_tile,timed_endpoints,1505
+bsc_tile,wire_length_um,234812

@@ -63,3 +63,12 @@ at the fast corner.
      - 0 (global route)
      - 0 (router and KLayout deck)
      - 103,787
+   * - :doc:`bsc_top_place` (views of the finished tile)
+     - ``bsc_top``
+     - placement
+     - +0.235
+     - 0
+     - -0.99 (SRAM inputs, ideal clocks)
+     - not estimated
+     -
+     - 

@@ -256,3 +256,30 @@ and the planner's third chain landed on a tile's scan input. Both showed as
 in the chain count and the SDC. The hold misses are still the SRAM inputs,
 which wait for the clock tree's early SRAM clock. Congestion was not
 estimated again for this run.
+
+Views of the finished tile
+--------------------------
+
+The top now reads its tile views from the routed tile, whose timing
+models carry the tile's clock tree. With ideal clocks at the top, the
+element-table read path from ``u_core_regs.acc_addr[11]_reg`` through the
+four feeders' read data then missed by 0.13 ns. The selected half is now
+registered next to the response (one more cycle a table read), and the
+worst path is the stall path from ``u_lane_ports.ready_q[2]_reg`` to the
+handover controller's search clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+   * - views of the finished tile
+     - -0.134
+     - -0.13
+     - -1.00
+   * - element read data registered
+     - +0.235
+     - 0
+     - -0.99

@@ -79,7 +79,8 @@ to an unmapped address, to an element table while a pass runs, or while the
 core domain is in reset ends with a two-cycle ERROR response and has no
 effect. Reads of write-only registers return 0, and writes to read-only
 registers are ignored with an OKAY response. IDLE and BUSY transfers get a
-zero-wait OKAY response.
+zero-wait OKAY response. ``hrdata`` is defined only in the last cycle of an
+OKAY read.
 
 Register map
 ------------

@@ -190,7 +190,9 @@ SRAMs over the bus, because the SRAM contents are unknown after power-up.
      - reports while parked, a hold at a known step with latency 2, 5 and 0,
        threshold edges, wrong-beam reports, late reports of other steps, a
        release and a new hold, reports of an earlier search, dwell 1 to 3,
-       skipped strobes during the dwell, spiral wrap
+       skipped strobes during the dwell, spiral wrap, a spiral of 37 steps
+       searched past step 31 and wrapped, a release from ``HOLD`` with
+       ``DWELL`` = 3, and history probes (below)
    * - ``+test=handover``
      - a request while searching (ignored), a request after the engine run
        started (swap one frame later), ARM and reports while a swap is
@@ -201,7 +203,10 @@ SRAMs over the bus, because the SRAM contents are unknown after power-up.
        after a strobe, with attitudes and segments (0 to 3, 16, 17, 30, 31)
        whose epochs differ in every coordinate, saturating segments under
        identity, negated and full-scale attitudes, a GAIN write at offsets
-       5 cycles apart, beam SRAM writes and a read during an engine run
+       5 cycles apart, attitudes that put the rotation sums of one beam
+       just below a rounding step, beam SRAM writes and a read during an
+       engine run, and strobes 16 to 47 cycles after the start of a beam
+       SRAM write that rewrites a word with its own value
    * - ``+test=strobes``
      - register map, read-only and write-only behaviour, unmapped addresses
        and register addresses with one more address bit set, wrong sizes,
@@ -212,11 +217,13 @@ SRAMs over the bus, because the SRAM contents are unknown after power-up.
        cycles after the strobe before (skipped) and 48 to 60 cycles after
        it (pass started), a burst of 32,768 skipped strobes 2 cycles apart
        that sets the top bits of ``SKIPPED`` and ``FRAME``, CLEAR, element
-       table accesses while the link is stopped in a pass
+       table accesses while the link is stopped in a pass, and element
+       table reads while one or all readies are low between passes
    * - ``+test=reset_core``
      - ``rst_n`` in mid-pass, shortly after a strobe, during a stall, and in
        each of 12 ``hclk`` cycles of an upper-half write and of an ARM
-       write, after an even and an odd number of accesses
+       write, after an even and an odd number of accesses, then ``rst_n``
+       while registers hold ones (see below)
    * - ``+test=reset_fabric``
      - the same with ``hresetn``
    * - ``+test=reset_both``
@@ -234,6 +241,61 @@ core reset), and a further ARM must move it by exactly one. An upper-half write 
 the staged lower half cleared by ``rst_n`` and kept by ``hresetn``, and the
 first entry must not be rewritten later. All registers are read back after
 every reset.
+
+History probes
+~~~~~~~~~~~~~~
+
+A stuck bit in one history entry shows only when a report that is used
+measures that entry. The end of ``+test=acquisition`` holds the search at
+step 21 in search 5, and then at step 42 in search 10, for 9 frames, so that
+all eight entries hold the held step. Without a strobe in between, it then
+sets ``LATENCY`` to each value from 0 to 7 and sends a failing report, which
+must release the hold, and a passing report, which must hold the same step
+again. Each report measures a different entry, and the steps and search
+numbers are bit complements, so each bit of the search number and of step
+bits 0 to 5 is seen at both values in every entry. Step bit 6 is seen only
+at 0 and the beam bit only at 1, because the loaded part of the spiral
+table ends at step 47 and this run searches on beam B only.
+
+Core resets while registers hold ones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The simulator starts every register at 0, so a register that has lost its
+reset shows only if it holds a 1 when ``rst_n`` falls. The end of
+``+test=reset_core`` therefore resets the core at these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset falls
+     - registers that hold ones
+   * - in the first and in the second cycle after the commit edge, with
+       ready high
+     - ``pass_start``, then ``bc_load``
+   * - the same, with every ready low from that cycle until after the
+       reset
+     - ``pass_start`` or ``bc_load``, held by the stall
+   * - in the second cycle after the commit of a swap to beam B
+     - the serving beam, beam B's offset register, ``bc_load``
+   * - in mid-pass, after beam B serves and beam A has searched for 12
+       frames at dwell 2
+     - both offset registers, the serving beam, every history entry (active,
+       beam A, the current search number), the last sent entry
+
+After each of these resets the lane checker requires the lanes to stay idle
+until the next strobe, even when the readies rise only after the reset, and
+every register, ``STATUS`` and ``EPOCH_A``/``EPOCH_B`` included, must read its
+reset value. The first pass must carry the reset roles and offsets. After a
+swap the first pass comes before any ARM, so that beam B is parked and its
+offset register reaches the epoch. The history is probed with ARM writes up
+to the search number that was current before the reset, and then on to 0
+after 16 ARM writes. At each of the two search numbers a passing report for
+each beam is sent at every ``LATENCY`` from 0 to 7, so that it measures each
+of the eight entries once. Every entry and the last sent entry must read as
+inactive, so the search must still be at step 0 in ``SEARCH``. After a
+search on beam A the probe comes before the first strobe, and one more pair
+of reports at ``LATENCY`` = 0 follows a strobe with ``ENABLE`` clear, which
+writes the last sent entry into the history. Two normal passes follow.
 
 .. list-table:: Cases and runs
    :header-rows: 1
@@ -256,6 +318,8 @@ every reset.
      - workload, and every run whose passes share an epoch with it
    * - dwell, spiral wrap, history, report latency, threshold bits
      - acquisition, workload
+   * - steps above 31, dwell count after a release, history entry bits
+     - acquisition
    * - hold, release, late reports, earlier search
      - acquisition
    * - handover request before and after the engine run, swap
@@ -264,10 +328,14 @@ every reset.
      - shadow
    * - register map and bus errors
      - strobes, and register read-backs in every run
-   * - element table access during a pass
+   * - element table access during a pass, or with the link stopped
+       between passes
      - strobes
    * - core, fabric and combined resets
      - reset_core, reset_fabric, reset_both
+   * - core reset with ones in pass start, broadcast load, offsets, roles
+       and history
+     - reset_core
 
 Running the bench
 -----------------
@@ -298,7 +366,7 @@ Mutation check
 
 The sign-off mutation check (``signoff run signoff/bsc_top.toml --only
 mutants,coverage``) runs every bench run against single-bit mutants of the
-RTL. Three kinds of mutant need a directed test, and the bench has one for
+RTL. These kinds of mutant need a directed test, and the bench has one for
 each:
 
 * A fault in the carry-save tree changes the phase only near a rounding
@@ -309,29 +377,68 @@ each:
 * An epoch-ready signal raised before the run has ended, or after it,
   shows only when a strobe follows a skipped one at a gap close to the run
   length. The exact-gap strobes in ``+test=strobes`` cover both sides.
+* A register that has lost its reset shows only when it holds a 1 as
+  ``rst_n`` falls. The resets at the end of ``+test=reset_core`` are placed
+  where ``pass_start``, ``bc_load``, the offset registers, the serving beam
+  and every history entry hold ones.
+* ``step`` bit 5 needs a spiral longer than 32 steps, the dwell count
+  after a release needs ``DWELL`` above 1, and a stuck history bit needs a
+  used report on that entry. All three are in ``+test=acquisition``.
+* A fault in the rotation sum that moves it by one unit changes u or v only
+  at a rounding step. ``+test=shadow`` solves for attitude rows that put
+  both sums of one beam one unit below the step (2^14 - 1 modulo 2^15),
+  with an even first product, for each beam.
+* An engine run requested in the two cycles in which the host holds a beam
+  SRAM must wait and then run. The strobes after the start of a beam SRAM
+  write in ``+test=shadow`` are spread over 32 cycles to meet that window.
+* A feeder's capture gate is held shut by a stall even between passes, and
+  only a host read opens it then. ``+test=strobes`` reads every element
+  table while a ready is low and no pass runs.
 
-These mutants survive the bench, with seeds 1 to 4 and 6:
+These mutants survived the bench with seeds 1 to 5, in ``bsc_top`` and in
+``bsc_tile``:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - reason
-   * - a reset synchronizer stage, or ``pass_start``, ``bc_load``,
-       ``off_a_v`` or a history entry, never reset
-     - The simulator powers up every register at 0, so a lost reset shows
-       only when the register holds a 1 as the reset falls. The reset runs
-       never reset the core in the cycle after a commit or after a swap.
+   * - ``bc_load`` never reset, or inverted
+     - The tiles then load the broadcast register once more, which after a
+       reset holds its reset values. Every pass loads its own epoch two edges
+       before its first record, so no lane word changes.
+   * - the output stage of a reset synchronizer never reset (a tile's, or
+       that of ``hresetn`` in the ``clk`` domain), or its first stage never
+       reset or stuck at 1
+     - The reset then asserts one ``clk`` edge late or releases one edge
+       early. In that cycle the lanes are held low by the top's own reset
+       and no bus request can arrive, so no port changes.
+   * - the first stage of the request synchronizer in ``core_regs`` never
+       reset
+     - During a reset it loads the request toggle, which the slave holds at
+       0 while either reset is seen, so it leaves the reset at 0.
+   * - bit 5 of the lane 0 word counter inverted
+     - The counter then runs through another order of values, but it still
+       reaches the end value every 256 words, and every pass ends at its
+       256th word or is cut by a reset, which clears the counter.
    * - ``rst_n_in`` stuck in ``reset_sync``
      - the input is used only in ``test_mode``, which the bench holds low
-   * - ``bc_load`` inverted
-     - the tiles reload an unchanged epoch, which changes no output
-   * - a clock gate's test input stuck at 1 (``hrdata`` register)
-     - ``hrdata`` between accesses is not checked
-   * - ``step_next`` bit 5, ``dwell_next`` bit 3 while a swap is armed,
-       and the dwell count after a release from ``HOLD``
-     - no run searches past step 31, counts 8 or more passes at one step
-       with a swap armed, or releases a hold with ``DWELL`` above 1
-   * - ``snap_entry`` bit 0 stuck at 1, the offset gate one phase late, and
-       ``host_we`` stuck in the read enable of one feeder
-     - not yet analysed
+   * - ``test_mode`` stuck at 1 in the tile's ``reset_sync``
+     - The tile's reset then follows ``rst_n`` without the synchronizer and
+       releases two edges before the top's, while no record reaches the
+       tile.
+   * - the test input of the ``hrdata`` clock gate stuck at 1
+     - ``hrdata`` then loads ``ack_rdata`` in every ``hclk`` cycle. The
+       core changes ``ack_rdata`` only with its acknowledge toggle, and the
+       slave loads ``hrdata`` at the edge that ends the wait, so every OKAY
+       read returns the same data. Only ``hrdata`` outside the data phase of
+       a read differs, and neither AHB-Lite nor the interface defines it
+       there.
+   * - ``dwell_next`` bit 3 in the cycle that a handover request is taken
+     - The dwell count is not used in ``HOLD`` or while a swap is armed, and
+       ARM or a release clears it before the search counts again.
+   * - the offset gate of beam A one phase late (phase 15)
+     - The spiral word is captured in phase 14 and held to the end of the
+       beam, the offset registers change only at a commit, which needs an
+       idle engine, and the offset is first used in phase 18. The engine
+       result is therefore the same.

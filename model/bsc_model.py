@@ -67,17 +67,22 @@ def lane_word(record, epoch):
 
 # pointing engine
 
-def point(beam_words, segment, rows, frame, offset):
+def direction(beam_words, segment, frame):
+    """The direction (dx, dy, dz) of one segment for one frame."""
     base = 4 * segment
     start = beam_words[base + 3] & MASK16
     t = min(4095, (frame - start) % 65536)
-    direction = []
+    result = []
     for component in range(3):
         word = beam_words[base + component]
         c0, c1, c2 = signed16(word), signed16(word >> 16), signed16(word >> 32)
         a = sat16(c1 + ((c2 * t) >> 12))
-        direction.append(sat16(c0 + ((a * t) >> 12)))
-    dx, dy, dz = direction
+        result.append(sat16(c0 + ((a * t) >> 12)))
+    return tuple(result)
+
+
+def point(beam_words, segment, rows, frame, offset):
+    dx, dy, dz = direction(beam_words, segment, frame)
     r00, r01, r02, r10, r11, r12 = rows
     u = sat16(sat16((r00 * dx + r01 * dy + r02 * dz + (1 << 14)) >> 15) + offset[0])
     v = sat16(sat16((r10 * dx + r11 * dy + r12 * dz + (1 << 14)) >> 15) + offset[1])

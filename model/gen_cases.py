@@ -761,6 +761,66 @@ def acquisition(tables):
     assert s.model.state == m.HOLD
     s.check_all()
     s.read_epochs()
+
+    s.say("long spiral")
+    s.configure(dwell=1, spiral=37, latency=2, threshold=0x80)
+    s.write(m.CTRL, m.CTRL_ENABLE | m.CTRL_ARM)
+    steps = []
+    for number in range(42):
+        s.frame()
+        steps.append(s.model.step)
+        if s.model.step >= 30 or s.model.step < 2 or number % 4 == 0:
+            s.check(m.STATUS)
+        if s.model.step in (31, 32, 33, 36):
+            s.read_epochs()
+    assert 36 in steps and steps[-1] < 8
+
+    s.say("release dwell")
+    s.configure(dwell=3, spiral=16, latency=2, threshold=0x80)
+    s.write(m.CTRL, m.CTRL_ENABLE | m.CTRL_ARM)
+    assert report_frames(s, 30, lambda e: 0xFF if e.step == 4 else 0x00, stop=lambda c: c.state == m.HOLD)
+    assert report_frames(s, 6, lambda e: 0x00, stop=lambda c: c.state == m.SEARCH)
+    assert s.model.step == 5
+    steps = []
+    for _ in range(8):
+        s.frame()
+        s.check(m.STATUS)
+        steps.append(s.model.step)
+    # the first pass still carries the held step, then three passes count at each step
+    assert steps[:7] == [5, 5, 5, 6, 6, 6, 7]
+    s.check_all()
+
+    # Fill every history entry with one held step, then release and hold again through each
+    # entry in turn. The steps and search numbers are complements, so that every bit of each
+    # entry takes both values.
+    s.say("history bits")
+    s.configure(dwell=1, spiral=48, latency=0, threshold=0x80)
+    for held, search in ((21, 5), (42, 10)):
+        for _ in range((search - s.model.search) % 16 or 16):
+            s.write(m.CTRL, m.CTRL_ENABLE | m.CTRL_ARM)
+        for _ in range(60):
+            if s.model.step == held:
+                break
+            s.frame()
+        s.frame()
+        s.report(1, 0xFF)
+        assert s.model.state == m.HOLD and s.model.step == held
+        for _ in range(9):
+            s.frame()
+        assert all(entry == m.Entry(True, search, held, 1) for entry in s.model.history)
+        s.check(m.STATUS)
+        for latency in range(8):
+            s.configure(dwell=1, spiral=48, latency=latency, threshold=0x80)
+            s.report(1, 0x00)
+            assert s.model.state == m.SEARCH and s.model.step == held + 1
+            s.check(m.STATUS)
+            s.report(1, 0xFF)
+            assert s.model.state == m.HOLD and s.model.step == held
+            s.check(m.STATUS)
+        s.configure(dwell=1, spiral=48, latency=0, threshold=0x80)
+    s.frame()
+    s.read_epochs()
+    s.check_all()
     s.end()
     return s
 
@@ -861,6 +921,37 @@ def distinct_attitude(s, rng, extreme=False):
     return words, seg
 
 
+def rounding_attitude(beam_words, frame, rng):
+    """Attitude rows that put both rotation sums of one beam one unit below a rounding step.
+
+    The first product of each row is even, so a sum that is one unit too high, from a fault in
+    the first partial sum, moves u or v by one."""
+    target = (1 << 14) - 1
+    for seg in rng.sample(range(SEGMENTS_LOADED), SEGMENTS_LOADED):
+        dx, dy, dz = m.direction(beam_words, seg, frame)
+        if dz % 2 == 0:
+            continue
+        rows = []
+        for _ in range(2):
+            for _ in range(100):
+                first = 2 * rng.randint(-16384, 16383)
+                second = rng.randint(-32768, 32767)
+                # solve third * dz = target - first * dx - second * dy, mod 2^15
+                third = (target - first * dx - second * dy) * pow(dz, -1, 1 << 15) % (1 << 15)
+                third -= rng.randrange(2) << 15
+                total = first * dx + second * dy + third * dz
+                # keep both results clear of saturation
+                low, high = ((value + (1 << 14)) >> 15 for value in (total, total + 1))
+                if -32768 <= low and high < 32767:
+                    assert high == low + 1
+                    rows.append((first, second, third))
+                    break
+        if len(rows) == 2:
+            q = [value & 0xFFFF for value in rows[0] + rows[1]]
+            return [q[0] | q[1] << 16, q[2] | q[3] << 16, q[4] | q[5] << 16], seg | seg << 8
+    raise RuntimeError("no rounding attitude")
+
+
 def shadow(tables):
     s = Script("shadow", tables, seed=5)
     s.setup()
@@ -923,6 +1014,28 @@ def shadow(tables):
     s.wait(3)
     s.read(m.beam_addr(1, 129, 1), s.beams[1][129] >> 32, bound=100)
     s.wait_idle(20)
+
+    s.say("row rounding")
+    for beam in range(2):
+        s.quiet()
+        words, seg = rounding_attitude(s.model.beams[beam], (s.model.frame + 2) & 0xFFFF, rng)
+        s.attitude(words, seg)
+        s.frame()
+        s.frame()
+        s.read_epochs()
+
+    # A run requested while the host holds a beam SRAM must wait for it and still run. The
+    # rewritten word keeps its value, so the epoch does not depend on the order.
+    s.say("run in write")
+    for offset in range(16, 48):
+        s.quiet()
+        s.strobe(later=offset)
+        entry = 128 + offset % SPIRAL_LOADED
+        s.set_beam(offset // 2 % 2, entry, s.beams[offset // 2 % 2][entry])
+        s.wait(offset + 2)
+        s.wait_idle(20)
+        s.quiet()
+        s.frame()
     s.check_all()
     s.end()
     return s
@@ -1068,6 +1181,16 @@ def strobes(tables):
     s.set_copy(3, 40, high << 32 | staged)
     for quad, entry in ((3, 40), (0, 3), (1, 4), (2, 5), (3, 6)):
         s.check_elem(quad, entry)
+
+    # A stopped link between passes holds the capture gates shut, so host reads must open them.
+    s.say("idle stopped")
+    for lanes in (0x4, 0xF):
+        s.ready(lanes, 0)
+        s.wait(5)
+        for quad in range(4):
+            for entry in (quad * 61 + 7, 255 - quad * 17):
+                s.check_elem(quad, entry)
+        s.ready(lanes, 1)
     s.frame()
     s.check_all()
     s.end()
@@ -1231,8 +1354,115 @@ def reset_run(tables, kind, name, seed):
     if kind == 3:
         random_traffic(s, rng)
     s.check_all()
+    if kind == 1:
+        held_resets(s, configure)
     s.end()
     return s
+
+
+def hold_at(s, step):
+    """Reports that pass only on one step, until the search holds there."""
+    assert report_frames(s, 30, lambda e: 0xFF if e.step == step else 0x00, status=False,
+                         stop=lambda c: c.state == m.HOLD)
+    assert s.model.step == step
+
+
+def swap_now(s):
+    """A request in HOLD, then frames up to the strobe that commits the swap."""
+    s.request()
+    for _ in range(3):
+        serving = s.model.serving
+        s.strobe()
+        if s.model.serving != serving:
+            return
+        s.wait_idle(20)
+    raise RuntimeError(f"{s.name}: no swap")
+
+
+def check_cleared(s, stale_search, parked):
+    """After a core reset, no offset, role or history entry from before it may act.
+
+    With parked set, the first pass comes before any ARM, so both offset registers reach the
+    epoch. Otherwise the history is probed before any strobe, when every entry still holds its
+    reset value, and then once more after a strobe with ENABLE low."""
+    s.check_all()
+    s.configure(dwell=2, spiral=16, latency=0, threshold=0x70)
+    s.write(m.GAIN, 0x5A | 0xA5 << 8)
+    enable = m.CTRL_ENABLE if parked else 0
+    if parked:
+        s.enable()
+        s.frame()
+        s.read_epochs()
+        s.check(m.STATUS)
+    for _ in range(16):
+        s.write(m.CTRL, enable | m.CTRL_ARM)
+        if s.model.search not in (stale_search, 0):
+            continue
+        # every report measures an entry that must read as inactive
+        for latency in range(8):
+            s.configure(dwell=2, spiral=16, latency=latency, threshold=0x70)
+            for beam in range(2):
+                s.report(beam, 0xFF)
+        if not parked and s.model.search == stale_search:
+            s.strobe()
+            s.wait(60)
+            s.configure(dwell=2, spiral=16, latency=0, threshold=0x70)
+            for beam in range(2):
+                s.report(beam, 0xFF)
+        assert s.model.state == m.SEARCH
+        s.check(m.STATUS)
+    if not parked:
+        s.enable()
+    s.frame()
+    s.read_epochs()
+    s.frame()
+    s.read_epochs()
+    s.check_all()
+
+
+def held_resets(s, configure):
+    """Core resets while registers without a visible reset value hold ones."""
+    s.say("after commit")
+    for delay in (1, 2):
+        for stalled in (False, True):
+            s.quiet()
+            s.strobe()
+            s.wait(delay)
+            # a stall from the edge after the commit keeps pass_start or bc_load high
+            if stalled:
+                s.ready(0xF, 0)
+                s.wait(10)
+            s.reset(1)
+            s.ready(0xF, 1)
+            s.check_all()
+            configure()
+            s.frame()
+            s.read_epochs()
+
+    s.say("after swap")
+    hold_at(s, 3)
+    swap_now(s)
+    assert s.model.serving == 1 and s.model.offsets[1] != (0, 0)
+    stale = s.model.search
+    s.wait(2)
+    s.reset(1)
+    check_cleared(s, stale, parked=True)
+
+    s.say("after search")
+    configure()
+    hold_at(s, 5)
+    swap_now(s)
+    s.wait_idle(20)
+    s.write(m.CTRL, m.CTRL_ENABLE | m.CTRL_ARM)
+    for _ in range(12):
+        s.frame()
+    assert s.model.serving == 1 and s.model.step > 2 and s.model.offsets[0] != (0, 0)
+    assert all(entry.active and entry.beam == 0 for entry in s.model.history)
+    stale = s.model.search
+    s.strobe()
+    s.wait_word(100)
+    s.reset(1)
+    check_cleared(s, stale, parked=False)
 
 
 def random_traffic(s, rng, rounds=6):

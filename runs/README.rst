@@ -72,3 +72,12 @@ at the fast corner.
      - not estimated
      -
      - 
+   * - :doc:`bsc_top_cts_grt` (first pass, stopped)
+     - ``bsc_top``
+     - global route, not converged
+     - -1.00 (after the tree)
+     -
+     - -1.19
+     - not cleared after 1,368 s
+     -
+     -

@@ -41,7 +41,7 @@ details.
 | core clock skew | 0.6 ns across the hierarchy | tile alone: 0.115 ns, 1.65 ns insertion; across the hierarchy not run | sign-off of the tile |
 | static IR drop | 1.5% a level, 3% in all | tile: 0.075% fed over its own Metal4 pins; top not run | sign-off of the tile |
 | power | | tile: 4.36 mW in the workload run | sign-off of the tile |
-| port budgets | lanes 4.9 ns, modem 3.4 ns, AHB 8 ns | in the SDC; signed off at the tile; `signoff run --early` passes at the top | CI |
+| port budgets | lanes 4.9 ns, modem 3.4 ns, AHB 8 ns | in the top's SDC; `signoff run --early` passes at the top; the tile's own budgets pass at its sign-off | CI; sign-off of the tile |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF OPEN, every failing check listed in signoff/pending | |
 
 ## Layout of the repository

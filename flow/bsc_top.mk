@@ -4,7 +4,7 @@ LEVELS += bsc_top
 
 bsc_top_DESIGN = design.json
 bsc_top_TOP = bsc_top
-bsc_top_SDC = constraints/bsc_top/func.sdc
+bsc_top_SDC = constraints/bsc_top/flow.sdc
 bsc_top_FLOORPLAN_TCL = flow/bsc_top/floorplan.tcl
 bsc_top_PINS_TCL = flow/bsc_top/pins.tcl
 bsc_top_PDN_TCL = flow/bsc_top/pdn.tcl
@@ -26,7 +26,9 @@ SRAM_FAST_LIB = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 # Tile views, written from the tile's finished database
 # TILE_VIEWS can point at another folder that holds bsc_tile.lef and bsc_tile_{slow,fast,typ}.lib.
 TILE_DB = build/bsc_tile/final.odb
+TILE_SPEF = build/bsc_tile/final.spef
 TILE_VIEWS ?= build/bsc_top/tile
+export TILE_VIEWS
 TILE_LEF = $(TILE_VIEWS)/bsc_tile.lef
 TILE_LIBS = $(foreach corner,slow fast typ,$(TILE_VIEWS)/bsc_tile_$(corner).lib)
 TILE_TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -60,7 +62,7 @@ build/bsc_top/tile/bsc_tile.lef: $(TILE_DB) flow/bsc_top/tile_views.tcl
 # Timing models of the tile, one corner a session
 build/bsc_top/tile/bsc_tile_%.lib: $(TILE_DB) flow/bsc_top/tile_views.tcl constraints/bsc_tile/func.sdc
 	mkdir -p $(@D)
-	TILE_DB=$(TILE_DB) VIEW=$* OUT=$@ THREADS=$(THREADS) SDC=constraints/bsc_tile/func.sdc \
+	TILE_DB=$(TILE_DB) TILE_SPEF=$(TILE_SPEF) VIEW=$* OUT=$@ THREADS=$(THREADS) SDC=constraints/bsc_tile/func.sdc \
 	  SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) TYP_LIB=$(TILE_TYP_LIB) SET_RC_TCL=$(SET_RC_TCL) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/bsc_top/tile_views.tcl > $(@D)/timing_$*.log 2>&1 \
 	  || { tail -20 $(@D)/timing_$*.log; exit 1; }

@@ -23,7 +23,8 @@ cts: $(STAGE_DIR)/cts.odb
 
 $(STAGE_DIR)/cts.digest: $(STAGE_DIR)/place.odb FORCE
 	@$(call stamp,cts,$(DONT_USE),$(STAGE_DIR)/place.odb $(SDC_FILES) /opt/signoff/sdc.tcl \
-	  flow/common/libraries.tcl flow/common/settings.tcl flow/common/cts.tcl flow/common/clock_arrivals.tcl $(CTS_TCL))
+	  $(EXTRA_SLOW_LIBS) $(EXTRA_FAST_LIBS) flow/common/libraries.tcl flow/common/settings.tcl flow/common/cts.tcl \
+	  flow/common/clock_arrivals.tcl $(CTS_TCL))
 
 $(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.digest
 	$(call run_openroad,cts,flow/common/cts.tcl)

@@ -56,7 +56,7 @@ proc check_near {what value target tolerance} {
 
 # Outline derived from the blocks and the recorded strips
 set plan {}
-foreach name {west_strip east_strip channel feeder_strip engine_strip halo} {
+foreach name {west_strip east_strip channel feeder_strip north_feeder_strip engine_strip halo} {
   set property [odb::dbDoubleProperty_find $block floorplan_${name}_um]
   if {$property eq "NULL"} {
     fail "the database does not record floorplan_${name}_um"
@@ -77,7 +77,7 @@ set sram_width [um [[$sram getMaster] getWidth]]
 set sram_height [um [[$sram getMaster] getHeight]]
 set width [expr {[dict get $plan west_strip] + 2 * max($tile_width, $sram_width) + [dict get $plan channel] + [dict get $plan east_strip]}]
 set height [expr {3 * $sram_height + 2 * $tile_height + [dict get $plan channel] \
-                  + 2 * [dict get $plan feeder_strip] + [dict get $plan engine_strip]}]
+                  + [dict get $plan feeder_strip] + [dict get $plan north_feeder_strip] + [dict get $plan engine_strip]}]
 check_near "core width from blocks and strips (um)" [um [$core dx]] $width 0.5
 check_near "core height from SRAMs, tiles and strips (um)" [um [$core dy]] $height 3.8
 

@@ -30,13 +30,16 @@ set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 #   west         handover_ctrl at the north, modem and bus pins     150 um
 #   east         lane pins                                           40 um
 #   engine       pointing_engine, beam SRAM capture registers       100 um
-#   feeder (2)   two feeders, lane 0 or 3, host write data           50 um
+#   feeder (2)   two feeders, lane 0 or 3, host write data     80 north, 50 south
 #   channel      broadcast, stall and clock wires, repeaters          50 um
 #
 # About 290 nets join the engine strip to the west pocket across the north SRAM row, and over an SRAM they
 # have no vertical layer. The west strip is their way round: at 60 um global routing overflowed there.
 #
-# This gives a die of about 1829 x 1297 um. The margins keep the pins off the core, and the core starts on
+# The north feeder strip also carries the host's write and read data of element SRAM 1 and tile 0's lane
+# words across to the east, and at 50 um global routing overflowed along tile 0's north edge.
+#
+# This gives a die of about 1829 x 1327 um. The margins keep the pins off the core, and the core starts on
 # the site and row grid.
 set site_width 0.48
 set row_height 3.78
@@ -46,12 +49,13 @@ set west_strip 150.0
 set east_strip 40.0
 set channel 50.0
 set feeder_strip 50.0
+set north_feeder_strip 80.0
 set engine_strip 100.0
 
 set array_width [expr {2 * max($tile_width, $sram_width) + $channel}]
 set core_width [expr {$west_strip + $array_width + $east_strip}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {3 * $sram_height + 2 * $tile_height + $channel + 2 * $feeder_strip + $engine_strip}]
+set core_height [expr {3 * $sram_height + 2 * $tile_height + $channel + $feeder_strip + $north_feeder_strip + $engine_strip}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -93,7 +97,7 @@ place_block u_tile3 $tile_master $west_column $south_row MX
 # Place the element SRAMs over and under their tiles, pins towards the tiles
 set sram_west [expr {$axis - $channel / 2 - $sram_width}]
 set sram_east [expr {$axis + $channel / 2}]
-set elem_north [expr {$north_row + $tile_height + $feeder_strip}]
+set elem_north [expr {$north_row + $tile_height + $north_feeder_strip}]
 place_block {u_elem0[./]u_mem} $sram_master $sram_west $elem_north R0
 place_block {u_elem1[./]u_mem} $sram_master $sram_east $elem_north R0
 place_block {u_elem2[./]u_mem} $sram_master $sram_east $margin_y MX
@@ -146,6 +150,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Record the plan for the floorplan check
 foreach {name value} [list west_strip $west_strip east_strip $east_strip channel $channel \
-                        feeder_strip $feeder_strip engine_strip $engine_strip halo $halo] {
+                        feeder_strip $feeder_strip north_feeder_strip $north_feeder_strip engine_strip $engine_strip \
+                        halo $halo] {
   odb::dbDoubleProperty_create $block floorplan_${name}_um $value
 }

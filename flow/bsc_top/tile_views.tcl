@@ -45,18 +45,20 @@ switch $::env(VIEW) {
   default { error "tile_views: unknown view $::env(VIEW)" }
 }
 
-# Read the tile's constraints without its port drivers
-# write_timing_model counts the clock port's driving cell into every arc, which the top's own drivers
-# would count again, so set_driving_cell is made a no-op while the tile's SDC is read.
+# Read the tile's extracted wires
+read_spef $::env(TILE_SPEF)
+
+# Read the tile's constraints against its built tree, without its port drivers
+# The arcs then carry the tile's own clock insertion delay, as the top's tree expects. write_timing_model
+# counts the clock port's driving cell into every arc, which the top's own drivers would count again, so
+# set_driving_cell is made a no-op while the tile's SDC is read.
+set ::clock_tree_built 1
 rename set_driving_cell tile_views_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename tile_views_set_driving_cell set_driving_cell
-
-# Estimate the wires from the placement
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # Write the model
 write_timing_model -library_name bsc_tile_$::env(VIEW) -cell_name bsc_tile $::env(OUT)

@@ -15,7 +15,11 @@ if {$::env(CTS_TCL) ne ""} {
 }
 
 # Build the tree
+# A level can split its clock into branches first, and name the nets that the tree builder buffers.
 repair_clock_inverters
+if {[info procs prepare_clock_tree] ne ""} {
+  prepare_clock_tree
+}
 set cts_args [list -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance -repair_clock_nets]
 if {[info exists cts_branch_distance]} {
@@ -27,12 +31,23 @@ if {[info exists cts_buffers]} {
 if {[info exists cts_dummy_loads] && !$cts_dummy_loads} {
   lappend cts_args -dont_use_dummy_load
 }
+if {[info exists cts_nets]} {
+  lappend cts_args -clk_nets $cts_nets
+}
 clock_tree_synthesis {*}$cts_args
 set_propagated_clock [all_clocks]
 
 # Legalize the tree buffers
 global_connect
 detailed_placement
+
+# Set the level's branch offsets
+if {[info procs balance_clock_tree] ne ""} {
+  balance_clock_tree
+  global_connect
+  detailed_placement
+  fix_clock_tree
+}
 
 # Time the ports against the built tree
 # The SDC takes its port budgets from the mean register arrival once ::clock_tree_built is set, so it is read again.

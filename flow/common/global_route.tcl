@@ -11,6 +11,7 @@ set setup_margin 0.0
 set hold_margin 0.05
 set antenna_iterations 5
 set slack_floor -0.1
+set layer_adjustments {}
 if {$::env(ROUTE_TCL) ne ""} {
   source $::env(ROUTE_TCL)
 }
@@ -31,7 +32,15 @@ foreach layer [$tech getLayers] {
   } elseif {$level == 3 && $top_level >= 5} {
     set adjustment 0.5
   }
+  if {[dict exists $layer_adjustments [$layer getName]]} {
+    set adjustment [dict get $layer_adjustments [$layer getName]]
+  }
   set_global_routing_layer_adjustment [$layer getName] $adjustment
+}
+
+# Protect the level's block pins with diodes
+if {[info procs protect_block_pins] ne ""} {
+  protect_block_pins
 }
 
 # Route globally

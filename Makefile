@@ -70,6 +70,8 @@ help:
 	@echo "  make check LEVEL=name     hold the placed database (or DATABASE=file) to the floorplan targets"
 	@echo "  make early LEVEL=name     signoff's early checks on the placed database"
 	@echo "  make clean LEVEL=name     remove the level's build folder"
+	@echo "  make signoff              both levels to GDS, their signoff runs and the project's own checks"
+	@echo "  make name-handoff         GDS, netlist, DEF, SPEF, SDC, abstract and timing models of a level"
 	@echo "  LANES=1                   tile test build at one weight datapath, in build/NAME-lanes1"
 	@echo
 	@echo "Each stage writes build/LEVEL/STAGE.odb (synthesis: synth.v) with its log, reports and"
@@ -165,6 +167,11 @@ check-stage: $(BUILD_DIR)/place.odb
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Both levels from the sources to GDS, each level's signoff run and the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
 
 # Run a Tcl script of your own in OpenROAD with the level's settings, e.g. to read its reports
 .PHONY: openroad-script

@@ -67,7 +67,7 @@ Top-level ports
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - in, out
      - shift mode
-     - scan chains
+     - scan chains; ``scan_out`` is undefined in functional mode
 
 AHB-Lite access
 ---------------

@@ -35,9 +35,12 @@ signoff_step() {
   [ $status -eq 0 ] && grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log.out"
 }
 
-# Bench, mutants and design at the top; the tile is tested where it stands
-step top-function signoff_step "$out/top-function" signoff/bsc_top.toml --only lock,design,bench,mutants --out "$out/signoff-top"
-step tile-function signoff_step "$out/tile-function" signoff/bsc_tile.toml --only lock,design,bench --out "$out/signoff-tile"
+# Bench, mutants, coverage and design at the top; the tile is tested where it stands
+step top-function signoff_step "$out/top-function" signoff/bsc_top.toml --only lock,design,bench,mutants,coverage --out "$out/signoff-top"
+step tile-function signoff_step "$out/tile-function" signoff/bsc_tile.toml --only lock,design,bench,coverage --out "$out/signoff-tile"
+
+# No control output of the top unknown after reset, in a four-state simulation of the RTL
+step reset-x make reset-x
 
 # The bench at one weight datapath a tile
 step bench-lanes1 tb/run_bench.sh --lanes 1 --out "$out/bench"

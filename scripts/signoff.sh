@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Sign-off of both levels
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+out=build/signoff
+mkdir -p "$out"
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count its outcome
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -n 15 "$out/$name.log" | sed 's/^/   | /'
+    echo "   FAIL $name ($((SECONDS - start)) s); log in $out/$name.log"
+  fi
+}
+
+# Build each level to GDS and run its sign-off
+step tile-build make bsc_tile-finish THREADS="$threads"
+step tile-signoff bash -c "signoff run signoff/bsc_tile.toml --out $out/bsc_tile | tee $out/bsc_tile.out; grep -q '^SIGNOFF PASS' $out/bsc_tile.out"
+step top-build make bsc_top-finish THREADS="$threads"
+step top-signoff bash -c "signoff run signoff/bsc_top.toml --out $out/bsc_top | tee $out/bsc_top.out; grep -q '^SIGNOFF PASS' $out/bsc_top.out"
+
+# The project's own checks on the final databases and netlists
+step tile-scan-flush make scan-flush LEVEL=bsc_tile
+step top-scan-flush make scan-flush LEVEL=bsc_top
+step reset-x make reset-x
+step reset-x-netlist make reset-x RESET_X_NETLIST=build/bsc_top/final.v RESET_X_OPTIONS=--scan-out-as-data
+step flat-timing make flat-timing
+step clock-skew make clock-skew
+step tile-outline make check LEVEL=bsc_tile DATABASE=build/bsc_tile/final.odb
+step top-floorplan make check LEVEL=bsc_top DATABASE=build/bsc_top/final.odb
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -388,8 +388,9 @@ two.
 Flow control and the stall
 --------------------------
 
-Each ready is registered at the east edge. ``stall`` is the OR of the four
-inverted registered readies. It holds, in the same cycle, every feeder, every
+The four readies are sampled at the east edge into one register,
+``stall_q``, which is set when any ready is low and drives ``stall``
+directly. It is set during reset. ``stall`` holds, in the same cycle, every feeder, every
 tile pipeline register through its clock gate, the element SRAMs' ``A_MEN``,
 the pending strobe, the commit and the broadcast register.
 
@@ -515,7 +516,9 @@ reset falls in.
      - ``scan_en`` = 1, ``test_mode`` = 1
 
 Full scan covers every flip-flop of both levels. Chains never mix clock
-domains and never end on the first stage of a synchronizer. Every register
+domains and never end on the first stage of a synchronizer. A chain can end
+on a flip-flop without a reset, so ``scan_out`` is defined only in shift
+mode and carries no meaning in functional mode. Every register
 bank with an enable is behind a ``clock_gate``, a wrapper around
 ``sg13g2_slgcp_1`` whose test input is ``scan_en``.
 

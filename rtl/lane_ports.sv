@@ -19,15 +19,17 @@ module lane_ports (
   output logic             pass_done
 );
 
-  // register the readies
-  logic [3:0] ready_q;
+  // register the stall
+  // The readies are combined ahead of the register, so that stall leaves a flip-flop directly on its long
+  // way to the tiles, the feeders and the SRAM enables.
+  logic stall_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) ready_q <= '0;
-    else        ready_q <= lane_ready;
+    if (!rst_n) stall_q <= 1'b1;
+    else        stall_q <= ~&lane_ready;
   end
 
-  assign stall = |(~ready_q);
+  assign stall = stall_q;
 
   // load the port registers every cycle
   always_ff @(posedge clk or negedge rst_n) begin

@@ -436,7 +436,12 @@ takes about 5.3 ns. Each SRAM's clock is therefore placed 1.0 ns ahead of the
 registers that launch into it and capture from it, as an offset built into
 the clock tree. The offset gives about 0.3 ns of hold slack on the inputs
 and 2.4 ns of setup slack on the read path. SRAM clock pins are held to this
-offset and left out of the 0.6 ns register skew figure.
+offset at the slow corner, within 0.15 ns, measured against the mean clock
+arrival of the registers of both levels, and are left out of the 0.6 ns
+register skew figure. The offset is built from cell delays, so at the fast
+corner it shrinks with them to about 0.45 ns, where the SRAMs also need
+about half the hold time. Fast-corner hold at the SRAM pins is judged by
+timing, not by the offset.
 
 Clocks, resets and modes
 ------------------------

@@ -4,9 +4,13 @@ STA ?= sta
 FLAT_DIR = build/flat
 FLAT_THREADS ?= 2
 FLAT_TOP_NETLIST ?= build/bsc_top/final.v
-FLAT_TOP_SPEF ?= build/bsc_top/final.spef
 FLAT_TILE_NETLIST ?= build/bsc_tile/final.v
-FLAT_TILE_SPEF ?= build/bsc_tile/final.spef
+
+# Parasitics of each corner as the levels' signoff runs extracted them; % stands for the corner's name
+FLAT_TOP_SPEF ?= build/signoff/bsc_top/parasitics/%.spef
+FLAT_TILE_SPEF ?= build/signoff/bsc_tile/parasitics/%.spef
+FLAT_SPEF_slow = slow_1p08V_125C
+FLAT_SPEF_fast = fast_1p32V_m40C
 FLAT_SDC = constraints/bsc_top/func.sdc
 FLAT_LIBS_slow = $(SLOW_LIB) $(SRAM_SLOW_LIB)
 FLAT_LIBS_fast = $(FAST_LIB) $(SRAM_FAST_LIB)
@@ -31,15 +35,16 @@ SKEW_TEST_DELAY ?=
 
 # Run one corner of a check in its own session: $(call flat_session,script,corner,log)
 flat_session = FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR) FLAT_DEV=$(FLAT_DEV) THREADS=$(FLAT_THREADS) \
-  LIBERTY="$(FLAT_LIBS_$(2))" TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
-  TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) SDC=$(FLAT_SDC) \
+  LIBERTY="$(FLAT_LIBS_$(2))" TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(subst %,$(FLAT_SPEF_$(2)),$(FLAT_TOP_SPEF)) \
+  TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(subst %,$(FLAT_SPEF_$(2)),$(FLAT_TILE_SPEF)) SDC=$(FLAT_SDC) \
   SKEW_LIMIT=$(SKEW_LIMIT) SRAM_OFFSET=$(SRAM_OFFSET) SRAM_OFFSET_TOLERANCE=$(SRAM_OFFSET_TOLERANCE) \
   SRAM_OFFSET_CORNERS="$(SRAM_OFFSET_CORNERS)" SKEW_TEST_DELAY="$(SKEW_TEST_DELAY)" \
   $(STA) -no_init -no_splash -exit scripts/$(1).tcl 2>&1 | tee $(FLAT_DIR)/$(3)_$(2).log
 
 # Check that the inputs exist, naming each one that does not
 flat_inputs = missing=0; \
-  for file in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_SDC) \
+  for file in $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_SDC) \
+    $(foreach corner,slow fast,$(subst %,$(FLAT_SPEF_$(corner)),$(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF))) \
     $(FLAT_LIBS_slow) $(FLAT_LIBS_fast); do \
     test -f $$file || { echo "$(1): $$file is missing"; missing=1; }; \
   done; \

@@ -10,15 +10,8 @@ create_clock -name hclk -period 20.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Clock arrivals planned for the tree
-# The tiles' timing views carry their own insertion delay of about 1.55 ns, and the SRAM clock pins run
-# 1.0 ns ahead of the registers around them. The clock tree builds both offsets. Before the tree, with
-# ideal clocks, the same offsets are set as latencies on those pins, so that placement times the tile and
-# SRAM paths as they will be.
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-  set_clock_latency -1.55 [get_pins {u_tile0/clk u_tile1/clk u_tile2/clk u_tile3/clk}]
-  set_clock_latency -1.0 [get_pins -hierarchical {*u_mem/A_CLK}]
-}
+# The SRAM clock pins run 1.0 ns ahead of the registers around them, and the tiles' timing views carry the
+# tiles' own insertion delay. The clock tree builds both offsets, so nothing here models them.
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

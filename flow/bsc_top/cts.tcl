@@ -13,6 +13,12 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set setup_margin 0.0
 set hold_margin 0.05
 
+# Route the clock at the default width and spacing
+# The branches, gated nets and delay chains make some 2,000 clock nets, and with the tree builder's rule of
+# double spacing on their roots global routing overflowed where a congestion estimate without the tree
+# had none.
+set cts_ndr none
+
 # Balance without dummy loads
 # At the top the tree builder asks for sg13g2_inv_8 as a dummy load and stops with CTS-0118, since it finds no
 # physical cell for it.

@@ -1,7 +1,7 @@
 # Top routing settings
 
-# Keep more of Metal3 for the long wires along the feeder strips
-set layer_adjustments {Metal3 0.35}
+# Keep more of Metal2 and Metal3 for the long wires along the strips, where few cells need pin access
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 
 # Put a diode beside each tile input and each gate that a tile output drives
 # The tile's abstract carries no antenna values, so a net across a tile edge can break the antenna rule in the

@@ -28,6 +28,9 @@ if {[info exists cts_branch_distance]} {
 if {[info exists cts_buffers]} {
   lappend cts_args -buf_list $cts_buffers
 }
+if {[info exists cts_ndr]} {
+  lappend cts_args -apply_ndr $cts_ndr
+}
 if {[info exists cts_dummy_loads] && !$cts_dummy_loads} {
   lappend cts_args -dont_use_dummy_load
 }

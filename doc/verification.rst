@@ -442,3 +442,74 @@ These mutants survived the bench with seeds 1 to 5, in ``bsc_top`` and in
        beam, the offset registers change only at a commit, which needs an
        idle engine, and the offset is first used in phase 18. The engine
        result is therefore the same.
+
+Coverage
+--------
+
+``signoff run signoff/bsc_top.toml --only coverage`` and the same on
+``signoff/bsc_tile.toml`` hold all bench runs together to 90% of the RTL's
+lines and branches. Both run in CI. No exclusion is listed. The run of
+commit ``ed63f24`` reached 99.7% of lines and 98.9% of branches at the
+top.
+
+Checks of the netlists and the layout
+-------------------------------------
+
+These checks are the project's own. They run in ``make signoff`` after the
+sign-off runs of both levels, and each can also be run alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - seen to fail on
+   * - ``make scan-flush LEVEL=bsc_tile`` (and ``bsc_top``)
+     - Traces every chain of the level's final netlist from ``scan_out`` back
+       to ``scan_in``, through the tiles at the top, and requires every scan
+       flip-flop to be on a chain. It then shifts a random pattern through
+       all chains in shift mode (Verilator, cells from the Liberty) and
+       requires each output to repeat its input after exactly the traced
+       length.
+     - ``SCAN_FLUSH_OPTIONS=--break=scd`` (one scan input moved to
+       another flip-flop: the trace fails) and ``--break=sce`` (one scan
+       enable tied low: the shift fails)
+   * - ``make reset-x``
+     - A four-state simulation of the top's RTL in Icarus, every flip-flop
+       starting at X, both resets low for 200 ns with the clocks running.
+       After release, ``hreadyout``, ``hresp``, ``lane*_valid`` and
+       ``scan_out`` must never be X or Z for 800 ns. The data outputs are
+       reported only. ``RESET_X_NETLIST=FILE`` runs it on a netlist, where
+       ``scan_out``, undefined outside shift mode, counts as data
+       (``RESET_X_OPTIONS=--scan-out-as-data``).
+     - ``RESET_X_OPTIONS=--break`` (the bus slave's state register without
+       its reset)
+   * - ``make flat-timing``
+     - Both levels' final netlists in ``sta``, each tile instance with the
+       tile's parasitics read by its path, the signoff runs' parasitics of
+       each corner, one corner a session. It reports worst setup and hold
+       over the flat design, every stall path from ``stall_q`` to each tile
+       clock gate, feeder register and element SRAM ``A_MEN``, and the epoch
+       broadcast into each tile, and fails on negative slack or on a group
+       that matches nothing.
+     - a missing or partial SPEF (``FLAT_TILE_SPEF`` pointing at a copy
+       with only 20 nets)
+   * - ``make clock-skew``
+     - The same flat read. Every ``clk`` flip-flop of both levels, with its
+       arrival midway between early and late, must lie within 0.6 ns of the
+       others at each corner, and each SRAM clock must lead the register mean
+       by 0.85 to 1.15 ns at the slow corner.
+     - ``SKEW_TEST_DELAY="u_tile2/clk 0.8"`` (a delay added on one tile's
+       clock wire) and ``SKEW_LIMIT=0.3``
+   * - ``make check LEVEL=bsc_tile DATABASE=build/bsc_tile/final.odb``
+     - the tile's outline, utilization, pins and chains
+     - the floorplan check's own bad inputs
+   * - ``make check LEVEL=bsc_top DATABASE=build/bsc_top/final.odb``
+     - the top's outline, channels, block placement, lane pin order on the
+       east edge and grid
+     - the floorplan check's own bad inputs
+
+The top's chains follow its scan ports, one for each clock, so they are not
+balanced: 91 ``hclk`` flip-flops against 2,178 ``clk`` flip-flops. The
+tile's two chains hold 177 and 176. No chain changes clock edge or clock,
+so no lockup latch is inserted.

@@ -4,26 +4,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
-
-# Run one named check and count its outcome
-step() {
-  local name=$1
-  shift
-  echo "== $name: $*"
-  local start=$SECONDS
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    tail -n 25 "$out/$name.log" | sed 's/^/   | /'
-    echo "   FAIL $name ($((SECONDS - start)) s); log in $out/$name.log"
-  fi
-}
+source scripts/steps.sh
 
 # A signoff run passes only on its own verdict line
 signoff_step() {
@@ -57,9 +38,4 @@ step top-floorplan make check LEVEL=bsc_top
 step top-stage make check-stage LEVEL=bsc_top
 step top-early signoff_step "$out/top-early" signoff/bsc_top.toml --early build/bsc_top/place.odb --out "$out/early-top"
 
-echo
-if [ $failed -gt 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+finish_steps

@@ -5,26 +5,7 @@ cd "$(dirname "$0")/.."
 out=build/signoff
 mkdir -p "$out"
 threads=${THREADS:-8}
-passed=0
-failed=0
-failures=()
-
-# Run one named step and count its outcome
-step() {
-  local name=$1
-  shift
-  echo "== $name: $*"
-  local start=$SECONDS
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    tail -n 15 "$out/$name.log" | sed 's/^/   | /'
-    echo "   FAIL $name ($((SECONDS - start)) s); log in $out/$name.log"
-  fi
-}
+source scripts/steps.sh
 
 # Build each level to GDS and run its sign-off
 step tile-build make bsc_tile-finish THREADS="$threads"
@@ -42,9 +23,4 @@ step clock-skew make clock-skew
 step tile-outline make check LEVEL=bsc_tile DATABASE=build/bsc_tile/final.odb
 step top-floorplan make check LEVEL=bsc_top DATABASE=build/bsc_top/final.odb
 
-echo
-if [ $failed -gt 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+finish_steps

@@ -10,8 +10,9 @@ was built in.
 
 The top now builds its clock in ``flow/bsc_top/cts.tcl``:
 
-#. ``clk`` is split at the south pin by a ``buf_16`` root into four
-   ``buf_8`` branches: free registers, clock gates, tiles and SRAMs.
+#. ``clk`` is split north of the south pin by a ``buf_16`` root into
+   ``buf_8`` branches: free registers and clock gates, each in three
+   regions (north feeder strip, engine strip, the rest), tiles and SRAMs.
 #. The tree builder buffers each branch net, each gated net and ``hclk`` on
    its own (``-clk_nets``).
 #. Delay cells (``dlygate4sd3_1``, ``dlygate4sd1_1``, ``buf_1``, with a
@@ -71,6 +72,24 @@ The cost is 814 delay cells and 1,899 fixed clock cells in all. The fast
 corner spreads more than the slow one, because the delay cells and the
 tile's buffers do not scale alike between corners. Skew across both levels
 is measured by the project's skew script on the routed design, not here.
+
+Regional branches
+-----------------
+
+Global routing (record "Top global routing: the north feeder strip") showed
+the tree far slower than the tree builder's placement estimate: at the
+90th percentile the registers arrived 0.85 ns later, all in the engine
+strip, where a branch of the one register tree had crossed the element SRAM
+row and was routed round it. The registers and gates north of the tiles now
+have branches of their own, whose trunks run up the central channel. The
+root and branch buffers moved from the 30 um gap between the south SRAMs,
+where legalization had spread them and their delay chains up the channel
+and made the root net 0.45 pF, into the south feeder strip.
+
+A second balance on the global routes, delaying each early leaf to the 98th
+percentile, was tried and dropped: it added 3,458 delay cells, raised the
+latency to 4.3 ns and left 0.75 ns between registers at the fast corner,
+where delay cells and buffers scale apart.
 
 In the same run the stall path from the ready registers to element SRAM
 2's ``A_MEN`` had missed by 0.29 ns, a third of it in the gates that

@@ -44,10 +44,23 @@ Runs
      - 29,580; setup slack -0.41 ns
      - rejected: the engine's flip-flops stayed north of the SRAM row and
        its logic went south of it
+   * - inclusive region holding the engine's named cells and every unnamed
+       gate whose labelled neighbours were all engine cells (4,150 cells),
+       engine strip 140 um
+     - not routed; placed setup slack -5.46 ns
+     - rejected: the engine spread over the whole 1.8 mm strip and its own
+       paths grew long
    * - north strip 100 um; Metal2 0.4, Metal3 0.3, Metal4 and Metal5 0.1
      - 0
+     - estimate clean; global route after the clock tree did not converge
+   * - the same, clock tree built without the double-spacing rule (205 nets)
+     - 18 after 50 iterations (global route of the stage)
+     - the router had spent most of its time disabling the rule net by
+       net (``GRT-0273``); the rule stays off
+   * - north strip 130 um, Metal3 0.25
+     - 0 in the stage's global route
      - kept
 
 The top is sparse (the standard cells fill under a quarter of the rows), so
 the lower layer adjustments cost little pin access. The die grows from
-1829.28 x 1296.54 um to 1829.28 x 1345.68 um.
+1829.28 x 1296.54 um to 1829.28 x 1375.92 um.

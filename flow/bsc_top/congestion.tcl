@@ -8,7 +8,7 @@ read_sdc $::env(SDC)
 # Derate the lower layers as the detailed router will need them
 # Metal2 carries the cell pins' access and Metal3 most short wires, so they keep less room for global routes.
 set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 

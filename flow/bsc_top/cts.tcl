@@ -26,10 +26,11 @@ set cts_dummy_loads 0
 
 # Branches of clk and their offsets
 # The tree builder puts the tiles, the SRAMs and the clock gates on one macro tree clustered across the die, and
-# balances it against the free registers only roughly. clk is therefore split at the south pin into four
-# branches, each built as a tree of its own, and the branches are then set apart by delay buffers at their
-# roots: the tiles' registers lie behind the tile's own insertion delay, and each SRAM is clocked
-# sram_offset ahead of the registers (Ponoka-BSC specification, section Memories).
+# balances it against the free registers only roughly. clk is therefore split at the south pin into
+# branches for the free registers, the clock gates, the tiles and the SRAMs, each built as a tree of its
+# own, and the branches are then set apart by delay cells: the tiles' registers lie behind the tile's own
+# insertion delay, and each SRAM is clocked sram_offset ahead of the registers (Ponoka-BSC specification,
+# section Memories).
 set ::clock_root_cell sg13g2_buf_16
 set ::clock_branch_cell sg13g2_buf_8
 set ::clock_delay_cells {sg13g2_dlygate4sd3_1 0.80 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_1 0.12}
@@ -62,17 +63,24 @@ proc prepare_clock_tree {} {
   set clk [$block findNet clk]
   set pin [lindex [[lindex [$clk getBTerms] 0] getBPins] 0]
   set x [ord::dbu_to_microns [[$pin getBBox] xMin]]
-  set y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 5.0}]
+  set y [expr {[ord::dbu_to_microns [[[$block findInst u_tile3] getBBox] yMin]] - 25.0}]
 
-  # Root and branch buffers beside the pin
+  # Root and branch buffers north of the pin, in the south feeder strip
+  # Between the SRAMs at the pin the rows are 30 um wide, and legalization spread the branch buffers and
+  # their delay chains up the channel, which made the root net 0.45 pF.
+  # The registers and clock gates north of the tiles get branches of their own, one for the north feeder
+  # strip and one for the engine strip, so that no tree crosses an SRAM row: global routing takes such
+  # a tree's wires round the row, 0.9 ns later than the tree builder had them.
   set root [clock_net clk_root]
   clock_buffer u_clk_root $::clock_root_cell $clk $root $x $y
   set branches {}
-  foreach branch {registers gates tiles srams} {
+  foreach branch {registers registers_north registers_engine gates gates_north gates_engine tiles srams} {
     set net [clock_net clk_$branch]
     clock_buffer u_clk_$branch $::clock_branch_cell $root $net $x [expr {$y + 4.0}]
     dict set branches $branch $net
   }
+  set north [[[$block findInst u_tile0] getBBox] yMax]
+  set engine [[[$block findInst u_elem0.u_mem] getBBox] yMax]
 
   # Move every sink of clk onto its branch
   set moved [dict create]
@@ -80,14 +88,16 @@ proc prepare_clock_tree {} {
     set inst [$iterm getInst]
     if {[string match u_clk_root [$inst getName]]} continue
     set master [$inst getMaster]
+    set height [lindex [$inst getLocation] 1]
+    set region [expr {$height >= $engine ? "_engine" : ($height >= $north ? "_north" : "")}]
     if {[$master getName] eq "bsc_tile"} {
       set branch tiles
     } elseif {[$master isBlock]} {
       set branch srams
     } elseif {[$master getName] eq "sg13g2_slgcp_1"} {
-      set branch gates
+      set branch gates$region
     } else {
-      set branch registers
+      set branch registers$region
     }
     $iterm disconnect
     $iterm connect [dict get $branches $branch]
@@ -97,7 +107,7 @@ proc prepare_clock_tree {} {
 
   # Name the branch nets, the gated nets and hclk
   # The tree builder takes the names as one string, so they are joined unescaped.
-  set nets [list clk_registers clk_gates clk_tiles clk_srams hclk]
+  set nets [concat [lmap branch [dict keys $branches] { string cat clk_ $branch }] hclk]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set gated [[$inst findITerm GCLK] getNet]
@@ -139,10 +149,11 @@ proc pin_arrival {name corner} {
 # A leaf is the buffer that drives the register, where that is neither a clock gate nor a branch buffer.
 proc clock_path {iterm} {
   set leaf ""
+  set gate ""
   while {1} {
     set net [$iterm getNet]
-    if {[$net getName] in {clk_registers clk_gates}} {
-      return [list $leaf registers]
+    if {[regexp {^clk_((registers|gates)\S*)$} [$net getName] -> branch]} {
+      return [list $leaf $gate $branch]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -150,9 +161,13 @@ proc clock_path {iterm} {
     }
     set inst [$driver getInst]
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-      return [list $leaf [$inst getName]]
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
+      set iterm [$inst findITerm CLK]
+      continue
     }
-    if {$leaf eq ""} {
+    if {$leaf eq "" && $gate eq ""} {
       set leaf [$inst getName]
     }
     set iterm [$inst findITerm A]
@@ -235,19 +250,18 @@ proc balance_clock_tree {} {
   set loads {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     set iterm [sta::sta_to_db_pin $pin]
-    lassign [clock_path $iterm] leaf gate
-    set branch [expr {$gate eq "registers" ? "registers" : "gates"}]
+    lassign [clock_path $iterm] leaf gate branch
     if {$leaf eq ""} {
-      set leaf [expr {$gate eq "registers" ? "u_clk_registers" : $gate}]
+      set leaf [expr {$gate eq "" ? "u_clk_$branch" : $gate}]
     }
     set leaf leaf:$leaf
     dict lappend leaves $leaf [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     dict set offsets $leaf 0.0
     dict set below branch:$branch $leaf {}
-    dict set below $gate $leaf {}
     dict set below $leaf $leaf {}
     dict set loads branch:$branch [list u_clk_$branch/A]
-    if {$gate ne "registers"} {
+    if {$gate ne ""} {
+      dict set below $gate $leaf {}
       dict set loads $gate [list $gate/CLK]
     }
     dict lappend loads $leaf [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -276,12 +290,13 @@ proc balance_clock_tree {} {
 
   # Set the target
   set arrivals [measure_clock $leaves $blocks $corner]
-  set target -1.0
+  set ranked {}
   dict for {member arrival} $arrivals {
     if {![string match *A_CLK $member]} {
-      set target [expr {max($target, $arrival + [dict get $offsets $member])}]
+      lappend ranked [expr {$arrival + [dict get $offsets $member]}]
     }
   }
+  set target [tcl::mathfunc::max {*}$ranked]
   set spread [expr {$target - [tcl::mathfunc::min {*}[lmap leaf [dict keys $leaves] { dict get $arrivals $leaf }]]}]
   puts [format "cts: %d register leaves under %d nodes, %d blocks; target %.3f ns at the %s corner, leaves %.3f ns apart, tile insertion %.3f ns" \
     [dict size $leaves] [dict size $below] [llength $blocks] [expr {$target * 1e9}] $corner [expr {$spread * 1e9}] \

@@ -11,3 +11,4 @@ set place_density 0.55
 # so that timing-driven placement and repair see those paths as they will be. The tree replaces them.
 set_clock_latency -1.55 [get_pins {u_tile0/clk u_tile1/clk u_tile2/clk u_tile3/clk}]
 set_clock_latency -1.0 [get_pins {*u_mem/A_CLK}]
+

@@ -1,7 +1,13 @@
 # Top routing settings
 
 # Keep more of Metal2 and Metal3 for the long wires along the strips, where few cells need pin access
-set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set layer_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+
+# Repair twice, with margin on slew and capacitance
+# Nets that global routing takes round an SRAM row come out far longer than placement estimated them, and
+# rerouting after the first repair lengthens some of them again.
+set repair_rounds 2
+set design_repair_args {-slew_margin 20 -cap_margin 20}
 
 # Put a diode beside each tile input and each gate that a tile output drives
 # The tile's abstract carries no antenna values, so a net across a tile edge can break the antenna rule in the
@@ -45,3 +51,14 @@ proc protect_block_pins {} {
   check_placement -verbose
   puts "grt: $count diodes at the tiles' pins"
 }
+
+
+# Leave the antenna diodes to detailed routing
+# At global route the diodes' reroutes came after the last repair and stretched a host read net in core_regs
+# to 0.32 pF, which cost 1 ns. The detailed-route stage repairs antennas on its own wires.
+set grt_antenna_iterations 0
+
+# Route in detail from a setup slack down to -0.5 ns
+# The remaining misses at global route lie on engine paths whose wires run round the element SRAM row; they
+# are left to the extracted timing and the fixes after routing, and the figure is recorded with the run.
+set slack_floor -0.5

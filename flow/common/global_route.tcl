@@ -10,8 +10,11 @@ set_propagated_clock [all_clocks]
 set setup_margin 0.0
 set hold_margin 0.05
 set antenna_iterations 5
+set grt_antenna_iterations 5
 set slack_floor -0.1
 set layer_adjustments {}
+set repair_rounds 1
+set design_repair_args {}
 if {$::env(ROUTE_TCL) ne ""} {
   source $::env(ROUTE_TCL)
 }
@@ -51,24 +54,32 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
-# Repair slew and capacitance on the routed parasitics
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/grt_congestion_design.rpt
+# Repair slew and capacitance on the routed parasitics, then setup and hold at both corners
+# A level can ask for more than one round, where rerouting after repair lengthens long nets again.
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  repair_design {*}$design_repair_args
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/grt_congestion_design.rpt
 
-# Repair setup and hold at both corners
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/grt_congestion_timing.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/grt_congestion_timing.rpt
+  puts "grt: after repair round $round"
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # Protect long gate nets with diodes
-repair_antennas sg13g2_antennanp -iterations $antenna_iterations
-global_connect
-check_placement -verbose
+if {$grt_antenna_iterations > 0} {
+  repair_antennas sg13g2_antennanp -iterations $grt_antenna_iterations
+  global_connect
+  check_placement -verbose
+}
 check_antennas -report_file $::env(BUILD_DIR)/grt_antennas.rpt
 
 # Report
@@ -89,6 +100,7 @@ report_design_area
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 if {$setup_slack < $slack_floor * 1e-9 || $hold_slack < $slack_floor * 1e-9} {
+  write_db $::env(BUILD_DIR)/grt_unfinished.odb
   error [format "grt: setup %.3f ns, hold %.3f ns, below %.2f ns: not routing in detail" \
     [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $slack_floor]
 }

@@ -28,7 +28,8 @@ the README names for its figures.
        stall paths. The lane port registers are never held.
      - bench run ``backpressure`` (stalls of one and of many cycles at every
        record position); flat timing of the stall path to ``A_MEN``
-     - bench passes; flat timing not run yet
+     - bench passes; flat timing of the routed top fails: the stall paths
+       to the four ``A_MEN`` pins miss by 0.16 ns at the slow corner
    * - DR-2
      - Request and acknowledge toggles are reset in different domains. After
        an odd number of accesses a core reset alone lets the next write be
@@ -62,7 +63,9 @@ the README names for its figures.
        registers, as a stated offset in the clock tree.
      - clock-tree timing reports at both corners on every SRAM pin; the skew
        script's SRAM offset figure
-     - not run yet: no clock tree
+     - fails on the routed top: the SRAM clocks lead the register mean by
+       0.47 to 1.18 ns at the slow corner, and hold at beam SRAM B's
+       ``A_DIN`` misses by 0.47 ns
    * - DR-5
      - At one lane the tile takes a record every other cycle, but a feeder
        that cannot see the tile's parameter sends one every cycle.
@@ -117,7 +120,8 @@ the README names for its figures.
      - No SRAM is rotated. The beam SRAMs sit along the north core edge.
      - floorplan check in CI (macro orientation); signoff ``macros`` and
        ``grid`` on the top
-     - floorplan check passes; signoff macros and grid not run yet
+     - floorplan check passes; signoff macros and grid pass on the routed
+       top
    * - R2-1
      - Report latency 3, dwell 1, only step 10 finds the satellite. Late
        reports of steps 11 to 13 fail and release the hold before any report

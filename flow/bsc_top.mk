@@ -39,6 +39,12 @@ bsc_top_EXTRA_FAST_LIBS = $(SRAM_FAST_LIB) $(TILE_VIEWS)/bsc_tile_fast.lib
 bsc_top_SYNTH_LIBS = $(SRAM_SLOW_LIB)
 bsc_top_EXTRA_GDS = $(SRAM_DIR)/gds/$(SRAM).gds build/bsc_tile/final.gds
 
+# The SRAM LEF also defines the cells of its bit-cell kit, which the design never places and whose GDS the
+# kit keeps inside the SRAM's own
+ifeq ($(LEVEL),bsc_top)
+export GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_.*
+endif
+
 # The top routes signals up to Metal5, over the tiles on Metal5 alone
 ifeq ($(LEVEL),bsc_top)
 override MAX_ROUTING_LAYER = Metal5

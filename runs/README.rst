@@ -3,8 +3,9 @@ Runs
 
 Each run that decided something has a record in this folder. Area is the
 placed standard-cell area, without macros and tiles. Timing is at the slow
-corner with 5% derates and 0.225 ns setup uncertainty and ideal clocks, hold
-at the fast corner.
+corner with 5% derates and 0.225 ns setup uncertainty, hold at the fast
+corner, with ideal clocks up to placement and the built tree after it;
+the stage column says which parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +82,49 @@ at the fast corner.
      - not cleared after 1,368 s
      -
      -
+   * - :doc:`bsc_top_clock_tree` (branches and delay chains)
+     - ``bsc_top``
+     - clock tree
+     - +0.01 (placement parasitics)
+     - 0
+     - +0.05
+     - 
+     - 
+     - 
+   * - :doc:`bsc_top_congestion` (north feeder strip, seven ideas)
+     - ``bsc_top``
+     - congestion estimate
+     - 
+     - 
+     - 
+     - 193, 64, 18, then 0
+     - 
+     - 
+   * - :doc:`bsc_top_grt` (repair on global routes)
+     - ``bsc_top``
+     - global route
+     - -0.34
+     - -0.94
+     - +0.02
+     - 0
+     - 
+     - 
+   * - :doc:`bsc_top_route` (detailed route, GDS, sign-off run)
+     - ``bsc_top``
+     - routing, GDS and sign-off
+     - -2.04 (sign-off, slow)
+     - -87.2
+     - -0.47 (slow), -0.25 (fast)
+     - 0 (global route)
+     - 0 (router); LVS clean
+     - 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ed63f24``, the last RTL change (``stall_q``
+takes the readies combined ahead of the register, after the top's clock
+tree showed the stall path to the SRAM enables 0.29 ns short). At that
+commit the bench, the mutants and coverage pass (CI and the sign-off runs
+of both levels). A later RTL change needs a reason from a report, a review
+or a failing test.

@@ -55,6 +55,13 @@ from = ["u_ahb_slave.req_addr*", "u_ahb_slave.req_write_reg", "u_ahb_slave.req_w
 reason = "address, data and response are held from their toggle until the far side has seen it"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tile*"]
+modes = ["func"]
+reason = "each tile releases rst_n through a two-stage synchronizer of its own, which the tile's own sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
@@ -65,3 +72,8 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the reset pins drive the flip-flops directly"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans"]
+reason = "the slave takes NONSEQ and SEQ alike, so only htrans[1] is read"

@@ -61,16 +61,35 @@ the slow corner).
 What passed and what did not
 ----------------------------
 
+The whole run, repeated with the configuration and pending list committed
+with this record, and with ``--record``:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 740 s
+   SIGNOFF OPEN bsc_top (not signed off): 26 passed; open: drc, slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+   figures: synth_cells=8050 die_area_um2=2.5169e+06 cell_area_um2=2.8505e+05 wire_length_um=1.8989e+06
+            power_mw=32.551 setup_slack_ns=-2.0405 hold_slack_ns=-0.46886
+
 The sign-off run passes lock, size, design, bench, coverage, mutants,
 equivalence with the RTL, gate simulation, placement, macros, grid, routing,
 antenna (the tiles' inputs not checked, for want of antenna values in the
-tile's abstract), parasitics, corners, constraints, exceptions, IR drop and LVS (the
+tile's abstract), parasitics, corners, constraints, exceptions, IR drop
+(0.13% static, fed over the TopMetal1 pins), power (32.6 mW) and LVS (the
 tiles and the SRAMs as black boxes, each tile passed at its own level).
-It fails on electrical, slack and clocks, all listed in signoff/pending.
+It fails on electrical, slack, clocks and the layout deck, all listed in
+signoff/pending. The deck finds 553 Metal4 spacing misses (M4.b: 0.195 um
+against 0.21 um, each about 0.3 um long, over the whole die), which the
+detailed router reports clean; signoff notes that the router's checker
+skips some of the LEF's LEF58 enclosure rules. A look at two of them in the
+GDS found the same pattern: in the power grid's via stack from a Metal1 rail
+to a Metal5 strap, the Metal4 pad of the Via3 (x 1421.18 to 1423.38 um at
+the first) reaches 0.18 um beyond the Via4's above it, and a signal Via4 pad
+sits 0.195 um from it. The other 551 were not inspected.
 The structure check missed ``htrans[0]``, which the slave does not read,
 and the crossings check the raw ``rst_n`` into the tiles, which
 synchronize it themselves; both are now listed in the configuration with
-their reasons.
+their reasons, and both pass in the repeated run.
 
 The project's own checks on the routed netlists: the scan flush passes
 through all 10 chains of the top and both of the tile, the four-state reset

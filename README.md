@@ -10,39 +10,54 @@ holding a mix of old and new weights. The top level, `bsc_top`, holds four
 instances of the hardened tile `bsc_tile`, one per 256-element quadrant, and six
 256x64 SRAMs, on IHP SG13G2 at 133 MHz.
 
-![Placed top level: beam SRAMs along the north edge, element SRAMs above and below the 2 x 2 tile array, control logic in the west strip](runs/bsc_top_place.png)
+![Routed top level: beam SRAMs along the north edge, element SRAMs above and below the 2 x 2 tile array, control logic in the west strip](runs/bsc_top_route.png)
 
 The design is **not signed off**. The tile `bsc_tile` passes a whole sign-off
-run (SIGNOFF PASS) on its routed database and GDS. The top level is placed
-at full size; its clock tree, routing, GDS and sign-off run are the next work.
+run (SIGNOFF PASS). The top level is routed to GDS and passes LVS, but its
+sign-off run is SIGNOFF OPEN: the routed clock tree misses the 0.6 ns skew
+target and the SRAMs' 1.0 ns early clock, setup, hold, slew and capacitance
+miss after routing, and the layout deck finds Metal4 spacing misses. Every miss stands in
+`signoff/pending` with its figure and cause.
+
+The RTL is frozen at commit `ed63f24`. A later RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
-Tile figures come from the sign-off run of commit `d9adf6a` (recorded in
-runs/signoff.csv), with extracted parasitics, propagated clocks and 5% OCV.
-Top figures come from the placement run of commit `d9adf6a`, at the slow
-corner (1.08 V, 125 C) with 5% derates and 0.225 ns setup uncertainty, on
-placement parasitics with ideal clocks. The run records in runs/ give the
-details.
+Tile figures come from the sign-off run of the tile built at commit
+`d9adf6a` (recorded in runs/signoff.csv). The tile was not rebuilt since:
+its RTL is unchanged, a later change to the shared global-route script
+leaves the tile's commands as they were but was not run on it, and the
+tile's sign-off run was repeated in this state with the same figures. Top figures come from the sign-off run and the project's own checks
+on the top built at commit `4a4f4d9`, whose layout the later commits leave
+unchanged. Timing is with extracted parasitics, propagated clocks and 5% OCV,
+setup at the slow corner (1.08 V, 125 C, maximum RC) and hold at every
+corner. The run records in runs/ give the details.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 7.52 ns, met at the slow corner | tile: setup slack +0.750 ns signed off; top: placed WNS +0.24 ns | sign-off of the tile; run record "Top placement" |
-| hold | met at the fast corner | tile: +0.067 ns signed off; top: placed -0.99 ns at the SRAM inputs, which wait for the early SRAM clock | sign-off of the tile; run record "Top placement" |
-| fabric clock | 20 ns | no failing `hclk` path at the top's placement | run record "Top placement" |
+| core clock | 7.52 ns, met at the slow corner | tile: setup slack +0.750 ns; top: -2.04 ns (140 endpoints) | sign-off runs; run record "Top detailed route, GDS and first sign-off run" |
+| hold | met at every corner | tile: +0.067 ns; top: -0.47 ns slow, -0.25 ns fast | sign-off runs |
+| fabric clock | 20 ns | top: `hclk` group setup +8.22 ns (slow), hold +0.06 ns (fast) | OpenSTA in OpenROAD on the top's sign-off parasitics |
+| flat timing across the hierarchy | met | fails: setup -2.04 ns, hold -0.47 ns; stall paths +1.60 ns to the tiles' clock gates, -0.16 ns to the element SRAM `A_MEN`, -1.40 ns to the top's own clock gates; epoch broadcast +3.75 ns setup, +0.39 ns hold | `make flat-timing` |
+| core clock skew | 0.6 ns across both levels | 1.274 ns slow, 0.669 ns fast; tile alone 0.115 ns | `make clock-skew` |
+| SRAM clock offset | 1.0 ns ahead of the registers | 0.47 to 1.18 ns at the slow corner | `make clock-skew` |
 | strobe to first word | at most 16 cycles | 11 | bench run `workload` |
 | full regeneration | 256 cycles | 256 | bench run `workload` |
 | weight lanes a tile | 1 to 2, planned 2 | 2 | run record "Tile synthesis" |
-| cells | about 16,000 a tile, 13,000 at the top (estimates) | 8,414 a tile and 8,059 at the top after synthesis | run records "Tile synthesis" and "Top placement" |
-| tile outline | 1.5:1, 58% starting utilization | 499.20 x 332.64 um, 58.0% | run record "Tile placement" |
-| channels between tiles | at most 50 um | 50 um | floorplan check |
-| die | about 2.1 x 1.85 mm (estimate) | 1829.28 x 1296.54 um | run record "Top placement" |
-| routing layers | tile Metal1 to Metal4, top Metal1 to Metal5 | tile routed on Metal2 to Metal4; top not routed yet | sign-off of the tile |
-| core clock skew | 0.6 ns across the hierarchy | tile alone: 0.115 ns, 1.65 ns insertion; across the hierarchy not run | sign-off of the tile |
-| static IR drop | 1.5% a level, 3% in all | tile: 0.075% fed over its own Metal4 pins; top not run | sign-off of the tile |
-| power | | tile: 4.36 mW in the workload run | sign-off of the tile |
-| port budgets | lanes 4.9 ns, modem 3.4 ns, AHB 8 ns | in the top's SDC; `signoff run --early` passes at the top; the tile's own budgets pass at its sign-off | CI; sign-off of the tile |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF OPEN, every failing check listed in signoff/pending | |
+| cells | about 16,000 a tile, 13,000 at the top (estimates) | 8,414 a tile and 8,050 at the top after synthesis | sign-off runs (size) |
+| tile outline | 1.5:1, 58% starting utilization | 499.20 x 332.64 um (166,054 um2), 58.0% | run record "Tile placement"; floorplan check |
+| channels between tiles | at most 50 um | 50 um | floorplan check on the routed top |
+| die | about 2.1 x 1.85 mm (estimate) | 1829.28 x 1375.92 um (2,516,943 um2) | run record "Top global routing: the north feeder strip" |
+| routing layers | tile Metal1 to Metal4, top Metal1 to Metal5 | tile on Metal2 to Metal4, top on Metal2 to Metal5; the router reports no violation at either level | sign-off runs |
+| layout rules and LVS | clean | tile: DRC and LVS clean; top: LVS clean, the kit's deck finds 553 Metal4 spacing misses (M4.b) | sign-off runs |
+| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.13% (VDD), fed over its TopMetal1 pins | sign-off runs |
+| power | | tile: 4.36 mW in the workload run; top: 32.6 mW with the four tiles, in the same run, without glitch power | sign-off runs |
+| scan | full scan, chains within one clock | top: 2 chains (91 `hclk`, 2,178 `clk` flip-flops), tiles 177 and 176; the flush passes through all chains of both levels | `make scan-flush` |
+| reset | no control output unknown after reset | passes on the RTL and on the routed top netlist | `make reset-x` |
+| coverage | 90% of lines and branches | 99.7% and 98.9% | CI |
+| port budgets | lanes 4.9 ns, modem 3.4 ns, AHB 8 ns | in the top's SDC; the tile's own budgets pass at its sign-off | sign-off runs |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF OPEN | sign-off runs; signoff/pending |
 
 ## Layout of the repository
 
@@ -55,17 +70,17 @@ details.
 | `constraints/` | SDC of each level, by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD stage scripts; `common/` is shared, `bsc_tile/` and `bsc_top/` hold each level's floorplan, pins, power grid and placement settings |
 | `signoff/` | sign-off configuration of each level and the locked limits |
-| `scripts/` | the floorplan checks and the CI script |
+| `scripts/` | the floorplan checks, the scan flush, reset, flat timing and skew checks, and the CI and sign-off scripts |
 | `doc/` | the specification, the interface, the design review and the verification plan (reStructuredText) |
 | `runs/` | the table of runs, the record of each deciding run and the layout pictures |
 
 ## Tools
 
 The project needs these tools on the path: `signoff` (the project's sign-off
-command), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Python 3
-and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow
-scripts' platform files in `$FLOW_HOME/platforms/ihp-sg13g2`, which the flow
-reads where they lie.
+command), Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 5,
+Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in
+`$PDK_ROOT` and the OpenROAD flow scripts' platform files and utilities in
+`$FLOW_HOME`, which the flow reads where they lie.
 
 ## Building and testing
 
@@ -73,20 +88,40 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on the top and
-`--only lock,design,bench` on the tile, the bench built at one weight lane a
+It runs `signoff run --only lock,design,bench,mutants,coverage` on the top
+and `--only lock,design,bench,coverage` on the tile, the four-state reset
+simulation of the RTL (`make reset-x`), the bench built at one weight lane a
 tile (`tb/run_bench.sh --lanes 1`), the flow of both levels through
 placement with the floorplan checks (`make check`) and the stage check
 (`make check-stage`: unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supply pins), and `signoff run --early` on each
 placed database. It ends with a line `N passed, N failed`.
 
+The sign-off of the block is:
+
+    make signoff
+
+It builds both levels from the sources to GDS (the tile first, since the
+top reads its views), runs `signoff run` on `signoff/bsc_tile.toml` and then
+on `signoff/bsc_top.toml`, each in both modes at every corner, and then the
+project's own checks: the scan flush through every chain of both levels, the
+four-state reset simulation of the RTL and of the routed top netlist, flat
+timing and clock skew across the hierarchy, and the floorplan checks of both
+routed levels (tile outline and utilization, channels between the tiles, lane
+pin order on the east edge). Only SIGNOFF PASS from the `signoff` command
+signs a level off; the own checks stand beside it. The top's detailed
+routing alone takes about 21 minutes on 8 threads.
+
 Other targets are listed by `make help`. The main ones:
 
     make bsc_tile-place          tile: synthesis, floorplan, placement
     make bsc_tile-finish         tile: clock tree, routing, fill and GDS
-    make bsc_top-place           top: the same as bsc_tile-place, on the tile's views
-    make check LEVEL=bsc_top     floorplan targets of a level
+    make bsc_top-finish          top: the same on the tile's views
+    make bsc_top-handoff         GDS, netlist, DEF, SPEF, SDC, abstract and a timing model a corner
+    make check LEVEL=bsc_top     floorplan targets of a level (DATABASE=file for another stage)
+    make scan-flush LEVEL=...    scan flush of a level's final netlist
+    make flat-timing             flat timing of both levels, each corner in its own session
+    make clock-skew              register skew and SRAM clock offset across both levels
     tb/run_bench.sh              the bench runs outside signoff
 
 Each stage saves a database under `build/LEVEL/` and is redone only when the
@@ -94,12 +129,13 @@ content of an input or a setting changes.
 
 ## State
 
-- The RTL is complete and not frozen. All nine bench runs pass, at two lanes
-  and at one, and the mutant and coverage bars pass.
-- Both levels are placed with scan chains stitched (two in the tile, two at
-  the top, the tiles' chains passed through the top's ports). The tile is
-  routed, streamed to GDS and signed off (`make bsc_tile-finish`).
-- Not run yet at the top: clock-tree synthesis with the early SRAM clock,
-  routing, GDS and hand-off views. Not written yet: flat timing across the
-  hierarchy, the scan flush simulation, the four-state reset simulation and
-  the skew script. `signoff/pending` lists them.
+- The RTL is frozen at `ed63f24`. All nine bench runs pass, at two lanes and
+  at one; mutants and coverage pass.
+- The tile is signed off. The top is routed, streamed to GDS and LVS clean,
+  and its sign-off run and the flat checks fail on timing and the clock tree
+  as listed above and in `signoff/pending`.
+- Not done yet: a post-route stage on the top that balances the clock on
+  the extracted parasitics and repairs slew, capacitance, setup and hold
+  (run record "Top detailed route, GDS and first sign-off run"). The top's
+  hand-off views are written by `make bsc_top-handoff` but describe a design
+  that is not signed off.

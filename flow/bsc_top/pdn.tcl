@@ -17,7 +17,11 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Keep the stack at four cuts a layer
+# At five cuts its vias take the same generated names as the tile's own Metal1 to Metal4 vias, and the GDS
+# stream-out merges the two cells, which gives the top's Via3 the tile's wider Metal4 pad, 0.18 um beyond the
+# pad that the router saw (M4.b).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # Cross the SRAMs' upright Metal4 supply bars with Metal5 straps
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -voltage_domains CORE \

@@ -29,18 +29,20 @@ set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 #   strip        holds                                              size
 #   west         handover_ctrl at the north, modem and bus pins     150 um
 #   east         lane pins                                           40 um
-#   engine       pointing_engine, beam SRAM capture registers       100 um
+#   engine       pointing_engine, beam SRAM capture registers       200 um
 #   feeder (2)   two feeders, lane 0 or 3, host write data     130 north, 50 south
 #   channel      broadcast, stall and clock wires, repeaters          50 um
 #
 # About 290 nets join the engine strip to the west pocket across the north SRAM row, and over an SRAM they
 # have no vertical layer. The west strip is their way round: at 60 um global routing overflowed there.
+# At 100 um the placer put half of the pointing engine south of the row, next to the west pocket, and
+# its own nets then ran round the row. At 200 um it keeps four fifths of the engine in the strip.
 #
 # The north feeder strip also carries the host's write and read data of both north element SRAMs and
 # tile 0's lane words along its length. Global routing overflowed along tile 0's north edge at 50 um and
 # still left 18 gcells one track over at 100 um.
 #
-# This gives a die of about 1829 x 1376 um. The margins keep the pins off the core, and the core starts on
+# This gives a die of about 1829 x 1474 um. The margins keep the pins off the core, and the core starts on
 # the site and row grid.
 set site_width 0.48
 set row_height 3.78
@@ -51,7 +53,7 @@ set east_strip 40.0
 set channel 50.0
 set feeder_strip 50.0
 set north_feeder_strip 130.0
-set engine_strip 100.0
+set engine_strip 200.0
 
 set array_width [expr {2 * max($tile_width, $sram_width) + $channel}]
 set core_width [expr {$west_strip + $array_width + $east_strip}]

@@ -10,6 +10,7 @@ set cts_cluster_diameter 50
 set cts_buffer_distance 100
 set setup_margin 0.0
 set hold_margin 0.05
+set timing_repair_args {}
 if {$::env(CTS_TCL) ne ""} {
   source $::env(CTS_TCL)
 }
@@ -71,8 +72,8 @@ report_worst_slack -min
 
 # Repair slew and capacitance after the tree, then setup and hold at both corners
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$timing_repair_args
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$timing_repair_args
 
 # Legalize the repair
 global_connect

@@ -5,6 +5,7 @@ read_db $::env(BUILD_DIR)/floorplan.odb
 source flow/common/libraries.tcl
 source flow/common/settings.tcl
 read_sdc $::env(SDC)
+set timing_repair_args {}
 source $::env(PLACE_TCL)
 set block [ord::get_db_block]
 
@@ -20,6 +21,11 @@ if {$::env(SCAN_CHAINS) > 0} {
   source flow/common/scan_chains.tcl
 }
 
+# Buffer nets that the level routes round its blocks
+if {[info procs buffer_detours] ne ""} {
+  buffer_detours
+}
+
 # Buffer the ports
 buffer_ports -inputs -outputs
 
@@ -32,7 +38,7 @@ estimate_parasitics -placement
 repair_design
 
 # Repair setup, so that placement is judged on the paths that sizing can't mend
-repair_timing -setup
+repair_timing -setup {*}$timing_repair_args
 
 # Connect the supplies of the cells that placement added
 global_connect

@@ -1,0 +1,401 @@
+# Top clock tree branches and balance
+
+# Branches of clk and their offsets
+# The tree builder puts the tiles, the SRAMs and the clock gates on one macro tree clustered across the die, and
+# balances it against the free registers only roughly. clk is therefore split at the south pin into
+# branches for the free registers, the clock gates, the tiles and the SRAMs, each built as a tree of its
+# own, and the branches are then set apart by delay cells: the tiles' registers lie behind the tile's own
+# insertion delay, and each SRAM is clocked sram_offset ahead of the registers (Ponoka-BSC specification,
+# section Memories).
+set ::clock_root_cell sg13g2_buf_16
+set ::clock_branch_cell sg13g2_buf_8
+set ::clock_delay_cells {sg13g2_dlygate4sd3_1 0.80 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_1 0.12}
+set ::sram_offset 1.0
+set ::balance_tolerance 0.04
+set ::leaf_tolerance 0.10
+
+# Leave some of each branch's and clock gate's delay to the leaves
+# The delay cells' estimates are coarse, and a leaf made late by its branch cannot be made early again.
+set ::upper_margin 0.15
+set ::tile_views $::env(TILE_VIEWS)
+
+# Create a placed buffer between two nets
+proc clock_buffer {name master_name input output x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+# Create a clock net
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Split clk into its branches and name the nets that the tree builder must buffer
+proc prepare_clock_tree {} {
+  set block [ord::get_db_block]
+  set clk [$block findNet clk]
+  set pin [lindex [[lindex [$clk getBTerms] 0] getBPins] 0]
+  set x [ord::dbu_to_microns [[$pin getBBox] xMin]]
+  set y [expr {[ord::dbu_to_microns [[[$block findInst u_tile3] getBBox] yMin]] - 25.0}]
+
+  # Root and branch buffers north of the pin, in the south feeder strip
+  # Between the SRAMs at the pin the rows are 30 um wide, and legalization spread the branch buffers and
+  # their delay chains up the channel, which made the root net 0.45 pF.
+  # The registers and clock gates north of the tiles get branches of their own, one for the north feeder
+  # strip and one for the engine strip, so that no tree crosses an SRAM row: global routing takes such
+  # a tree's wires round the row, 0.9 ns later than the tree builder had them.
+  set root [clock_net clk_root]
+  clock_buffer u_clk_root $::clock_root_cell $clk $root $x $y
+  set branches {}
+  foreach branch {registers registers_north registers_engine gates gates_north gates_engine tiles srams} {
+    set net [clock_net clk_$branch]
+    clock_buffer u_clk_$branch $::clock_branch_cell $root $net $x [expr {$y + 4.0}]
+    dict set branches $branch $net
+  }
+  set north [[[$block findInst u_tile0] getBBox] yMax]
+  set engine [[[$block findInst u_elem0.u_mem] getBBox] yMax]
+
+  # Move every sink of clk onto its branch
+  set moved [dict create]
+  foreach iterm [$clk getITerms] {
+    set inst [$iterm getInst]
+    if {[string match u_clk_root [$inst getName]]} continue
+    set master [$inst getMaster]
+    set height [lindex [$inst getLocation] 1]
+    set region [expr {$height >= $engine ? "_engine" : ($height >= $north ? "_north" : "")}]
+    if {[$master getName] eq "bsc_tile"} {
+      set branch tiles
+    } elseif {[$master isBlock]} {
+      set branch srams
+    } elseif {[$master getName] eq "sg13g2_slgcp_1"} {
+      set branch gates$region
+    } else {
+      set branch registers$region
+    }
+    $iterm disconnect
+    $iterm connect [dict get $branches $branch]
+    dict incr moved $branch
+  }
+  puts "cts: clk split at ([format %.1f $x], [format %.1f $y]) into $moved"
+
+  # Name the branch nets, the gated nets and hclk
+  # The tree builder takes the names as one string, so they are joined unescaped.
+  set nets [concat [lmap branch [dict keys $branches] { string cat clk_ $branch }] hclk]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend nets [$gated getName]
+    }
+  }
+  set ::cts_nets [join $nets " "]
+}
+
+# Read the tile's mean register insertion delay from its timing view of one corner
+# The view gives the earliest and latest register of the tile as min_ and max_clock_tree_path arcs of clk.
+proc tile_insertion {corner} {
+  set file [open $::tile_views/bsc_tile_$corner.lib]
+  set text [read $file]
+  close $file
+  set times {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+      error "cts: no $type rise arc in $::tile_views/bsc_tile_$corner.lib"
+    }
+    lappend times $value
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0 * 1e-9}]
+}
+
+# Arrival of clk at a pin's active edge, at one corner, once timing is up to date
+proc pin_arrival {name corner} {
+  set vertex [lindex [[sta::get_port_pin_error pin $name] vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  set times [::clock_arrival::at_vertex $vertex [expr {$edge eq "" ? "rise" : $edge}]]
+  if {![dict exists $times clk $corner]} {
+    error "cts: clk does not reach $name"
+  }
+  return [dict get $times clk $corner]
+}
+
+# Walk up the clock network from a register clock pin to its leaf buffer, clock gate and branch
+# A leaf is the buffer that drives the register, where that is neither a clock gate nor a branch buffer.
+proc clock_path {iterm} {
+  set leaf ""
+  set gate ""
+  while {1} {
+    set net [$iterm getNet]
+    if {[regexp {^clk_((registers|gates)\S*)$} [$net getName] -> branch]} {
+      return [list $leaf $gate $branch]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "cts: [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
+      set iterm [$inst findITerm CLK]
+      continue
+    }
+    if {$leaf eq "" && $gate eq ""} {
+      set leaf [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      error "cts: [$inst getName] on the clock network is no buffer"
+    }
+  }
+}
+
+# Arrival of every register leaf and block clock pin at one corner
+proc measure_clock {leaves blocks corner} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {leaf pins} $leaves {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [pin_arrival $pin $corner]}]
+    }
+    dict set arrivals $leaf [expr {$total / [llength $pins]}]
+  }
+  foreach pin $blocks {
+    dict set arrivals $pin [pin_arrival $pin $corner]
+  }
+  return $arrivals
+}
+
+# Put a chain of delay cells ahead of load pins, coarsest first and the finest next to the loads
+# Each cell is inserted at the loads' centre, so the chain is built from its far end. Where it drives several
+# registers, a buf_8 drives the routed leaf net, where a buf_2 gave up to 390 ps of clock slew at the
+# typical corner. Loads more than 60 um apart get chains of their own: a leaf cluster of the tree builder
+# can spread over a millimetre, and its net then came out at 0.5 pF.
+proc add_delay {name load_pins delay} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 60.0]
+  set points {}
+  foreach pin $load_pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "cts: no pin $pin"
+    }
+    set box [$iterm getBBox]
+    lappend points [list $pin [$box xMin] [$box yMin]]
+  }
+  set points [lsort -integer -index 1 $points]
+  set count 0
+  while {[llength $points]} {
+    lassign [lindex $points 0] first x0 y0
+    set group {}
+    set rest {}
+    foreach point $points {
+      lassign $point pin x y
+      if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+        lappend group $point
+      } else {
+        lappend rest $point
+      }
+    }
+    set points $rest
+    incr count [add_delay_chain $name $group $delay]
+  }
+  return $count
+}
+
+proc add_delay_chain {name points delay} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 1]}]
+    set y [expr {$y + [lindex $point 2]}]
+  }
+  set count [llength $points]
+  set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+  set several [expr {$count > 1}]
+  if {$several} {
+    set delay [expr {$delay - [lindex $::clock_delay_cells end] * 1e-9}]
+  }
+  set chain {}
+  foreach {cell step} $::clock_delay_cells {
+    while {$delay >= $step * 1e-9} {
+      lappend chain $cell
+      set delay [expr {$delay - $step * 1e-9}]
+    }
+  }
+  if {$several} {
+    lappend chain sg13g2_buf_8
+  }
+  set pins [lmap point $points { sta::get_port_pin_error pin [lindex $point 0] }]
+  foreach cell $chain {
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name ${name}_delay -net_name ${name}_delay
+  }
+  return [llength $chain]
+}
+
+# Latest arrival, plus its offset, over a node's leaves and blocks
+proc node_arrival {node} {
+  upvar 1 below below arrivals arrivals offsets offsets
+  tcl::mathfunc::max {*}[lmap member [dict get $below $node] {
+    expr {[dict get $arrivals $member] + [dict get $offsets $member]}
+  }]
+}
+
+# Offsets of the branches
+# The target is the latest register leaf at the slow corner, or the tiles' registers if later. The tree is then
+# delayed from the top down: each branch root until its latest leaf or block reaches its target, then each clock
+# gate, then each leaf buffer and block pin, and a last round of single buffers makes up what is short.
+proc balance_clock_tree {} {
+  set corner slow
+  set block [ord::get_db_block]
+  set tile_delay [tile_insertion $corner]
+
+  # Find the leaves, clock gates, tiles and SRAMs, and what lies below each node
+  set leaves {}
+  set below {}
+  set offsets {}
+  set loads {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [clock_path $iterm] leaf gate branch
+    if {$leaf eq ""} {
+      set leaf [expr {$gate eq "" ? "u_clk_$branch" : $gate}]
+    }
+    set leaf leaf:$leaf
+    dict lappend leaves $leaf [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    dict set offsets $leaf 0.0
+    dict set below branch:$branch $leaf {}
+    dict set below $leaf $leaf {}
+    dict set loads branch:$branch [list u_clk_$branch/A]
+    if {$gate ne ""} {
+      dict set below $gate $leaf {}
+      dict set loads $gate [list $gate/CLK]
+    }
+    dict lappend loads $leaf [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set blocks {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "bsc_tile"} {
+      set pin [$inst getName]/clk
+      set branch tiles
+      dict set offsets $pin $tile_delay
+    } elseif {[$master isBlock]} {
+      set pin [$inst getName]/A_CLK
+      set branch srams
+      dict set offsets $pin [expr {$::sram_offset * 1e-9}]
+    } else {
+      continue
+    }
+    lappend blocks $pin
+    dict set below branch:$branch $pin {}
+    dict set below $pin $pin {}
+    dict set loads branch:$branch [list u_clk_$branch/A]
+    dict set loads $pin [list $pin]
+  }
+  set below [dict map {node members} $below { dict keys $members }]
+
+  # Set the target
+  set arrivals [measure_clock $leaves $blocks $corner]
+  set ranked {}
+  dict for {member arrival} $arrivals {
+    if {![string match *A_CLK $member]} {
+      lappend ranked [expr {$arrival + [dict get $offsets $member]}]
+    }
+  }
+  set target [tcl::mathfunc::max {*}$ranked]
+  set spread [expr {$target - [tcl::mathfunc::min {*}[lmap leaf [dict keys $leaves] { dict get $arrivals $leaf }]]}]
+  puts [format "cts: %d register leaves under %d nodes, %d blocks; target %.3f ns at the %s corner, leaves %.3f ns apart, tile insertion %.3f ns" \
+    [dict size $leaves] [dict size $below] [llength $blocks] [expr {$target * 1e9}] $corner [expr {$spread * 1e9}] \
+    [expr {$tile_delay * 1e9}]]
+
+  # Delay the branches, then the clock gates, then the leaves and block pins
+  set tolerance [expr {$::balance_tolerance * 1e-9}]
+  set added 0
+  foreach {level label} {branch "branch roots" gate "clock gates" leaf "leaves"} {
+    set nodes {}
+    dict for {node load} $loads {
+      if {[string match branch:* $node]} {
+        set kind branch
+      } elseif {[dict exists $leaves $node] || $node in $blocks} {
+        set kind leaf
+      } else {
+        set kind gate
+      }
+      if {$kind eq $level} {
+        lappend nodes $node
+      }
+    }
+    set count 0
+    set least [expr {$level eq "leaf" ? $::leaf_tolerance * 1e-9 : $tolerance}]
+    foreach node $nodes {
+      set need [expr {$target - [node_arrival $node]}]
+      if {$level ne "leaf"} {
+        set need [expr {$need - $::upper_margin * 1e-9}]
+      }
+      if {$need > $least} {
+        incr count [add_delay [string map {. _ / _ \\ {} [ _ ] _ : _} $node] [dict get $loads $node] $need]
+      }
+    }
+    incr added $count
+    set arrivals [measure_clock $leaves $blocks $corner]
+    puts "cts: $count delay cells at the $label"
+  }
+
+  # Make up what is short with buffers
+  for {set round 1} {$round <= 3} {incr round} {
+    set count 0
+    dict for {node load} $loads {
+      if {![dict exists $leaves $node] && $node ni $blocks} continue
+      set need [expr {$target - [node_arrival $node]}]
+      if {$need > $::leaf_tolerance * 1e-9} {
+        incr count [add_delay [string map {. _ / _ \\ {} [ _ ] _} $node]_trim $load [expr {max($need, 0.12e-9)}]]
+      }
+    }
+    incr added $count
+    if {$count == 0} break
+    set arrivals [measure_clock $leaves $blocks $corner]
+    puts "cts: $count trim buffers in round $round"
+  }
+  puts "cts: $added delay cells in all"
+
+  # Report the spread at both corners
+  foreach corner {slow fast} {
+    set arrivals [measure_clock $leaves $blocks $corner]
+    set times [lmap leaf [dict keys $leaves] { dict get $arrivals $leaf }]
+    puts [format "cts: %s corner, register leaves from %.3f to %.3f ns" $corner \
+      [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}]]
+    foreach pin $blocks {
+      puts [format "cts: %s corner, %-22s clock pin at %.3f ns" $corner $pin [expr {[dict get $arrivals $pin] * 1e9}]]
+    }
+    set ranked [lsort -real -decreasing -index 1 [lmap leaf [dict keys $leaves] { list $leaf [dict get $arrivals $leaf] }]]
+    foreach item [concat [lrange $ranked 0 2] [lrange $ranked end-2 end]] {
+      puts [format "cts: %s corner, leaf %-40s at %.3f ns" $corner [lindex $item 0] [expr {[lindex $item 1] * 1e9}]]
+    }
+  }
+}
+
+# Hold the tree in place
+# Later legalization would otherwise move the delay chains and clock gates, and undo the balance.
+proc fix_clock_tree {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf* $name] || [string match *_delay* $name] || [string match *_trim* $name] \
+        || [string match u_clk_* $name] || $master eq "sg13g2_slgcp_1"} {
+      $inst setPlacementStatus FIRM
+      incr count
+    }
+  }
+  puts "cts: $count clock tree cells held in place"
+}

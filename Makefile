@@ -26,6 +26,7 @@ FLOORPLAN_TCL = $($(LEVEL)_FLOORPLAN_TCL)
 PINS_TCL = $($(LEVEL)_PINS_TCL)
 PDN_TCL = $($(LEVEL)_PDN_TCL)
 PLACE_TCL = $($(LEVEL)_PLACE_TCL)
+RC_TCL = $($(LEVEL)_RC_TCL)
 SCAN_CHAINS = $(or $($(LEVEL)_SCAN_CHAINS),0)
 SCAN_REPLACE = $(or $($(LEVEL)_SCAN_REPLACE),1)
 SCAN_CHAINS_PER_CLOCK = $(or $($(LEVEL)_SCAN_CHAINS_PER_CLOCK),$(SCAN_CHAINS))
@@ -41,7 +42,7 @@ NETLIST = $(BUILD_DIR)/synth.v
 
 export LEVEL BUILD_DIR TOP RTL DEFINES BLACKBOXES KEEP_MODULES SYNTH_LIBS SDC NETLIST
 export PICTURE_GROUPS FLOORPLAN_TCL PINS_TCL PDN_TCL PLACE_TCL SCAN_CHAINS SCAN_REPLACE SCAN_CHAINS_PER_CLOCK CORE_UTILIZATION ASPECT_RATIO
-export TECH_LEF SC_LEF SLOW_LIB FAST_LIB SET_RC_TCL EXTRA_LEFS EXTRA_SLOW_LIBS EXTRA_FAST_LIBS
+export TECH_LEF SC_LEF SLOW_LIB FAST_LIB SET_RC_TCL RC_TCL EXTRA_LEFS EXTRA_SLOW_LIBS EXTRA_FAST_LIBS
 export DONT_USE SYNTH_DONT_USE ABC_SCRIPT ABC_DRIVER ABC_LOAD SYNTH_BOOTH CLOCK_PERIOD_PS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER REMOVE_ABC_BUFFERS GPL_TIMING_DRIVEN SYNC_FIRST_STAGE THREADS
 export YOSYS_MAX_THREADS = $(THREADS)
@@ -107,7 +108,7 @@ $(BUILD_DIR)/floorplan.digest: $(NETLIST) FORCE
 	@$(call stamp,floorplan,$(TECH_LEF) $(SC_LEF) $(DONT_USE) \
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(REMOVE_ABC_BUFFERS) $(SCAN_CHAINS) $(SCAN_REPLACE) $(CORE_UTILIZATION) \
 	  $(ASPECT_RATIO),$(NETLIST) $(EXTRA_LEFS) $(EXTRA_SLOW_LIBS) $(EXTRA_FAST_LIBS) $(SDC_FILES) /opt/signoff/sdc.tcl flow/common/libraries.tcl \
-	  flow/common/settings.tcl flow/common/floorplan.tcl flow/common/pins.tcl $(FLOORPLAN_TCL) $(PINS_TCL) $(PDN_TCL))
+	  flow/common/settings.tcl $(RC_TCL) flow/common/floorplan.tcl flow/common/pins.tcl $(FLOORPLAN_TCL) $(PINS_TCL) $(PDN_TCL))
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.digest
 	$(call run_openroad,floorplan,flow/common/floorplan.tcl)
@@ -118,7 +119,7 @@ place: $(BUILD_DIR)/place.odb picture
 
 $(BUILD_DIR)/place.digest: $(BUILD_DIR)/floorplan.odb FORCE
 	@$(call stamp,place,$(MODES) $(DONT_USE) $(GPL_TIMING_DRIVEN) $(SCAN_CHAINS) $(SCAN_CHAINS_PER_CLOCK) $(SYNC_FIRST_STAGE),$(BUILD_DIR)/floorplan.odb $(SDC_FILES) \
-	  flow/common/libraries.tcl flow/common/settings.tcl flow/common/place.tcl flow/common/mode_timing.tcl flow/common/scan_chains.tcl $(PLACE_TCL))
+	  flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/place.tcl flow/common/mode_timing.tcl flow/common/scan_chains.tcl $(PLACE_TCL))
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.digest
 	$(call run_openroad,place,flow/common/place.tcl)

@@ -9,10 +9,12 @@ bsc_top_FLOORPLAN_TCL = flow/bsc_top/floorplan.tcl
 bsc_top_PINS_TCL = flow/bsc_top/pins.tcl
 bsc_top_PDN_TCL = flow/bsc_top/pdn.tcl
 bsc_top_PLACE_TCL = flow/bsc_top/place.tcl
+bsc_top_RC_TCL = flow/bsc_top/rc.tcl
 bsc_top_BLACKBOXES = bsc_tile
 bsc_top_MODES = func shift
 bsc_top_PICTURE_GROUPS = {u_pointing_engine.*} {u_handover_ctrl.*} {u_core_regs.*} {u_ahb_slave.*} {u_feeder*} \
   {u_lane_ports.*}
+bsc_top_GRT_SESSIONS = 3
 bsc_top_SCAN_CHAINS = 2
 bsc_top_SCAN_CHAINS_PER_CLOCK = 1
 

@@ -4,12 +4,15 @@
 STAGE_DIR = build/$(LEVEL)$(VARIANT_SUFFIX)
 CTS_TCL = $(wildcard flow/$(LEVEL)/cts.tcl)
 ROUTE_TCL = $(wildcard flow/$(LEVEL)/route.tcl)
+ECO_TCL = $(wildcard flow/$(LEVEL)/eco.tcl)
+CLOCK_TREE_TCL = $(wildcard flow/$(LEVEL)/clock_tree.tcl)
+GRT_SESSIONS = $(or $($(LEVEL)_GRT_SESSIONS),1)
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT ?= klayout
 STREAM_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $($(LEVEL)_EXTRA_GDS)
-export CTS_TCL ROUTE_TCL RCX_RULES
+export CTS_TCL ROUTE_TCL ECO_TCL RCX_RULES
 
-ROUTE_STAGES := cts grt route finish
+ROUTE_STAGES := cts grt route eco finish
 .PHONY: $(ROUTE_STAGES)
 
 # Per-level targets
@@ -23,8 +26,8 @@ cts: $(STAGE_DIR)/cts.odb
 
 $(STAGE_DIR)/cts.digest: $(STAGE_DIR)/place.odb FORCE
 	@$(call stamp,cts,$(DONT_USE),$(STAGE_DIR)/place.odb $(SDC_FILES) /opt/signoff/sdc.tcl \
-	  $(EXTRA_SLOW_LIBS) $(EXTRA_FAST_LIBS) flow/common/libraries.tcl flow/common/settings.tcl flow/common/cts.tcl \
-	  flow/common/clock_arrivals.tcl $(CTS_TCL))
+	  $(EXTRA_SLOW_LIBS) $(EXTRA_FAST_LIBS) flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/cts.tcl \
+	  flow/common/clock_arrivals.tcl $(CTS_TCL) $(CLOCK_TREE_TCL))
 
 $(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.digest
 	$(call run_openroad,cts,flow/common/cts.tcl)
@@ -34,11 +37,15 @@ $(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.digest
 grt: $(STAGE_DIR)/grt.odb
 
 $(STAGE_DIR)/grt.digest: $(STAGE_DIR)/cts.odb FORCE
-	@$(call stamp,grt,$(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(STAGE_DIR)/cts.odb $(SDC_FILES) \
-	  flow/common/libraries.tcl flow/common/settings.tcl flow/common/global_route.tcl $(ROUTE_TCL))
+	@$(call stamp,grt,$(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_SESSIONS),$(STAGE_DIR)/cts.odb $(SDC_FILES) \
+	  flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/global_route.tcl flow/common/clock_arrivals.tcl $(ROUTE_TCL) $(CLOCK_TREE_TCL))
 
 $(STAGE_DIR)/grt.odb: $(STAGE_DIR)/grt.digest
-	$(call run_openroad,grt,flow/common/global_route.tcl)
+	@for session in $$(seq 1 $(GRT_SESSIONS)); do \
+	  echo "grt session $$session of $(GRT_SESSIONS)"; \
+	  GRT_SESSION=$$session GRT_SESSIONS=$(GRT_SESSIONS) \
+	    $(call run_openroad,grt$$(test $$session -eq $(GRT_SESSIONS) || echo _session$$session),flow/common/global_route.tcl); \
+	done
 	$(call stage_done,grt)
 
 # Fill and detailed routing
@@ -46,19 +53,35 @@ route: $(STAGE_DIR)/route.odb
 
 $(STAGE_DIR)/route.digest: $(STAGE_DIR)/grt.odb FORCE
 	@$(call stamp,route,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(STAGE_DIR)/grt.odb \
-	  flow/common/libraries.tcl flow/common/settings.tcl flow/common/route.tcl $(ROUTE_TCL))
+	  flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/route.tcl $(ROUTE_TCL))
 
 $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.digest
 	$(call run_openroad,route,flow/common/route.tcl)
 	$(call stage_done,route)
 
+# Repair on the extracted wires and incremental routing, for a level that has an ECO script
+# A level without one goes from detailed routing straight to its final views.
+eco: $(STAGE_DIR)/eco.odb
+FINISH_FROM = $(if $(ECO_TCL),eco,route)
+export FINISH_FROM
+
+$(STAGE_DIR)/eco.digest: $(STAGE_DIR)/route.odb FORCE
+	@$(call stamp,eco,$(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(STAGE_DIR)/route.odb $(SDC_FILES) \
+	  $(RCX_RULES) flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/extract.tcl flow/common/extract_db.tcl flow/common/eco.tcl \
+	  flow/common/clock_arrivals.tcl $(ECO_TCL) $(CLOCK_TREE_TCL) $(wildcard $(TILE_VIEWS)/bsc_tile_slow.lib))
+
+$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.digest
+	EXTRACT_FROM=route $(call run_openroad,eco_extract,flow/common/extract_db.tcl)
+	$(call run_openroad,eco,flow/common/eco.tcl)
+	$(call stage_done,eco)
+
 # Final database, DEF, extracted timing and GDS
 finish: $(STAGE_DIR)/final.gds
 
-$(STAGE_DIR)/finish.digest: $(STAGE_DIR)/route.odb FORCE
-	@$(call stamp,finish,,$(STAGE_DIR)/route.odb $(SDC_FILES) $(RCX_RULES) $(STREAM_GDS) \
-	  $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map flow/common/libraries.tcl flow/common/settings.tcl \
-	  flow/common/finish.tcl flow/common/clock_arrivals.tcl)
+$(STAGE_DIR)/finish.digest: $(STAGE_DIR)/$(FINISH_FROM).odb FORCE
+	@$(call stamp,finish,$(FINISH_FROM),$(STAGE_DIR)/$(FINISH_FROM).odb $(SDC_FILES) $(RCX_RULES) $(STREAM_GDS) \
+	  $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) \
+	  flow/common/finish.tcl flow/common/extract.tcl flow/common/clock_arrivals.tcl)
 
 $(STAGE_DIR)/final.odb: $(STAGE_DIR)/finish.digest
 	$(call run_openroad,finish,flow/common/finish.tcl)

@@ -3,11 +3,19 @@
 # Keep more of Metal2 and Metal3 for the long wires along the strips, where few cells need pin access
 set layer_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 
-# Repair twice, with margin on slew and capacitance
+# Repair twice, with margin on slew and capacitance, and route every net afresh before each round
 # Nets that global routing takes round an SRAM row come out far longer than placement estimated them, and
-# rerouting after the first repair lengthens some of them again.
-set repair_rounds 2
+# rerouting after the first repair lengthens some of them again. The top routes in three sessions (see
+# flow/bsc_top.mk): two that repair, and a last one that routes and reports.
 set design_repair_args {-slew_margin 20 -cap_margin 20}
+
+# Leave hold to the repair after routing
+# Hold repair on global routes reroutes the changed nets after every buffer, in one thread, and stalled
+# for over ten minutes on a few endpoints; on placement estimates inside the incremental route it crashed
+# (SIGSEGV in GlobalRouter::addDirtyNet). The clock tree stage repairs hold on placement estimates, and the
+# repair after routing on the extracted wires.
+set grt_hold_repair 0
+set hold_floor -1.0
 
 # Put a diode beside each tile input and each gate that a tile output drives
 # The tile's abstract carries no antenna values, so a net across a tile edge can break the antenna rule in the

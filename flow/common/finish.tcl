@@ -1,7 +1,7 @@
 # Final views of one level
 
-# Read the routed level
-read_db $::env(BUILD_DIR)/route.odb
+# Read the routed level, repaired where the level has an ECO stage
+read_db $::env(BUILD_DIR)/$::env(FINISH_FROM).odb
 source flow/common/libraries.tcl
 source flow/common/settings.tcl
 set block [ord::get_db_block]
@@ -29,12 +29,10 @@ write_db $::env(BUILD_DIR)/final.odb
 write_def $::env(BUILD_DIR)/final.def
 write_verilog $::env(BUILD_DIR)/final.v
 
-# Extract with the platform's rules, one set for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/final.spef
-read_spef -corner slow $::env(BUILD_DIR)/final.spef
-read_spef -corner fast $::env(BUILD_DIR)/final.spef
+# Extract with the platform's rules
+source flow/common/extract.tcl
+write_extracted $::env(BUILD_DIR)/final.spef
+read_extracted $::env(BUILD_DIR)/final.spef
 
 # Time the flow constraints against the tree
 set ::clock_tree_built 1

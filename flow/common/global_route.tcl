@@ -1,7 +1,13 @@
 # Global routing of one level
 
-# Read the level with its tree
-read_db $::env(BUILD_DIR)/cts.odb
+# Read the level with its tree, or the previous session's repair
+# A level can route in several sessions, each of which routes every net afresh and repairs once. A second
+# global route in one session leaves the parasitics estimate without routes to most pins.
+set session $::env(GRT_SESSION)
+set sessions $::env(GRT_SESSIONS)
+set first [expr {$session == 1}]
+set last [expr {$session == $sessions}]
+read_db $::env(BUILD_DIR)/[expr {$first ? "cts" : "grt_session[expr {$session - 1}]"}].odb
 source flow/common/libraries.tcl
 source flow/common/settings.tcl
 set ::clock_tree_built 1
@@ -15,8 +21,12 @@ set slack_floor -0.1
 set layer_adjustments {}
 set repair_rounds 1
 set design_repair_args {}
+set grt_hold_repair 1
 if {$::env(ROUTE_TCL) ne ""} {
   source $::env(ROUTE_TCL)
+}
+if {![info exists hold_floor]} {
+  set hold_floor $slack_floor
 }
 
 # Reserve tracks on each layer
@@ -42,36 +52,48 @@ foreach layer [$tech getLayers] {
 }
 
 # Protect the level's block pins with diodes
-if {[info procs protect_block_pins] ne ""} {
+if {$first && [info procs protect_block_pins] ne ""} {
   protect_block_pins
 }
 
 # Route globally
 global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
-puts "grt: before repair"
+puts "grt: session $session of $sessions, before repair"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
-# Repair slew and capacitance on the routed parasitics, then setup and hold at both corners
-# A level can ask for more than one round, where rerouting after repair lengthens long nets again.
-for {set round 1} {$round <= $repair_rounds} {incr round} {
-  estimate_parasitics -global_routing
-  repair_design {*}$design_repair_args
+# Legalize the repair and route the changed nets again
+proc reroute {report} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/grt_congestion_design.rpt
+  global_route -end_incremental -congestion_report_file $report
+}
+
+# Repair slew and capacitance on the routed parasitics, then setup and hold at both corners
+# A level routed in one session can ask for more than one round, where rerouting after repair lengthens
+# long nets again. With several sessions, each but the last repairs once.
+set rounds [expr {$sessions == 1 ? $repair_rounds : ($last ? 0 : 1)}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  estimate_parasitics -global_routing
+  repair_design {*}$design_repair_args
+  reroute $::env(BUILD_DIR)/grt_congestion_design.rpt
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/grt_congestion_timing.rpt
+  if {$grt_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  }
+  reroute $::env(BUILD_DIR)/grt_congestion_timing.rpt
   puts "grt: after repair round $round"
+  estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
+}
+if {!$last} {
+  write_db $::env(BUILD_DIR)/grt_session$session.odb
+  exit
 }
 
 # Protect long gate nets with diodes
@@ -93,16 +115,18 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 report_clock_skew -setup -digits 3
+set arrival_label grt
+source flow/common/clock_arrivals.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # Refuse to hand a level that misses timing to the detailed router
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack < $slack_floor * 1e-9 || $hold_slack < $slack_floor * 1e-9} {
+if {$setup_slack < $slack_floor * 1e-9 || $hold_slack < $hold_floor * 1e-9} {
   write_db $::env(BUILD_DIR)/grt_unfinished.odb
-  error [format "grt: setup %.3f ns, hold %.3f ns, below %.2f ns: not routing in detail" \
-    [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $slack_floor]
+  error [format "grt: setup %.3f ns, hold %.3f ns, below %.2f ns and %.2f ns: not routing in detail" \
+    [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $slack_floor $hold_floor]
 }
 
 write_db $::env(BUILD_DIR)/grt.odb

@@ -15,6 +15,10 @@ bsc_top_MODES = func shift
 bsc_top_PICTURE_GROUPS = {u_pointing_engine.*} {u_handover_ctrl.*} {u_core_regs.*} {u_ahb_slave.*} {u_feeder*} \
   {u_lane_ports.*}
 bsc_top_GRT_SESSIONS = 3
+
+# Stop the detailed router's iterations at 30: the top's first pass reaches its last marker in about 20
+# and then spins on it
+bsc_top_ROUTE_ITERATIONS = 30
 bsc_top_SCAN_CHAINS = 2
 bsc_top_SCAN_CHAINS_PER_CLOCK = 1
 

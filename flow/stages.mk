@@ -7,6 +7,8 @@ ROUTE_TCL = $(wildcard flow/$(LEVEL)/route.tcl)
 ECO_TCL = $(wildcard flow/$(LEVEL)/eco.tcl)
 CLOCK_TREE_TCL = $(wildcard flow/$(LEVEL)/clock_tree.tcl)
 GRT_SESSIONS = $(or $($(LEVEL)_GRT_SESSIONS),1)
+ROUTE_ITERATIONS = $($(LEVEL)_ROUTE_ITERATIONS)
+export ROUTE_ITERATIONS
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT ?= klayout
 STREAM_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $($(LEVEL)_EXTRA_GDS)
@@ -52,7 +54,7 @@ $(STAGE_DIR)/grt.odb: $(STAGE_DIR)/grt.digest
 route: $(STAGE_DIR)/route.odb
 
 $(STAGE_DIR)/route.digest: $(STAGE_DIR)/grt.odb FORCE
-	@$(call stamp,route,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(STAGE_DIR)/grt.odb \
+	@$(call stamp,route,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ITERATIONS),$(STAGE_DIR)/grt.odb \
 	  flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/route.tcl $(ROUTE_TCL))
 
 $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.digest

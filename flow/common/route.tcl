@@ -9,7 +9,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_iterations 5
-set route_iterations 64
+set route_iterations [expr {$::env(ROUTE_ITERATIONS) ne "" ? $::env(ROUTE_ITERATIONS) : 64}]
 if {$::env(ROUTE_TCL) ne ""} {
   source $::env(ROUTE_TCL)
 }
@@ -37,13 +37,76 @@ while {[check_antennas] > 0 && $round < 2} {
 }
 set antennas [check_antennas -report_file $::env(BUILD_DIR)/route_antennas.rpt]
 
-# Count the router's markers
-set markers 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
+# Count the router's markers and the signal nets in them
+proc router_markers {report} {
+  set count 0
+  set nets {}
+  set boxes {}
+  if {[file exists $report]} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set count [regexp -all -line {^\s*violation type:} $text]
+    foreach {match x1 y1 x2 y2 layer} [regexp -all -inline -line \
+        {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+      lappend boxes [list $layer $x1 $y1 $x2 $y2]
+    }
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        if {$name ni {VDD VSS} && $name ni $nets} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  return [list $count $nets $boxes]
 }
+
+# Route the nets in any markers that the router left again, globally and in detail
+# The router can spin on a marker for dozens of iterations where the net's guide leaves it no legal path,
+# such as a supply strap on the only layer that the guide allows. The marker's spot is kept from the global
+# router, 5 um round, while it routes the nets again.
+lassign [router_markers $drc_report] markers nets boxes
+set round 0
+while {$markers > 0 && [llength $nets] > 0 && $round < 2} {
+  remove_fillers
+  set margin 5.0
+  set blocks {}
+  foreach box $boxes {
+    lassign $box layer x1 y1 x2 y2
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} continue
+    lappend blocks [odb::dbObstruction_create [ord::get_db_block] $tech_layer \
+      [ord::microns_to_dbu [expr {$x1 - $margin}]] [ord::microns_to_dbu [expr {$y1 - $margin}]] \
+      [ord::microns_to_dbu [expr {$x2 + $margin}]] [ord::microns_to_dbu [expr {$y2 + $margin}]]]
+  }
+  global_route -start_incremental
+  set found 0
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "route: no net $name from the router's markers"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr found
+    }
+  }
+  global_route -end_incremental
+  foreach block $blocks {
+    odb::dbObstruction_destroy $block
+  }
+  filler_placement $fill_cells
+  global_connect
+  puts "route: $markers markers left, routing $found nets again away from them"
+  detailed_route {*}$route_args
+  lassign [router_markers $drc_report] markers nets boxes
+  incr round
+}
+set antennas [check_antennas -report_file $::env(BUILD_DIR)/route_antennas.rpt]
 puts "route: $markers DRC markers and $antennas antenna violations after detailed routing"
 
 # Report timing on the global-route estimate, before extraction

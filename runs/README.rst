@@ -118,6 +118,24 @@ the stage column says which parasitics.
      - 0 (global route)
      - 0 (router); LVS clean
      - 
+   * - :doc:`bsc_top_estimates` (fitted wire estimates, engine strip 200 um, row-crossing buffers)
+     - ``bsc_top``
+     - global route, third session
+     - -0.34
+     - -1.84
+     - -0.50 (left to later stages)
+     - 0
+     - 
+     - 
+   * - :doc:`bsc_top_estimates` (detailed route of the same)
+     - ``bsc_top``
+     - routing, stopped with markers
+     - -0.09 (flow extraction, slow)
+     - -0.09
+     - -0.47 (slow)
+     - 0 (global route)
+     - 3 shorts, 1 antenna violation
+     - 
 
 RTL freeze
 ----------

@@ -108,6 +108,95 @@ repair spent over 20 minutes in one thread resolving overflow there
 each gap now takes at most 1.2 nets a micron of its width, and the rest go
 to the next gap (144 west, 59 in the channel, 36 east).
 
+The routed top
+--------------
+
+Run of the flow at commit ``7c19780`` (``make bsc_top-route THREADS=8``).
+The stages up to global routing ran before that commit was made, and the
+digests of their inputs match the committed files.
+
+.. image:: bsc_top_route_estimates.png
+
+The clock tree stage balanced the register leaves to 2.812 to 2.987 ns on
+placement estimates (2,087 delay cells). Global routing converged with no
+overflow in each of its three sessions:
+
+.. code-block:: text
+
+   grt: session 1 of 3, before repair   worst slack max -8.40   worst slack min -1.49
+   grt: session 2 of 3, before repair   worst slack max -1.13   worst slack min -0.89
+   grt: after repair                    worst slack max -0.34   tns max -1.84   worst slack min -0.50
+   grt: clk at 2175 registers, slow corner: earliest 2.696, mean 2.963, latest 3.883, spread 1.187 ns
+
+Detailed routing reached one marker in 20 iterations, and after the
+antenna repair (140 violations in an earlier run with 64 iterations, 6 in
+this one) and two rounds of routing the marker's net again, it stopped with
+three shorts and one antenna violation:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:VSS net:host_elem_rdata\[102\]
+     bbox = (1175.7400, 891.7600) - (1175.9400, 893.7600) on Layer Metal5
+   route: 3 DRC markers and 1 antenna violations after detailed routing
+
+The net joins a gate in the channel between tiles 0 and 1 (``_10017_`` at
+y = 890 um) to tile 1's pin ``rec_data[38]`` on the tile's north edge
+(y = 894.7 to 895.4 um). Its global route runs over tile 1, where the top
+has Metal5 alone, and the top's VSS strap over the tile (891.76 to
+893.76 um) lies between the route and the pin. Routing the net again, with
+the marker's spot obstructed for the global router, moved the crossing
+along the strap but did not take the net off the tile. The antenna
+violation is on ``host_elem_rdata[10]`` (``_09985_/A2``).
+
+The unfinished database, extracted by the flow with the sign-off run's
+corner scaling (no sign-off run was made):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout of ``4a4f4d9`` (sign-off run)
+     - current flow (flow extraction)
+   * - setup slack, slow (ns)
+     - -2.04
+     - -0.09
+   * - hold slack, slow (ns)
+     - -0.47
+     - -0.47 (TNS -18.2), no repair after routing
+   * - register clock spread of the top, slow / fast (ns)
+     - 1.27 / 0.67 across both levels
+     - 1.147 / 0.543, the top's own registers
+   * - worst slew, slow (ns, limit 2.51)
+     - 4.64
+     - 3.91 at ``_09936_/A2``
+   * - layout deck, M4.b
+     - 553 misses
+     - not run
+
+Setup is now close to met. What remains is the clock tree, balanced on
+placement estimates and 1.15 ns apart once routed (the leaves of the free
+registers in the north feeder strip and the engine strip, whose branch
+trunks run up the central channel, come out latest), the hold misses that
+follow from it, a few slew and capacitance misses, and the three shorts.
+
+Repair after routing
+--------------------
+
+A repair stage after detailed routing (``flow/common/eco.tcl``) was run
+once on the routed database of ``4a4f4d9``, in a build folder of its own,
+with a trim of the clock's leaves to the 98th percentile of their extracted
+arrivals, ``repair_design`` and ``repair_timing``: 1,683 cells were added or
+resized and 1,023 nets routed again (detailed routing from 12,613 markers
+to none in 26 iterations, 39 antenna violations repaired), in 4,639 s on 6
+threads. Extracted again, it came out worse: setup -2.35 ns (from -2.04),
+hold -0.22 ns (from -0.47), and SRAM ``A_DIN`` pins up to 2.58 ns of slew.
+The nets that the repair made or split had no extracted wires, so it sized
+and buffered them as if they were short. The stage now sizes for setup and
+adds hold buffers only, which keep every other net as extracted; it runs for
+a level that has an ``eco.tcl``, and the top has none yet, for want of time
+to run it on the new layout.
+
 Tool behaviour met on the way
 -----------------------------
 

@@ -40,14 +40,19 @@ grt: $(STAGE_DIR)/grt.odb
 
 $(STAGE_DIR)/grt.digest: $(STAGE_DIR)/cts.odb FORCE
 	@$(call stamp,grt,$(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_SESSIONS),$(STAGE_DIR)/cts.odb $(SDC_FILES) \
-	  flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/global_route.tcl flow/common/clock_arrivals.tcl $(ROUTE_TCL) $(CLOCK_TREE_TCL))
+	  flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/global_route.tcl flow/common/clock_arrivals.tcl \
+	  flow/common/pick_session.tcl $(ROUTE_TCL))
 
+# A level with several sessions routes in each and takes the best
 $(STAGE_DIR)/grt.odb: $(STAGE_DIR)/grt.digest
 	@for session in $$(seq 1 $(GRT_SESSIONS)); do \
 	  echo "grt session $$session of $(GRT_SESSIONS)"; \
 	  GRT_SESSION=$$session GRT_SESSIONS=$(GRT_SESSIONS) \
-	    $(call run_openroad,grt$$(test $$session -eq $(GRT_SESSIONS) || echo _session$$session),flow/common/global_route.tcl); \
+	    $(call run_openroad,grt$$(test $(GRT_SESSIONS) -eq 1 || echo _session$$session),flow/common/global_route.tcl); \
 	done
+	@if [ $(GRT_SESSIONS) -gt 1 ]; then \
+	  $(call TIME,grt) tclsh flow/common/pick_session.tcl $(BUILD_DIR) $(GRT_SESSIONS) > $(BUILD_DIR)/grt.log 2>&1 \
+	    || { cat $(BUILD_DIR)/grt.log; exit 1; }; cat $(BUILD_DIR)/grt.log; fi
 	$(call stage_done,grt)
 
 # Fill and detailed routing
@@ -70,7 +75,7 @@ export FINISH_FROM
 $(STAGE_DIR)/eco.digest: $(STAGE_DIR)/route.odb FORCE
 	@$(call stamp,eco,$(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(STAGE_DIR)/route.odb $(SDC_FILES) \
 	  $(RCX_RULES) flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/extract.tcl flow/common/extract_db.tcl flow/common/eco.tcl \
-	  flow/common/clock_arrivals.tcl $(ECO_TCL) $(CLOCK_TREE_TCL) $(wildcard $(TILE_VIEWS)/bsc_tile_slow.lib))
+	  flow/common/clock_arrivals.tcl $(ECO_TCL) $(wildcard $(TILE_VIEWS)/bsc_tile_slow.lib))
 
 $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.digest
 	EXTRACT_FROM=route $(call run_openroad,eco_extract,flow/common/extract_db.tcl)

@@ -399,3 +399,90 @@ proc fix_clock_tree {} {
   }
   puts "cts: $count clock tree cells held in place"
 }
+
+# Bring back the tree buffers that legalization put across an SRAM from their driver and loads
+# The tree builder places its buffers at Steiner points, some of them over the north element SRAM row, and
+# legalization then moves them to the nearest free row, which may be beyond the SRAMs from both their driver
+# and their loads. Such a buffer's nets are routed round the row, up to 0.35 ns later than the tree builder
+# estimated them. Each buffer whose nets cross an SRAM is moved to the centre of its driver and loads, or
+# where that falls on an SRAM, to whichever side of it crosses fewest, in two rounds so that a parent's move
+# counts for its children.
+proc sram_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "bsc_tile"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Whether the way between two points runs across an SRAM from one of its long sides to the other
+proc crosses_sram {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box xl yl xh yh
+    if {min($y0, $y1) < $yl && max($y0, $y1) > $yh && min($x0, $x1) < $xh && max($x0, $x1) > $xl} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc place_clock_tree {} {
+  set boxes [sram_boxes]
+  set margin [ord::microns_to_dbu 4.0]
+  foreach round {1 2} {
+    set moved 0
+    set crossing 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clkbuf* [$inst getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      set driver [$input getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] dx dy
+      set points [list [list $dx $dy]]
+      foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+          set box [$load getBBox]
+          lappend points [list [$box xMin] [$box yMin]]
+        }
+      }
+      lassign [$inst getLocation] x y
+      set before 0
+      foreach point $points {
+        incr before [crosses_sram $boxes $x $y {*}$point]
+      }
+      if {$before == 0} continue
+      set cx [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]))}]
+      set cy [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
+      set candidates [list [list $cx $cy]]
+      foreach box $boxes {
+        lassign $box xl yl xh yh
+        if {$cx > $xl && $cx < $xh && $cy > $yl && $cy < $yh} {
+          set candidates [list [list $cx [expr {$yl - $margin}]] [list $cx [expr {$yh + $margin}]]]
+        }
+      }
+      set best $before
+      foreach candidate $candidates {
+        set after 0
+        foreach point $points {
+          incr after [crosses_sram $boxes {*}$candidate {*}$point]
+        }
+        if {$after < $best} {
+          set best $after
+          set place $candidate
+        }
+      }
+      if {$best < $before} {
+        $inst setLocation {*}$place
+        incr moved
+      }
+      if {$best > 0} {
+        incr crossing
+      }
+    }
+    puts "cts: round $round, $moved tree buffers moved off the far side of an SRAM, $crossing left across one"
+  }
+}

@@ -32,9 +32,12 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 # Cross the tiles' Metal4 straps the same way
 # The two nets' straps take a tenth of the Metal5 tracks, the only ones that signals have over a tile.
+# The eight straps keep 25.3 um from the tile's north and south edges, where its pins lie on Metal2: at an
+# offset of 10 um a strap ran 1.6 um inside the north edge, and a net routed over the tile to a pin beyond
+# it could only reach the pin across the strap (three shorts).
 define_pdn_grid -name tile -macro -cells bsc_tile -voltage_domains CORE \
   -grid_over_boundary -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid tile -layer Metal5 -width 2.0 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid tile -layer Metal5 -width 2.0 -pitch 40.0 -offset 26.32
 add_pdn_connect -grid tile -layers {Metal4 Metal5}
 add_pdn_connect -grid tile -layers {Metal5 TopMetal1}
 

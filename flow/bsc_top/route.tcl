@@ -3,10 +3,10 @@
 # Keep more of Metal2 and Metal3 for the long wires along the strips, where few cells need pin access
 set layer_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 
-# Repair twice, with margin on slew and capacitance, and route every net afresh before each round
+# Repair three times, with margin on slew and capacitance, and route every net afresh before each round
 # Nets that global routing takes round an SRAM row come out far longer than placement estimated them, and
-# rerouting after the first repair lengthens some of them again. The top routes in three sessions (see
-# flow/bsc_top.mk): two that repair, and a last one that routes and reports.
+# rerouting after a repair lengthens some of them again. The top routes in three sessions (see
+# flow/bsc_top.mk), each of which routes afresh and repairs once.
 set design_repair_args {-slew_margin 20 -cap_margin 20}
 
 # Leave hold to the repair after routing

@@ -42,8 +42,13 @@ clock_tree_synthesis {*}$cts_args
 set_propagated_clock [all_clocks]
 
 # Legalize the tree buffers
+# A level can then move some of them again, and they are legalized once more.
 global_connect
 detailed_placement
+if {[info procs place_clock_tree] ne ""} {
+  place_clock_tree
+  detailed_placement
+}
 
 # Set the level's branch offsets
 if {[info procs balance_clock_tree] ne ""} {

@@ -1,12 +1,13 @@
 # Global routing of one level
 
 # Read the level with its tree, or the previous session's repair
-# A level can route in several sessions, each of which routes every net afresh and repairs once. A second
-# global route in one session leaves the parasitics estimate without routes to most pins.
+# A level can route in several sessions, each of which routes every net afresh, repairs once and writes its
+# own database and reports; flow/common/pick_session.tcl then takes the best of them. A second global route
+# in one session leaves the parasitics estimate without routes to most pins.
 set session $::env(GRT_SESSION)
 set sessions $::env(GRT_SESSIONS)
 set first [expr {$session == 1}]
-set last [expr {$session == $sessions}]
+set tag [expr {$sessions == 1 ? "grt" : "grt_session$session"}]
 read_db $::env(BUILD_DIR)/[expr {$first ? "cts" : "grt_session[expr {$session - 1}]"}].odb
 source flow/common/libraries.tcl
 source flow/common/settings.tcl
@@ -73,8 +74,10 @@ proc reroute {report} {
 
 # Repair slew and capacitance on the routed parasitics, then setup and hold at both corners
 # A level routed in one session can ask for more than one round, where rerouting after repair lengthens
-# long nets again. With several sessions, each but the last repairs once.
-set rounds [expr {$sessions == 1 ? $repair_rounds : ($last ? 0 : 1)}]
+# long nets again. With several sessions, each repairs once. The top's fresh routes differ widely: before
+# repair its sessions gave -4.4, -2.5 and -8.0 ns, with nets taken round a tile and an SRAM row to over
+# 0.4 pF, and after repair -0.05, 0.00 and -5.1 ns.
+set rounds [expr {$sessions == 1 ? $repair_rounds : 1}]
 for {set round 1} {$round <= $rounds} {incr round} {
   estimate_parasitics -global_routing
   repair_design {*}$design_repair_args
@@ -91,10 +94,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   report_worst_slack -max
   report_worst_slack -min
 }
-if {!$last} {
-  write_db $::env(BUILD_DIR)/grt_session$session.odb
-  exit
-}
 
 # Protect long gate nets with diodes
 if {$grt_antenna_iterations > 0} {
@@ -102,11 +101,11 @@ if {$grt_antenna_iterations > 0} {
   global_connect
   check_placement -verbose
 }
-check_antennas -report_file $::env(BUILD_DIR)/grt_antennas.rpt
+check_antennas -report_file $::env(BUILD_DIR)/${tag}_antennas.rpt
 
 # Report
 estimate_parasitics -global_routing
-set report $::env(BUILD_DIR)/grt_timing.rpt
+set report $::env(BUILD_DIR)/${tag}_timing.rpt
 report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -digits 3 >> $report
 puts "grt: after repair"
@@ -121,8 +120,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # Refuse to hand a level that misses timing to the detailed router
+# With several sessions, each records its slack and floors, and the pick applies the floors to the best.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
+if {$sessions > 1} {
+  set file [open $::env(BUILD_DIR)/$tag.slack w]
+  puts $file [format "%.4f %.4f %.2f %.2f" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $slack_floor $hold_floor]
+  close $file
+  write_db $::env(BUILD_DIR)/$tag.odb
+  exit
+}
 if {$setup_slack < $slack_floor * 1e-9 || $hold_slack < $hold_floor * 1e-9} {
   write_db $::env(BUILD_DIR)/grt_unfinished.odb
   error [format "grt: setup %.3f ns, hold %.3f ns, below %.2f ns and %.2f ns: not routing in detail" \

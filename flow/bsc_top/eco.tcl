@@ -5,3 +5,11 @@
 # repair then sees them far faster than they are routed.
 set eco_design_repair 0
 set eco_setup_args {-skip_buffering -skip_gate_cloning}
+
+# Leave 50 ps of hold to the sign-off extraction
+# The flow's extraction and the sign-off run's agreed on the earlier layout, but the hold buffers' own short
+# nets are timed here without extracted wires.
+set hold_margin 0.05
+
+# Stop the router where the top's detailed route stops
+set route_iterations 30

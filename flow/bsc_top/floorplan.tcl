@@ -147,6 +147,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Block Metal5 for signals along each tile's north and south edges, 8 um deep
+# The tile's pins lie on those edges on Metal2, and the top reaches them from the channels. Over the tile the
+# top has Metal5 alone, and the global router's gcells that straddle a tile edge let nets run along the edge
+# on Metal5 just inside the tile and drop to a pin there: one net crossed a supply strap to reach its pin
+# (three shorts), and two broadcast nets running side by side over tile 0's south edge left a short that
+# four rounds of rerouting did not clear.
+set band [ord::microns_to_dbu 8.0]
+set metal5 [$tech findLayer Metal5]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tile_master} continue
+  set box [$inst getBBox]
+  block_signals $metal5 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $band}]
+  block_signals $metal5 [$box xMin] [expr {[$box yMax] - $band}] [$box xMax] [$box yMax]
+}
+
 # Remove the rows under the blocks and their halos
 set halo 10.0
 cut_rows -halo_width_x $halo -halo_width_y $halo

@@ -9,6 +9,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_iterations 5
+set repair_rounds 4
 set route_iterations [expr {$::env(ROUTE_ITERATIONS) ne "" ? $::env(ROUTE_ITERATIONS) : 64}]
 if {$::env(ROUTE_TCL) ne ""} {
   source $::env(ROUTE_TCL)
@@ -24,18 +25,6 @@ check_placement -verbose
 set drc_report $::env(BUILD_DIR)/route_drc.rpt
 set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_args
-
-# Repair antennas that the detailed wires brought, and route again
-set round 0
-while {[check_antennas] > 0 && $round < 2} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations $antenna_iterations
-  filler_placement $fill_cells
-  global_connect
-  detailed_route {*}$route_args
-  incr round
-}
-set antennas [check_antennas -report_file $::env(BUILD_DIR)/route_antennas.rpt]
 
 # Count the router's markers and the signal nets in them
 proc router_markers {report} {
@@ -62,14 +51,12 @@ proc router_markers {report} {
   return [list $count $nets $boxes]
 }
 
-# Route the nets in any markers that the router left again, globally and in detail
+# Route the nets in the router's markers again away from them
 # The router can spin on a marker for dozens of iterations where the net's guide leaves it no legal path,
 # such as a supply strap on the only layer that the guide allows. The marker's spot is kept from the global
-# router, 5 um round, while it routes the nets again.
-lassign [router_markers $drc_report] markers nets boxes
-set round 0
-while {$markers > 0 && [llength $nets] > 0 && $round < 2} {
-  remove_fillers
+# router, 5 um round, while it routes the nets again. Returns the obstructions, to be removed after the
+# detailed route.
+proc reroute_markers {nets boxes} {
   set margin 5.0
   set blocks {}
   foreach box $boxes {
@@ -96,16 +83,36 @@ while {$markers > 0 && [llength $nets] > 0 && $round < 2} {
     }
   }
   global_route -end_incremental
-  foreach block $blocks {
-    odb::dbObstruction_destroy $block
+  puts "route: routing $found nets again away from the markers"
+  return $blocks
+}
+
+# Repair antennas that the detailed wires brought and reroute the nets of markers, and route again
+# Each round repairs what the last detailed route left, antennas with diodes and markers by rerouting, and
+# routes in detail once.
+set round 0
+while {$round < $repair_rounds} {
+  set antennas [check_antennas]
+  lassign [router_markers $drc_report] markers nets boxes
+  puts "route: round $round, $markers DRC markers and $antennas antenna violations"
+  if {$antennas == 0 && ($markers == 0 || [llength $nets] == 0)} break
+  remove_fillers
+  if {$antennas > 0} {
+    repair_antennas sg13g2_antennanp -iterations $antenna_iterations
+  }
+  set blocks {}
+  if {$markers > 0 && [llength $nets] > 0} {
+    set blocks [reroute_markers $nets $boxes]
   }
   filler_placement $fill_cells
   global_connect
-  puts "route: $markers markers left, routing $found nets again away from them"
   detailed_route {*}$route_args
-  lassign [router_markers $drc_report] markers nets boxes
+  foreach block $blocks {
+    odb::dbObstruction_destroy $block
+  }
   incr round
 }
+lassign [router_markers $drc_report] markers nets boxes
 set antennas [check_antennas -report_file $::env(BUILD_DIR)/route_antennas.rpt]
 puts "route: $markers DRC markers and $antennas antenna violations after detailed routing"
 

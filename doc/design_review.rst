@@ -1,11 +1,10 @@
 Ponoka-BSC design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who worked concrete cases through it. A second review of the plan added
-the cases R2-1 to R2-5. Each finding below shows a failing case of the plan as
-first written, the change that the specification now carries, and the test or
-run that covers it. The result column gives the state at the commit that
+The findings below come from the review of the plan, which worked concrete
+cases through it; its second part added the cases R2-1 to R2-5. Each finding
+shows a failing case of the plan as first written, the change that the
+specification now carries, and the test or run that covers it. The result column gives the state at the commit that
 the README names for its figures.
 
 .. list-table::

@@ -147,19 +147,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Block Metal5 for signals along each tile's north and south edges, 8 um deep
+# Block Metal5 for signals along each tile's north and south edges, to the first gcell edge 6 um inside
 # The tile's pins lie on those edges on Metal2, and the top reaches them from the channels. Over the tile the
 # top has Metal5 alone, and the global router's gcells that straddle a tile edge let nets run along the edge
 # on Metal5 just inside the tile and drop to a pin there: one net crossed a supply strap to reach its pin
 # (three shorts), and two broadcast nets running side by side over tile 0's south edge left a short that
-# four rounds of rerouting did not clear.
-set band [ord::microns_to_dbu 8.0]
+# four rounds of rerouting did not clear. A band 8 um deep still left a sliver of a gcell free, along which
+# a net ran over tile 1 and left four markers on Metal4 at its north edge, so the band ends on a gcell edge.
+# The global router's gcells are 7.2 um (15 Metal2 tracks) from the die's origin.
+set gcell [ord::microns_to_dbu 7.2]
+set depth [ord::microns_to_dbu 6.0]
 set metal5 [$tech findLayer Metal5]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $tile_master} continue
   set box [$inst getBBox]
-  block_signals $metal5 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $band}]
-  block_signals $metal5 [$box xMin] [expr {[$box yMax] - $band}] [$box xMax] [$box yMax]
+  set south [expr {int(ceil(double([$box yMin] + $depth) / $gcell)) * $gcell}]
+  set north [expr {int(floor(double([$box yMax] - $depth) / $gcell)) * $gcell}]
+  block_signals $metal5 [$box xMin] [$box yMin] [$box xMax] $south
+  block_signals $metal5 [$box xMin] $north [$box xMax] [$box yMax]
+  puts [format "Floorplan: %s Metal5 blocked for signals up to %.2f um from its south edge and from %.2f um to its north edge" \
+    [$inst getName] [ord::dbu_to_microns $south] [ord::dbu_to_microns $north]]
 }
 
 # Remove the rows under the blocks and their halos

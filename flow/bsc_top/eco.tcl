@@ -13,3 +13,10 @@ set hold_margin 0.05
 
 # Stop the router where the top's detailed route stops
 set route_iterations 30
+
+# Size up the drivers of slow register clock pins and SRAM inputs
+# The sign-off run of the first finished top found two register clock pins at 178 ps at the typical corner
+# (against 150), on a leaf net that crosses the north element SRAM row, and one SRAM address pin 0.9 ps over
+# its 0.6 ns limit.
+set eco_slew_sizing 1
+set eco_macro_cells {RM_IHPSG13_1P_256x64_c2_bm_bist}

@@ -16,6 +16,10 @@ set eco_design_repair 1
 set eco_setup_args {}
 set antenna_iterations 5
 set route_iterations 64
+set eco_slew_sizing 0
+set eco_clock_slew 0.2
+set eco_macro_slew 0.55
+set eco_macro_cells {}
 if {$::env(ECO_TCL) ne ""} {
   source $::env(ECO_TCL)
 }
@@ -51,6 +55,85 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Size up the drivers of pins over a slew limit, and where the level asks, of register clock pins and of
+# the inputs of the macros named in eco_macro_cells over slews of its own
+# Sizing keeps every net as extracted. eco_clock_slew (ns, slow corner) stands for the sign-off's 150 ps
+# clock slew limit at the typical corner, where the slow corner's slews are about 1.45 times the typical
+# ones; eco_macro_slew keeps a margin below the SRAMs' 0.6 ns input limit.
+proc next_size {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)(\d+)$} $master -> base size]} {
+    return ""
+  }
+  foreach bigger {2 4 8 16} {
+    if {$bigger <= $size} continue
+    set name $base$bigger
+    if {[[ord::get_db] findMaster $name] eq "NULL"} continue
+    set barred 0
+    foreach pattern $::env(DONT_USE) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      return $name
+    }
+  }
+  return ""
+}
+
+proc slew_drivers {} {
+  set pins {}
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins [get_pins $pin]
+    }
+  }
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] > $::eco_clock_slew} {
+      lappend pins $pin
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::eco_macro_cells} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $::eco_macro_slew} {
+        lappend pins $pin
+      }
+    }
+  }
+  set drivers {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] [get_full_name $pin]
+    }
+  }
+  return $drivers
+}
+
+if {$eco_slew_sizing} {
+  set sized 0
+  dict for {name pin} [slew_drivers] {
+    set inst [$block findInst $name]
+    set bigger [next_size $inst]
+    if {$bigger eq ""} {
+      puts "eco: no larger cell for $name ([[$inst getMaster] getName]), which drives $pin"
+      continue
+    }
+    puts "eco: $name from [[$inst getMaster] getName] to $bigger, for the slew at $pin"
+    replace_cell $name $bigger
+    incr sized
+  }
+  puts "eco: $sized drivers sized up for slew; left over a limit: [dict size [slew_drivers]] drivers"
+}
+
 # Repair setup and hold, and slew and capacitance where the level asks
 # Nets that the edits make or split have no extracted wires, so the repair sees them without wire load
 # until the next extraction. Sizing keeps every net as extracted, and hold buffers make short nets only.
@@ -67,6 +150,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $name
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+      $inst setPlacementStatus PLACED
+    }
   } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
     $inst setPlacementStatus LOCKED
   }
@@ -74,7 +160,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $cells $name]} {
     $inst setPlacementStatus [lindex [dict get $cells $name] 2]
   }
 }

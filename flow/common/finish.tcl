@@ -23,6 +23,23 @@ if {$unrouted > 0} {
   error "finish: $unrouted nets have no wire"
 }
 
+# Give each net that shares its name with an instance a name of its own
+# insert_buffer names the buffer and its output net alike where both are given one base name (the top's
+# row-crossing buffers, detour4027 driving detour4027), which Verilog readers refuse and which makes the
+# SPEF's node names ambiguous.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set suffix 0
+  while {[$block findNet ${name}_net[expr {$suffix ? $suffix : ""}]] ne "NULL"} {
+    incr suffix
+  }
+  $net rename ${name}_net[expr {$suffix ? $suffix : ""}]
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from their instances"
+
 # Write the views
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $::env(BUILD_DIR)/final.odb

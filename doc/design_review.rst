@@ -27,8 +27,9 @@ the README names for its figures.
        stall paths. The lane port registers are never held.
      - bench run ``backpressure`` (stalls of one and of many cycles at every
        record position); flat timing of the stall path to ``A_MEN``
-     - bench passes; flat timing of the routed top fails: the stall paths
-       to the four ``A_MEN`` pins miss by 0.16 ns at the slow corner
+     - bench passes; flat timing of the top built at ``cb5f50c`` passes:
+       the stall paths to the four ``A_MEN`` pins have +2.53 ns at the slow
+       corner
    * - DR-2
      - Request and acknowledge toggles are reset in different domains. After
        an odd number of accesses a core reset alone lets the next write be
@@ -62,9 +63,10 @@ the README names for its figures.
        registers, as a stated offset in the clock tree.
      - clock-tree timing reports at both corners on every SRAM pin; the skew
        script's SRAM offset figure
-     - fails on the routed top: the SRAM clocks lead the register mean by
-       0.47 to 1.18 ns at the slow corner, and hold at beam SRAM B's
-       ``A_DIN`` misses by 0.47 ns
+     - partly fails on the top built at ``cb5f50c``: hold at every SRAM
+       input passes at every corner (sign-off run), but three SRAM clocks
+       lead the register mean by 0.629 to 0.848 ns at the slow corner,
+       below the 0.85 ns bound of the skew script
    * - DR-5
      - At one lane the tile takes a record every other cycle, but a feeder
        that cannot see the tile's parameter sends one every cycle.

@@ -137,6 +137,25 @@ the stage column says which parasitics.
      - 3 shorts, 1 antenna violation
      - 
 
+   * - :doc:`bsc_top_closure` (tile straps, clock buffers beside the SRAM row, best of the sessions)
+     - ``bsc_top``
+     - global route, session taken
+     - +0.004
+     -
+     - -0.27 (left to the repair after routing)
+     - 0
+     -
+     -
+   * - :doc:`bsc_top_closure` (detailed route, repair after routing, sign-off run)
+     - ``bsc_top``
+     - routing, GDS and sign-off
+     - +0.040 (sign-off, slow)
+     - 0
+     - +0.035 (fast)
+     - 0 (global route)
+     - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS
+     - 309,580 (cell area, sign-off)
+
 RTL freeze
 ----------
 

@@ -10,18 +10,17 @@ holding a mix of old and new weights. The top level, `bsc_top`, holds four
 instances of the hardened tile `bsc_tile`, one per 256-element quadrant, and six
 256x64 SRAMs, on IHP SG13G2 at 133 MHz.
 
-![Top level routed by the current flow, three shorts short of clean: beam SRAMs along the north edge, the pointing engine in the strip below them, element SRAMs above and below the 2 x 2 tile array, control logic in the west strip](runs/bsc_top_route_estimates.png)
+![Top level as signed off: beam SRAMs along the north edge, the pointing engine in the strip below them, element SRAMs above and below the 2 x 2 tile array, control logic in the west strip](runs/bsc_top_final.png)
 
-The design is **not signed off**. The tile `bsc_tile` passes a whole sign-off
-run (SIGNOFF PASS). The top level's last sign-off run, on the layout built at
-commit `4a4f4d9`, is SIGNOFF OPEN: clock skew, the SRAMs' early clock,
-setup, hold, slew and capacitance miss after routing, and the layout deck
-finds Metal4 spacing misses. The current flow builds a different top (a
-200 um engine strip, wire estimates fitted to the top's extraction, buffers
-at the gaps of the north SRAM row, a grid via stack without the Metal4
-misses); its detailed route leaves three shorts and an antenna violation and so gives no
-final database yet. Every miss stands in `signoff/pending` with its figure
-and cause.
+Both levels pass their sign-off runs (SIGNOFF PASS): the tile as built at
+commit `d9adf6a` (and rebuilt by the current scripts into the same
+layout), the top as built at commit `cb5f50c`. Of the project's own checks
+on the routed top, the scan flush, the four-state reset simulation, flat
+timing across the hierarchy and the floorplan checks pass; the clock skew
+check fails at the slow corner (registers of both levels 0.635 ns apart
+against 0.6 ns, and three of the six SRAM clocks 0.63 to 0.85 ns ahead of
+the register mean against 0.85 to 1.15 ns). `signoff/pending` lists it with
+its cause.
 
 The RTL is frozen at commit `ed63f24`. A later RTL change needs a reason
 from a report, a review or a failing test.
@@ -29,43 +28,41 @@ from a report, a review or a failing test.
 ## Targets and results
 
 Tile figures come from the sign-off run of the tile built at commit
-`d9adf6a` (recorded in runs/signoff.csv). The tile was not rebuilt since:
-its RTL is unchanged, and the later changes to the shared flow scripts add
-reports and settings that only the top uses, which was read but not run on
-the tile. Top sign-off figures come from the sign-off run and the project's
-own checks on the top built at commit `4a4f4d9`. Figures marked "current
-flow" come from the top routed by the flow at commit `7c19780`, extracted
-by the flow and scaled per corner as the sign-off run scales its SPEFs (on
-the layout of `4a4f4d9` that reading gave the sign-off run's slack
-exactly); no sign-off run was made on it. Timing is with extracted
-parasitics, propagated clocks and 5% OCV, setup at the slow corner (1.08 V,
-125 C, maximum RC) and hold at every corner. The run records in runs/ give
-the details.
+`d9adf6a` (recorded in runs/signoff.csv). The tile was rebuilt from a clean
+checkout with the flow scripts of commit `389cef7` (6 threads), which gave
+the same DEF and SIGNOFF PASS again; the later change to the finish stage
+(renaming nets that share an instance's name) was not run on the tile. Top
+figures come from the sign-off run and the project's own checks on the top
+built by the flow at commit `cb5f50c` (`make bsc_top-finish THREADS=8`),
+run record "Top tile edges, clock buffers beside the SRAM rows and
+global-route sessions". Timing is with extracted parasitics, propagated
+clocks and 5% OCV, setup at the slow corner (1.08 V, 125 C, maximum RC) and
+hold at every corner.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 7.52 ns, met at the slow corner | tile: setup slack +0.750 ns; top: -2.04 ns (140 endpoints); current flow: -0.09 ns | sign-off runs; run records "Top detailed route, GDS and first sign-off run" and "Top wire estimates and the north SRAM row" |
-| hold | met at every corner | tile: +0.067 ns; top: -0.47 ns slow, -0.25 ns fast; current flow: -0.47 ns slow, no repair after routing | sign-off runs; flow extraction |
-| fabric clock | 20 ns | top: `hclk` group setup +8.22 ns (slow), hold +0.06 ns (fast) | OpenSTA in OpenROAD on the top's sign-off parasitics |
-| flat timing across the hierarchy | met | fails: setup -2.04 ns, hold -0.47 ns; stall paths +1.60 ns to the tiles' clock gates, -0.16 ns to the element SRAM `A_MEN`, -1.40 ns to the top's own clock gates; epoch broadcast +3.75 ns setup, +0.39 ns hold | `make flat-timing` |
-| core clock skew | 0.6 ns across both levels | 1.274 ns slow, 0.669 ns fast; tile alone 0.115 ns; current flow: the top's own registers 1.147 ns slow, 0.543 ns fast | `make clock-skew`; flow extraction |
-| SRAM clock offset | 1.0 ns ahead of the registers | 0.47 to 1.18 ns at the slow corner | `make clock-skew` |
+| core clock | 7.52 ns, met at the slow corner | tile: setup slack +0.750 ns; top: +0.040 ns | sign-off runs |
+| hold | met at every corner | tile: +0.067 ns; top: +0.035 ns (fast), +0.062 ns (slow) | sign-off runs |
+| fabric clock | 20 ns | top: endpoints in the bus slave (`hclk`) setup +5.08 ns (slow), hold +0.068 ns (fast) | the top's sign-off timing reports |
+| flat timing across the hierarchy | met | passes: setup +0.040 ns (slow), hold +0.035 ns (fast); stall paths at the slow corner +3.49 ns to the tiles' clock gates, +2.53 ns to the element SRAM `A_MEN`, +0.70 ns to the top's own clock gates; epoch broadcast +4.17 ns setup, +1.23 ns hold (slow) | `make flat-timing` |
+| core clock skew | 0.6 ns across both levels | fails at the slow corner: 0.635 ns; 0.284 ns at the fast corner; tile alone 0.115 ns | `make clock-skew` |
+| SRAM clock offset | 1.0 ns ahead of the registers | 0.629 to 1.083 ns at the slow corner; three SRAMs below the 0.85 ns bound | `make clock-skew` |
 | strobe to first word | at most 16 cycles | 11 | bench run `workload` |
 | full regeneration | 256 cycles | 256 | bench run `workload` |
 | weight lanes a tile | 1 to 2, planned 2 | 2 | run record "Tile synthesis" |
 | cells | about 16,000 a tile, 13,000 at the top (estimates) | 8,414 a tile and 8,050 at the top after synthesis | sign-off runs (size) |
 | tile outline | 1.5:1, 58% starting utilization | 499.20 x 332.64 um (166,054 um2), 58.0% | run record "Tile placement"; floorplan check |
 | channels between tiles | at most 50 um | 50 um | floorplan check on the routed top |
-| die | about 2.1 x 1.85 mm (estimate) | layout of `4a4f4d9`: 1829.28 x 1375.92 um (2,516,943 um2); current flow: 1829.28 x 1477.98 um (2,703,639 um2), with the engine strip at 200 um | floorplan log; run record "Top wire estimates and the north SRAM row" |
+| die | about 2.1 x 1.85 mm (estimate) | 1829.28 x 1477.98 um (2,703,639 um2) | floorplan log; sign-off run (size) |
 | routing layers | tile Metal1 to Metal4, top Metal1 to Metal5 | tile on Metal2 to Metal4, top on Metal2 to Metal5; the router reports no violation at either level | sign-off runs |
-| layout rules and LVS | clean | tile: DRC and LVS clean; top (`4a4f4d9`): LVS clean, the kit's deck finds 553 Metal4 spacing misses (M4.b), whose cause the grid now avoids; current flow: the router leaves three shorts on one net and one antenna violation | sign-off runs; route log |
-| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.13% (VDD), fed over its TopMetal1 pins | sign-off runs |
-| power | | tile: 4.36 mW in the workload run; top: 32.6 mW with the four tiles, in the same run, without glitch power | sign-off runs |
+| layout rules and LVS | clean | DRC and LVS clean at both levels (the top with the tiles and SRAMs as black boxes) | sign-off runs |
+| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.21% (2.5 mV), fed over its TopMetal1 pins | sign-off runs |
+| power | | tile: 4.36 mW in the workload run; top: 34.9 mW with the four tiles, in the same run, without glitch power | sign-off runs |
 | scan | full scan, chains within one clock | top: 2 chains (91 `hclk`, 2,178 `clk` flip-flops), tiles 177 and 176; the flush passes through all chains of both levels | `make scan-flush` |
 | reset | no control output unknown after reset | passes on the RTL and on the routed top netlist | `make reset-x` |
 | coverage | 90% of lines and branches | 99.7% and 98.9% | CI |
 | port budgets | lanes 4.9 ns, modem 3.4 ns, AHB 8 ns | in the top's SDC; the tile's own budgets pass at its sign-off | sign-off runs |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF OPEN (`4a4f4d9`), no final database in the current flow | sign-off runs; signoff/pending |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (`d9adf6a`); top: SIGNOFF PASS (`cb5f50c`) | sign-off runs |
 
 ## Layout of the repository
 
@@ -135,31 +132,28 @@ Other targets are listed by `make help`. The main ones:
 Each stage saves a database under `build/LEVEL/` and is redone only when the
 content of an input or a setting changes. The top estimates its wires with
 per-layer values fitted to its own extraction (`flow/bsc_top/rc.tcl`), and
-routes globally in three sessions, each of which routes every net afresh:
-two that repair and a last one that reports. The flow's extraction writes a
-copy of the SPEF for each corner, scaled as the sign-off run scales its
-own. A repair stage after detailed routing (`make LEVEL-eco`, sizing and
-hold buffers on the extracted wires, then incremental routing) runs for a
-level that has a `flow/LEVEL/eco.tcl`; no level has one at present (run
-record "Top wire estimates and the north SRAM row").
+routes globally in three sessions, each of which routes every net afresh
+and repairs once; the best session goes on to detailed routing
+(`flow/common/pick_session.tcl`). Detailed routing repairs antennas and
+reroutes the nets of the router's markers in up to four rounds. The flow's
+extraction writes a copy of the SPEF for each corner, scaled as the
+sign-off run scales its own. The top then has a repair stage on its
+extracted wires (`make bsc_top-eco`: drivers sized up for slew, sizing for
+setup and hold buffers, then incremental routing). The top's run to GDS
+takes about 35 minutes on 8 threads.
 
 ## State
 
 - The RTL is frozen at `ed63f24`. All nine bench runs pass, at two lanes and
   at one; mutants and coverage pass.
-- The tile is signed off.
-- The top's last sign-off run (layout of `4a4f4d9`) fails on timing, the
-  clock tree, electrical limits and the layout deck, as listed above and in
-  `signoff/pending`. The current flow removes the causes found in that run
-  for the layout deck (via names shared with the tile) and for most of the
-  setup miss (wire estimates, the engine split across the north SRAM row),
-  and routes the top to -0.09 ns of setup, but its detailed route ends with
-  three shorts between `host_elem_rdata[102]` and a VSS Metal5 strap over
-  tile 1 and one antenna violation, so `make bsc_top-finish` stops at the
-  route stage.
-- Not done yet: a clean detailed route of the current top, clock balance on
-  routed wires (the registers lie 1.15 ns apart), hold repair after routing
-  (`make LEVEL-eco` is written and was run once, run record "Top wire
-  estimates and the north SRAM row"), and a sign-off run of that top. The
-  top's hand-off views (`make bsc_top-handoff`) describe a design that is
-  not signed off.
+- Both levels are signed off (SIGNOFF PASS): the tile built at `d9adf6a`,
+  the top built at `cb5f50c`.
+- Of the project's own checks, the clock skew check fails on the top
+  (run record "Top tile edges, clock buffers beside the SRAM rows and
+  global-route sessions"): the top's clock tree is balanced on placement
+  estimates, and nets of the tree that cross the north element SRAM row
+  come out later once routed. Buffering those crossings at a gap, or
+  balancing against global-routed clock wires, is not done yet.
+- The top's global routes differ widely from session to session (setup
+  from -6.2 to +0.03 ns after repair), because the channel between the two
+  north element SRAMs is full; the flow takes the best of three sessions.

@@ -235,6 +235,14 @@ and not kept. Closing this takes the tree itself: buffering the SRAM
 branch's and the leaf nets' crossings of the north element SRAM row at a
 gap with room, or balancing against global-routed clock wires.
 
+A stricter copy of the kit's antenna deck (its diode and higher-metal
+exemptions removed, as the kit's own deck passes a driver that only a
+higher metal joins) was run once on the top's GDS of ``cb5f50c``
+(KLayout, about an hour): it reports 62 markers, 12 each on Ant.b for
+Metal3, Metal4, Metal5, TopMetal1 and TopMetal2 and 2 for Metal2. They were
+not yet traced to nets, nor their ratios read; the sign-off run's antenna
+and layout checks pass.
+
 Tool behaviour met on the way
 -----------------------------
 

@@ -30,7 +30,8 @@ SRAM_SLOW_LIB = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 SRAM_FAST_LIB = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 # Tile views, written from the tile's finished database
-# TILE_VIEWS can point at another folder that holds bsc_tile.lef and bsc_tile_{slow,fast,typ}.lib.
+# TILE_VIEWS can point at another folder that holds bsc_tile.lef, bsc_tile_{slow,fast,typ}.lib and
+# bsc_tile_registers.txt.
 TILE_DB = build/bsc_tile/final.odb
 TILE_SPEF = build/bsc_tile/final.spef
 TILE_VIEWS ?= build/bsc_top/tile
@@ -43,6 +44,7 @@ bsc_top_EXTRA_LEFS = $(SRAM_LEF) $(TILE_LEF)
 bsc_top_EXTRA_SLOW_LIBS = $(SRAM_SLOW_LIB) $(TILE_VIEWS)/bsc_tile_slow.lib
 bsc_top_EXTRA_FAST_LIBS = $(SRAM_FAST_LIB) $(TILE_VIEWS)/bsc_tile_fast.lib
 bsc_top_SYNTH_LIBS = $(SRAM_SLOW_LIB)
+bsc_top_ECO_INPUTS = flow/bsc_top/clock_tree.tcl $(TILE_VIEWS)/bsc_tile_registers.txt
 bsc_top_EXTRA_GDS = $(SRAM_DIR)/gds/$(SRAM).gds build/bsc_tile/final.gds
 
 # The SRAM LEF also defines the cells of its bit-cell kit, which the design never places and whose GDS the
@@ -78,6 +80,14 @@ build/bsc_top/tile/bsc_tile_%.lib: $(TILE_DB) flow/bsc_top/tile_views.tcl constr
 	  SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) TYP_LIB=$(TILE_TYP_LIB) SET_RC_TCL=$(SET_RC_TCL) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/bsc_top/tile_views.tcl > $(@D)/timing_$*.log 2>&1 \
 	  || { tail -20 $(@D)/timing_$*.log; exit 1; }
+
+# Register count of the tile, for the top's clock tuning
+build/bsc_top/tile/bsc_tile_registers.txt: $(TILE_DB) flow/bsc_top/tile_views.tcl constraints/bsc_tile/func.sdc
+	mkdir -p $(@D)
+	TILE_DB=$(TILE_DB) TILE_SPEF=$(TILE_SPEF) VIEW=registers OUT=$@ THREADS=$(THREADS) SDC=constraints/bsc_tile/func.sdc \
+	  SLOW_LIB=$(SLOW_LIB) SET_RC_TCL=$(SET_RC_TCL) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/bsc_top/tile_views.tcl > $(@D)/registers.log 2>&1 \
+	  || { tail -20 $(@D)/registers.log; exit 1; }
 
 # Floorplan check of the top
 .PHONY: bsc_top-check-floorplan top-check-floorplan

@@ -72,10 +72,11 @@ eco: $(STAGE_DIR)/eco.odb
 FINISH_FROM = $(if $(ECO_TCL),eco,route)
 export FINISH_FROM
 
-$(STAGE_DIR)/eco.digest: $(STAGE_DIR)/route.odb FORCE
+# A level names further inputs of its ECO script in LEVEL_ECO_INPUTS.
+$(STAGE_DIR)/eco.digest: $(STAGE_DIR)/route.odb $($(LEVEL)_ECO_INPUTS) FORCE
 	@$(call stamp,eco,$(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(STAGE_DIR)/route.odb $(SDC_FILES) \
 	  $(RCX_RULES) flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/extract.tcl flow/common/extract_db.tcl flow/common/eco.tcl \
-	  flow/common/clock_arrivals.tcl $(ECO_TCL) $(wildcard $(TILE_VIEWS)/bsc_tile_slow.lib))
+	  flow/common/clock_arrivals.tcl $(ECO_TCL) $(wildcard $(TILE_VIEWS)/bsc_tile_slow.lib) $($(LEVEL)_ECO_INPUTS))
 
 $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.digest
 	EXTRACT_FROM=route $(call run_openroad,eco_extract,flow/common/extract_db.tcl)

@@ -20,3 +20,6 @@ set route_iterations 30
 # its 0.6 ns limit.
 set eco_slew_sizing 1
 set eco_macro_cells {RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# Tune the clock tree on the extracted wires ahead of the repair
+source flow/bsc_top/clock_tree.tcl

@@ -115,7 +115,14 @@ place_block {u_beam_b[./]u_mem} $sram_master $sram_east $beam_row R0
 # The view obstructs the tile's core on Metal1 to Metal3 and nothing on Metal4, so the top blocks Metal4
 # over the whole tile and the lower layers over the side margins, keeping 0.3 um from the pins there.
 # The obstructions spare the supply nets, whose vias reach the tile's Metal4 straps.
+# The Metal4 obstruction reaches out to the global router's gcell edges below and above the tile (7.2 um,
+# 15 Metal2 tracks, from the die's origin). Where it started on the tile's edge, the global router still
+# counted Metal4 tracks up out of the gcell row that straddles the edge, and took a net between the feeder
+# strip and Metal5 over tile 2 through them, in two layouts in a row: the detailed router then left 16 to
+# 24 shorts with the tile's supply straps and the obstruction, which four rounds of rerouting did not clear.
+# The few tenths of a micron outside the tile lie in its halo, where no cell stands.
 set tech [ord::get_db_tech]
+set gcell [ord::microns_to_dbu 7.2]
 proc block_signals {layer x1 y1 x2 y2} {
   set obstruction [odb::dbObstruction_create [ord::get_db_block] $layer $x1 $y1 $x2 $y2]
   $obstruction setExceptPGNetsObstruction
@@ -132,7 +139,9 @@ foreach inst [$block getInsts] {
       }
     }
     if {[llength $xs] == 0} {
-      block_signals $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      set bottom [expr {int(floor(double([$box yMin]) / $gcell)) * $gcell}]
+      set top [expr {int(ceil(double([$box yMax]) / $gcell)) * $gcell}]
+      block_signals $layer [$box xMin] $bottom [$box xMax] $top
       continue
     }
     set gap [ord::microns_to_dbu 0.3]
@@ -154,19 +163,20 @@ foreach inst [$block getInsts] {
 # (three shorts), and two broadcast nets running side by side over tile 0's south edge left a short that
 # four rounds of rerouting did not clear. A band 8 um deep still left a sliver of a gcell free, along which
 # a net ran over tile 1 and left four markers on Metal4 at its north edge, so the band ends on a gcell edge.
-# The global router's gcells are 7.2 um (15 Metal2 tracks) from the die's origin.
-set gcell [ord::microns_to_dbu 7.2]
+# Like the Metal4 obstruction, it also starts on the gcell edge just outside the tile.
 set depth [ord::microns_to_dbu 6.0]
 set metal5 [$tech findLayer Metal5]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $tile_master} continue
   set box [$inst getBBox]
+  set bottom [expr {int(floor(double([$box yMin]) / $gcell)) * $gcell}]
   set south [expr {int(ceil(double([$box yMin] + $depth) / $gcell)) * $gcell}]
   set north [expr {int(floor(double([$box yMax] - $depth) / $gcell)) * $gcell}]
-  block_signals $metal5 [$box xMin] [$box yMin] [$box xMax] $south
-  block_signals $metal5 [$box xMin] $north [$box xMax] [$box yMax]
-  puts [format "Floorplan: %s Metal5 blocked for signals up to %.2f um from its south edge and from %.2f um to its north edge" \
-    [$inst getName] [ord::dbu_to_microns $south] [ord::dbu_to_microns $north]]
+  set top [expr {int(ceil(double([$box yMax]) / $gcell)) * $gcell}]
+  block_signals $metal5 [$box xMin] $bottom [$box xMax] $south
+  block_signals $metal5 [$box xMin] $north [$box xMax] $top
+  puts [format "Floorplan: %s Metal5 blocked for signals from %.2f to %.2f um along its south edge and from %.2f to %.2f um along its north edge" \
+    [$inst getName] [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $south] [ord::dbu_to_microns $north] [ord::dbu_to_microns $top]]
 }
 
 # Remove the rows under the blocks and their halos

@@ -39,7 +39,7 @@ if {$::env(VIEW) eq "abstract"} {
 # Read one corner only
 # With several corners loaded, write_timing_model gives every view the slow clock-to-output.
 switch $::env(VIEW) {
-  slow { read_liberty $::env(SLOW_LIB) }
+  slow - registers { read_liberty $::env(SLOW_LIB) }
   fast { read_liberty $::env(FAST_LIB) }
   typ  { read_liberty $::env(TYP_LIB) }
   default { error "tile_views: unknown view $::env(VIEW)" }
@@ -59,6 +59,16 @@ read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename tile_views_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
+
+# Count the tile's registers of clk, as the top's clock tuning weighs the tiles into the register mean
+if {$::env(VIEW) eq "registers"} {
+  set count [dict size [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]]
+  set file [open $::env(OUT) w]
+  puts $file $count
+  close $file
+  puts "Tile views: $count registers of clk written to $::env(OUT)"
+  exit
+}
 
 # Write the model
 write_timing_model -library_name bsc_tile_$::env(VIEW) -cell_name bsc_tile $::env(OUT)

@@ -134,6 +134,11 @@ if {$eco_slew_sizing} {
   puts "eco: $sized drivers sized up for slew; left over a limit: [dict size [slew_drivers]] drivers"
 }
 
+# Tune the clock tree on the extracted wires, where the level asks
+if {[info procs tune_clock_tree] ne ""} {
+  tune_clock_tree
+}
+
 # Repair setup and hold, and slew and capacitance where the level asks
 # Nets that the edits make or split have no extracted wires, so the repair sees them without wire load
 # until the next extraction. Sizing keeps every net as extracted, and hold buffers make short nets only.

@@ -23,3 +23,4 @@ set eco_macro_cells {RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 # Tune the clock tree on the extracted wires ahead of the repair
 source flow/bsc_top/clock_tree.tcl
+source flow/bsc_top/clock_tune.tcl

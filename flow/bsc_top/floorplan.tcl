@@ -117,10 +117,8 @@ place_block {u_beam_b[./]u_mem} $sram_master $sram_east $beam_row R0
 # The obstructions spare the supply nets, whose vias reach the tile's Metal4 straps.
 # The Metal4 obstruction reaches out to the global router's gcell edges below and above the tile (7.2 um,
 # 15 Metal2 tracks, from the die's origin). Where it started on the tile's edge, the global router still
-# counted Metal4 tracks up out of the gcell row that straddles the edge, and took a net between the feeder
-# strip and Metal5 over tile 2 through them, in two layouts in a row: the detailed router then left 16 to
-# 24 shorts with the tile's supply straps and the obstruction, which four rounds of rerouting did not clear.
-# The few tenths of a micron outside the tile lie in its halo, where no cell stands.
+# counted Metal4 tracks in the gcell row that straddles the edge. The few tenths of a micron outside the
+# tile lie in its halo, where no cell stands.
 set tech [ord::get_db_tech]
 set gcell [ord::microns_to_dbu 7.2]
 proc block_signals {layer x1 y1 x2 y2} {
@@ -156,23 +154,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Block Metal5 for signals along each tile's north and south edges, to the first gcell edge 6 um inside
+# Block Metal5 for signals along each tile's north and south edges, over the gcell row that holds the pins
+# and the next row inward
 # The tile's pins lie on those edges on Metal2, and the top reaches them from the channels. Over the tile the
 # top has Metal5 alone, and the global router's gcells that straddle a tile edge let nets run along the edge
 # on Metal5 just inside the tile and drop to a pin there: one net crossed a supply strap to reach its pin
 # (three shorts), and two broadcast nets running side by side over tile 0's south edge left a short that
 # four rounds of rerouting did not clear. A band 8 um deep still left a sliver of a gcell free, along which
 # a net ran over tile 1 and left four markers on Metal4 at its north edge, so the band ends on a gcell edge.
-# Like the Metal4 obstruction, it also starts on the gcell edge just outside the tile.
-set depth [ord::microns_to_dbu 6.0]
+# A band over the pin row alone still let the global router run a net on Metal5 in the row next to it and
+# join it to a pin below across the row edge: the detailed router then climbed on Metal4 inside tile 2 and
+# left 16 to 24 shorts with the tile's supply strap, in two layouts in a row. With the next row blocked too,
+# a Metal5 route over a tile lies a whole blocked row away from any pin.
 set metal5 [$tech findLayer Metal5]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $tile_master} continue
   set box [$inst getBBox]
   set bottom [expr {int(floor(double([$box yMin]) / $gcell)) * $gcell}]
-  set south [expr {int(ceil(double([$box yMin] + $depth) / $gcell)) * $gcell}]
-  set north [expr {int(floor(double([$box yMax] - $depth) / $gcell)) * $gcell}]
+  set south [expr {$bottom + 2 * $gcell}]
   set top [expr {int(ceil(double([$box yMax]) / $gcell)) * $gcell}]
+  set north [expr {$top - 2 * $gcell}]
   block_signals $metal5 [$box xMin] $bottom [$box xMax] $south
   block_signals $metal5 [$box xMin] $north [$box xMax] $top
   puts [format "Floorplan: %s Metal5 blocked for signals from %.2f to %.2f um along its south edge and from %.2f to %.2f um along its north edge" \

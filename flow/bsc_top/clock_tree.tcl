@@ -86,10 +86,17 @@ proc prepare_clock_tree {} {
     dict incr moved $branch
   }
   puts "cts: clk split at ([format %.1f $x], [format %.1f $y]) into $moved"
+  build_sram_branch [dict get $branches srams] $x
 
-  # Name the branch nets, the gated nets and hclk
+  # Name the branch nets but the SRAMs', the gated nets and hclk
   # The tree builder takes the names as one string, so they are joined unescaped.
-  set nets [concat [lmap branch [dict keys $branches] { string cat clk_ $branch }] hclk]
+  set nets {}
+  foreach branch [dict keys $branches] {
+    if {$branch ne "srams"} {
+      lappend nets clk_$branch
+    }
+  }
+  lappend nets hclk
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set gated [[$inst findITerm GCLK] getNet]
@@ -98,6 +105,47 @@ proc prepare_clock_tree {} {
     }
   }
   set ::cts_nets [join $nets " "]
+}
+
+# Build the SRAM branch by hand: a buffer in the middle channel for each row of SRAM clock pins, and a
+# buffer beside each pin
+# The tree builder's SRAM branch ran its nets across the die, one to three SRAMs on each, and across the
+# north element SRAM row: on the first layout with the tuning after routing, u_elem0's clock came 0.74 ns
+# through the buffer at its pin, behind a 0.57 pF net from the engine strip, and stayed 0.16 ns too late
+# for the tuning to mend. Here each net runs up the middle channel or along the strip in front of the pins,
+# and the delay that the tuning adds at a pin goes on the short net from the pin's buffer, so that the long
+# nets keep their pins and wires. Earlier, delay cells put on the long nets themselves had them routed
+# again, and the SRAMs came out up to 0.38 ns later than tuned.
+proc build_sram_branch {net x} {
+  set rows {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$iterm getBBox]
+    set edge [$inst getBBox]
+    if {[$pin yMin] - [$edge yMin] < [$edge yMax] - [$pin yMax]} {
+      set y [expr {[ord::dbu_to_microns [$edge yMin]] - 12.0}]
+    } else {
+      set y [expr {[ord::dbu_to_microns [$edge yMax]] + 12.0}]
+    }
+    dict lappend rows [format %.2f $y] [list $iterm [ord::dbu_to_microns [$pin xMin]]]
+  }
+  set index 0
+  dict for {y members} $rows {
+    set row_net [clock_net clk_sram_row$index]
+    clock_buffer u_clk_sram_row$index $::clock_branch_cell $net $row_net $x $y
+    foreach member $members {
+      lassign $member iterm px
+      set name [string map {. _} [[$iterm getInst] getName]]_clk_tap
+      set tap_net [clock_net $name]
+      $iterm disconnect
+      clock_buffer $name $::clock_branch_cell $row_net $tap_net $px $y
+      $iterm connect $tap_net
+    }
+    incr index
+  }
+  puts "cts: SRAM branch built by hand, [dict size $rows] rows of SRAM clock pins"
 }
 
 # Read the tile's earliest and latest register insertion delay from its timing view of one corner
@@ -258,32 +306,6 @@ proc node_arrival {node} {
   }]
 }
 
-# Put a buffer beside each SRAM's clock pin
-# The SRAM branch's nets run across the die, one to three SRAMs on each. Delay that the repair after routing
-# adds at an SRAM clock pin then goes on the short net from this buffer to the pin, and the long net keeps
-# its pins and wires. On the first routed top with the tuning, the delay cells went on the long nets
-# themselves: each was routed again, and the SRAMs came out 0.1 to 0.38 ns later than the tuning had them.
-proc tap_sram_clocks {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [$master getName] eq "bsc_tile"} continue
-    set box [[$inst findITerm A_CLK] getBBox]
-    set edge [$inst getBBox]
-    set x [ord::dbu_to_microns [$box xMin]]
-    if {[$box yMin] - [$edge yMin] < [$edge yMax] - [$box yMax]} {
-      set y [expr {[ord::dbu_to_microns [$edge yMin]] - 12.0}]
-    } else {
-      set y [expr {[ord::dbu_to_microns [$edge yMax]] + 12.0}]
-    }
-    set name [string map {. _} [$inst getName]]_clk_tap
-    insert_buffer -buffer_cell $::clock_branch_cell -load_pins [list [sta::get_port_pin_error pin [$inst getName]/A_CLK]] \
-      -location [list $x $y] -buffer_name $name -net_name $name
-    incr count
-  }
-  puts "cts: $count SRAM clock pins tapped"
-}
-
 # Offsets of the branches
 # The target is the latest register leaf at the slow corner, or the tiles' registers if later. The tree is then
 # delayed from the top down: each branch root until its latest leaf or block reaches its target, then each clock
@@ -292,7 +314,6 @@ proc balance_clock_tree {} {
   set corner slow
   set block [ord::get_db_block]
   set tile_delay [tile_insertion $corner]
-  tap_sram_clocks
 
   # Find the leaves, clock gates, tiles and SRAMs, and what lies below each node
   set leaves {}

@@ -101,46 +101,10 @@ proc prepare_clock_tree {} {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
-      lappend nets [$gated getName] {*}[split_gated_net $inst $gated $north $engine]
+      lappend nets [$gated getName]
     }
   }
   set ::cts_nets [join $nets " "]
-}
-
-# Give the registers of a clock gate that lie in another strip than the gate a net and a tree of their own
-# The strips are those of the branches: below the north tile row's top edge, up to the north element SRAM
-# row's top edge, and above it. The tree builder clusters a gate's registers across the north element SRAM
-# row, and its trees crossed the row twice: on the first layout with the tuning after routing, a leaf of the
-# pointing engine's snapshot gate in the engine strip drove one register below the row, the latest of all
-# (3.28 ns against a mean of 2.86), at 199 ps of clock slew at the typical corner against sign-off's 150 ps.
-# A buffer beside the gate drives each other strip's registers, so that a tree crosses the row once, from
-# that buffer. Returns the new nets.
-proc split_gated_net {gate net north engine} {
-  set region_of {{height north engine} { expr {$height >= $engine ? "engine" : ($height >= $north ? "north" : "south")} }}
-  lassign [$gate getLocation] gx gy
-  set own [apply $region_of $gy $north $engine]
-  set moves {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set region [apply $region_of [lindex [[$iterm getInst] getLocation] 1] $north $engine]
-    if {$region ne $own} {
-      dict lappend moves $region $iterm
-    }
-  }
-  set nets {}
-  dict for {region iterms} $moves {
-    set name [$net getName]_$region
-    set branch [clock_net $name]
-    clock_buffer u_clk_[string map {. _} [$net getName]]_$region $::clock_branch_cell $net $branch \
-      [ord::dbu_to_microns $gx] [ord::dbu_to_microns $gy]
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    lappend nets $name
-    puts "cts: [llength $iterms] loads of [$net getName] moved onto $name"
-  }
-  return $nets
 }
 
 # Build the SRAM branch by hand: a buffer in the middle channel for each row of SRAM clock pins, and a

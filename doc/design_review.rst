@@ -66,7 +66,11 @@ the README names for its figures.
      - partly fails on the top built at ``cb5f50c``: hold at every SRAM
        input passes at every corner (sign-off run), but three SRAM clocks
        lead the register mean by 0.629 to 0.848 ns at the slow corner,
-       below the 0.85 ns bound of the skew script
+       below the 0.85 ns bound of the skew script. On the later layout of
+       ``9bd8909``, tuned after routing, five SRAMs lead by 0.972 to
+       1.079 ns and ``u_elem0`` by 0.747 ns (that layout is not signed
+       off; run record "Top clock tuning after routing, and the tiles' pin
+       rows")
    * - DR-5
      - At one lane the tile takes a record every other cycle, but a feeder
        that cannot see the tile's parameter sends one every cycle.

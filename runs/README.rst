@@ -155,6 +155,24 @@ the stage column says which parasitics.
      - 0 (global route)
      - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS
      - 309,580 (cell area, sign-off)
+   * - :doc:`bsc_top_clock_tuning` (tuning after routing; two layouts stopped at tile 2's pin row)
+     - ``bsc_top``
+     - routing, stopped with markers
+     - 
+     - 
+     - 
+     - 0 (global route)
+     - 16 to 24 shorts on one net, growing through four rounds
+     - 
+   * - :doc:`bsc_top_clock_tuning` (SRAM pin buffers, Metal5 over two gcell rows, commit ``9bd8909``)
+     - ``bsc_top``
+     - routing, GDS and sign-off
+     - +0.179 (sign-off, slow)
+     - 0
+     - +0.033 (sign-off)
+     - 0 (global route)
+     - 0 (router, KLayout deck); LVS clean; SIGNOFF FAIL (one clock slew pin, recorded figures)
+     - 320,520 (cell area, sign-off)
 
 RTL freeze
 ----------

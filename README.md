@@ -22,6 +22,15 @@ against 0.6 ns, and three of the six SRAM clocks 0.63 to 0.85 ns ahead of
 the register mean against 0.85 to 1.15 ns). `signoff/pending` lists it with
 its cause.
 
+The flow at the current commit no longer builds that layout. It tunes the
+top's clock tree on the extracted wires after routing, builds the SRAM
+clock branch by hand and blocks Metal5 over two gcell rows along each tile
+edge (run record "Top clock tuning after routing, and the tiles' pin
+rows"). Its layouts are not signed off: the layout of commit `9bd8909` has
+its registers 0.516 ns apart and five SRAM clocks in their window, but
+`u_elem0` at 0.747 ns, and its sign-off run fails on one register clock
+pin at 198.8 ps of slew against 150 ps.
+
 The RTL is frozen at commit `ed63f24`. A later RTL change needs a reason
 from a report, a review or a failing test.
 
@@ -148,12 +157,24 @@ takes about 35 minutes on 8 threads.
   at one; mutants and coverage pass.
 - Both levels are signed off (SIGNOFF PASS): the tile built at `d9adf6a`,
   the top built at `cb5f50c`.
-- Of the project's own checks, the clock skew check fails on the top
-  (run record "Top tile edges, clock buffers beside the SRAM rows and
+- Of the project's own checks, the clock skew check fails on the signed-off
+  top (run record "Top tile edges, clock buffers beside the SRAM rows and
   global-route sessions"): the top's clock tree is balanced on placement
   estimates, and nets of the tree that cross the north element SRAM row
-  come out later once routed. Buffering those crossings at a gap, or
-  balancing against global-routed clock wires, is not done yet.
+  come out later once routed.
+- The flow now tunes the tree on the extracted wires after routing
+  (`flow/bsc_top/clock_tune.tcl`, run record "Top clock tuning after
+  routing, and the tiles' pin rows"). On the layout of `9bd8909` the clock
+  skew check read registers 0.516 ns apart (passes) and `u_elem0` 0.747 ns
+  ahead of the register mean (fails), at the slow corner with that
+  layout's sign-off parasitics; its sign-off run failed on the clock slew
+  of `u_pointing_engine.snap_seg_a[3]_reg` (198.8 ps against 150 ps) and on
+  figures off the recorded ones. The current commit's flow (hand-built SRAM
+  branch, `12ce98e` and later) was run to the repair stage once: SRAMs
+  tuned to 1.009 to 1.058 ns ahead, but registers left 0.675 ns apart. The
+  latest registers sit behind clock gates whose trees cross the north
+  element SRAM row twice; splitting those trees by strip was tried and
+  taken back (the tree builder left buffers unconnected).
 - The top's global routes differ widely from session to session (setup
   from -6.2 to +0.03 ns after repair), because the channel between the two
   north element SRAMs is full; the flow takes the best of three sessions.

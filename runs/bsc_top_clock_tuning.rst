@@ -118,6 +118,10 @@ engine strip (0.57 pF, 0.35 ns of slew), and its clock arrived 0.74 ns
 after that buffer's input: 0.16 ns later than the tuning could mend by
 adding delay.
 
+.. image:: bsc_top_tuned.png
+
+(``flow/common/picture.tcl`` on that layout's ``final.odb``.)
+
 Its sign-off run (``signoff run signoff/bsc_top.toml``) failed on two
 items:
 

@@ -173,6 +173,15 @@ the stage column says which parasitics.
      - 0 (global route)
      - 0 (router, KLayout deck); LVS clean; SIGNOFF FAIL (one clock slew pin, recorded figures)
      - 320,520 (cell area, sign-off)
+   * - :doc:`bsc_top_clock_tuning` (hand-built SRAM branch, commit ``12ce98e``)
+     - ``bsc_top``
+     - repair after routing, stopped
+     - 
+     - 
+     - 
+     - 0 (global route)
+     - 460 markers at the repair stage's seventh iteration (1,852 tuning cells)
+     - 
 
 RTL freeze
 ----------

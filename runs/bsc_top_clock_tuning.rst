@@ -167,8 +167,10 @@ layout, at the tuning in the repair stage: SRAMs 1.009 to 1.058 ns ahead of
 the register mean as tuned. The registers started from 2.455 to 3.422 ns,
 and the tuning put 1,852 delay cells at register leaves; one leaf of the
 north feeder strip, 0.47 ns early, was held by the setup slack of the
-paths it launches, and the registers stayed 0.675 ns apart. That run was
-stopped in the repair stage's detailed route.
+paths it launches, and the registers stayed 0.675 ns apart. The repair
+stage's detailed route of its 2,045 new or resized cells (904 nets) was
+slow to converge: 2,758 markers at the third iteration, 460 at the
+seventh, after about 20 minutes; the run was stopped there.
 
 Gated trees across the north element SRAM row
 ---------------------------------------------
@@ -194,8 +196,9 @@ Where this leaves the top
 - The layout signed off is still the one built at ``cb5f50c``. The flow
   at ``e87c943`` differs from it (tuning after routing, hand-built SRAM
   branch, Metal5 over two gcell rows along each tile edge), and no layout
-  of that flow was finished: its run was stopped in the repair stage, with
-  the registers predicted 0.675 ns apart.
+  of that flow was finished: its run was stopped in the repair stage's
+  detailed route (460 markers at the seventh iteration), with the
+  registers predicted 0.675 ns apart.
 - The tuning after routing works where it adds delay on short nets: on
   the layout of ``9bd8909`` the registers came out 0.516 ns apart as
   tuned, and with the hand-built SRAM branch the SRAMs were tuned to 1.009

@@ -171,7 +171,9 @@ takes about 35 minutes on 8 threads.
   of `u_pointing_engine.snap_seg_a[3]_reg` (198.8 ps against 150 ps) and on
   figures off the recorded ones. The current commit's flow (hand-built SRAM
   branch, `12ce98e` and later) was run to the repair stage once: SRAMs
-  tuned to 1.009 to 1.058 ns ahead, but registers left 0.675 ns apart. The
+  tuned to 1.009 to 1.058 ns ahead, but registers left 0.675 ns apart,
+  and the repair stage's detailed route of its 1,852 tuning cells did not
+  converge (460 markers after about 20 minutes) and was stopped. The
   latest registers sit behind clock gates whose trees cross the north
   element SRAM row twice; splitting those trees by strip was tried and
   taken back (the tree builder left buffers unconnected).

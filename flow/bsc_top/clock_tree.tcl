@@ -63,6 +63,7 @@ proc prepare_clock_tree {} {
   }
   set north [[[$block findInst u_tile0] getBBox] yMax]
   set engine [[[$block findInst u_elem0.u_mem] getBBox] yMax]
+  clone_clock_gates $clk $north $engine
 
   # Move every sink of clk onto its branch
   set moved [dict create]
@@ -70,8 +71,7 @@ proc prepare_clock_tree {} {
     set inst [$iterm getInst]
     if {[string match u_clk_root [$inst getName]]} continue
     set master [$inst getMaster]
-    set height [lindex [$inst getLocation] 1]
-    set region [expr {$height >= $engine ? "_engine" : ($height >= $north ? "_north" : "")}]
+    set region [strip [lindex [$inst getLocation] 1] $north $engine]
     if {[$master getName] eq "bsc_tile"} {
       set branch tiles
     } elseif {[$master isBlock]} {
@@ -105,6 +105,97 @@ proc prepare_clock_tree {} {
     }
   }
   set ::cts_nets [join $nets " "]
+}
+
+# Strip of a height: the engine strip north of the north element SRAM row, the north feeder strip between
+# that row and the tiles, or the rest of the die
+proc strip {y north engine} {
+  expr {$y >= $engine ? "_engine" : ($y >= $north ? "_north" : "")}
+}
+
+# Give a clock gate a copy of itself in each further strip that holds some of its registers
+# The tree builder clusters a gate's registers across the north element SRAM row, so that a branch climbs
+# over the row and a leaf comes back under it: on the layouts tuned after routing these were the latest
+# registers, 3.25 to 3.42 ns against a register mean of 2.80 to 2.88 ns, and every register more than
+# 0.5 ns ahead of them then needed delay cells (574 to 1,852). Each copy takes the same enable and test
+# enable, sits on the register of its strip nearest the strip's centre of those registers, and clocks them
+# alone; a gate none of whose registers lie in its own strip moves to the strip of most of them. Every gated
+# net then lies in one strip, on that strip's branch of clk. The sign-off's equivalence check proves clock
+# gates as enables, and the copies are of the same cell, so the registers' next state is unchanged.
+proc clone_clock_gates {clk north engine} {
+  set block [ord::get_db_block]
+  set cloned 0
+  set gates 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "sg13g2_slgcp_1"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [[$inst findITerm CLK] getNet] ne $clk} continue
+    set strips {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      dict lappend strips [strip [[$iterm getBBox] yMin] $north $engine] $iterm
+    }
+    set own [strip [lindex [$inst getLocation] 1] $north $engine]
+    if {[dict size $strips] == 1 && [dict exists $strips $own]} continue
+    incr gates
+
+    # A gate with none of its registers in its own strip goes to the strip of most of them
+    if {![dict exists $strips $own]} {
+      set own [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+        [concat {*}[dict map {name members} $strips { llength $members }]]] 0]
+      $inst setLocation {*}[strip_centre [dict get $strips $own]]
+      incr moved
+    }
+    set index 0
+    dict for {name members} $strips {
+      if {$name eq $own} continue
+      set copy [odb::dbInst_create $block $master [$inst getName]_strip$index]
+      $copy setLocation {*}[strip_centre $members]
+      $copy setPlacementStatus PLACED
+      foreach pin {GATE SCE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+          error "cts: clock gate [$inst getName] has no net on $pin"
+        }
+        [$copy findITerm $pin] connect $net
+      }
+      [$copy findITerm CLK] connect $clk
+      set net [clock_net [$gated getName]_strip$index]
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr cloned
+      incr index
+    }
+  }
+  puts "cts: $gates clock gates with registers beyond their strip, $cloned copies, $moved gates moved"
+}
+
+# Location of the register nearest the centre of a set of clock pins
+proc strip_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set best ""
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $nearest} {
+      set best [list $ix $iy]
+      set nearest $distance
+    }
+  }
+  return $best
 }
 
 # Build the SRAM branch by hand: a buffer in the middle channel for each row of SRAM clock pins, and a
@@ -277,8 +368,11 @@ proc add_delay_chain {name points delay} {
   }
   set count [llength $points]
   set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
-  set several [expr {$count > 1}]
-  if {$several} {
+  # A tile clock pin is driven by a buf_8 too: the tile's timing view is written with no driving cell on
+  # its clock port, and behind a buf_1 at the end of a chain the tiles' registers came out 0.15 ns later
+  # than the view's insertion delay, on the layout of 9bd8909 timed flat.
+  set strong [expr {$count > 1 || [string match */clk [lindex $points 0 0]]}]
+  if {$strong} {
     set delay [expr {$delay - [lindex $::clock_delay_cells end] * 1e-9}]
   }
   set chain {}
@@ -288,7 +382,7 @@ proc add_delay_chain {name points delay} {
       set delay [expr {$delay - $step * 1e-9}]
     }
   }
-  if {$several} {
+  if {$strong} {
     lappend chain sg13g2_buf_8
   }
   set pins [lmap point $points { sta::get_port_pin_error pin [lindex $point 0] }]

@@ -46,32 +46,20 @@ proc prepare_clock_tree {} {
   set pin [lindex [[lindex [$clk getBTerms] 0] getBPins] 0]
   set x [ord::dbu_to_microns [[$pin getBBox] xMin]]
   set y [expr {[ord::dbu_to_microns [[[$block findInst u_tile3] getBBox] yMin]] - 25.0}]
+  set ::strip_bounds [strip_bounds]
+  clone_clock_gates $clk
 
-  # Root and branch buffers north of the pin, in the south feeder strip
-  # Between the SRAMs at the pin the rows are 30 um wide, and legalization spread the branch buffers and
-  # their delay chains up the channel, which made the root net 0.45 pF.
-  # The registers and clock gates north of the tiles get branches of their own, one for the north feeder
-  # strip and one for the engine strip, so that no tree crosses an SRAM row: global routing takes such
-  # a tree's wires round the row, 0.9 ns later than the tree builder had them.
-  set root [clock_net clk_root]
-  clock_buffer u_clk_root $::clock_root_cell $clk $root $x $y
-  set branches {}
-  foreach branch {registers registers_north registers_engine gates gates_north gates_engine tiles srams} {
-    set net [clock_net clk_$branch]
-    clock_buffer u_clk_$branch $::clock_branch_cell $root $net $x [expr {$y + 4.0}]
-    dict set branches $branch $net
-  }
-  set north [[[$block findInst u_tile0] getBBox] yMax]
-  set engine [[[$block findInst u_elem0.u_mem] getBBox] yMax]
-  clone_clock_gates $clk $north $engine
-
-  # Move every sink of clk onto its branch
-  set moved [dict create]
+  # Sort every sink of clk onto its branch
+  # The registers and clock gates get a branch for each strip of the floorplan, so that no tree spans an
+  # SRAM row or a tile: global routing takes a tree's wires round an SRAM row, 0.9 ns later than the tree
+  # builder had them, and on the first layout with gate copies a leaf of the one branch for all the strips
+  # round the tiles stood north of tile 0 and drove registers in the west strip and in the channel between
+  # the tiles, 3.15 ns against a register mean of 2.51 ns.
+  set sinks {}
   foreach iterm [$clk getITerms] {
     set inst [$iterm getInst]
-    if {[string match u_clk_root [$inst getName]]} continue
     set master [$inst getMaster]
-    set region [strip [lindex [$inst getLocation] 1] $north $engine]
+    set region [strip {*}[$inst getLocation]]
     if {[$master getName] eq "bsc_tile"} {
       set branch tiles
     } elseif {[$master isBlock]} {
@@ -81,9 +69,35 @@ proc prepare_clock_tree {} {
     } else {
       set branch registers$region
     }
-    $iterm disconnect
-    $iterm connect [dict get $branches $branch]
-    dict incr moved $branch
+    dict lappend sinks $branch $iterm
+  }
+
+  # Root and branch buffers north of the pin, in the south feeder strip
+  # Between the SRAMs at the pin the rows are 30 um wide, and legalization spread the branch buffers and
+  # their delay chains up the channel, which made the root net 0.45 pF.
+  # The root drives the tiles', the SRAMs' and one buffer for each strip, which drives the strip's branches
+  # of registers and of clock gates, within the kit's fanout limit of 8.
+  set root [clock_net clk_root]
+  clock_buffer u_clk_root $::clock_root_cell $clk $root $x $y
+  set branches {}
+  set moved {}
+  foreach branch [lsort [dict keys $sinks]] {
+    set parent $root
+    if {[regexp {^(registers|gates)(_\w+)$} $branch -> kind region]} {
+      set parent [$block findNet clk_strip$region]
+      if {$parent eq "NULL"} {
+        set parent [clock_net clk_strip$region]
+        clock_buffer u_clk_strip$region $::clock_branch_cell $root $parent $x [expr {$y + 4.0}]
+      }
+    }
+    set net [clock_net clk_$branch]
+    clock_buffer u_clk_$branch $::clock_branch_cell $parent $net $x [expr {$y + 4.0}]
+    dict set branches $branch $net
+    foreach iterm [dict get $sinks $branch] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict set moved $branch [llength [dict get $sinks $branch]]
   }
   puts "cts: clk split at ([format %.1f $x], [format %.1f $y]) into $moved"
   build_sram_branch [dict get $branches srams] $x
@@ -107,10 +121,34 @@ proc prepare_clock_tree {} {
   set ::cts_nets [join $nets " "]
 }
 
-# Strip of a height: the engine strip north of the north element SRAM row, the north feeder strip between
-# that row and the tiles, or the rest of the die
-proc strip {y north engine} {
-  expr {$y >= $engine ? "_engine" : ($y >= $north ? "_north" : "")}
+# Strips of the floorplan: the engine strip north of the north element SRAM row, the north feeder strip
+# between that row and the tiles, the west and east strips beside the tiles, the south feeder strip below
+# them and the channels between them
+proc strip_bounds {} {
+  set block [ord::get_db_block]
+  foreach name {u_tile0 u_tile1 u_tile2 u_tile3 u_elem0.u_mem} {
+    set box [[$block findInst $name] getBBox]
+    dict set boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  list [lindex [dict get $boxes u_tile3] 0] [lindex [dict get $boxes u_tile1] 2] \
+    [lindex [dict get $boxes u_tile3] 1] [lindex [dict get $boxes u_tile0] 3] [lindex [dict get $boxes u_elem0.u_mem] 3]
+}
+
+# Strip of a point, in database units
+proc strip {x y} {
+  lassign $::strip_bounds west east south north engine
+  if {$y >= $engine} {
+    return _engine
+  } elseif {$y >= $north} {
+    return _north
+  } elseif {$x < $west} {
+    return _west
+  } elseif {$x >= $east} {
+    return _east
+  } elseif {$y < $south} {
+    return _south
+  }
+  return _middle
 }
 
 # Give a clock gate a copy of itself in each further strip that holds some of its registers
@@ -122,7 +160,7 @@ proc strip {y north engine} {
 # alone; a gate none of whose registers lie in its own strip moves to the strip of most of them. Every gated
 # net then lies in one strip, on that strip's branch of clk. The sign-off's equivalence check proves clock
 # gates as enables, and the copies are of the same cell, so the registers' next state is unchanged.
-proc clone_clock_gates {clk north engine} {
+proc clone_clock_gates {clk} {
   set block [ord::get_db_block]
   set cloned 0
   set gates 0
@@ -135,9 +173,10 @@ proc clone_clock_gates {clk north engine} {
     set strips {}
     foreach iterm [$gated getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
-      dict lappend strips [strip [[$iterm getBBox] yMin] $north $engine] $iterm
+      set box [$iterm getBBox]
+      dict lappend strips [strip [$box xMin] [$box yMin]] $iterm
     }
-    set own [strip [lindex [$inst getLocation] 1] $north $engine]
+    set own [strip {*}[$inst getLocation]]
     if {[dict size $strips] == 1 && [dict exists $strips $own]} continue
     incr gates
 
@@ -467,6 +506,15 @@ proc balance_clock_tree {} {
   puts [format "cts: %d register leaves under %d nodes, %d blocks; target %.3f ns at the %s corner, leaves %.3f ns apart, tile insertion %.3f ns" \
     [dict size $leaves] [dict size $below] [llength $blocks] [expr {$target * 1e9}] $corner [expr {$spread * 1e9}] \
     [expr {$tile_delay * 1e9}]]
+  set ranked {}
+  dict for {member arrival} $arrivals {
+    if {![string match *A_CLK $member]} {
+      lappend ranked [list $member [expr {$arrival + [dict get $offsets $member]}]]
+    }
+  }
+  foreach item [lrange [lsort -real -decreasing -index 1 $ranked] 0 4] {
+    puts [format "cts: before balancing, %-50s at %.3f ns" {*}$item]
+  }
 
   # Delay the branches, then the clock gates, then the leaves and block pins
   set tolerance [expr {$::balance_tolerance * 1e-9}]

@@ -14,7 +14,7 @@ KLAYOUT ?= klayout
 STREAM_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $($(LEVEL)_EXTRA_GDS)
 export CTS_TCL ROUTE_TCL ECO_TCL RCX_RULES
 
-ROUTE_STAGES := cts grt route eco finish
+ROUTE_STAGES := cts grt route eco trim finish
 .PHONY: $(ROUTE_STAGES)
 
 # Per-level targets
@@ -67,21 +67,35 @@ $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.digest
 	$(call stage_done,route)
 
 # Repair on the extracted wires and incremental routing, for a level that has an ECO script
-# A level without one goes from detailed routing straight to its final views.
+# A level without one goes from detailed routing straight to its final views. A level that sets
+# LEVEL_CLOCK_TRIM has its clock tree trimmed on the repaired layout's extracted wires, by its ECO script's
+# trim_clock_tree, in a stage of its own.
 eco: $(STAGE_DIR)/eco.odb
-FINISH_FROM = $(if $(ECO_TCL),eco,route)
+trim: $(STAGE_DIR)/trim.odb
+FINISH_FROM = $(if $(ECO_TCL),$(if $($(LEVEL)_CLOCK_TRIM),trim,eco),route)
 export FINISH_FROM
 
 # A level names further inputs of its ECO script in LEVEL_ECO_INPUTS.
 $(STAGE_DIR)/eco.digest: $(STAGE_DIR)/route.odb $($(LEVEL)_ECO_INPUTS) FORCE
 	@$(call stamp,eco,$(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(STAGE_DIR)/route.odb $(SDC_FILES) \
 	  $(RCX_RULES) flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/extract.tcl flow/common/extract_db.tcl flow/common/eco.tcl \
-	  flow/common/clock_arrivals.tcl $(ECO_TCL) $(wildcard $(TILE_VIEWS)/bsc_tile_slow.lib) $($(LEVEL)_ECO_INPUTS))
+	  flow/common/reroute.tcl flow/common/clock_arrivals.tcl $(ECO_TCL) $(wildcard $(TILE_VIEWS)/bsc_tile_slow.lib) $($(LEVEL)_ECO_INPUTS))
 
 $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.digest
 	EXTRACT_FROM=route $(call run_openroad,eco_extract,flow/common/extract_db.tcl)
-	$(call run_openroad,eco,flow/common/eco.tcl)
+	ECO_STAGE=eco $(call run_openroad,eco,flow/common/eco.tcl)
 	$(call stage_done,eco)
+
+$(STAGE_DIR)/trim.digest: $(STAGE_DIR)/eco.odb $($(LEVEL)_ECO_INPUTS) FORCE
+	@$(call stamp,trim,$(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(STAGE_DIR)/eco.odb $(SDC_FILES) \
+	  $(RCX_RULES) flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/extract.tcl flow/common/extract_db.tcl flow/common/eco.tcl \
+	  flow/common/reroute.tcl flow/common/clock_arrivals.tcl $(ECO_TCL) $(wildcard $(TILE_VIEWS)/bsc_tile_slow.lib) $($(LEVEL)_ECO_INPUTS))
+
+$(STAGE_DIR)/trim.odb: $(STAGE_DIR)/trim.digest
+	@test -n "$(ECO_TCL)" -a -n "$($(LEVEL)_CLOCK_TRIM)" || { echo "$(LEVEL) has no clock trim stage"; exit 1; }
+	EXTRACT_FROM=eco $(call run_openroad,trim_extract,flow/common/extract_db.tcl)
+	ECO_STAGE=trim $(call run_openroad,trim,flow/common/eco.tcl)
+	$(call stage_done,trim)
 
 # Final database, DEF, extracted timing and GDS
 finish: $(STAGE_DIR)/final.gds

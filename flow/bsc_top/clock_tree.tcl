@@ -509,7 +509,7 @@ proc balance_clock_tree {} {
   set ranked {}
   dict for {member arrival} $arrivals {
     if {![string match *A_CLK $member]} {
-      lappend ranked [list $member [expr {$arrival + [dict get $offsets $member]}]]
+      lappend ranked [list $member [expr {($arrival + [dict get $offsets $member]) * 1e9}]]
     }
   }
   foreach item [lrange [lsort -real -decreasing -index 1 $ranked] 0 4] {

@@ -183,3 +183,109 @@ proc tune_clock_tree {} {
     }
   }
 }
+
+# Trim the SRAM clocks on the wires of the repaired layout
+# The tuning's delay cells are timed without wires, and legalization scatters a chain of them where the rows
+# are full: on the first layout with a clock branch for each strip, the chains at u_beam_a and u_elem0 came
+# out spread over 30 to 50 um, each buf_1 0.05 ns slower than in a chain kept together, and those two SRAMs
+# led the register mean by 0.79 ns where the tuning had them at 1.0 to 1.05 ns. The trim stage measures
+# every SRAM on the extracted wires of the repair stage's layout. Where one leads by less than sram_offset,
+# it takes out delay cells between the SRAM's clock tap and its pin, the largest that does not overshoot
+# first; where one leads by more, it adds delay cells as the tuning does.
+proc trim_clock_tree {} {
+  set corner slow
+  lassign [block_pins] tiles srams
+  sta::delays_invalid
+  set groups [register_groups $corner]
+  lassign [register_summary $groups $tiles $corner] earliest mean latest number
+  puts [format "clock trim: %d registers of both levels from %.3f to %.3f ns, %.3f ns apart, mean %.3f ns" \
+    $number [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {($latest - $earliest) * 1e9}] [expr {$mean * 1e9}]]
+  set target [expr {$::sram_offset * 1e-9}]
+  set tolerance [expr {$::tune_sram_tolerance * 1e-9}]
+  set least [expr {[lindex $::clock_delay_cells end] * 1e-9}]
+  set removed 0
+  set added 0
+  foreach pin $srams {
+    set lead [expr {$mean - [pin_arrival $pin $corner]}]
+    set note ""
+    if {$lead < $target - $tolerance} {
+      set short [expr {$target - $lead}]
+      set chain [sram_chain $pin $corner]
+      while {$short > $tolerance} {
+        set best ""
+        foreach item $chain {
+          lassign $item name delay
+          if {$delay <= $short + $tolerance && ($best eq "" || $delay > [lindex $best 1])} {
+            set best $item
+          }
+        }
+        if {$best eq ""} break
+        lassign $best name delay
+        remove_clock_buffer $name
+        append note [format " %s (%.3f ns)" $name [expr {$delay * 1e9}]]
+        set chain [lsearch -all -inline -not -index 0 $chain $name]
+        set short [expr {$short - $delay}]
+        incr removed
+      }
+      puts [format "clock trim: %-22s %.3f ns ahead, took out%s" $pin [expr {$lead * 1e9}] \
+        [expr {$note eq "" ? " nothing: no delay cell short enough" : $note}]]
+    } elseif {$lead > $target + $tolerance} {
+      set count [add_delay trim_[string map {. _ / _} $pin] [list $pin] [expr {max($lead - $target, $least)}]]
+      incr added $count
+      puts [format "clock trim: %-22s %.3f ns ahead, %d delay cells added" $pin [expr {$lead * 1e9}] $count]
+    } else {
+      puts [format "clock trim: %-22s %.3f ns ahead, kept" $pin [expr {$lead * 1e9}]]
+    }
+  }
+  puts "clock trim: $removed delay cells taken out and $added added at the SRAMs"
+
+  # Report, on the wires as they are until the nets are routed again
+  sta::delays_invalid
+  set groups [register_groups $corner]
+  lassign [register_summary $groups $tiles $corner] earliest mean latest number
+  foreach pin $srams {
+    puts [format "clock trim: %-22s %.3f ns ahead of the register mean, before routing again" $pin \
+      [expr {($mean - [pin_arrival $pin $corner]) * 1e9}]]
+  }
+}
+
+# The delay cells between an SRAM's clock tap and its clock pin, each with its own delay at one corner
+proc sram_chain {pin corner} {
+  set iterm [[ord::get_db_block] findITerm $pin]
+  set chain {}
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock trim: [[$iterm getNet] getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match *_clk_tap $name]} break
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      error "clock trim: $name between $pin and its clock tap is no buffer"
+    }
+    set delay [expr {[pin_arrival $name/X $corner] - [pin_arrival $name/A $corner]}]
+    lappend chain [list $name $delay]
+    set iterm $input
+  }
+  return $chain
+}
+
+# Take a buffer out of a clock net: its loads join its input net
+proc remove_clock_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  if {[$output getWire] ne "NULL"} {
+    odb::dbWire_destroy [$output getWire]
+  }
+  odb::dbNet_destroy $output
+}

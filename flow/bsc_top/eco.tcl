@@ -11,6 +11,16 @@ set eco_setup_args {-skip_buffering -skip_gate_cloning}
 # nets are timed here without extracted wires.
 set hold_margin 0.05
 
+# Hold the core clock's input ports 0.1 ns further
+# Flat timing takes the ports' reference register from the mean of both levels' registers, which lay 0.04 ns
+# ahead of the sign-off run's reference at the fast corner, and three modem inputs of the first layout with
+# a clock branch for each strip missed hold there by up to 0.012 ns.
+if {![info exists ::core]} {
+  error "eco: the SDC set no reference for the core clock's ports"
+}
+set_input_delay {*}$::core -min -0.1 -add_delay [get_ports {lane*_ready modem_* scan_in[1] scan_in[2] scan_in[3] \
+  scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+
 # Stop the router where the top's detailed route stops
 set route_iterations 30
 

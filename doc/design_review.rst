@@ -27,8 +27,8 @@ the README names for its figures.
        stall paths. The lane port registers are never held.
      - bench run ``backpressure`` (stalls of one and of many cycles at every
        record position); flat timing of the stall path to ``A_MEN``
-     - bench passes; flat timing of the top built at ``cb5f50c`` passes:
-       the stall paths to the four ``A_MEN`` pins have +2.53 ns at the slow
+     - bench passes; flat timing of the top built at ``1e4d95b`` passes:
+       the stall paths to the four ``A_MEN`` pins have +2.13 ns at the slow
        corner
    * - DR-2
      - Request and acknowledge toggles are reset in different domains. After
@@ -63,14 +63,12 @@ the README names for its figures.
        registers, as a stated offset in the clock tree.
      - clock-tree timing reports at both corners on every SRAM pin; the skew
        script's SRAM offset figure
-     - partly fails on the top built at ``cb5f50c``: hold at every SRAM
-       input passes at every corner (sign-off run), but three SRAM clocks
-       lead the register mean by 0.629 to 0.848 ns at the slow corner,
-       below the 0.85 ns bound of the skew script. On the later layout of
-       ``9bd8909``, tuned after routing, five SRAMs lead by 0.972 to
-       1.079 ns and ``u_elem0`` by 0.747 ns (that layout is not signed
-       off; run record "Top clock tuning after routing, and the tiles' pin
-       rows")
+     - passes on the top built at ``1e4d95b``: hold at every SRAM input
+       passes at every corner (sign-off run, hold +0.054 ns at the fast
+       corner), and the six SRAM clocks lead the register mean by 1.009 to
+       1.073 ns at the slow corner, within the skew script's 0.85 to
+       1.15 ns (run record "Top clock tuning after routing, and the tiles'
+       pin rows")
    * - DR-5
      - At one lane the tile takes a record every other cycle, but a feeder
        that cannot see the tile's parameter sends one every cycle.

@@ -182,6 +182,42 @@ the stage column says which parasitics.
      - 0 (global route)
      - 460 markers at the repair stage's seventh iteration (1,852 tuning cells)
      - 
+   * - :doc:`bsc_top_clock_tuning` (clock gate copies by strip, commit ``a901c86``)
+     - ``bsc_top``
+     - routing, GDS and sign-off
+     - +0.052 (sign-off, slow)
+     - 0
+     - +0.017 (sign-off)
+     - 0 (global route)
+     - 0 (router, KLayout deck); SIGNOFF FAIL (one load, nine clock slew pins; lvs ran ahead of the tile's run)
+     - 326,362 (cell area, sign-off)
+   * - :doc:`bsc_top_clock_tuning` (a clock branch for each strip, commit ``61840cf``)
+     - ``bsc_top``
+     - routing and GDS
+     - +0.13 (flow extraction, slow)
+     - 0
+     - -0.04 (flow extraction, fast)
+     - 0 (global route)
+     - 0 (router); clock skew check fails on two SRAM leads
+     -
+   * - :doc:`bsc_top_clock_tuning` (SRAM clock trim, flow of ``6dcb370``)
+     - ``bsc_top``
+     - routing, GDS and sign-off
+     - +0.159 (sign-off, slow)
+     - 0
+     - +0.025 (sign-off)
+     - 0 (global route)
+     - 0 (router, KLayout deck); SIGNOFF PASS; flat timing fails hold by 0.012 ns at three modem inputs
+     - 306,780 (cell area, sign-off)
+   * - :doc:`bsc_top_clock_tuning` (port hold margin, commit ``1e4d95b``)
+     - ``bsc_top``
+     - routing, GDS and sign-off
+     - +0.159 (sign-off, slow)
+     - 0
+     - +0.054 (sign-off, fast)
+     - 0 (global route)
+     - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS; every check of the project's own passes
+     - 306,906 (cell area, sign-off)
 
 RTL freeze
 ----------

@@ -190,28 +190,220 @@ later (target 3.497 ns against 2.879 ns) and balancing took 2,905 delay
 cells against 2,103. That form was not routed, and commit ``e87c943``
 takes the split back; the tree is that of ``12ce98e``.
 
+Clock gate copies by strip
+--------------------------
+
+Commit ``a901c86`` gives each clock gate of the top a copy of itself in
+every further strip that holds some of its registers (engine strip, north
+feeder strip, or the rest of the die), on the same enable and test enable,
+at the register nearest the centre of that strip's registers; a gate with
+none of its registers in its own strip moves to the strip of most of them.
+Each gated net then lies in one strip, on that strip's branch of ``clk``.
+The tile clock pins are now driven by a ``sg13g2_buf_8`` at the end of
+their delay chains. The run was the first of this session on a new
+machine, so both levels were built from an empty build folder
+(``make bsc_top-route THREADS=8``, then ``make bsc_top-finish THREADS=8``).
+
+.. code-block:: text
+
+   cts: 19 clock gates with registers beyond their strip, 18 copies, 4 gates moved
+   cts: target 2.599 ns at the slow corner (2.879 ns at 12ce98e), 1922 delay cells
+   clock tuning: 3587 registers of both levels from 2.248 to 3.057 ns, mean 2.509 ns
+   clock tuning: 731 + 331 + 38 delay cells at register leaves, none limited; 27 at the SRAMs
+   clock tuning: registers now from 2.461 to 3.057 ns, 0.596 ns apart
+   eco: 1157 new or resized cells, 737 nets to route again
+   eco: 0 DRC markers and 0 antenna violations after detailed routing
+
+The repair stage's detailed route of its 1,157 cells ended clean, where
+that of ``12ce98e`` (2,045 cells) had not converged. The project's clock
+skew check, run on the flow's own extraction of that layout (not the
+sign-off run's), passed: registers of both levels 2.547 to 2.914 ns at the
+slow corner (0.367 ns apart), SRAMs 0.870 to 0.991 ns ahead of the mean,
+0.260 ns apart at the fast corner. Its sign-off run
+(``signoff run signoff/bsc_top.toml``) failed on three items:
+
+.. code-block:: text
+
+   FAIL  electrical  capacitance/func/slow_1p08V_125C: worst u_feeder0.rec_data[19]_reg/Q 326 fF (at most 300)
+   FAIL  clocks      slew/func/typ_1p20V_25C: 383.94 ps (at most 150), u_core_regs.u_req_sync.q_reg/CLK;
+                     9 of 2266 pins over
+   ERROR lvs         inside/bsc_tile: nothing shows that this macro is clean
+   figures: ... setup_slack_ns=0.05178 hold_slack_ns=0.017084 ...
+
+The lvs error is of the run's order: the tile's own sign-off run was
+started beside it and had not finished when the top's lvs looked for it
+(the tile passed, SIGNOFF PASS). The load of 326 fF had been reported by
+the repair stage, whose sizing took only slew. The slow clock pins sat on
+one leaf of the branch for all the strips round the tiles: the tree
+builder had put the leaf buffer north of tile 0, at (769, 907) um, with
+two registers in the west strip (x about 115 um) and two in the channel
+between the tiles (x about 955 um). On the routed wires that leaf's
+registers were the latest of the top, at 3.154 ns, and every register
+more than 0.5 ns ahead of them had needed a delay cell.
+
+A clock branch for each strip
+-----------------------------
+
+Commit ``61840cf`` gives the registers and the clock gates a branch for
+each strip of the floorplan: the engine strip, the north feeder strip, the
+west and east strips beside the tiles, the south feeder strip and the
+channels between the tiles. The root drives the tiles' branch, the SRAMs'
+branch and a buffer for each strip, which drives that strip's branches of
+registers and of clock gates, within the fanout limit of 8.
+
+.. code-block:: text
+
+   cts: 24 clock gates with registers beyond their strip, 23 copies, 4 gates moved
+   cts: clk split into gates_east 1 gates_engine 20 gates_middle 2 gates_north 32 gates_south 4
+        gates_west 21 registers_east 92 registers_engine 22 registers_middle 7 registers_north 76
+        registers_south 8 registers_west 32 srams 6 tiles 4
+   cts: target 2.546 ns at the slow corner, 1555 delay cells
+   grt: hold after repair -0.107, -0.119, -0.112 ns in the three sessions (-0.19 to -0.51 before)
+   clock tuning: 3587 registers of both levels from 1.996 to 2.907 ns, mean 2.542 ns
+   clock tuning: 125 + 104 + 21 delay cells at register leaves, none limited; 29 at the SRAMs
+   clock tuning: registers now from 2.358 to 2.907 ns, 0.549 ns apart
+   clock tuning: SRAMs 0.988 to 1.056 ns ahead of the register mean
+   eco: 362 new or resized cells, 204 nets to route again, 0 DRC markers
+
+On the flow's extraction of the finished layout the clock skew check read
+the registers 2.410 to 2.907 ns apart by 0.497 ns (passes), but two SRAMs
+late: ``u_beam_a`` 0.794 ns and ``u_elem0`` 0.789 ns ahead of the mean,
+where the tuning had put them at 1.047 and 1.002 ns. Both of their delay
+chains (a ``dlygate4sd1_1`` and four ``buf_1``) had been legalized into
+full rows, 14 to 52 um from cell to cell; each ``buf_1`` there took 0.13 to
+0.17 ns, against 0.09 to 0.12 ns in the chain of ``u_beam_b``, whose cells
+lay within 11 um of each other. The tuning times its new cells without
+wires, so it cannot see this.
+
+SRAM clock trim after the repair
+--------------------------------
+
+Commit ``6dcb370`` adds a stage after the repair (``make bsc_top-trim``):
+it extracts the repaired layout in a session of its own, measures each
+SRAM's lead over the register mean on those wires, takes out of a late
+SRAM's chain (between its clock tap and its pin) the largest delay cell
+that does not overshoot, adds delay cells to an early one, repairs setup
+and hold again and routes the changed nets. The same stage sizes drivers
+over a capacitance limit as well as over a slew limit. On the layout of
+``61840cf``:
+
+.. code-block:: text
+
+   clock trim: 3587 registers of both levels from 2.358 to 2.907 ns, 0.549 ns apart, mean 2.564 ns
+   clock trim: u_beam_a.u_mem/A_CLK   0.795 ns ahead, took out tune_u_beam_a_u_mem_A_CLK_delay9581 (0.207 ns)
+   clock trim: u_beam_b.u_mem/A_CLK   1.001 ns ahead, kept
+   clock trim: u_elem0.u_mem/A_CLK    0.784 ns ahead, took out tune_u_elem0_u_mem_A_CLK_delay9587 (0.241 ns)
+   clock trim: u_elem1.u_mem/A_CLK    0.949 ns ahead, took out tune_u_elem1_u_mem_A_CLK_delay9599 (0.099 ns)
+   clock trim: u_elem2.u_mem/A_CLK    0.941 ns ahead, took out u_elem2_u_mem_A_CLK_delay8818 (0.095 ns)
+   clock trim: u_elem3.u_mem/A_CLK    0.852 ns ahead, took out tune_u_elem3_u_mem_A_CLK_delay9603 (0.154 ns)
+   trim: 0 DRC markers and 0 antenna violations after detailed routing
+
+On the flow's extraction the SRAMs then led the register mean by 1.009 to
+1.073 ns, registers unchanged (0.497 ns apart at the slow corner, 0.232 ns
+at the fast one).
+
+Port hold in flat timing, and the signed-off layout
+---------------------------------------------------
+
+The layout of the flow of ``6dcb370`` (built in a second work tree whose
+scripts differed only in the unit of one log line and in one count) passed
+its sign-off run (``SIGNOFF PASS``, setup +0.159 ns, hold +0.025 ns) and
+the clock skew check, but flat timing failed hold at the fast corner:
+
+.. code-block:: text
+
+   Startpoint: modem_qual_level[1] (input port clocked by clk)
+   Endpoint: u_handover_ctrl.qual_level_q[1]_reg
+      1.049    1.049   clock network delay (propagated)
+      0.000    1.049 v input external delay
+      ...
+     -0.012   slack (VIOLATED)
+   FAIL: whole design: hold slack -0.012 ns (3 endpoints, modem_qual_level[1], [6] and [2])
+
+The SDC takes each corner's port reference from the register nearest the
+mean clock arrival. Flat timing sees the registers of both levels, and its
+reference lay 0.04 ns ahead of the sign-off run's, which sees the top's
+own. Commit ``1e4d95b`` has both repair stages hold the core clock's input
+ports 0.1 ns further (``flow/bsc_top/eco.tcl``). The repair then made 373
+new or resized cells (362 before), and the trim took out the same five
+cells.
+
+The layout of ``1e4d95b`` (``make bsc_top-finish THREADS=8``, from the
+repair stage; the stages before it are those of ``6dcb370``, built in the
+main build folder with identical logs):
+
+.. code-block:: text
+
+   SIGNOFF PASS bsc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: cell_area_um2=3.0691e+05 wire_length_um=1.8319e+06 power_mw=34.861
+            setup_slack_ns=0.15932 hold_slack_ns=0.053777 ...
+   ir drop/VSS 0.31317 % (at most 1.5), VDD 0.20325 %
+
+The run was made with ``--record``, which wrote its figures into
+``runs/signoff.csv``, so the record check had nothing to compare. The
+project's own checks on that layout, with the sign-off run's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock skew, slow corner
+     - passes: registers 2.410 to 2.907 ns (0.497 ns apart), tiles 2.410
+       to 2.544 ns; SRAMs 1.009 to 1.073 ns ahead of the mean
+   * - clock skew, fast corner
+     - passes: 0.232 ns apart; SRAMs 0.455 to 0.547 ns ahead (reported)
+   * - flat timing
+     - passes: setup +0.159 ns (slow), hold +0.054 ns (fast)
+   * - stall paths, slow corner
+     - tile clock gates +2.74 ns, feeders +1.11 ns, element SRAM ``A_MEN``
+       +2.13 ns, the top's own clock gates +0.39 ns
+   * - epoch broadcast, slow corner
+     - setup +3.87 ns, hold +1.45 ns
+   * - scan flush, reset simulation (RTL and routed netlist), floorplan
+       checks of both levels
+     - pass
+
+Before and after, at the slow corner with each layout's sign-off
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - register spread (ns)
+     - SRAMs ahead of the mean (ns)
+     - sign-off
+   * - ``cb5f50c``
+     - 0.635
+     - 0.629 to 1.083
+     - SIGNOFF PASS
+   * - ``9bd8909``
+     - 0.516
+     - 0.747 to 1.079
+     - SIGNOFF FAIL (one clock slew pin)
+   * - ``1e4d95b``
+     - 0.497
+     - 1.009 to 1.073
+     - SIGNOFF PASS
+
+The stall path to the top's own clock gates has 0.39 ns of setup slack,
+against 0.70 ns on the layout of ``cb5f50c``: the gate copies sit with
+their registers, away from the enable logic.
+
 Where this leaves the top
 -------------------------
 
-- The layout signed off is still the one built at ``cb5f50c``. The flow
-  at ``e87c943`` differs from it (tuning after routing, hand-built SRAM
-  branch, Metal5 over two gcell rows along each tile edge), and no layout
-  of that flow was finished: its run was stopped in the repair stage's
-  detailed route (460 markers at the seventh iteration), with the
-  registers predicted 0.675 ns apart.
-- The tuning after routing works where it adds delay on short nets: on
-  the layout of ``9bd8909`` the registers came out 0.516 ns apart as
-  tuned, and with the hand-built SRAM branch the SRAMs were tuned to 1.009
-  to 1.058 ns ahead of the mean. What it cannot mend are late registers:
-  the leaves of gated trees that cross the north element SRAM row twice,
-  3.25 to 3.42 ns against a register mean of 2.80 to 2.88 ns. Every
-  register more than 0.5 ns ahead of them then needs delay: 574 to 1,852
-  delay cells, and one leaf was held by its launch slack.
-- Next: keep a gate's tree on one side of the row without handing the
-  tree builder buffers as loads, for instance by placing each clock gate
-  in the strip of most of its registers and moving the few others' leaves,
-  or by building the crossing part of those trees by hand, as the SRAM
-  branch now is.
+- The top built at ``1e4d95b`` is signed off, and every check of the
+  project's own passes on it, the clock skew check at both corners among
+  them.
+- The register spread, 0.497 ns at the slow corner, leaves 0.10 ns to the
+  limit. The tuning holds every register to within 0.5 ns of the latest
+  (``u_feeder2.issued_reg``, 2.907 ns), which it cannot make earlier.
+- The trim measures the SRAMs once. What it takes out or adds is routed
+  again and not measured before the sign-off run; on this layout the
+  SRAMs came out within 0.05 ns of the trim's prediction (``u_elem3``
+  1.029 ns predicted, 1.073 ns measured).
 
 Tool behaviour met on the way
 -----------------------------
@@ -227,3 +419,7 @@ Tool behaviour met on the way
   edge to a Metal5 route in the next row over the tile, through tracks the
   tile's obstructions block; the detailed router cannot make that join
   legally and grows its markers round after round.
+- In incremental mode the global router drops the wires of a net as soon
+  as a pin is connected to it or taken off it, so a count of the nets that
+  still have wires to drop misses those; the flow counts every changed
+  net.

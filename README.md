@@ -14,22 +14,10 @@ instances of the hardened tile `bsc_tile`, one per 256-element quadrant, and six
 
 Both levels pass their sign-off runs (SIGNOFF PASS): the tile as built at
 commit `d9adf6a` (and rebuilt by the current scripts into the same
-layout), the top as built at commit `cb5f50c`. Of the project's own checks
-on the routed top, the scan flush, the four-state reset simulation, flat
-timing across the hierarchy and the floorplan checks pass; the clock skew
-check fails at the slow corner (registers of both levels 0.635 ns apart
-against 0.6 ns, and three of the six SRAM clocks 0.63 to 0.85 ns ahead of
-the register mean against 0.85 to 1.15 ns). `signoff/pending` lists it with
-its cause.
-
-The flow at the current commit no longer builds that layout. It tunes the
-top's clock tree on the extracted wires after routing, builds the SRAM
-clock branch by hand and blocks Metal5 over two gcell rows along each tile
-edge (run record "Top clock tuning after routing, and the tiles' pin
-rows"). Its layouts are not signed off: the layout of commit `9bd8909` has
-its registers 0.516 ns apart and five SRAM clocks in their window, but
-`u_elem0` at 0.747 ns, and its sign-off run fails on one register clock
-pin at 198.8 ps of slew against 150 ps.
+layout), the top as built at commit `1e4d95b`. Every check of the project's
+own passes on that top too: the scan flush, the four-state reset
+simulation, flat timing across the hierarchy, the clock skew check at both
+corners and the floorplan checks.
 
 The RTL is frozen at commit `ed63f24`. A later RTL change needs a reason
 from a report, a review or a failing test.
@@ -37,25 +25,24 @@ from a report, a review or a failing test.
 ## Targets and results
 
 Tile figures come from the sign-off run of the tile built at commit
-`d9adf6a` (recorded in runs/signoff.csv). The tile was rebuilt from a clean
-checkout with the flow scripts of commit `389cef7` (6 threads), which gave
-the same DEF and SIGNOFF PASS again; the later change to the finish stage
-(renaming nets that share an instance's name) was not run on the tile. Top
+`d9adf6a` (recorded in runs/signoff.csv). The tile was rebuilt from an
+empty build folder by the flow of commit `74c99d3` (8 threads), whose tile
+scripts are those of the current commit, and its sign-off run passed again
+with its record check (every figure within 2% of the recorded ones). Top
 figures come from the sign-off run and the project's own checks on the top
-built by the flow at commit `cb5f50c` (`make bsc_top-finish THREADS=8`),
-run record "Top tile edges, clock buffers beside the SRAM rows and
-global-route sessions". Timing is with extracted parasitics, propagated
-clocks and 5% OCV, setup at the slow corner (1.08 V, 125 C, maximum RC) and
-hold at every corner.
+built by the flow at commit `1e4d95b` (`make bsc_top-finish THREADS=8`),
+run record "Top clock tuning after routing, and the tiles' pin rows".
+Timing is with extracted parasitics, propagated clocks and 5% OCV, setup
+at the slow corner (1.08 V, 125 C, maximum RC) and hold at every corner.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 7.52 ns, met at the slow corner | tile: setup slack +0.750 ns; top: +0.040 ns | sign-off runs |
-| hold | met at every corner | tile: +0.067 ns; top: +0.035 ns (fast), +0.062 ns (slow) | sign-off runs |
-| fabric clock | 20 ns | top: endpoints in the bus slave (`hclk`) setup +5.08 ns (slow), hold +0.068 ns (fast) | the top's sign-off timing reports |
-| flat timing across the hierarchy | met | passes: setup +0.040 ns (slow), hold +0.035 ns (fast); stall paths at the slow corner +3.49 ns to the tiles' clock gates, +2.53 ns to the element SRAM `A_MEN`, +0.70 ns to the top's own clock gates; epoch broadcast +4.17 ns setup, +1.23 ns hold (slow) | `make flat-timing` |
-| core clock skew | 0.6 ns across both levels | fails at the slow corner: 0.635 ns; 0.284 ns at the fast corner; tile alone 0.115 ns | `make clock-skew` |
-| SRAM clock offset | 1.0 ns ahead of the registers | 0.629 to 1.083 ns at the slow corner; three SRAMs below the 0.85 ns bound | `make clock-skew` |
+| core clock | 7.52 ns, met at the slow corner | tile: setup slack +0.750 ns; top: +0.159 ns | sign-off runs |
+| hold | met at every corner | tile: +0.067 ns; top: +0.054 ns (fast), +0.133 ns (slow) | sign-off runs |
+| fabric clock | 20 ns | top: endpoints in the bus slave (`hclk`) setup +4.95 ns (slow), hold +0.070 ns (fast) | the top's sign-off timing reports |
+| flat timing across the hierarchy | met | passes: setup +0.159 ns (slow), hold +0.054 ns (fast); stall paths at the slow corner +2.74 ns to the tiles' clock gates, +2.13 ns to the element SRAM `A_MEN`, +1.11 ns into the feeders, +0.39 ns to the top's own clock gates; epoch broadcast +3.87 ns setup, +1.45 ns hold (slow) | `make flat-timing` |
+| core clock skew | 0.6 ns across both levels | passes: 0.497 ns at the slow corner, 0.232 ns at the fast corner | `make clock-skew` |
+| SRAM clock offset | 1.0 ns ahead of the registers | 1.009 to 1.073 ns at the slow corner (window 0.85 to 1.15 ns) | `make clock-skew` |
 | strobe to first word | at most 16 cycles | 11 | bench run `workload` |
 | full regeneration | 256 cycles | 256 | bench run `workload` |
 | weight lanes a tile | 1 to 2, planned 2 | 2 | run record "Tile synthesis" |
@@ -65,13 +52,13 @@ hold at every corner.
 | die | about 2.1 x 1.85 mm (estimate) | 1829.28 x 1477.98 um (2,703,639 um2) | floorplan log; sign-off run (size) |
 | routing layers | tile Metal1 to Metal4, top Metal1 to Metal5 | tile on Metal2 to Metal4, top on Metal2 to Metal5; the router reports no violation at either level | sign-off runs |
 | layout rules and LVS | clean | DRC and LVS clean at both levels (the top with the tiles and SRAMs as black boxes) | sign-off runs |
-| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.21% (2.5 mV), fed over its TopMetal1 pins | sign-off runs |
+| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.31% (3.8 mV, VSS), fed over its TopMetal1 pins | sign-off runs |
 | power | | tile: 4.36 mW in the workload run; top: 34.9 mW with the four tiles, in the same run, without glitch power | sign-off runs |
 | scan | full scan, chains within one clock | top: 2 chains (91 `hclk`, 2,178 `clk` flip-flops), tiles 177 and 176; the flush passes through all chains of both levels | `make scan-flush` |
 | reset | no control output unknown after reset | passes on the RTL and on the routed top netlist | `make reset-x` |
 | coverage | 90% of lines and branches | 99.7% and 98.9% | CI |
 | port budgets | lanes 4.9 ns, modem 3.4 ns, AHB 8 ns | in the top's SDC; the tile's own budgets pass at its sign-off | sign-off runs |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (`d9adf6a`); top: SIGNOFF PASS (`cb5f50c`) | sign-off runs |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (`d9adf6a`); top: SIGNOFF PASS (`1e4d95b`) | sign-off runs |
 
 ## Layout of the repository
 
@@ -147,36 +134,28 @@ and repairs once; the best session goes on to detailed routing
 reroutes the nets of the router's markers in up to four rounds. The flow's
 extraction writes a copy of the SPEF for each corner, scaled as the
 sign-off run scales its own. The top then has a repair stage on its
-extracted wires (`make bsc_top-eco`: drivers sized up for slew, sizing for
-setup and hold buffers, then incremental routing). The top's run to GDS
-takes about 35 minutes on 8 threads.
+extracted wires (`make bsc_top-eco`: drivers sized up for slew and load,
+the clock tree tuned, sizing for setup and hold buffers, then incremental
+routing) and a clock trim stage on the repaired layout's extracted wires
+(`make bsc_top-trim`: delay cells taken out of or added to each SRAM's
+clock, repair, incremental routing). The top's run to GDS took 32 minutes
+on 8 threads, 21 of them in detailed routing.
 
 ## State
 
 - The RTL is frozen at `ed63f24`. All nine bench runs pass, at two lanes and
   at one; mutants and coverage pass.
 - Both levels are signed off (SIGNOFF PASS): the tile built at `d9adf6a`,
-  the top built at `cb5f50c`.
-- Of the project's own checks, the clock skew check fails on the signed-off
-  top (run record "Top tile edges, clock buffers beside the SRAM rows and
-  global-route sessions"): the top's clock tree is balanced on placement
-  estimates, and nets of the tree that cross the north element SRAM row
-  come out later once routed.
-- The flow now tunes the tree on the extracted wires after routing
-  (`flow/bsc_top/clock_tune.tcl`, run record "Top clock tuning after
-  routing, and the tiles' pin rows"). On the layout of `9bd8909` the clock
-  skew check read registers 0.516 ns apart (passes) and `u_elem0` 0.747 ns
-  ahead of the register mean (fails), at the slow corner with that
-  layout's sign-off parasitics; its sign-off run failed on the clock slew
-  of `u_pointing_engine.snap_seg_a[3]_reg` (198.8 ps against 150 ps) and on
-  figures off the recorded ones. The current commit's flow (hand-built SRAM
-  branch, `12ce98e` and later) was run to the repair stage once: SRAMs
-  tuned to 1.009 to 1.058 ns ahead, but registers left 0.675 ns apart,
-  and the repair stage's detailed route of its 1,852 tuning cells did not
-  converge (460 markers after about 20 minutes) and was stopped. The
-  latest registers sit behind clock gates whose trees cross the north
-  element SRAM row twice; splitting those trees by strip was tried and
-  taken back (the tree builder left buffers unconnected).
+  the top built at `1e4d95b`. Every check of the project's own passes on
+  both.
+- The top's clock tree has a branch for each strip of the floorplan, and
+  each clock gate a copy in every further strip that holds some of its
+  registers, so that no tree spans an SRAM row or a tile. After routing it
+  is tuned on the extracted wires, and the SRAM clocks are trimmed on the
+  repaired layout's wires (run record "Top clock tuning after routing, and
+  the tiles' pin rows"). The register spread at the slow corner, 0.497 ns,
+  leaves 0.10 ns to its limit.
 - The top's global routes differ widely from session to session (setup
-  from -6.2 to +0.03 ns after repair), because the channel between the two
-  north element SRAMs is full; the flow takes the best of three sessions.
+  from -6.5 to +0.01 ns after repair on the last three layouts), because
+  the channel between the two north element SRAMs is full; the flow takes
+  the best of three sessions.

@@ -340,7 +340,11 @@ main build folder with identical logs):
    ir drop/VSS 0.31317 % (at most 1.5), VDD 0.20325 %
 
 The run was made with ``--record``, which wrote its figures into
-``runs/signoff.csv``, so the record check had nothing to compare. The
+``runs/signoff.csv``, so the record check had nothing to compare. A later
+``make signoff THREADS=8`` at commit ``f189e62`` found both levels up to
+date, ran both sign-off runs again and every check of the project's own:
+``12 passed, 0 failed``, the top ``SIGNOFF PASS`` with 31 items passed, the
+record check among them. The
 project's own checks on that layout, with the sign-off run's parasitics:
 
 .. list-table::

@@ -17,7 +17,8 @@ commit `d9adf6a` (and rebuilt by the current scripts into the same
 layout), the top as built at commit `1e4d95b`. Every check of the project's
 own passes on that top too: the scan flush, the four-state reset
 simulation, flat timing across the hierarchy, the clock skew check at both
-corners and the floorplan checks.
+corners and the floorplan checks (`make signoff` at commit `f189e62`:
+12 passed, 0 failed).
 
 The RTL is frozen at commit `ed63f24`. A later RTL change needs a reason
 from a report, a review or a failing test.

@@ -367,6 +367,10 @@ project's own checks on that layout, with the sign-off run's parasitics:
    * - scan flush, reset simulation (RTL and routed netlist), floorplan
        checks of both levels
      - pass
+   * - the kit's antenna deck on the GDS of each level (``run_drc.py
+       --antenna_only``, outside the sign-off run, which leaves antennas
+       to ``check_antennas``)
+     - no violation at either level (291 s for the top, 69 s for the tile)
 
 Before and after, at the slow corner with each layout's sign-off
 parasitics:

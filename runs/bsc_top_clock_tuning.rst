@@ -200,9 +200,9 @@ at the register nearest the centre of that strip's registers; a gate with
 none of its registers in its own strip moves to the strip of most of them.
 Each gated net then lies in one strip, on that strip's branch of ``clk``.
 The tile clock pins are now driven by a ``sg13g2_buf_8`` at the end of
-their delay chains. The run was the first of this session on a new
-machine, so both levels were built from an empty build folder
-(``make bsc_top-route THREADS=8``, then ``make bsc_top-finish THREADS=8``).
+their delay chains. The run began on a new machine with an empty build
+folder, so both levels were built from their sources (``make
+bsc_top-route THREADS=8``, then ``make bsc_top-finish THREADS=8``).
 
 .. code-block:: text
 

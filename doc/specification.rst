@@ -67,6 +67,43 @@ SRAMs, clock gates and synchronizers are reached only through the wrappers
 ``sram_256x64``, ``clock_gate`` and ``sync_2ff``. ``reset_sync`` builds each
 reset synchronizer from ``sync_2ff``.
 
+Size
+~~~~
+
+The plan estimated 16,000 cells a tile and 13,000 at the top, about 77,000
+placed cells on the die. At ``LANES`` = 2 the function is complete at about
+half of that, and no logic is added to reach a size. The sign-off limit on
+the synthesized count is twice the count of trial synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - placed, without fill
+     - limit
+   * - ``bsc_tile``
+     - 16,000
+     - 8,414
+     - 9,323
+     - 17,000
+   * - ``bsc_top``
+     - 13,000
+     - 8,050
+     - 16,820
+     - 16,500
+
+The synthesized counts are those of the sign-off runs. The placed counts
+were read from the final databases, the tile built at commit ``d9adf6a``
+and the top at commit ``1e4d95b``. With four tiles, 54,112 cells are placed
+on the die. The placed count of a level adds the clock tree, the repair and
+hold buffers and a tie cell for every flip-flop without a reset, because
+every flip-flop of the library has a reset pin. At the top it also adds the
+delay chains of the SRAM and tile clocks and about 1,000 antenna diodes at
+the tiles' pins. Logic cells without buffers, ties and diodes are 6,958 a
+tile and 6,951 at the top.
+
 Data flow
 ---------
 

@@ -40,7 +40,7 @@ tied high. You can repeat both runs from the repository root:
 
 Each build holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo``. Sign-off's
 size check counts 8,109 logic cells at ``LANES`` = 2 (buffers and ties
-aside), against the 32,000 that the tile's limits plan. Synthesis takes about
+aside), against the 32,000 that the tile's limits planned at the time. Synthesis takes about
 5 s and 200 MB at ``LANES`` = 2.
 
 The ABC script maps for delay against the 7.52 ns period (``strash; dch; map

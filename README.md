@@ -47,7 +47,7 @@ at the slow corner (1.08 V, 125 C, maximum RC) and hold at every corner.
 | strobe to first word | at most 16 cycles | 11 | bench run `workload` |
 | full regeneration | 256 cycles | 256 | bench run `workload` |
 | weight lanes a tile | 1 to 2, planned 2 | 2 | run record "Tile synthesis" |
-| cells | about 16,000 a tile, 13,000 at the top (estimates) | 8,414 a tile and 8,050 at the top after synthesis | sign-off runs (size) |
+| cells | limits 17,000 a tile and 16,500 at the top, twice the trial synthesis; the requirements estimate 16,000 and 13,000 | synthesized 8,414 a tile and 8,050 at the top (sign-off runs); placed without fill 9,323 a tile (`d9adf6a`) and 16,820 at the top (`1e4d95b`), 54,112 on the die. The function is complete at about half the estimate, and the placed count adds the clock tree, buffers, tie cells and the top's antenna diodes | sign-off runs (size); final databases |
 | tile outline | 1.5:1, 58% starting utilization | 499.20 x 332.64 um (166,054 um2), 58.0% | run record "Tile placement"; floorplan check |
 | channels between tiles | at most 50 um | 50 um | floorplan check on the routed top |
 | die | about 2.1 x 1.85 mm (estimate) | 1829.28 x 1477.98 um (2,703,639 um2) | floorplan log; sign-off run (size) |

@@ -132,8 +132,9 @@ named by ``+test``. The first 100 ns let both reset synchronizers settle, so
 that the reset falls once. Registers start at zero in the simulator, and a
 reset that is low from time zero never falls, so flip-flops behind a closed
 clock gate would never see it. The lane and bus monitors judge nothing before
-that first reset. The bench uses no hierarchical references, DPI or file
-output, and reads only ``tests/cases``.
+that first reset. Outside the planted-fault build of the backpressure run,
+the bench uses no hierarchical references, DPI or file output, and reads only
+``tests/cases``.
 
 The lane checker predicts every transfer. A strobe is processed at the
 first edge after its sampling edge at which the registered readies of the
@@ -185,7 +186,21 @@ SRAMs over the bus, because the SRAM contents are unknown after power-up.
      - stalls of 1 and of 5 to 8 cycles after every word position, long
        stalls on single lanes, ready falling 0 to 9 cycles after a strobe,
        stalls on the strobes around a swap, a strobe while the last records
-       are held (skipped), two strobes merged in one stall
+       are held (skipped), two strobes merged in one stall, and a second
+       swap whose last pass before and first pass after are both stalled
+
+       At the end the run prints, for each lane, the words checked, the
+       cycles with that lane's ready low and the longest of them, and then
+       the number of swaps with a stall in the pass before or after them.
+       A lane's count is taken at every falling ``clk`` edge out of reset,
+       between passes too. Because ``stall`` follows any ready that is
+       low, the run's own stall cycle count covers all lanes together. Every
+       lane must transfer exactly 256 words in each pass, and a wrong word
+       that equals the previous pass's word is reported as such.
+       ``tb/run_bench.sh --fault drop`` (or ``repeat`` or ``mix``) builds
+       the bench with ``BENCH_FAULT`` in its own folder, the only build that
+       forces a signal inside ``dut``, and the run must then fail (run record
+       "Backpressure run with lane and swap counts").
    * - ``+test=acquisition``
      - reports while parked, a hold at a known step with latency 2, 5 and 0,
        threshold edges, wrong-beam reports, late reports of other steps, a

@@ -1274,6 +1274,29 @@ def backpressure(tables):
     s.check_all()
     s.frame()
     s.read_epochs()
+
+    # hold beam A on a new search, then stall the last pass of beam B and the first of beam A
+    s.say("swap held")
+    s.write(m.CTRL, m.CTRL_ENABLE | m.CTRL_ARM)
+    for _ in range(12):
+        s.frame()
+        entry = s.measured()
+        s.report(entry.beam, 0xFF if entry.step == 3 else 0)
+        if s.model.state == m.HOLD:
+            break
+    assert s.model.state == m.HOLD and s.model.serving == 1
+    s.request()
+    s.strobe()
+    assert s.model.pending.swap
+    s.stall_word(100, 0xF, 3)
+    s.stall_word(252, 0x4, 20)
+    s.wait_idle(20)
+    s.strobe()
+    assert s.model.serving == 0
+    s.stall_series(0, 32, 0x9, 3)
+    s.wait_idle(20)
+    s.read_epochs()
+    s.check_all()
     s.end()
     return s
 

@@ -145,8 +145,8 @@ the README names for its figures.
        cycle before its own synchronized reset arrives.
      - high
      - The slave holds its request toggle at 0 for as long as it sees the
-       core in reset. The core's request synchronizer has three stages and
-       is reset by ``hresetn``'s synchronizer, which asserts asynchronously.
+       core in reset. The core's request passes a two-stage synchronizer and
+       an edge-detect register, which are reset by ``hresetn``'s synchronizer, which asserts asynchronously.
        The minimum reset length covers the slave's detection and the core's
        synchronizer.
      - bench runs ``reset_core`` and ``reset_fabric`` (odd parity, last

@@ -25,7 +25,7 @@ set core [at_mean_arrival clk]
 set bus [at_mean_arrival hclk]
 
 # Core chains and ports, half the period on each side
-# Chains 0 to 7 pass through the tiles and chain 8 is the top's own, all on clk.
+# Chain 1 is the top's own and chains 2 to 9 pass through the tiles, all on clk.
 set core_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] lane*_ready modem_*}]
 set_input_delay {*}$core -max 20.0 $core_in
 set_input_delay {*}$core -min 0.0 $core_in

@@ -1,27 +1,152 @@
 # Hand-off views of each level
 
+HANDOFF_LEVELS = bsc_tile bsc_top
 HANDOFF_DIR = build/handoff/$(LEVEL)
+HANDOFF_LOGS = build/handoff_logs/$(LEVEL)
+HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typ fast
-EXTRA_TYP_LIBS = $(if $(filter bsc_top,$(LEVEL)),$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE_VIEWS)/bsc_tile_typ.lib)
-export EXTRA_TYP_LIBS
+HANDOFF_SUMMARY = build/handoff/$(LEVEL)_timing.txt
+HANDOFF_LEF_REPORT = build/handoff/$(LEVEL)_lef.txt
+HANDOFF_PORTS_REPORT = build/handoff/$(LEVEL)_ports.txt
+HANDOFF_SIGNOFF = build/signoff/$(LEVEL)
 
-.PHONY: handoff bsc_tile-handoff bsc_top-handoff
-bsc_tile-handoff bsc_top-handoff:
-	$(MAKE) --no-print-directory handoff LEVEL=$(patsubst %-handoff,%,$@)
+# The sign-off runs' corners, and the flow's extraction of each, which the sign-off run's own matches
+HANDOFF_CORNER_slow = slow_1p08V_125C
+HANDOFF_CORNER_typ = typ_1p20V_25C
+HANDOFF_CORNER_fast = fast_1p32V_m40C
+HANDOFF_SPEF_slow = build/$(LEVEL)/final_slow.spef
+HANDOFF_SPEF_typ = build/$(LEVEL)/final.spef
+HANDOFF_SPEF_fast = build/$(LEVEL)/final_fast.spef
 
-# GDS, netlist, DEF, SPEF, constraints, abstract and one timing model a corner, each corner in its own session
-handoff: build/$(LEVEL)/final.gds
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp build/$(LEVEL)/final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp build/$(LEVEL)/final.v $(HANDOFF_DIR)/$(TOP).v
-	cp build/$(LEVEL)/final.def $(HANDOFF_DIR)/$(TOP).def
-	cp build/$(LEVEL)/final.spef $(HANDOFF_DIR)/$(TOP).spef
-	cp $(wildcard constraints/$(LEVEL)/*.sdc) $(HANDOFF_DIR)/
-	for view in lef $(HANDOFF_CORNERS); do \
-	  out=$(HANDOFF_DIR)/$(TOP)$$( [ $$view = lef ] && echo .lef || echo _$$view.lib ); \
-	  VIEW=$$view OUT=$$out MODE_SDC=constraints/$(LEVEL)/func.sdc TYP_LIB=$(TILE_TYP_LIB) \
-	    $(OPENROAD) -no_init -no_splash -exit flow/common/views.tcl > $(HANDOFF_DIR)/views_$$view.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/views_$$view.log; exit 1; }; \
-	done
+# Libraries of each corner
+# The models are written on the libraries that the level was built and signed off with; the readback takes the
+# standard cells, the kit's SRAM and, at the top, the tile's hand-off model.
+HANDOFF_TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+HANDOFF_EXTRA_TYP_LIBS = $(if $(filter bsc_top,$(LEVEL)),$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE_VIEWS)/bsc_tile_typ.lib)
+HANDOFF_LIBS_slow = $(SLOW_LIB) $(EXTRA_SLOW_LIBS)
+HANDOFF_LIBS_typ = $(HANDOFF_TYP_LIB) $(HANDOFF_EXTRA_TYP_LIBS)
+HANDOFF_LIBS_fast = $(FAST_LIB) $(EXTRA_FAST_LIBS)
+HANDOFF_CELL_LIB_slow = $(SLOW_LIB)
+HANDOFF_CELL_LIB_typ = $(HANDOFF_TYP_LIB)
+HANDOFF_CELL_LIB_fast = $(FAST_LIB)
+HANDOFF_SRAM_LIB_slow = $(SRAM_SLOW_LIB)
+HANDOFF_SRAM_LIB_typ = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+HANDOFF_SRAM_LIB_fast = $(SRAM_FAST_LIB)
+HANDOFF_TILE_DIR = build/handoff/bsc_tile
+HANDOFF_TILE_SUMMARY = build/handoff/bsc_tile_timing.txt
+HANDOFF_READBACK_LIBS = $(HANDOFF_CELL_LIB_$(1)) \
+  $(if $(filter bsc_top,$(LEVEL)),$(HANDOFF_SRAM_LIB_$(1)) $(HANDOFF_TILE_DIR)/bsc_tile_$(1).lib)
+
+# Largest difference of a readback slack from the sign-off run's, in ns
+# The tile reads back on the very files that its sign-off run timed. The top reads back on the tile's hand-off
+# models, which are written on each corner's own extraction of the tile, whereas the views that the top's flow
+# and sign-off run read take the typical extraction at every corner; the tiles' pins then differ by a few tenths
+# of a fF and the paths through them by a few ps.
+HANDOFF_TOLERANCE = $(if $(filter bsc_top,$(LEVEL)),0.010,0.001)
+
+# Inputs that the views are taken from
+HANDOFF_INPUTS = $(foreach suffix,odb gds v def,build/$(LEVEL)/final.$(suffix)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_$(corner))) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(LEVEL)/$(mode).sdc)
+
+# Run one session of the views or checks, with its log, and fail on an error or a time-out:
+# $(call handoff_run,log,command)
+HANDOFF_TIMEOUT = 900
+handoff_run = timeout $(HANDOFF_TIMEOUT) $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
+  || { tail -20 $(HANDOFF_LOGS)/$(1).log; echo "handoff: $(LEVEL) $(1) failed or timed out; log in $(HANDOFF_LOGS)/$(1).log"; exit 1; }
+handoff_openroad = $(call handoff_run,$(1),$(OPENROAD) -no_init -no_splash -exit $(2))
+
+.PHONY: handoff level-handoff level-handoff-timing level-handoff-lef \
+  $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff $(level)-handoff-timing)
+
+handoff:
+	@start=$$SECONDS; \
+	for level in $(HANDOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory level-handoff LEVEL=$$level || exit 1; \
+	done; \
+	echo "== handoff of $(HANDOFF_LEVELS) done in $$((SECONDS - start)) s"
+
+$(foreach level,$(HANDOFF_LEVELS),$(level)-handoff): %-handoff:
+	$(MAKE) --no-print-directory level-handoff LEVEL=$*
+
+$(foreach level,$(HANDOFF_LEVELS),$(level)-handoff-timing): %-handoff-timing:
+	$(MAKE) --no-print-directory level-handoff-timing LEVEL=$*
+
+# GDS, netlist, DEF, the SPEF of each sign-off corner, the abstract, a timing model a corner and the SDC of
+# each mode at each corner, each view in an openroad session of its own; then the checks of the abstract and
+# the readback of the timing
+level-handoff:
+	@test -n "$(filter $(LEVEL),$(HANDOFF_LEVELS))" || { echo "handoff: unknown level $(LEVEL)"; exit 1; }
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+	  test -f $$file || { echo "handoff: $$file is missing (make $(LEVEL)-finish builds it)"; missing=1; }; \
+	done; test $$missing = 0
+ifeq ($(LEVEL),bsc_top)
+	@if ! grep -qx 'result: PASS' $(HANDOFF_TILE_SUMMARY) 2>/dev/null || [ $(TILE_DB) -nt $(HANDOFF_TILE_SUMMARY) ]; then \
+	  echo "handoff: the tile's views are missing or older than $(TILE_DB); building them first"; \
+	  $(MAKE) --no-print-directory level-handoff LEVEL=bsc_tile; \
+	fi
+endif
+	@start=$$SECONDS; \
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_SUMMARY) $(HANDOFF_LEF_REPORT) $(HANDOFF_PORTS_REPORT); \
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS); \
+	cp build/$(LEVEL)/final.gds $(HANDOFF_DIR)/$(TOP).gds; \
+	cp build/$(LEVEL)/final.v $(HANDOFF_DIR)/$(TOP).v; \
+	cp build/$(LEVEL)/final.def $(HANDOFF_DIR)/$(TOP).def; \
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SPEF_$(corner)) $(HANDOFF_DIR)/$(TOP)_$(corner).spef;) \
+	echo "== $(LEVEL) handoff: abstract"; \
+	VIEW=lef OUT=$(HANDOFF_DIR)/$(TOP).lef $(call handoff_openroad,lef,flow/common/views.tcl); \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "== $(LEVEL) handoff: $(corner) timing model"; \
+	  VIEW=$(corner) OUT=$(HANDOFF_DIR)/$(TOP)_$(corner).lib LIBERTY="$(HANDOFF_LIBS_$(corner))" \
+	    SPEF=$(HANDOFF_SPEF_$(corner)) MODE_SDC=constraints/$(LEVEL)/func.sdc \
+	    $(call handoff_openroad,lib_$(corner),flow/common/views.tcl);) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "== $(LEVEL) handoff: $(mode) constraints at the $(corner) corner"; \
+	  MODE=$(mode) CORNER=$(corner) CORNER_NAME=$(HANDOFF_CORNER_$(corner)) LIBERTY="$(HANDOFF_LIBS_$(corner))" \
+	    SPEF=$(HANDOFF_SPEF_$(corner)) MODE_SDC=constraints/$(LEVEL)/$(mode).sdc \
+	    OUT=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc EFFECTIVE=$(HANDOFF_LOGS)/effective_$(mode)_$(corner).sdc \
+	    $(call handoff_openroad,sdc_$(mode)_$(corner),flow/common/handoff_sdc.tcl);)) \
+	echo "== $(LEVEL) views written in $$((SECONDS - start)) s"
+	@$(MAKE) --no-print-directory level-handoff-lef
+	@$(MAKE) --no-print-directory level-handoff-timing
 	@ls -l $(HANDOFF_DIR)
+
+# Layers and edges of the abstract's pins and obstructions, and the layout's metal that they cover
+level-handoff-lef:
+	@echo "== $(LEVEL) handoff: abstract against the layout"
+	@rm -f $(HANDOFF_LEF_REPORT)
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(call handoff_run,lef_check,$(KLAYOUT) -b -rd level=$(LEVEL) -rd lef=$(HANDOFF_DIR)/$(TOP).lef \
+	  -rd layout_def=$(HANDOFF_DIR)/$(TOP).def -rd gds=$(HANDOFF_DIR)/$(TOP).gds -rd report=$(HANDOFF_LEF_REPORT) \
+	  -r scripts/handoff_lef.py)
+	@cat $(HANDOFF_LEF_REPORT)
+
+# Each mode and corner read back in a clean OpenSTA session on the hand-off files alone, beside the sign-off
+# run; then the timing model of each corner at the ports, beside the netlist's functional mode
+level-handoff-timing:
+	@echo "== $(LEVEL) handoff: timing read back"
+	@rm -f $(HANDOFF_SUMMARY) $(HANDOFF_PORTS_REPORT)
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "   $(mode) mode, $(corner) corner"; \
+	  LABEL="$(LEVEL) $(mode) $(corner)" THREADS=$(THREADS) TOP=$(TOP) LIBERTY="$(call HANDOFF_READBACK_LIBS,$(corner))" \
+	    NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(TOP)_$(corner).spef SDC=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc \
+	    RESULT=$(HANDOFF_LOGS)/timing_$(mode)_$(corner).txt \
+	    PORTS=$(if $(filter func,$(mode)),$(HANDOFF_LOGS)/ports_netlist_$(corner).txt) \
+	    $(call handoff_run,timing_$(mode)_$(corner),$(STA) -no_init -no_splash -exit scripts/handoff_timing.tcl);))
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "   timing model, $(corner) corner"; \
+	  LABEL="$(LEVEL) $(corner)" THREADS=$(THREADS) TOP=$(TOP) LIBERTY=$(HANDOFF_CELL_LIB_$(corner)) \
+	    MODEL=$(HANDOFF_DIR)/$(TOP)_$(corner).lib NETLIST=$(HANDOFF_DIR)/$(TOP).v SDC=$(HANDOFF_DIR)/$(TOP)_func_$(corner).sdc \
+	    PORTS=$(HANDOFF_LOGS)/ports_model_$(corner).txt \
+	    $(call handoff_run,model_$(corner),$(STA) -no_init -no_splash -exit scripts/handoff_model.tcl);)
+	$(PYTHON) scripts/handoff_summary.py --level $(LEVEL) --report $(HANDOFF_SIGNOFF)/report.json \
+	  --results $(HANDOFF_LOGS) --modes "$(HANDOFF_MODES)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_CORNER_$(corner))) \
+	  --layout build/$(LEVEL)/final.gds=$(HANDOFF_DIR)/$(TOP).gds \
+	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(corner)).spef) \
+	  $(foreach mode,$(HANDOFF_MODES),--constraints constraints/$(LEVEL)/$(mode).sdc \
+	    $(foreach corner,$(HANDOFF_CORNERS),--effective $(HANDOFF_LOGS)/effective_$(mode)_$(corner).sdc=$(HANDOFF_SIGNOFF)/timing/$(mode)/$(HANDOFF_CORNER_$(corner))/effective.sdc)) \
+	  --tolerance $(HANDOFF_TOLERANCE) \
+	  $(if $(filter bsc_top,$(LEVEL)),$(foreach corner,$(HANDOFF_CORNERS),--tile-model $(HANDOFF_TILE_DIR)/bsc_tile_$(corner).lib=$(TILE_VIEWS)/bsc_tile_$(corner).lib)) \
+	  --sdc-dir $(HANDOFF_DIR) --top $(TOP) --out $(HANDOFF_SUMMARY) --ports-out $(HANDOFF_PORTS_REPORT)

@@ -26,6 +26,9 @@ step reset-x make reset-x
 # The bench at one weight datapath a tile
 step bench-lanes1 tb/run_bench.sh --lanes 1 --out "$out/bench"
 
+# The backpressure run must fail with a word dropped from a lane
+step bench-fault bash -c "! tb/run_bench.sh --fault drop --out $out/bench backpressure"
+
 # The tile through placement, held to its floorplan, constraints and supplies
 step tile-place make bsc_tile-place
 step tile-floorplan make check LEVEL=bsc_tile

@@ -23,4 +23,9 @@ step clock-skew make clock-skew
 step tile-outline make check LEVEL=bsc_tile DATABASE=build/bsc_tile/final.odb
 step top-floorplan make check LEVEL=bsc_top DATABASE=build/bsc_top/final.odb
 
+# Hand-off views of both levels, read back beside their sign-off runs; the tile's first, since the top's readback
+# times the top on them
+step tile-handoff make bsc_tile-handoff
+step top-handoff make bsc_top-handoff
+
 finish_steps

@@ -1,0 +1,209 @@
+# Hold a level's hand-off abstract to its layout
+
+import re
+import sys
+
+import pya
+
+# Metal layers of the kit (GDS layer numbers) and what each level gives the next one
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+SUPPLY_LAYER = {"bsc_tile": "Metal4", "bsc_top": "TopMetal1"}
+FREE_LAYERS = {"bsc_tile": ["Metal5", "TopMetal1", "TopMetal2"], "bsc_top": ["TopMetal2"]}
+SUPPLIES = ("POWER", "GROUND")
+# LEF and DEF numbers are in microns and database units; 1 nm here
+DBU = 0.001
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+
+
+def read_lef(path):
+    """Size, pins and obstructions of the one macro of an abstract, rectangles in database units."""
+    text = open(path).read()
+    macros = re.findall(r"^MACRO\s+(\S+)", text, re.M)
+    if len(macros) != 1:
+        raise RuntimeError(f"{path}: {len(macros)} macros, not one")
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    if not size:
+        raise RuntimeError(f"{path}: no SIZE")
+    width, height = (round(float(value) / DBU) for value in size.groups())
+    pins = {}
+    obstructions = {}
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        use = re.search(r"^\s*USE\s+(\w+)", body, re.M)
+        direction = re.search(r"^\s*DIRECTION\s+(\w+)", body, re.M)
+        pins[name] = {"use": use.group(1) if use else "SIGNAL",
+                      "direction": direction.group(1) if direction else "",
+                      "shapes": shapes(body, path, f"pin {name}")}
+    for body in re.findall(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S):
+        for layer, rects in shapes(body, path, "OBS").items():
+            obstructions.setdefault(layer, []).extend(rects)
+    if not pins:
+        raise RuntimeError(f"{path}: no pins")
+    return width, height, pins, obstructions
+
+
+def shapes(body, path, where):
+    """Rectangles by layer in a LEF PORT or OBS body; a polygon or another statement fails."""
+    found = {}
+    layer = None
+    for line in body.splitlines():
+        words = line.replace(";", " ").split()
+        if not words or words[0] in ("PORT", "END", "DIRECTION", "USE", "SHAPE", "CLASS"):
+            continue
+        if words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and layer and len(words) == 5:
+            x1, y1, x2, y2 = (round(float(value) / DBU) for value in words[1:])
+            found.setdefault(layer, []).append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+        else:
+            raise RuntimeError(f"{path}: {where}: cannot read '{line.strip()}'")
+    return found
+
+
+def read_def_pins(path):
+    """Die size and the shapes of each pin of a DEF, in database units of 1 nm."""
+    text = open(path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not units or int(units.group(1)) != 1000:
+        raise RuntimeError(f"{path}: database units are not 1000 a micron")
+    die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
+    section = re.search(r"^PINS \d+ ;$(.*?)^END PINS$", text, re.M | re.S)
+    if not die or not section:
+        raise RuntimeError(f"{path}: no die area or pins")
+    pins = {}
+    for statement in section.group(1).split(";"):
+        statement = " ".join(statement.split())
+        if not statement:
+            continue
+        head = re.match(r"- (\S+) \+ NET \S+", statement)
+        if not head:
+            raise RuntimeError(f"{path}: cannot read the pin '{statement[:80]}'")
+        found = {}
+        for port in re.split(r"\+ PORT", statement)[1:] if "+ PORT" in statement else [statement]:
+            rects = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not place or place.group(3) != "N":
+                raise RuntimeError(f"{path}: pin {head.group(1)} is not placed upright")
+            x, y = int(place.group(1)), int(place.group(2))
+            for layer, x1, y1, x2, y2 in rects:
+                found.setdefault(layer, []).append((x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+        pins[head.group(1)] = found
+    return int(die.group(1)), int(die.group(2)), pins
+
+
+def edges(rect, width, height):
+    """The die edges that a rectangle touches."""
+    x1, y1, x2, y2 = rect
+    return [edge for edge, touches in (("west", x1 <= 0), ("east", x2 >= width), ("south", y1 <= 0),
+                                        ("north", y2 >= height)) if touches]
+
+
+def bus(name):
+    return re.sub(r"\[\d+\]$", "[*]", name)
+
+
+def main():
+    lines = []
+    width, height, pins, obstructions = read_lef(lef)
+    die_width, die_height, def_pins = read_def_pins(layout_def)
+    lines.append(f"{level} abstract {lef}")
+    lines.append(f"size {width * DBU:.2f} x {height * DBU:.2f} um")
+    if (width, height) != (die_width, die_height):
+        fail(f"abstract size {width} x {height} differs from the DEF's die {die_width} x {die_height}")
+
+    # Pins against the layout's
+    if set(pins) != set(def_pins):
+        fail(f"pins only in the abstract: {sorted(set(pins) - set(def_pins))[:10]}, "
+             f"only in the DEF: {sorted(set(def_pins) - set(pins))[:10]}")
+    groups = {}
+    for name, pin in sorted(pins.items()):
+        layers = sorted(pin["shapes"])
+        if pin["use"] in SUPPLIES:
+            rects = sum(len(rects) for rects in pin["shapes"].values())
+            lines.append(f"supply {name} ({pin['use'].lower()}): {rects} rectangles on {', '.join(layers)}")
+            if layers != [SUPPLY_LAYER[level]]:
+                fail(f"supply pin {name} on {layers}, not on {SUPPLY_LAYER[level]} alone")
+            if sorted(def_pins.get(name, {})) != layers:
+                fail(f"supply pin {name} on {layers} in the abstract, {sorted(def_pins.get(name, {}))} in the DEF")
+            continue
+        if sorted(pin["shapes"].items()) != sorted((layer, sorted(rects)) for layer, rects in def_pins.get(name, {}).items()):
+            fail(f"pin {name} differs from the DEF: {pin['shapes']} against {def_pins.get(name)}")
+        touched = sorted({edge for rects in pin["shapes"].values() for rect in rects for edge in edges(rect, width, height)})
+        if len(layers) != 1 or len(touched) != 1:
+            fail(f"signal pin {name} on layers {layers} and edges {touched}, not one of each")
+        key = (touched[0] if touched else "none", "/".join(layers))
+        groups.setdefault(key, {}).setdefault(bus(name), 0)
+        groups[key][bus(name)] += 1
+    for (edge, layer), names in sorted(groups.items()):
+        count = sum(names.values())
+        listed = ", ".join(f"{name} ({number})" if number > 1 else name for name, number in names.items())
+        lines.append(f"signal pins, {edge} edge, {layer}: {count}: {listed}")
+
+    # Layers
+    layers_used = sorted({layer for pin in pins.values() for layer in pin["shapes"]} | set(obstructions),
+                         key=lambda layer: list(METALS).index(layer) if layer in METALS else 99)
+    for layer in layers_used:
+        if layer not in METALS:
+            fail(f"the abstract holds {layer}, which is no metal layer")
+    lines.append(f"obstructions: {', '.join(layer for layer in METALS if layer in obstructions) or 'none'}")
+    lines.append(f"pins: {', '.join(layer for layer in METALS if any(layer in pin['shapes'] for pin in pins.values()))}")
+    for layer in FREE_LAYERS[level]:
+        if layer in layers_used:
+            fail(f"the abstract holds shapes on {layer}, which the level leaves free")
+
+    # The layout's metal inside the abstract's shapes
+    layout = pya.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    if top.name != re.search(r"^MACRO\s+(\S+)", open(lef).read(), re.M).group(1):
+        fail(f"the GDS's top cell {top.name} is not the abstract's macro")
+    if abs(layout.dbu - DBU) > 1e-9:
+        raise RuntimeError(f"{gds}: database unit {layout.dbu}, not {DBU}")
+    store = pya.DeepShapeStore()
+    empty = layout.layer()
+    for layer, number in METALS.items():
+        metal = pya.Region(top.begin_shapes_rec(empty), store)
+        for index in layout.layer_indexes():
+            if layout.get_info(index).layer == number:
+                metal += pya.Region(top.begin_shapes_rec(index), store)
+        covered = pya.Region()
+        for rect in obstructions.get(layer, []) + [rect for pin in pins.values() for rect in pin["shapes"].get(layer, [])]:
+            covered.insert(pya.Box(*rect))
+        if metal.is_empty():
+            lines.append(f"layout {layer}: no metal")
+            continue
+        # An obstruction over all of the layer's metal covers it without a boolean, which is slow at the top
+        box = metal.bbox()
+        if any(pya.Box(*rect).contains(box.p1) and pya.Box(*rect).contains(box.p2) for rect in obstructions.get(layer, [])):
+            outside = pya.Region()
+        else:
+            outside = (metal - covered).merged()
+        lines.append(f"layout {layer}: metal within ({box.left * DBU:.3f}, {box.bottom * DBU:.3f}) to "
+                     f"({box.right * DBU:.3f}, {box.top * DBU:.3f}), "
+                     f"{'all covered by the abstract' if outside.is_empty() else 'NOT all covered'}")
+        if not outside.is_empty():
+            spill = outside.bbox()
+            fail(f"{layer}: {outside.area() * DBU * DBU:.3f} um2 of metal outside the abstract's shapes, within "
+                 f"({spill.left * DBU:.3f}, {spill.bottom * DBU:.3f}) to ({spill.right * DBU:.3f}, {spill.top * DBU:.3f})")
+        if layer in FREE_LAYERS[level]:
+            fail(f"the layout holds metal on {layer}, which the level leaves free")
+
+    for message in failures:
+        lines.append(f"FAIL: {message}")
+    lines.append(f"result: {'FAIL' if failures else 'PASS'}")
+    with open(report, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failures else 0
+
+
+try:
+    status = main()
+except Exception as error:
+    print(f"handoff_lef: FAIL: {error}")
+    status = 1
+sys.exit(status)

@@ -55,7 +55,7 @@ at the slow corner (1.08 V, 125 C, maximum RC) and hold at every corner.
 | layout rules and LVS | clean | DRC and LVS clean at both levels (the top with the tiles and SRAMs as black boxes) | sign-off runs |
 | static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.31% (3.8 mV, VSS), fed over its TopMetal1 pins | sign-off runs |
 | power | | tile: 4.36 mW in the workload run; top: 34.9 mW with the four tiles, in the same run, without glitch power | sign-off runs |
-| scan | full scan, chains within one clock | top: 2 chains (91 `hclk`, 2,178 `clk` flip-flops), tiles 177 and 176; the flush passes through all chains of both levels | `make scan-flush` |
+| scan | full scan, chains within one clock | top: 2 chains (91 `hclk`, 2,175 `clk` flip-flops), tiles 177 and 176; the flush passes through all chains of both levels | `make scan-flush` |
 | reset | no control output unknown after reset | passes on the RTL and on the routed top netlist | `make reset-x` |
 | coverage | 90% of lines and branches | 99.7% and 98.9% | CI |
 | port budgets | lanes 4.9 ns, modem 3.4 ns, AHB 8 ns | in the top's SDC; the tile's own budgets pass at its sign-off | sign-off runs |
@@ -74,6 +74,7 @@ at the slow corner (1.08 V, 125 C, maximum RC) and hold at every corner.
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `scripts/` | the floorplan checks, the scan flush, reset, flat timing and skew checks, and the CI and sign-off scripts |
 | `doc/` | the specification, the interface, the design review and the verification plan (reStructuredText) |
+| `doc/integration.rst` | the integration guide for the die: views, outline and pins, supplies, clocks and port budgets, resets, scan, SRAMs and what was checked |
 | `runs/` | the table of runs, the record of each deciding run and the layout pictures |
 
 ## Tools

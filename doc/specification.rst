@@ -578,3 +578,81 @@ bank with an enable is behind a ``clock_gate``, a wrapper around
      - bit 0 is the top's ``hclk`` chain, bit 1 the top's ``clk`` chain,
        and bits 9:2 pass through the tiles' chains (tile N on bits
        2N + 2 and 2N + 3)
+
+Floorplan
+---------
+
+The top is 1829.28 x 1477.98 um, north up, with the core 10.08 um inside the
+die across and 11.34 um up and down, on the site and row grid. It is built
+up from the blocks and the strips of top-level logic between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - size
+     - contents
+   * - tile array
+     - 2 x 2 tiles of 499.20 x 332.64 um, 50 um channels
+     - tiles 0 (north-west), 1 (north-east), 2 (south-east) and 3
+       (south-west); tiles 2 and 3 mirrored, so every tile's south edge
+       faces the channel between the rows
+   * - south element SRAM row
+     - flush with the south core edge, 50 um gap on the tile array's axis
+     - ``u_elem3`` under tile 3, ``u_elem2`` under tile 2, pins north; the
+       clock, resets and scan pins enter through the gap
+   * - south feeder strip
+     - 50 um
+     - feeders 2 and 3 at their SRAMs' pins
+   * - north feeder strip
+     - 130 um
+     - feeders 0 and 1, the host data of both north element SRAMs and
+       tile 0's lane words
+   * - north element SRAM row
+     - 130 um apart, ``u_elem1`` flush with the east core edge
+     - ``u_elem0`` over tile 0, ``u_elem1`` over tile 1, pins south
+   * - engine strip
+     - 200 um
+     - pointing engine, beam SRAM capture registers
+   * - beam SRAM row
+     - flush with the north core edge, over the north element SRAMs
+     - ``u_beam_a``, ``u_beam_b``, pins south
+   * - west strip
+     - 150 um beside the tiles, 110 um beside the north SRAM rows
+     - handover controller at the north under the modem pins, AHB slave at
+       mid-height by the bus pins, broadcast registers at the west mouth of
+       the channel between the tile rows; with the 285 um beside each tile
+       row, the west pocket holds ``core_regs`` too
+   * - east strip
+     - 40 um beside the tiles
+     - lane ports and lane pins
+
+The SRAM rows set the width: 2 x 784.48 um and a gap, plus the west and east
+strips. The strips are sized from the first synthesis (163,000 um2 of cells,
+2,200 flip-flops) at about 50% utilization of the rows left after 10 um
+halos round every block, and for the wires that run along them. Over an SRAM
+the top has no vertical layer, so every net between the engine strip and
+the rest of the core crosses the north element SRAM row through the channel
+between the two SRAMs or round the west end of the row. The north rows are
+therefore set as far apart as the core allows, which makes the channel
+130 um wide. With a 50 um channel and 40 um at the east end, fresh global
+routes filled both to 77 to 97% and sent the last nets round the west end
+(run record "Top global-route sessions and the north SRAM row"). Placement
+puts a buffer at the gap that each such net is routed through, so that
+placement and repair see its length.
+
+The top routes its signals on Metal2 to Metal5. Over a tile it has only
+Metal5, and not over the two gcell rows along each tile's north and south
+edges, where the tile's pins lie on Metal2. The grid uses Metal5 straps over
+the tiles and SRAMs and TopMetal1 straps at a 75.6 um pitch, which are also
+the top's supply pins. TopMetal2 is left to the chip.
+
+``clk`` enters at the south edge through the gap between ``u_elem3`` and
+``u_elem2``. Its tree is split into a branch for each strip, one for the
+clock gates of each strip, one for the four tiles and one for the six SRAMs.
+Each branch is balanced to the tiles' own insertion delay as their timing
+views give it, and each SRAM is clocked 1.0 ns ahead of the registers (see
+Memories). A clock gate whose registers lie in several strips gets a copy in
+each, so that no gated net spans an SRAM row or a tile. After routing the
+tree is tuned on the extracted wires, and the SRAM clocks are trimmed again
+on the repaired layout.

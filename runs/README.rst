@@ -218,6 +218,51 @@ the stage column says which parasitics.
      - 0 (global route)
      - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS; every check of the project's own passes
      - 306,906 (cell area, sign-off)
+   * - :doc:`signoff_clean_0cbc577` (``make signoff`` from a fresh clone and an empty build folder)
+     - both
+     - routing, GDS, sign-off and the project's own checks
+     - +0.159 (top, sign-off, slow)
+     - 0
+     - +0.054 (top, sign-off, fast)
+     - 0 (global route)
+     - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels; 12 passed, 0 failed; databases identical to the signed-off builds
+     - 306,906 (top cell area, sign-off)
+   * - :doc:`bsc_top_grt_sessions` (four attempts on the north SRAM row's crossings)
+     - ``bsc_top``
+     - global route, three sessions each
+     - -1.805 to +0.021 after repair; no attempt closed every session
+     -
+     -
+     - 0
+     -
+     -
+   * - :doc:`bsc_top_backpressure` (lane and swap counts, planted lane faults)
+     - ``bsc_top``
+     - RTL bench
+     -
+     -
+     -
+     -
+     - backpressure run passes; drop, repeat and mix faults fail it
+     -
+   * - :doc:`bsc_top_grt_sessions` (north SRAM rows 130 um apart, six routing rounds)
+     - ``bsc_top``
+     - routing, GDS, sign-off and the project's own checks
+     - +0.067 (sign-off, slow)
+     - 0
+     - +0.047 (sign-off, fast)
+     - 0 (global route, every session closed after repair)
+     - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels
+     - 306,674 (cell area, sign-off)
+   * - :doc:`bsc_top_antenna_strict` (stricter antenna deck, two layouts)
+     - ``bsc_top``
+     - GDS
+     -
+     -
+     -
+     -
+     - one gate at 205.9 (``0cbc577``); two gates at 201.1 and 202.6 (north rows apart); limit 200
+     -
 
 RTL freeze
 ----------

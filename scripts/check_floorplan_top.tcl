@@ -114,18 +114,20 @@ if {[$box(u_tile0) xMin] < [$box(u_tile1) xMin] && [$box(u_tile0) yMin] > [$box(
   fail "tiles are not in the order 0 north-west, 1 north-east, 2 south-east, 3 south-west"
 }
 
-# SRAM rows: each over or under its tile, within its width, outer rows flush with the core
+# SRAM rows: each over or under its tile, outer rows flush with the core
+# The north rows stand apart from the tile columns to widen the channel between the north element SRAMs, so
+# a block counts as over the other when they share more than half the narrower one's width.
 proc above {upper lower} {
   upvar box box
-  set inside [expr {([$box($upper) xMin] >= [$box($lower) xMin] && [$box($upper) xMax] <= [$box($lower) xMax]) ||
-                    ([$box($lower) xMin] >= [$box($upper) xMin] && [$box($lower) xMax] <= [$box($upper) xMax])}]
-  return [expr {$inside && [$box($upper) yMin] >= [$box($lower) yMax]}]
+  set shared [expr {min([$box($upper) xMax], [$box($lower) xMax]) - max([$box($upper) xMin], [$box($lower) xMin])}]
+  set narrower [expr {min([$box($upper) getDX], [$box($lower) getDX])}]
+  return [expr {2 * $shared > $narrower && [$box($upper) yMin] >= [$box($lower) yMax]}]
 }
 foreach {upper lower} {u_elem0 u_tile0 u_elem1 u_tile1 u_tile3 u_elem3 u_tile2 u_elem2 u_beam_a u_elem0 u_beam_b u_elem1} {
   if {[above $upper $lower]} {
-    pass "$upper lies above $lower, the SRAM within the tile's width"
+    pass "$upper lies above $lower, over more than half of the narrower width"
   } else {
-    fail "$upper does not lie above $lower with the SRAM within the tile's width"
+    fail "$upper does not lie above $lower over more than half of the narrower width"
   }
 }
 foreach name {u_elem2 u_elem3} {

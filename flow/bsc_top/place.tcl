@@ -58,19 +58,22 @@ proc buffer_detours {} {
   set top [expr {[$west yMax] + $halo}]
   set core [$block getCoreArea]
   set inset [ord::microns_to_dbu 8.0]
-  set gaps [list [list [expr {[$core xMin] + $inset}] [expr {[$west xMin] - $halo - $inset}]] \
-                 [list [expr {[$west xMax] + $halo + $inset}] [expr {[$east xMin] - $halo - $inset}]] \
-                 [list [expr {[$east xMax] + $halo + $inset}] [expr {[$core xMax] - $inset}]]]
-  set least [ord::microns_to_dbu 100.0]
-  set step [ord::microns_to_dbu 12.0]
 
   # Give each gap at most 1.2 buffered nets a micron of its width, about a quarter of its vertical tracks
   # The channel between the two SRAMs is the shortest way for most nets, and with every one of them it
-  # overflowed in global routing.
+  # overflowed in global routing. A gap under 20 um, such as the east end where the SRAMs meet the core's
+  # edge, takes none.
+  set ends [list [$core xMin] [$west xMin] [$west xMax] [$east xMin] [$east xMax] [$core xMax]]
+  set gaps {}
   set room {}
-  foreach {low high} [list [$core xMin] [$west xMin] [$west xMax] [$east xMin] [$east xMax] [$core xMax]] {
+  foreach {low high} $ends {
+    if {[ord::dbu_to_microns [expr {$high - $low}]] < 20.0} continue
+    lappend gaps [list [expr {$low + ($low == [$core xMin] ? $inset : $halo + $inset)}] \
+                       [expr {$high - ($high == [$core xMax] ? $inset : $halo + $inset)}]]
     lappend room [expr {int(1.2 * [ord::dbu_to_microns [expr {$high - $low}]])}]
   }
+  set least [ord::microns_to_dbu 100.0]
+  set step [ord::microns_to_dbu 12.0]
 
   # Find the nets with loads across the row and the path through each gap
   set crossings {}
@@ -107,7 +110,7 @@ proc buffer_detours {} {
     lassign $crossing far driver_side paths order
     list [expr {[lindex $paths [lindex $order 1] 1] - [lindex $paths [lindex $order 0] 1]}] $crossing
   }]]
-  set used {0 0 0}
+  set used [lrepeat [llength $gaps] 0]
   set count 0
   foreach item $ranked {
     lassign [lindex $item 1] far driver_side paths order
@@ -122,5 +125,5 @@ proc buffer_detours {} {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name detour -net_name detour
     incr count
   }
-  puts "place: $count nets buffered at the gaps of the north SRAM row, [join $used {, }] in the west, middle and east"
+  puts "place: $count nets buffered at the [llength $gaps] gaps of the north SRAM row, [join $used {, }] from west to east"
 }

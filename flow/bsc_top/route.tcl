@@ -70,3 +70,8 @@ set grt_antenna_iterations 0
 # The remaining misses at global route lie on engine paths whose wires run round the element SRAM row; they
 # are left to the extracted timing and the fixes after routing, and the figure is recorded with the run.
 set slack_floor -0.5
+
+# Repair antennas and markers in up to six rounds of detailed routing
+# With the north element SRAMs 130 um apart, the antenna violations left after each round fell from 134 to 18,
+# 7, 2 and 1, one round more than four allow. Global routing reads the same name but repairs once a session.
+set repair_rounds 6

@@ -27,9 +27,10 @@ the README names for its figures.
        stall paths. The lane port registers are never held.
      - bench run ``backpressure`` (stalls of one and of many cycles at every
        record position); flat timing of the stall path to ``A_MEN``
-     - bench passes; flat timing of the top built at ``1e4d95b`` passes:
-       the stall paths to the four ``A_MEN`` pins have +2.13 ns at the slow
-       corner
+     - bench passes (12,288 words checked on each lane, 966 to 1,593
+       cycles with ready low a lane); flat timing of the top built by the
+       flow of ``8412107`` passes: the stall paths to the four ``A_MEN``
+       pins have +2.83 ns at the slow corner
    * - DR-2
      - Request and acknowledge toggles are reset in different domains. After
        an odd number of accesses a core reset alone lets the next write be
@@ -63,12 +64,12 @@ the README names for its figures.
        registers, as a stated offset in the clock tree.
      - clock-tree timing reports at both corners on every SRAM pin; the skew
        script's SRAM offset figure
-     - passes on the top built at ``1e4d95b``: hold at every SRAM input
-       passes at every corner (sign-off run, hold +0.054 ns at the fast
-       corner), and the six SRAM clocks lead the register mean by 1.009 to
-       1.073 ns at the slow corner, within the skew script's 0.85 to
-       1.15 ns (run record "Top clock tuning after routing, and the tiles'
-       pin rows")
+     - passes on the top built by the flow of ``8412107``: hold at every
+       SRAM input passes at every corner (sign-off run, hold +0.047 ns at
+       the fast corner), and the six SRAM clocks lead the register mean by
+       0.967 to 1.054 ns at the slow corner, within the skew script's 0.85
+       to 1.15 ns (run record "Top global-route sessions and the north SRAM
+       row")
    * - DR-5
      - At one lane the tile takes a record every other cycle, but a feeder
        that cannot see the tile's parameter sends one every cycle.

@@ -14,22 +14,25 @@ the block flat and for any check that looks inside a tile. Its pins are all
 connected inside the top.
 
 Both levels are signed off (SIGNOFF PASS). Every figure below names its
-source. Most come from the sign-off run of the tile built at commit
-``d9adf6a``, the sign-off run of the top built at commit ``1e4d95b`` and the
-project's own checks on those two layouts, run by ``make signoff`` at commit
-``f189e62``. Figures that rest on an abstract view or on a typical-only
-model are marked as estimates.
+source. Most come from the top built by the flow of commit ``8412107``, its
+sign-off run and the project's own checks on that build (run record "Top
+global-route sessions and the north SRAM row", section "Routed and signed
+off"). That build uses the tile built at commit ``d9adf6a`` unchanged (its
+database is byte for byte the same file), so the tile's figures come from
+that tile and its sign-off run. Figures that rest on an abstract view or on
+a typical-only model are marked as estimates.
 
 Views
 -----
 
 ``make signoff`` builds the tile from its sources to GDS, then the top on the
 tile's views, runs ``signoff run`` on each level in both modes at every
-corner, and then the project's own checks. ``make handoff`` then writes the
-hand-off views under ``build/handoff/LEVEL/``, and ``make bsc_tile-handoff``
-or ``make bsc_top-handoff`` those of one level. The file names are those that
-``flow/handoff.mk`` gives them. Each timing model is written in a session of
-its own, with one corner loaded.
+corner, then the project's own checks, and last writes and checks the
+hand-off views of both levels under ``build/handoff/LEVEL/``. ``make
+handoff`` repeats that last step alone, and ``make bsc_tile-handoff`` or
+``make bsc_top-handoff`` does it for one level. The file names are those
+that ``flow/handoff.mk`` gives them. Each timing model is written in a
+session of its own, with one corner loaded.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +49,9 @@ its own, with one corner loaded.
      - 
    * - timing model (Liberty)
      - Extracted timing model of the level against its built clock tree,
-       from the functional constraints, without port drivers. The top's
-       model is built on the tile's timing models (estimate).
+       from the functional constraints and that corner's SPEF, without port
+       drivers. The top's model is built on the tile's timing models
+       (estimate, see "Timing model margins" below).
      - slow, typ, fast
    * - netlist (Verilog)
      - Final gate-level netlist. The top instantiates ``bsc_tile`` as a
@@ -57,7 +61,7 @@ its own, with one corner loaded.
      - As routed
      - 
    * - parasitics (SPEF)
-     - Extracted wires of the level alone
+     - Extracted wires of the level alone, one file for each sign-off corner
      - slow, typ, fast
    * - constraints (SDC)
      - Stand-alone constraints, with the port reference resolved to numbers
@@ -95,6 +99,117 @@ To time the block flat, read the tile's netlist and the top's, link
 ``u_tileN`` by its path. Read the top's SPEF first. Read after the tiles', it
 replaces the whole network of every net that crosses a tile pin.
 
+Hand-off checks
+~~~~~~~~~~~~~~~
+
+``make handoff`` passes only if every view agrees with the level's sign-off
+run:
+
+* The GDS is the file that the sign-off run judged (the same SHA-256), and
+  each SPEF matches the sign-off run's own extraction of its corner in every
+  line but the date.
+* Each SDC is written from the committed constraints on the final layout,
+  with that corner's libraries and SPEF. Before the port reference is
+  resolved to numbers, the constraints as the timer holds them must equal
+  the sign-off run's ``effective.sdc`` of that mode and corner.
+* Each mode and corner is read back in a clean OpenSTA session on the
+  hand-off netlist, SPEF and SDC alone. Its worst setup and hold slack must
+  lie within 0.001 ns of the sign-off run's for the tile and within
+  0.010 ns for the top. The top's session times each tile on the tile's
+  hand-off models.
+* The abstract must carry every pin of the DEF, each signal pin with the
+  DEF's shapes on one layer at one edge and each supply pin on the level's
+  supply layer alone. Its pins and obstructions must cover all of the
+  layout's metal, and the layers left to the level above must hold nothing.
+* Each timing model is timed at the ports under its corner's functional SDC,
+  and every port's slack must lie within 0.3 ns of the netlist's (section
+  "Timing model margins").
+
+Source: the hand-off checks of ``flow/handoff.mk`` on the tile built at
+``d9adf6a``, and the same steps on the top built by the flow of commit
+``8412107``, run for this guide on that build's files. Every check passed at
+both levels.
+
+.. list-table:: Readback against the sign-off runs, largest slack difference over the three corners (ns)
+   :header-rows: 1
+
+   * - level, mode
+     - setup
+     - hold
+   * - tile, ``func``
+     - 0.000000
+     - 0.000001
+   * - tile, ``shift``
+     - 0.000001
+     - 0.000001
+   * - top, ``func``
+     - 0.000001
+     - 0.000000
+   * - top, ``shift``
+     - 0.003859 (slow), 0.001918 (fast)
+     - 0.000000
+
+Only the top's shift mode differs by more than rounding, by 3.9 ps at the
+slow corner and 1.9 ps at the fast one. The tile's hand-off models are
+written on each corner's own SPEF, whereas the top's own flow and its
+sign-off run read tile views written on the nominal SPEF at every corner. At
+the typical corner the two are the same file, and the readback matches.
+
+Timing model margins
+~~~~~~~~~~~~~~~~~~~~
+
+The timing models leave the 5% on-chip variation out of their setup and
+hold check arcs. ``write_timing_model`` drops the derates, and a cell delay
+derate, such as the one in the hand-off SDC, scales the model's delay arcs
+but not its check arcs. Timed on the model, the top's inputs therefore come
+out optimistic, by up to 0.16 ns for setup and 0.21 ns for hold at the slow
+corner (``modem_frame`` +0.159 and +0.210 ns). Clock-to-output arcs come out
+0.03 to 0.07 ns pessimistic for setup over the three corners, and 0.02 to
+0.05 ns optimistic for hold. Time the top's netlist with the hand-off SPEF
+and SDC of each corner wherever these margins matter, or take them off the
+model's slack.
+
+Source: the model check of the hand-off steps on the top built by the flow
+of commit ``8412107`` and on the tile built at ``d9adf6a`` (section
+"Hand-off checks"). A positive figure means that the model shows more slack
+than the netlist.
+
+.. list-table:: Model slack less netlist slack, slow corner (ns)
+   :header-rows: 1
+
+   * - ports
+     - setup
+     - hold
+   * - ``modem_*`` (in)
+     - +0.150 to +0.160
+     - +0.203 to +0.211
+   * - ``lane*_ready`` (in)
+     - +0.151 to +0.160
+     - +0.196 to +0.201
+   * - ``scan_in`` (in)
+     - +0.055 to +0.155
+     - +0.079 to +0.200
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready`` (in)
+     - +0.016 to +0.057
+     - +0.067 to +0.098
+   * - ``lane*_data``, ``lane*_valid`` (out)
+     - -0.068 to -0.048
+     - +0.032 to +0.049
+   * - ``hreadyout``, ``hresp``, ``hrdata`` (out)
+     - -0.060 to -0.055
+     - +0.040 to +0.044
+   * - ``scan_out`` (out)
+     - -0.068 to -0.005
+     - -0.002 to +0.048
+
+At the typical and fast corners every input margin is smaller, at most
++0.101 and +0.070 ns for setup and +0.127 and +0.080 ns for hold. The
+tile's models show the same pattern at the tile's inputs, by up to 0.093 ns
+for setup and 0.158 ns for hold at the slow corner. Flat timing, which
+times the tile's netlist, covers the paths into the tiles at the slow and
+fast corners (section "What was checked").
+
 Abstracts
 ~~~~~~~~~
 
@@ -130,9 +245,9 @@ Outline and pins
 ----------------
 
 The tables of this section were read from the final databases (the tile
-built at ``d9adf6a``, the top at ``1e4d95b``). They give pin centres in um
-from the level's lower-left corner. Every signal pin is 0.20 um wide along
-the edge and 0.72 um deep, at the edge.
+built at ``d9adf6a``, the top built by the flow of commit ``8412107``). They
+give pin centres in um from the level's lower-left corner. Every signal pin
+is 0.20 um wide along the edge and 0.72 um deep, at the edge.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -165,12 +280,12 @@ the edge and 0.72 um deep, at the edge.
      - upper right
    * - ``u_beam_a.u_mem``, ``u_beam_b.u_mem``
      - R0
-     - 160.32, 1347.86 and 994.56, 1347.86
-     - 944.80, 1466.64 and 1779.04, 1466.64
+     - 120.00, 1347.86 and 1034.88, 1347.86
+     - 904.48, 1466.64 and 1819.36, 1466.64
    * - ``u_elem0.u_mem``, ``u_elem1.u_mem``
      - R0
-     - 160.32, 1025.40 and 994.56, 1025.40
-     - 944.80, 1144.18 and 1779.04, 1144.18
+     - 120.00, 1025.40 and 1034.88, 1025.40
+     - 904.48, 1144.18 and 1819.36, 1144.18
    * - ``u_tile0``, ``u_tile1``
      - R0
      - 445.44, 562.76 and 994.56, 562.76
@@ -183,6 +298,11 @@ the edge and 0.72 um deep, at the edge.
      - MX
      - 160.32, 11.34 and 994.56, 11.34
      - 944.80, 130.12 and 1779.04, 130.12
+
+The two north rows stand apart, with 130.40 um between ``u_elem0`` and
+``u_elem1``. Their east SRAMs end 0.16 um beyond the core's east edge,
+because the floorplan places blocks on a 0.48 um grid, and stay inside the
+outline.
 
 Top pins
 ~~~~~~~~
@@ -200,7 +320,7 @@ in bit order, bit 0 at the lower coordinate.
    * - north, Metal2
      - ``modem_frame``, ``modem_qual_valid``, ``modem_qual_beam``,
        ``modem_qual_level[7:0]``, ``modem_handover_req``
-     - x = 20.16, 30.72, 41.76, 52.80 to 129.60, 140.16
+     - x = 20.16, 27.36, 34.56, 41.76 to 92.64, 99.84
    * - west, Metal3
      - ``hrdata[31:0]``, ``hresp``, ``hreadyout``
      - y = 377.58 to 518.70, 523.32, 527.94
@@ -291,7 +411,7 @@ Routing layers
        global-routing rows (14.4 um) of the tile's north and south edges.
    * - wire length by layer (um)
      - Metal2 76,886, Metal3 126,137, Metal4 31,789
-     - Metal2 408,648, Metal3 725,055, Metal4 219,224, Metal5 479,003
+     - Metal2 412,593, Metal3 684,034, Metal4 218,879, Metal5 465,703
    * - supply layers
      - Metal1, Metal4
      - Metal1, Metal5, TopMetal1
@@ -344,10 +464,10 @@ databases.
      - 23.68 to 1762.48
    * - ``bsc_top``
      - ``VSS``
-     - 8 shorter TopMetal1 segments, also pins
+     - 4 shorter TopMetal1 segments, also pins
      - 2.2
-     - 961.52 (five segments level with the SRAM and tile rows) and 1793.72
-       (three segments level with the SRAM rows)
+     - 961.52 (three segments, level with the south SRAM row and each tile
+       row) and 1793.72 (one segment, level with the south SRAM row)
 
 .. list-table:: Grid
    :header-rows: 1
@@ -386,7 +506,7 @@ two worst drops is conservative, because the top's worst points lie south of
 the tiles.
 
 Source: the sign-off runs of the tile built at ``d9adf6a`` and of the top
-built at ``1e4d95b``.
+built by the flow of commit ``8412107``.
 
 .. list-table::
    :header-rows: 1
@@ -402,28 +522,28 @@ built at ``1e4d95b``.
      - 0.781
      - 0.065
    * - ``bsc_top``, to the tile pins
-     - 2.44
-     - 0.203
-     - 3.758
-     - 0.313
+     - 1.99
+     - 0.166
+     - 2.854
+     - 0.238
    * - both levels, added
-     - 3.34
-     - 0.278
-     - 4.54
-     - 0.378
+     - 2.89
+     - 0.241
+     - 3.64
+     - 0.303
    * - left for the die
-     - 32.66
-     - 2.72
-     - 31.46
-     - 2.62
+     - 33.11
+     - 2.76
+     - 32.36
+     - 2.70
 
-The top's worst points are ``u_clk_srams`` (``VSS``, at 974.84, 162.24 um)
-and ``branch_gates_east_delay7521`` (``VDD``, at 965.48, 166.64 um), both
-in the clock tree just north of the south pins.
+The top's worst points are ``u_clk_srams`` (``VSS``, at 971.00, 162.84 um)
+and ``u_clk_strip_south`` (``VDD``, at 964.76, 158.31 um), both buffers of
+the clock tree just north of the south pins.
 
-The power that this drop comes from is 34.9 mW for the top with its four
+The power that this drop comes from is 34.3 mW for the top with its four
 tiles (4.36 mW each), in the workload bench run at the typical corner,
-without glitch power (estimate). Of this, 10.6 mW is in the clock network.
+without glitch power (estimate). Of this, 10.0 mW is in the clock network.
 
 Clocks
 ------
@@ -469,8 +589,8 @@ constraints drive it, and midway between the early and the late arrival.
 
 Sources: the slow and fast figures of the registers of both levels, the
 tiles and the SRAMs come from the clock skew check (``make clock-skew``) on
-the top built at ``1e4d95b``. The typical figures and the tile clock roots
-were measured for this guide with the same script
+the top built by the flow of commit ``8412107``. The typical figures and the
+tile clock roots were measured for this guide with the same script
 (``scripts/clock_skew.tcl``) on the same netlists and the typical parasitics
 of the two sign-off runs. The top's own registers and the tile alone come
 from the sign-off runs.
@@ -483,41 +603,41 @@ from the sign-off runs.
      - typ
      - fast
    * - top's own registers (2,175), mean
-     - 2.651
-     - 1.684
-     - 1.144
+     - 2.528
+     - 1.578
+     - 1.052
    * - registers of both levels (3,587), earliest
-     - 2.410
-     - 1.506
-     - 1.008
+     - 2.308
+     - 1.441
+     - 0.961
    * - registers of both levels, mean
-     - 2.573
-     - 1.628
-     - 1.105
+     - 2.572
+     - 1.608
+     - 1.077
    * - registers of both levels, latest
-     - 2.907
-     - 1.831
-     - 1.241
+     - 2.810
+     - 1.731
+     - 1.182
    * - spread (limit 0.6)
-     - 0.497
-     - 0.325
-     - 0.232
+     - 0.502
+     - 0.290
+     - 0.221
    * - tiles' registers in the top (4 x 353)
-     - 2.410 to 2.544
-     - 1.512 to 1.599
-     - 1.019 to 1.097
+     - 2.561 to 2.761
+     - 1.601 to 1.731
+     - 1.073 to 1.182
    * - tile clock roots in the top (input of ``u_tileN/clkbuf_0_clk``)
-     - 0.884 to 0.900
-     - 0.557 to 0.568
-     - 0.378 to 0.385
+     - 1.033 to 1.120
+     - 0.646 to 0.701
+     - 0.431 to 0.470
    * - tile alone, its 353 registers from its own ``clk`` pin, mean
      - 1.649
      - 1.033
      - 0.696
    * - SRAM clock pins
-     - 1.500 to 1.563
-     - 0.893 to 0.977
-     - 0.557 to 0.650
+     - 1.518 to 1.605
+     - 0.910 to 0.994
+     - 0.576 to 0.654
 
 .. list-table:: ``hclk``, 91 registers
    :header-rows: 1
@@ -527,16 +647,16 @@ from the sign-off runs.
      - typ
      - fast
    * - mean
-     - 0.902
-     - 0.565
-     - 0.380
+     - 0.874
+     - 0.549
+     - 0.370
    * - spread
-     - 0.114
-     - 0.072
-     - 0.049
+     - 0.117
+     - 0.074
+     - 0.051
 
 Clock slew at the register clock pins, at the typical corner, is at most
-68.1 ps in the top and 47.8 ps in the tile (limit 150 ps, sign-off runs).
+41.4 ps in the top and 47.8 ps in the tile (limit 150 ps, sign-off runs).
 
 Port reference
 ~~~~~~~~~~~~~~
@@ -549,7 +669,8 @@ SRAMs are macros, so the mean is that of the top's own registers. The table
 gives the register that each corner's reference resolves to.
 
 Source: the sign-off runs of the tile built at ``d9adf6a`` and of the top
-built at ``1e4d95b``.
+built by the flow of commit ``8412107``, and the arrivals of the clock skew
+script (section "Insertion delay").
 
 .. list-table::
    :header-rows: 1
@@ -560,20 +681,24 @@ built at ``1e4d95b``.
      - arrival (ns)
    * - top, ``clk``
      - slow
-     - ``u_handover_ctrl.u_history.g_entry[1].value[6]_reg``
-     - 2.651
+     - ``u_pointing_engine.u_multiplier.a_q[6]_reg``
+     - 2.528
    * - top, ``clk``
      - typ
-     - ``u_pointing_engine.beam_a_din[0]_reg``
-     - 1.684
+     - ``u_pointing_engine.capture_a_pending_reg``
+     - 1.578
    * - top, ``clk``
      - fast
-     - ``u_pointing_engine.capture_a[1]_reg``
-     - 1.144
+     - ``u_handover_ctrl.u_history.g_entry[2].value[2]_reg``
+     - 1.053
    * - top, ``hclk``
-     - slow, typ, fast
-     - ``u_ahb_slave.hrdata[23]_reg``
-     - 0.923, 0.577, 0.387
+     - slow, typ
+     - ``u_ahb_slave.req_wdata[11]_reg``
+     - 0.895, 0.562
+   * - top, ``hclk``
+     - fast
+     - ``u_ahb_slave.u_ack_sync.meta_reg``
+     - 0.366
    * - tile, ``clk``
      - slow
      - ``g_pack.word_pack[11]_reg``
@@ -587,21 +712,24 @@ built at ``1e4d95b``.
      - ``wt_data[21]_reg``
      - 0.696
 
-The top's registers on port paths lie within 0.236 ns of the ``clk`` mean
-and 0.079 ns of the ``hclk`` mean at the slow corner (limits 0.5 and 0.6 ns).
+The top's registers on port paths lie within 0.203 ns of the ``clk`` mean
+and 0.087 ns of the ``hclk`` mean at the slow corner (limits 0.5 and 0.6 ns).
 
 If you time the die against the top's Liberty model, the model carries the
-insertion delay and you need no adjustment. If you time a die register
+insertion delay and you need no adjustment for it, but its check arcs need
+the margins of section "Timing model margins". If you time a die register
 against the budgets below, the budgets hold as written when that register's
 clock arrives at the time ``clk`` reaches the top's pin plus the reference
-arrival above (2.651 ns at the slow corner). Any difference comes out of the
+arrival above (2.528 ns at the slow corner). Any difference comes out of the
 budget or adds to it.
 
 The project's flat timing reads the same constraints in one session with
 both levels, so its reference is taken from the registers of both levels.
-On the layout built by the flow of commit ``6dcb370`` it lay 0.04 ns ahead
-of the sign-off run's reference (run record "Top clock tuning after routing,
-and the tiles' pin rows").
+On the top built by the flow of commit ``8412107`` it resolves to
+``u_handover_ctrl.epoch_v_b[13]_reg`` at 2.570 ns at the slow corner and
+``u_tile3/valid_tree_reg`` at 1.076 ns at the fast corner, 0.042 and
+0.023 ns later than the sign-off run's reference (measured for this guide
+with the clock skew script).
 
 Port budgets
 ------------
@@ -616,8 +744,11 @@ switches meets a buffer inside the block. The locked limits of the
 specification are in ``signoff/bsc_top.limits.toml``, and
 ``signoff/bsc_top.toml`` adds the scan ports.
 
-Source: ``constraints/bsc_top/func.sdc`` and ``shift.sdc``, and the sign-off
-run of the top built at ``1e4d95b`` for the slacks.
+Source: ``constraints/bsc_top/func.sdc`` and ``shift.sdc``. The slacks are
+those of the top built by the flow of commit ``8412107``, timed port by port
+for this guide on its hand-off netlist, SPEF and SDC with the tile views
+that its sign-off run read, which give the sign-off run's worst slacks at
+both corners.
 
 .. list-table:: ``bsc_top``, functional mode
    :header-rows: 1
@@ -630,48 +761,48 @@ run of the top built at ``1e4d95b`` for the slacks.
    * - ``lane*_data``, ``lane*_valid`` (out)
      - ``clk``
      - 4.9
-     - +0.577
+     - +0.645
      - +0.091
    * - ``lane*_ready`` (in)
      - ``clk``
      - 4.9
-     - +0.349
-     - +0.278
+     - +0.721
+     - +0.172
    * - ``modem_*`` (in)
      - ``clk``
      - 3.4
-     - +2.074
-     - +0.249
+     - +2.199
+     - +0.248
    * - ``scan_in[9:1]`` (in)
      - ``clk``
      - 2.0
-     - +2.885
-     - +0.227
+     - +3.108
+     - +0.293
    * - ``scan_out[9:1]`` (out)
      - ``clk``
      - 2.0
-     - +2.622
-     - +0.253
+     - +2.224
+     - +0.362
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
        ``hwdata``, ``hready`` (in)
      - ``hclk``
      - 8.0
-     - +10.431
-     - +0.070
+     - +10.387
+     - +0.051
    * - ``hreadyout``, ``hresp``, ``hrdata`` (out)
      - ``hclk``
      - 8.0
-     - +10.803
-     - +0.177
+     - +10.866
+     - +0.182
    * - ``scan_in[0]`` (in), ``scan_out[0]`` (out)
      - ``hclk``
      - 10.0
-     - +8.268, +8.697
-     - +0.332, +0.313
+     - +8.519, +8.575
+     - +0.255, +0.378
    * - ``rst_n``, ``hresetn``
      - none
      - ``set_max_delay`` 4.0 from the pin, no hold
-     - +3.090 (recovery at ``u_core_reset``)
+     - +3.096 (recovery at ``u_core_reset``)
      - 
 
 In shift mode every port has 20.0 ns, half the 40 ns period, against its own
@@ -743,7 +874,8 @@ Every flip-flop of both levels is a scan flip-flop on a chain, and no chain
 mixes the clocks. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
 
 Source: the scan flush check (``make scan-flush``) on the final netlists of
-both levels, run by ``make signoff`` at ``f189e62``.
+both levels, run on the top built by the flow of commit ``8412107`` and its
+tile.
 
 .. list-table::
    :header-rows: 1
@@ -804,8 +936,8 @@ their transitions. ``scan_en`` reaches every flip-flop of both clocks through
 a buffer tree of about 2 ns (``constraints/bsc_top/flow.sdc``), so let it
 settle before a capture cycle. ``scan_out`` is defined only in shift mode.
 
-In shift mode the sign-off runs give setup slack of +6.195 ns (top) and
-+8.907 ns (tile) at the slow corner, and hold slack of +0.054 ns and
+In shift mode the sign-off runs give setup slack of +6.333 ns (top) and
++8.907 ns (tile) at the slow corner, and hold slack of +0.047 ns and
 +0.067 ns at the fast corner.
 
 SRAMs
@@ -843,8 +975,9 @@ corner. The window of 0.85 to 1.15 ns is judged at the slow corner. At the
 faster corners the offset shrinks with the cell delays, and hold at the SRAM
 pins is judged by timing there.
 
-Source: the clock skew check on the top built at ``1e4d95b`` (slow, fast) and
-the same script at the typical corner for this guide.
+Source: the clock skew check on the top built by the flow of commit
+``8412107`` (slow, fast) and the same script at the typical corner for this
+guide.
 
 .. list-table:: SRAM clock ahead of the register mean (ns)
    :header-rows: 1
@@ -854,38 +987,40 @@ the same script at the typical corner for this guide.
      - typ
      - fast
    * - ``u_beam_a.u_mem``
-     - 1.010
-     - 0.663
-     - 0.475
+     - 1.023
+     - 0.647
+     - 0.447
    * - ``u_beam_b.u_mem``
-     - 1.009
-     - 0.651
-     - 0.455
+     - 1.006
+     - 0.629
+     - 0.427
    * - ``u_elem0.u_mem``
-     - 1.062
-     - 0.693
-     - 0.488
+     - 0.967
+     - 0.613
+     - 0.423
    * - ``u_elem1.u_mem``
-     - 1.057
-     - 0.686
-     - 0.479
+     - 1.020
+     - 0.644
+     - 0.441
    * - ``u_elem2.u_mem``
-     - 1.046
-     - 0.713
-     - 0.528
+     - 1.054
+     - 0.698
+     - 0.500
    * - ``u_elem3.u_mem``
-     - 1.073
-     - 0.735
-     - 0.547
+     - 1.020
+     - 0.686
+     - 0.501
 
 What was checked
 ----------------
 
-Source: the sign-off runs of the tile built at ``d9adf6a`` (28 checks
-passed) and of the top built at ``1e4d95b`` (31 checks passed), and the
-project's own checks run by ``make signoff`` at ``f189e62``. The kit's
-antenna deck on the GDS is from the run record "Top clock tuning after
-routing, and the tiles' pin rows".
+Source: the sign-off runs of the tile built at ``d9adf6a`` (29 checks
+passed) and of the top built by the flow of commit ``8412107`` (30 checks
+passed), and the project's own checks on that build, except the four-state
+reset simulation of the RTL, which is from ``make signoff`` at ``f189e62``
+on the same RTL. The kit's antenna deck was run on the top's GDS for this
+guide, and on the tile's GDS it is from the run record "Top clock tuning
+after routing, and the tiles' pin rows".
 
 .. list-table::
    :header-rows: 1
@@ -898,14 +1033,14 @@ routing, and the tiles' pin rows".
      - SIGNOFF PASS
    * - setup, ``func``, slow
      - +0.750 ns
-     - +0.159 ns, tiles by their timing models (estimate)
+     - +0.067 ns, tiles by their timing models (estimate)
    * - hold, ``func``, fast
      - +0.067 ns
-     - +0.054 ns, tiles by their timing models (estimate)
+     - +0.047 ns, tiles by their timing models (estimate)
    * - flat timing of both levels (``make flat-timing``)
      - 
-     - setup +0.159 ns and hold +0.133 ns (slow), setup +1.677 ns and hold
-       +0.054 ns (fast)
+     - setup +0.067 ns and hold +0.089 ns (slow), setup +1.755 ns and hold
+       +0.047 ns (fast)
    * - clock skew of both levels (``make clock-skew``)
      - 
      - passes at slow and fast (above)
@@ -914,7 +1049,7 @@ routing, and the tiles' pin rows".
      - 0 markers, tiles and SRAMs as black boxes
    * - LVS
      - clean (16,313 instances, 9,480 nets, 194 ports)
-     - clean with tiles and SRAMs as black boxes (89,640 instances, 16,433
+     - clean with tiles and SRAMs as black boxes (89,489 instances, 16,519
        nets, 266 ports)
    * - antennas, ``check_antennas`` on the database
      - 0 nets
@@ -928,7 +1063,7 @@ routing, and the tiles' pin rows".
      - passes
    * - static IR drop
      - 0.075% (estimate)
-     - 0.313% (estimate)
+     - 0.238% (estimate)
    * - equivalence and gate-level simulation
      - pass, with ``scan_en`` = 0
      - pass, with ``scan_en`` = 0 and ``test_mode`` = 0
@@ -937,7 +1072,7 @@ routing, and the tiles' pin rows".
      - passes, 10 chains
    * - four-state reset simulation (``make reset-x``)
      - 
-     - passes on the RTL and on the routed netlist
+     - passes on the routed netlist and on the RTL
    * - floorplan checks
      - pass
      - pass
@@ -952,17 +1087,25 @@ These were not checked, or not in full:
 * Inside the tiles and SRAMs at the top. The top's DRC and LVS treat the
   tiles and the SRAMs as black boxes. The tile passed both in its own run,
   and the SRAM is the kit's macro, checked by neither run.
-* A stricter copy of the kit's antenna deck, without its diode and
-  higher-metal exemptions, was run once on an earlier top layout (commit
-  ``cb5f50c``) and reported 62 markers, which were not traced (run record
-  "Top tile edges, clock buffers beside the SRAM rows and global-route
-  sessions"). It was not run on the signed-off layouts.
-* The hand-off views. Neither sign-off run reads them, and the top's timing
-  models were not compared with flat timing. The top's sign-off run times
-  each tile by the timing models of the top's own flow, which were written
-  from the tile's nominal extraction at every corner. Flat timing, with both
-  levels' corner parasitics, covers the paths inside the tiles at the slow
-  and fast corners only.
+* Antennas at the SRAM inputs under a stricter deck. A copy of the kit's
+  antenna deck that credits only an antenna diode joining the gate's net at
+  the layer being checked was run on the top's GDS outside the sign-off run
+  (run record "Stricter antenna deck on the top's GDS", section "Layout with
+  the north SRAM rows apart"). It flags two SRAM data-input gates,
+  ``u_elem0``'s ``A_DIN[13]`` and ``u_elem2``'s ``A_DIN[43]``, at cumulative
+  ratios of 201.1 and 202.6 from Metal4 up against 200, and under 200
+  through Metal3. Both were left as they are. OpenROAD's checker, and with
+  it the flow's antenna repair, leaves out the SRAM pins' internal partial
+  metal area (``ANTENNAPARTIALMETALAREA`` in the kit's LEF), so the flow
+  does not see such a gate. No run of the stricter deck on the tile's GDS is
+  recorded.
+* The top's timing models against flat timing. The hand-off checks hold each
+  model to the top's netlist at its ports, with the tiles on their models
+  (section "Hand-off checks"). The top's sign-off run times each tile by the
+  timing models of the top's own flow, which were written from the tile's
+  nominal extraction at every corner. Flat timing, with both levels' corner
+  parasitics, covers the paths inside the tiles at the slow and fast corners
+  only.
 * Power integrity beyond static drop. Dynamic drop was not analysed, and
   electromigration was not judged.
 * Crosstalk. No timing run analyses it.

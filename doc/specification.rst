@@ -91,18 +91,18 @@ the synthesized count is twice the count of trial synthesis.
    * - ``bsc_top``
      - 13,000
      - 8,050
-     - 16,820
+     - 16,976
      - 16,500
 
 The synthesized counts are those of the sign-off runs. The placed counts
 were read from the final databases, the tile built at commit ``d9adf6a``
-and the top at commit ``1e4d95b``. With four tiles, 54,112 cells are placed
-on the die. The placed count of a level adds the clock tree, the repair and
-hold buffers and a tie cell for every flip-flop without a reset, because
-every flip-flop of the library has a reset pin. At the top it also adds the
-delay chains of the SRAM and tile clocks and about 1,000 antenna diodes at
-the tiles' pins. Logic cells without buffers, ties and diodes are 6,958 a
-tile and 6,951 at the top.
+and the top built by the flow of commit ``8412107``. With four tiles,
+54,268 cells are placed on the die. The placed count of a level adds the
+clock tree, the repair and hold buffers and a tie cell for every flip-flop
+without a reset, because every flip-flop of the library has a reset pin. At
+the top it also adds the delay chains of the SRAM and tile clocks and about
+1,000 antenna diodes at the tiles' pins. Logic cells without buffers, ties
+and diodes are 6,958 a tile and 6,947 at the top.
 
 Data flow
 ---------
@@ -609,7 +609,7 @@ up from the blocks and the strips of top-level logic between them:
      - feeders 0 and 1, the host data of both north element SRAMs and
        tile 0's lane words
    * - north element SRAM row
-     - 130 um apart, ``u_elem1`` flush with the east core edge
+     - 130.4 um apart, ``u_elem1`` at the east core edge
      - ``u_elem0`` over tile 0, ``u_elem1`` over tile 1, pins south
    * - engine strip
      - 200 um
@@ -635,7 +635,8 @@ the top has no vertical layer, so every net between the engine strip and
 the rest of the core crosses the north element SRAM row through the channel
 between the two SRAMs or round the west end of the row. The north rows are
 therefore set as far apart as the core allows, which makes the channel
-130 um wide. With a 50 um channel and 40 um at the east end, fresh global
+130.4 um wide. Blocks are placed on the 0.48 um site grid, so ``u_elem1``
+and ``u_beam_b`` end 0.16 um past the core's east edge, inside the die. With a 50 um channel and 40 um at the east end, fresh global
 routes filled both to 77 to 97% and sent the last nets round the west end
 (run record "Top global-route sessions and the north SRAM row"). Placement
 puts a buffer at the gap that each such net is routed through, so that

@@ -263,6 +263,24 @@ the stage column says which parasitics.
      -
      - one gate at 205.9 (``0cbc577``); two gates at 201.1 and 202.6 (north rows apart); limit 200
      -
+   * - :doc:`signoff_clean_8412107` (``make signoff`` from a fresh clone, north SRAM rows apart, hand-off views)
+     - both
+     - routing, GDS, sign-off, the project's own checks and the hand-off views
+     - +0.067 (top, sign-off, slow)
+     - 0
+     - +0.047 (top, sign-off, fast)
+     - 0 (global route)
+     - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels; 14 passed, 0 failed; databases identical to the earlier build of that flow
+     - 306,674 (top cell area, sign-off)
+   * - :doc:`bsc_top_flat_timing` (stall and broadcast paths across both levels)
+     - both
+     - flat timing on the final netlists and sign-off parasitics
+     - +0.067 (slow)
+     - 0
+     - +0.047 (fast)
+     -
+     -
+     -
 
 RTL freeze
 ----------

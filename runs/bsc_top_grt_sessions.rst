@@ -169,9 +169,11 @@ none of them closed every session after its repair.
 The fifth widened the channel itself. The two north rows of SRAMs (the
 north element SRAMs and the beam SRAMs over them) moved apart until
 ``u_elem1`` and ``u_beam_b`` met the core's east edge: ``u_elem0`` now
-starts at 119.92 um and ``u_elem1`` at 1034.72 um. The channel between the
-north element SRAMs grows from 50 to 130 um, the west end of the row
-narrows from 150 to 110 um, and the east end closes. The die, the tiles,
+starts at 120.00 um and ``u_elem1`` at 1034.88 um. Placement snaps each
+block to the 0.48 um site grid, so ``u_elem1`` and ``u_beam_b`` end
+0.16 um past the core's east edge, 9.9 um inside the die. The channel
+between the north element SRAMs grows from 50 to 130.4 um, the west end of
+the row narrows from 150 to 110 um, and the east end closes. The die, the tiles,
 the south SRAM row and the 50 um gap where the clock enters are unchanged.
 Placement then buffers 242 nets at the two gaps (86 in the west, 156 in the
 channel). Every session closed after its repair, and hold after repair was
@@ -188,6 +190,8 @@ route ended with no violation and no DRC marker.
 
 Routed and signed off
 ---------------------
+
+.. image:: bsc_top_rows_apart.png
 
 The layout with the north rows apart was built to GDS in that build folder
 (``make bsc_top-finish THREADS=8``, with the six routing rounds) and signed

@@ -10,56 +10,101 @@ holding a mix of old and new weights. The top level, `bsc_top`, holds four
 instances of the hardened tile `bsc_tile`, one per 256-element quadrant, and six
 256x64 SRAMs, on IHP SG13G2 at 133 MHz.
 
-![Top level as signed off: beam SRAMs along the north edge, the pointing engine in the strip below them, element SRAMs above and below the 2 x 2 tile array, control logic in the west strip](runs/bsc_top_final.png)
+![Top level as signed off: beam SRAMs along the north edge, the pointing engine in the strip below them, element SRAMs above and below the 2 x 2 tile array with a 130 um channel between the north ones, control logic in the west strip](runs/bsc_top_rows_apart.png)
 
-Both levels pass their sign-off runs (SIGNOFF PASS): the tile as built at
-commit `d9adf6a` (and rebuilt by the current scripts into the same
-layout), the top as built at commit `1e4d95b`. Every check of the project's
-own passes on that top too: the scan flush, the four-state reset
-simulation, flat timing across the hierarchy, the clock skew check at both
-corners and the floorplan checks (`make signoff` at commit `f189e62`:
-12 passed, 0 failed).
+Both levels are signed off (SIGNOFF PASS), and every check of the project's
+own passes: the scan flush, the four-state reset simulation, flat timing and
+clock skew across the hierarchy, the floorplan checks and the read-back of
+the hand-off views. The figures below come from `make signoff THREADS=8` on
+a fresh clone of commit `8412107` with an empty build folder (run record
+"Clean sign-off run of commit 8412107": SIGNOFF PASS at both levels, 14
+passed, 0 failed), unless a row names another run. That run reproduced the
+layout of the run record "Top global-route sessions and the north SRAM
+row" byte for byte. Release 1.0 (tag `v1.0`) is the commit that carries this
+README. Its flow, constraints and RTL are those of `8412107`.
 
 The RTL is frozen at commit `ed63f24`. A later RTL change needs a reason
 from a report, a review or a failing test.
 
 ## Targets and results
 
-Tile figures come from the sign-off run of the tile built at commit
-`d9adf6a` (recorded in runs/signoff.csv). The tile was rebuilt from an
-empty build folder by the flow of commit `74c99d3` (8 threads), whose tile
-scripts are those of the current commit, and its sign-off run passed again
-with its record check (every figure within 2% of the recorded ones). Top
-figures come from the sign-off run and the project's own checks on the top
-built by the flow at commit `1e4d95b` (`make bsc_top-finish THREADS=8`),
-run record "Top clock tuning after routing, and the tiles' pin rows".
-Timing is with extracted parasitics, propagated clocks and 5% OCV, setup
-at the slow corner (1.08 V, 125 C, maximum RC) and hold at every corner.
+Timing is with extracted parasitics, propagated clocks and 5% OCV. Setup is
+at the slow corner (1.08 V, 125 C, extracted capacitance x 1.12) and hold at
+every corner. Power and IR drop are at the typical corner from the workload
+bench run, and rest on the tiles' abstracts and the kit's SRAM models, so
+they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 7.52 ns, met at the slow corner | tile: setup slack +0.750 ns; top: +0.159 ns | sign-off runs |
-| hold | met at every corner | tile: +0.067 ns; top: +0.054 ns (fast), +0.133 ns (slow) | sign-off runs |
-| fabric clock | 20 ns | top: endpoints in the bus slave (`hclk`) setup +4.95 ns (slow), hold +0.070 ns (fast) | the top's sign-off timing reports |
-| flat timing across the hierarchy | met | passes: setup +0.159 ns (slow), hold +0.054 ns (fast); stall paths at the slow corner +2.74 ns to the tiles' clock gates, +2.13 ns to the element SRAM `A_MEN`, +1.11 ns into the feeders, +0.39 ns to the top's own clock gates; epoch broadcast +3.87 ns setup, +1.45 ns hold (slow) | `make flat-timing` |
-| core clock skew | 0.6 ns across both levels | passes: 0.497 ns at the slow corner, 0.232 ns at the fast corner | `make clock-skew` |
-| SRAM clock offset | 1.0 ns ahead of the registers | 1.009 to 1.073 ns at the slow corner (window 0.85 to 1.15 ns) | `make clock-skew` |
+| core clock | 7.52 ns, met at the slow corner | tile: setup slack +0.750 ns; top: +0.067 ns | sign-off runs |
+| hold | met at every corner | tile: +0.067 ns; top: +0.047 ns (fast), +0.089 ns (slow) | sign-off runs |
+| fabric clock | 20 ns | top: endpoints in the bus slave (`hclk`) setup +5.02 ns (slow), hold +0.051 ns (fast) | the top's sign-off timing reports |
+| flat timing across the hierarchy | met | setup +0.067 ns (slow), hold +0.047 ns (fast). Stall paths at the slow corner: +3.50 ns to the tiles' clock gates, +2.15 ns into the feeders, +2.83 ns to the element SRAM `A_MEN`, +0.69 ns to the top's own clock gates. Epoch broadcast +3.85 ns setup (slow), +0.21 ns hold (fast) | `make flat-timing`, run record "Flat timing across the hierarchy" |
+| backpressure | no word lost, duplicated or mixed across a swap | passes: 12,288 words checked a lane, 966 to 1,593 cycles with ready low a lane, longest 200; 2 swaps, both with a stalled pass beside them; fails on a planted dropped, repeated or mixed word | bench run `backpressure`, run record "Backpressure run with lane and swap counts" |
+| core clock skew | 0.6 ns across both levels | 0.502 ns at the slow corner, 0.221 ns at the fast corner | `make clock-skew` |
+| SRAM clock offset | 1.0 ns ahead of the registers | 0.967 to 1.054 ns at the slow corner (window 0.85 to 1.15 ns) | `make clock-skew` |
 | strobe to first word | at most 16 cycles | 11 | bench run `workload` |
 | full regeneration | 256 cycles | 256 | bench run `workload` |
 | weight lanes a tile | 1 to 2, planned 2 | 2 | run record "Tile synthesis" |
-| cells | limits 17,000 a tile and 16,500 at the top, twice the trial synthesis; the requirements estimate 16,000 and 13,000 | synthesized 8,414 a tile and 8,050 at the top (sign-off runs); placed without fill 9,323 a tile (`d9adf6a`) and 16,820 at the top (`1e4d95b`), 54,112 on the die. The function is complete at about half the estimate, and the placed count adds the clock tree, buffers, tie cells and the top's antenna diodes | sign-off runs (size); final databases |
-| tile outline | 1.5:1, 58% starting utilization | 499.20 x 332.64 um (166,054 um2), 58.0% | run record "Tile placement"; floorplan check |
+| cells | limits 17,000 a tile and 16,500 at the top, twice the trial synthesis; the requirements estimate 16,000 and 13,000 | synthesized 8,414 a tile and 8,050 at the top; placed without fill 9,323 a tile and 16,976 at the top, 54,268 on the die. The function is complete at about half the estimate, and the placed count adds the clock tree, buffers, tie cells and the top's antenna diodes (specification, section "Size") | sign-off runs (size) |
+| tile outline | 1.5:1, 58% starting utilization | 499.20 x 332.64 um (166,054 um2, goal 166,100), 58.0% | floorplan check; sign-off run (goals) |
+| die | at most 2,704,000 um2 at RTL freeze | 1829.28 x 1477.98 um (2,703,639 um2) | sign-off run (goals) |
 | channels between tiles | at most 50 um | 50 um | floorplan check on the routed top |
-| die | about 2.1 x 1.85 mm (estimate) | 1829.28 x 1477.98 um (2,703,639 um2) | floorplan log; sign-off run (size) |
 | routing layers | tile Metal1 to Metal4, top Metal1 to Metal5 | tile on Metal2 to Metal4, top on Metal2 to Metal5; the router reports no violation at either level | sign-off runs |
 | layout rules and LVS | clean | DRC and LVS clean at both levels (the top with the tiles and SRAMs as black boxes) | sign-off runs |
-| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.31% (3.8 mV, VSS), fed over its TopMetal1 pins | sign-off runs |
-| power | | tile: 4.36 mW in the workload run; top: 34.9 mW with the four tiles, in the same run, without glitch power | sign-off runs |
+| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.24% (2.85 mV, VSS), fed over its TopMetal1 pins (estimates) | sign-off runs |
+| power | | tile: 4.36 mW; top: 34.3 mW with the four tiles, in the workload run, without glitch power (estimates) | sign-off runs |
 | scan | full scan, chains within one clock | top: 2 chains (91 `hclk`, 2,175 `clk` flip-flops), tiles 177 and 176; the flush passes through all chains of both levels | `make scan-flush` |
 | reset | no control output unknown after reset | passes on the RTL and on the routed top netlist | `make reset-x` |
-| coverage | 90% of lines and branches | 99.7% and 98.9% | CI |
-| port budgets | lanes 4.9 ns, modem 3.4 ns, AHB 8 ns | in the top's SDC; the tile's own budgets pass at its sign-off | sign-off runs |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (`d9adf6a`); top: SIGNOFF PASS (`1e4d95b`) | sign-off runs |
+| coverage | 90% of lines and branches | 99.7% and 98.9% | sign-off run (coverage) |
+| port budgets | lanes 4.9 ns, modem 3.4 ns, AHB 8 ns | in the top's SDC, timed by its sign-off run; the tile's own budgets pass at its sign-off | sign-off runs |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make signoff`; the stand-alone SDC read back in OpenSTA on the hand-off files alone gives the sign-off slack to 0.001 ns (tile) and 0.010 ns (top) | `make handoff` |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | sign-off runs |
+
+The tile is the build of commit `d9adf6a`, rebuilt unchanged by every later
+flow. Its figures are those of runs/signoff.csv, which the sign-off runs
+record with `--record` and then compare every run against.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. It contains the RTL of both levels, the
+testbench and its reference model, the constraints by mode, the flow from
+synthesis to GDS with its repair, clock tuning and hand-off stages, the
+sign-off configuration and locked limits, the documents (specification,
+interface, verification plan, design review, integration guide) and the run
+records. `make signoff THREADS=8` on a fresh clone rebuilds both levels
+from the sources, signs them off, runs every check of the project's own and
+writes the hand-off views to `build/handoff/`. No view, database or log is
+committed. The tag's own `make signoff THREADS=8`, from a fresh clone and an
+empty build folder, is recorded in the run record "Release 1.0 sign-off
+run", committed after the tag.
+
+These stay open:
+
+- The top's setup slack is +0.067 ns, on the host read multiplexer into
+  `u_core_regs.ack_rdata`, and its fast-corner hold +0.047 ns. The register
+  spread at the slow corner is 0.502 ns against 0.6.
+- The Liberty models of both levels leave the 5% OCV out of their setup
+  and hold check arcs (OpenROAD's `write_timing_model` drops derates), so
+  input budgets timed on a model are optimistic by up to about 0.16 ns
+  setup and 0.21 ns hold at the slow corner. The integration guide says
+  how to time the block without that error.
+- The top's own flow and sign-off run read tile timing views written on the
+  tile's nominal extraction at every corner. Flat timing, with both levels'
+  corner parasitics, covers the paths into the tiles at the slow and fast
+  corners.
+- A stricter copy of the kit's antenna deck flags two SRAM data-input gates
+  at 201.1 and 202.6 against 200 from Metal4 up (run record "Stricter
+  antenna deck on the top's GDS"). The kit's own deck and the sign-off run
+  pass. OpenROAD's checker leaves out the SRAM pins' internal metal, so the
+  flow's repair does not see such nets.
+- The east SRAMs of the two north rows (`u_elem1`, `u_beam_b`) end 0.16 um
+  past the core's east edge, inside the die, because blocks are placed on
+  the 0.48 um site grid. No row lies under them, and the sign-off run's
+  placement, DRC and LVS checks pass.
+- No metal fill is inserted at either level, and density was not checked.
+  The top's DRC and LVS treat the tiles and SRAMs as black boxes. No ATPG
+  was run, and the SRAM arrays have no test.
 
 ## Layout of the repository
 
@@ -70,12 +115,11 @@ at the slow corner (1.08 V, 125 C, maximum RC) and hold at every corner.
 | `model/` | the reference model of the specification and the generator of `tests/cases/` |
 | `tests/cases/` | generated tables and command scripts of the bench runs |
 | `constraints/` | SDC of each level, by mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD stage scripts; `common/` is shared, `bsc_tile/` and `bsc_top/` hold each level's floorplan, pins, power grid and placement settings |
+| `flow/` | Yosys and OpenROAD stage scripts; `common/` is shared, `bsc_tile/` and `bsc_top/` hold each level's floorplan, pins, power grid and placement settings, `handoff.mk` the hand-off views |
 | `signoff/` | sign-off configuration of each level and the locked limits |
-| `scripts/` | the floorplan checks, the scan flush, reset, flat timing and skew checks, and the CI and sign-off scripts |
-| `doc/` | the specification, the interface, the design review and the verification plan (reStructuredText) |
-| `doc/integration.rst` | the integration guide for the die: views, outline and pins, supplies, clocks and port budgets, resets, scan, SRAMs and what was checked |
-| `runs/` | the table of runs, the record of each deciding run and the layout pictures |
+| `scripts/` | the floorplan checks, the scan flush, reset, flat timing and skew checks, the hand-off read-back, and the CI and sign-off scripts |
+| `doc/` | the specification with its floorplan and clocking, the interface, the verification plan, the design review and the integration guide (reStructuredText) |
+| `runs/` | the table of runs, the record of each deciding run, the recorded sign-off figures (`signoff.csv`) and the layout pictures |
 
 ## Tools
 
@@ -94,11 +138,14 @@ The test command, which CI runs on every landing, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` on the top
 and `--only lock,design,bench,coverage` on the tile, the four-state reset
 simulation of the RTL (`make reset-x`), the bench built at one weight lane a
-tile (`tb/run_bench.sh --lanes 1`), the flow of both levels through
-placement with the floorplan checks (`make check`) and the stage check
-(`make check-stage`: unconstrained endpoints, constraints that match nothing,
+tile (`tb/run_bench.sh --lanes 1`), the backpressure run with a planted
+dropped word, which must fail, the flow of both levels through placement
+with the floorplan checks (`make check`) and the stage check (`make
+check-stage`: unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supply pins), and `signoff run --early` on each
-placed database. It ends with a line `N passed, N failed`.
+placed database. It ends with a line `N passed, N failed`. On a clean
+checkout with an empty home folder, `.ci/run` took 602 s (10 minutes) at
+commit `949c5c8`: 13 passed, 0 failed.
 
 The sign-off of the block is:
 
@@ -106,58 +153,57 @@ The sign-off of the block is:
 
 It builds both levels from the sources to GDS (the tile first, since the
 top reads its views), runs `signoff run` on `signoff/bsc_tile.toml` and then
-on `signoff/bsc_top.toml`, each in both modes at every corner, and then the
+on `signoff/bsc_top.toml`, each in both modes at every corner, then the
 project's own checks: the scan flush through every chain of both levels, the
 four-state reset simulation of the RTL and of the routed top netlist, flat
 timing and clock skew across the hierarchy, and the floorplan checks of both
-routed levels (tile outline and utilization, channels between the tiles, lane
-pin order on the east edge). Only SIGNOFF PASS from the `signoff` command
-signs a level off; the own checks stand beside it. The top's detailed
-routing alone takes about 21 minutes on 8 threads.
+routed levels (tile outline and utilization, channels between the tiles,
+SRAM rows, lane pin order on the east edge). It ends with the hand-off views
+of both levels. Only SIGNOFF PASS from the `signoff` command signs a level
+off. The own checks stand beside it. From an empty build folder on 8
+threads it took 49 minutes at commit `8412107`, 19 of them in the top's
+detailed routing and 11 in the top's sign-off run.
 
 Other targets are listed by `make help`. The main ones:
 
     make bsc_tile-place          tile: synthesis, floorplan, placement
     make bsc_tile-finish         tile: clock tree, routing, fill and GDS
     make bsc_top-finish          top: the same on the tile's views
-    make bsc_top-handoff         GDS, netlist, DEF, SPEF, SDC, abstract and a timing model a corner
+    make handoff                 hand-off views of both levels, read back beside the sign-off runs
     make check LEVEL=bsc_top     floorplan targets of a level (DATABASE=file for another stage)
     make scan-flush LEVEL=...    scan flush of a level's final netlist
     make flat-timing             flat timing of both levels, each corner in its own session
     make clock-skew              register skew and SRAM clock offset across both levels
-    tb/run_bench.sh              the bench runs outside signoff
+    tb/run_bench.sh              the bench runs outside signoff (--fault drop|repeat|mix plants a lane fault)
 
 Each stage saves a database under `build/LEVEL/` and is redone only when the
-content of an input or a setting changes. The top estimates its wires with
-per-layer values fitted to its own extraction (`flow/bsc_top/rc.tcl`), and
-routes globally in three sessions, each of which routes every net afresh
-and repairs once; the best session goes on to detailed routing
-(`flow/common/pick_session.tcl`). Detailed routing repairs antennas and
-reroutes the nets of the router's markers in up to four rounds. The flow's
+content of an input or a setting changes. Runs repeat exactly at a fixed
+thread count. The top estimates its wires with per-layer values fitted to
+its own extraction (`flow/bsc_top/rc.tcl`), buffers every net that crosses
+the north element SRAM row at the gap it is routed through, and routes
+globally in three sessions, each of which routes every net afresh and
+repairs once; the best session goes on to detailed routing
+(`flow/common/pick_session.tcl`). With the north element SRAMs 130.4 um apart,
+every session closes after its repair. Detailed routing repairs antennas and
+reroutes the nets of the router's markers in up to six rounds. The flow's
 extraction writes a copy of the SPEF for each corner, scaled as the
 sign-off run scales its own. The top then has a repair stage on its
 extracted wires (`make bsc_top-eco`: drivers sized up for slew and load,
 the clock tree tuned, sizing for setup and hold buffers, then incremental
 routing) and a clock trim stage on the repaired layout's extracted wires
 (`make bsc_top-trim`: delay cells taken out of or added to each SRAM's
-clock, repair, incremental routing). The top's run to GDS took 32 minutes
-on 8 threads, 21 of them in detailed routing.
+clock, repair, incremental routing).
 
-## State
+## Hand-off
 
-- The RTL is frozen at `ed63f24`. All nine bench runs pass, at two lanes and
-  at one; mutants and coverage pass.
-- Both levels are signed off (SIGNOFF PASS): the tile built at `d9adf6a`,
-  the top built at `1e4d95b`. Every check of the project's own passes on
-  both.
-- The top's clock tree has a branch for each strip of the floorplan, and
-  each clock gate a copy in every further strip that holds some of its
-  registers, so that no tree spans an SRAM row or a tile. After routing it
-  is tuned on the extracted wires, and the SRAM clocks are trimmed on the
-  repaired layout's wires (run record "Top clock tuning after routing, and
-  the tiles' pin rows"). The register spread at the slow corner, 0.497 ns,
-  leaves 0.10 ns to its limit.
-- The top's global routes differ widely from session to session (setup
-  from -6.5 to +0.01 ns after repair on the last three layouts), because
-  the channel between the two north element SRAMs is full; the flow takes
-  the best of three sessions.
+`make handoff` (and the last steps of `make signoff`) writes, for each
+level, under `build/handoff/LEVEL/`: the GDS, the LEF abstract, Liberty at
+the slow, typical and fast corners, the final netlist and DEF, the SPEF of
+each sign-off corner and a stand-alone SDC for each mode at each corner,
+with the port reference resolved to numbers. The tile's abstract covers all
+of its metal, Metal1 to Metal4. The top's abstract has its signal pins on
+their edges and layers, its supply pins on TopMetal1 and nothing on
+TopMetal2. The views are built from the finished databases and are not
+committed. The integration guide (doc/integration.rst) describes them, the
+pins, supplies, clocks, port budgets, resets, scan and SRAMs, and what was
+and was not checked.

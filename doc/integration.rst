@@ -662,7 +662,7 @@ Port reference
 ~~~~~~~~~~~~~~
 
 Port budgets count from the mean clock arrival at the level's own registers.
-The constraints ask the sign-off command's helper (``at_mean_arrival``) for
+The constraints ask the sign-off command's procedure ``at_mean_arrival`` for
 the register nearest that mean at every corner and set each port delay with
 ``-reference_pin`` on its clock pin. In the top's sign-off run the tiles and
 SRAMs are macros, so the mean is that of the top's own registers. The table

@@ -609,7 +609,7 @@ up from the blocks and the strips of top-level logic between them:
      - feeders 0 and 1, the host data of both north element SRAMs and
        tile 0's lane words
    * - north element SRAM row
-     - 130.4 um apart, ``u_elem1`` at the east core edge
+     - 129.4 um apart, ``u_elem1`` at the east core edge
      - ``u_elem0`` over tile 0, ``u_elem1`` over tile 1, pins south
    * - engine strip
      - 200 um
@@ -618,7 +618,7 @@ up from the blocks and the strips of top-level logic between them:
      - flush with the north core edge, over the north element SRAMs
      - ``u_beam_a``, ``u_beam_b``, pins south
    * - west strip
-     - 150 um beside the tiles, 110 um beside the north SRAM rows
+     - 150 um beside the tiles, 110.4 um beside the north SRAM rows
      - handover controller at the north under the modem pins, AHB slave at
        mid-height by the bus pins, broadcast registers at the west mouth of
        the channel between the tile rows; with the 285 um beside each tile
@@ -634,9 +634,9 @@ halos round every block, and for the wires that run along them. Over an SRAM
 the top has no vertical layer, so every net between the engine strip and
 the rest of the core crosses the north element SRAM row through the channel
 between the two SRAMs or round the west end of the row. The north rows are
-therefore set as far apart as the core allows, which makes the channel
-130.4 um wide. Blocks are placed on the 0.48 um site grid, so ``u_elem1``
-and ``u_beam_b`` end 0.16 um past the core's east edge, inside the die. With a 50 um channel and 40 um at the east end, fresh global
+therefore set as far apart as the core allows on the 0.48 um site grid,
+which makes the channel 129.4 um wide and leaves 110.4 um at the west end.
+With a 50 um channel and 40 um at the east end, fresh global
 routes filled both to 77 to 97% and sent the last nets round the west end
 (run record "Top global-route sessions and the north SRAM row"). Placement
 puts a buffer at the gap that each such net is routed through, so that

@@ -94,3 +94,21 @@ The lines are the top's read-back summary. The tile's read back within
 3.9 ps because the tile's hand-off models are written on each corner's own
 SPEF, whereas the top's flow and sign-off run read tile views written on
 the nominal SPEF at every corner.
+
+Found afterwards
+----------------
+
+CI on a clean checkout of ``27f0f25`` (the same flow) failed its stage check
+on the placed top (``make check-stage``), 12 passed and 1 failed:
+
+.. code-block:: text
+
+   check fail: macro u_beam_b.u_mem lies outside the core
+   check fail: macro u_elem1.u_mem lies outside the core
+
+The floorplan had rounded the east SRAMs' origin to the nearest site, which
+left them 0.16 um past the core's east edge. The sign-off run does not judge
+the core boundary, and ``make signoff`` does not run the stage check. The
+floorplan now rounds that origin down (run record "Top global-route
+sessions and the north SRAM row", section "Blocks inside the core"), and
+the layout of this run was not released.

@@ -98,15 +98,17 @@ place_block u_tile2 $tile_master $east_column $south_row MX
 place_block u_tile3 $tile_master $west_column $south_row MX
 
 # Place the element SRAMs over and under their tiles, pins towards the tiles
-# The two north rows move apart until the east SRAMs meet the core's east edge, which widens the channel
-# between the north element SRAMs from 50 to 130 um and narrows the west strip beside them to 110 um. Every
-# net between the engine strip and the rest of the core crosses that row through the channel or round the
-# west end. With three gaps of 150, 50 and 40 um, fresh global routes filled the channel and the east end to
-# 77 to 97% and took the last nets round the west end, up to 1.7 mm for 0.3 mm placed. The south row keeps
-# the 50 um gap, where the clock enters.
+# The two north rows move apart until the east SRAMs reach the core's east edge, which widens the channel
+# between the north element SRAMs from 50 to about 130 um and narrows the west strip beside them to about
+# 110 um. Every net between the engine strip and the rest of the core crosses that row through the channel
+# or round the west end. With three gaps of 150, 50 and 40 um, fresh global routes filled the channel and the
+# east end to 77 to 97% and took the last nets round the west end, up to 1.7 mm for 0.3 mm placed. The east
+# SRAMs' origin is rounded down to the site grid, since rounded to the nearest site they stood 0.16 um
+# outside the core. The south row keeps the 50 um gap, where the clock enters.
 set sram_west [expr {$axis - $channel / 2 - $sram_width}]
 set sram_east [expr {$axis + $channel / 2}]
-set north_spread [expr {$margin_x + $core_width - $sram_east - $sram_width}]
+set east_edge [expr {floor(($margin_x + $core_width - $sram_width) / $site_width) * $site_width}]
+set north_spread [expr {$east_edge - $sram_east}]
 set elem_north [expr {$north_row + $tile_height + $north_feeder_strip}]
 place_block {u_elem0[./]u_mem} $sram_master [expr {$sram_west - $north_spread}] $elem_north R0
 place_block {u_elem1[./]u_mem} $sram_master [expr {$sram_east + $north_spread}] $elem_north R0

@@ -29,8 +29,8 @@ the README names for its figures.
        record position); flat timing of the stall path to ``A_MEN``
      - bench passes (12,288 words checked on each lane, 966 to 1,593
        cycles with ready low a lane); flat timing of the top built by the
-       flow of ``8412107`` passes: the stall paths to the four ``A_MEN``
-       pins have +2.83 ns at the slow corner
+       flow of ``90d38ba`` passes: the stall paths to the four ``A_MEN``
+       pins have +2.03 ns at the slow corner
    * - DR-2
      - Request and acknowledge toggles are reset in different domains. After
        an odd number of accesses a core reset alone lets the next write be
@@ -64,12 +64,12 @@ the README names for its figures.
        registers, as a stated offset in the clock tree.
      - clock-tree timing reports at both corners on every SRAM pin; the skew
        script's SRAM offset figure
-     - passes on the top built by the flow of ``8412107``: hold at every
-       SRAM input passes at every corner (sign-off run, hold +0.047 ns at
-       the fast corner), and the six SRAM clocks lead the register mean by
-       0.967 to 1.054 ns at the slow corner, within the skew script's 0.85
-       to 1.15 ns (run record "Top global-route sessions and the north SRAM
-       row")
+     - passes on the top built by the flow of ``90d38ba``: hold at every
+       SRAM input passes at every corner (sign-off run, the worst +0.033 ns
+       at an input of ``u_beam_a`` at the slow corner), and the six SRAM
+       clocks lead the register mean by 0.942 to 1.053 ns at the slow
+       corner, within the skew script's 0.85 to 1.15 ns (run record "Top
+       global-route sessions and the north SRAM row")
    * - DR-5
      - At one lane the tile takes a record every other cycle, but a feeder
        that cannot see the tile's parameter sends one every cycle.

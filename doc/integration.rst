@@ -14,10 +14,10 @@ the block flat and for any check that looks inside a tile. Its pins are all
 connected inside the top.
 
 Both levels are signed off (SIGNOFF PASS). Every figure below names its
-source. Most come from the top built by the flow of commit ``8412107``, its
+source. Most come from the top built by the flow of commit ``90d38ba``, its
 sign-off run and the project's own checks on that build (run record "Top
-global-route sessions and the north SRAM row", section "Routed and signed
-off"). That build uses the tile built at commit ``d9adf6a`` unchanged (its
+global-route sessions and the north SRAM row", section "Blocks inside the
+core"). That build uses the tile built at commit ``d9adf6a`` unchanged (its
 database is byte for byte the same file), so the tile's figures come from
 that tile and its sign-off run. Figures that rest on an abstract view or on
 a typical-only model are marked as estimates.
@@ -127,7 +127,7 @@ run:
 
 Source: the hand-off checks of ``flow/handoff.mk`` on the tile built at
 ``d9adf6a``, and the same steps on the top built by the flow of commit
-``8412107``, run for this guide on that build's files. Every check passed at
+``90d38ba``, run for this guide on that build's files. Every check passed at
 both levels.
 
 .. list-table:: Readback against the sign-off runs, largest slack difference over the three corners (ns)
@@ -143,14 +143,14 @@ both levels.
      - 0.000001
      - 0.000001
    * - top, ``func``
-     - 0.000001
+     - 0.000000
      - 0.000000
    * - top, ``shift``
-     - 0.003859 (slow), 0.001918 (fast)
+     - 0.007132 (slow), 0.003571 (fast)
      - 0.000000
 
-Only the top's shift mode differs by more than rounding, by 3.9 ps at the
-slow corner and 1.9 ps at the fast one. The tile's hand-off models are
+Only the top's shift mode differs by more than rounding, by 7.1 ps at the
+slow corner and 3.6 ps at the fast one. The tile's hand-off models are
 written on each corner's own SPEF, whereas the top's own flow and its
 sign-off run read tile views written on the nominal SPEF at every corner. At
 the typical corner the two are the same file, and the readback matches.
@@ -162,15 +162,15 @@ The timing models leave the 5% on-chip variation out of their setup and
 hold check arcs. ``write_timing_model`` drops the derates, and a cell delay
 derate, such as the one in the hand-off SDC, scales the model's delay arcs
 but not its check arcs. Timed on the model, the top's inputs therefore come
-out optimistic, by up to 0.16 ns for setup and 0.21 ns for hold at the slow
-corner (``modem_frame`` +0.159 and +0.210 ns). Clock-to-output arcs come out
-0.03 to 0.07 ns pessimistic for setup over the three corners, and 0.02 to
-0.05 ns optimistic for hold. Time the top's netlist with the hand-off SPEF
-and SDC of each corner wherever these margins matter, or take them off the
-model's slack.
+out optimistic, by up to 0.17 ns for setup and 0.22 ns for hold at the slow
+corner (``lane0_ready`` +0.171 ns, ``modem_qual_valid`` +0.220 ns).
+Clock-to-output arcs come out 0.03 to 0.06 ns pessimistic for setup over
+the three corners, and 0.02 to 0.04 ns optimistic for hold. Time the top's
+netlist with the hand-off SPEF and SDC of each corner wherever these
+margins matter, or take them off the model's slack.
 
 Source: the model check of the hand-off steps on the top built by the flow
-of commit ``8412107`` and on the tile built at ``d9adf6a`` (section
+of commit ``90d38ba`` and on the tile built at ``d9adf6a`` (section
 "Hand-off checks"). A positive figure means that the model shows more slack
 than the netlist.
 
@@ -181,30 +181,30 @@ than the netlist.
      - setup
      - hold
    * - ``modem_*`` (in)
-     - +0.150 to +0.160
-     - +0.203 to +0.211
+     - +0.161 to +0.164
+     - +0.217 to +0.220
    * - ``lane*_ready`` (in)
-     - +0.151 to +0.160
-     - +0.196 to +0.201
+     - +0.149 to +0.171
+     - +0.200 to +0.212
    * - ``scan_in`` (in)
-     - +0.055 to +0.155
-     - +0.079 to +0.200
+     - +0.067 to +0.151
+     - +0.093 to +0.201
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
        ``hwdata``, ``hready`` (in)
-     - +0.016 to +0.057
-     - +0.067 to +0.098
+     - +0.011 to +0.060
+     - +0.070 to +0.101
    * - ``lane*_data``, ``lane*_valid`` (out)
-     - -0.068 to -0.048
-     - +0.032 to +0.049
+     - -0.060 to -0.035
+     - +0.032 to +0.043
    * - ``hreadyout``, ``hresp``, ``hrdata`` (out)
-     - -0.060 to -0.055
-     - +0.040 to +0.044
+     - -0.058 to -0.052
+     - +0.038 to +0.042
    * - ``scan_out`` (out)
-     - -0.068 to -0.005
-     - -0.002 to +0.048
+     - -0.067 to -0.005
+     - -0.003 to +0.047
 
 At the typical and fast corners every input margin is smaller, at most
-+0.101 and +0.070 ns for setup and +0.127 and +0.080 ns for hold. The
++0.107 and +0.075 ns for setup and +0.133 and +0.086 ns for hold. The
 tile's models show the same pattern at the tile's inputs, by up to 0.093 ns
 for setup and 0.158 ns for hold at the slow corner. Flat timing, which
 times the tile's netlist, covers the paths into the tiles at the slow and
@@ -245,7 +245,7 @@ Outline and pins
 ----------------
 
 The tables of this section were read from the final databases (the tile
-built at ``d9adf6a``, the top built by the flow of commit ``8412107``). They
+built at ``d9adf6a``, the top built by the flow of commit ``90d38ba``). They
 give pin centres in um from the level's lower-left corner. Every signal pin
 is 0.20 um wide along the edge and 0.72 um deep, at the edge.
 
@@ -280,12 +280,12 @@ is 0.20 um wide along the edge and 0.72 um deep, at the edge.
      - upper right
    * - ``u_beam_a.u_mem``, ``u_beam_b.u_mem``
      - R0
-     - 120.00, 1347.86 and 1034.88, 1347.86
-     - 904.48, 1466.64 and 1819.36, 1466.64
+     - 120.48, 1347.86 and 1034.40, 1347.86
+     - 904.96, 1466.64 and 1818.88, 1466.64
    * - ``u_elem0.u_mem``, ``u_elem1.u_mem``
      - R0
-     - 120.00, 1025.40 and 1034.88, 1025.40
-     - 904.48, 1144.18 and 1819.36, 1144.18
+     - 120.48, 1025.40 and 1034.40, 1025.40
+     - 904.96, 1144.18 and 1818.88, 1144.18
    * - ``u_tile0``, ``u_tile1``
      - R0
      - 445.44, 562.76 and 994.56, 562.76
@@ -299,10 +299,9 @@ is 0.20 um wide along the edge and 0.72 um deep, at the edge.
      - 160.32, 11.34 and 994.56, 11.34
      - 944.80, 130.12 and 1779.04, 130.12
 
-The two north rows stand apart, with 130.40 um between ``u_elem0`` and
-``u_elem1``. Their east SRAMs end 0.16 um beyond the core's east edge,
-because the floorplan places blocks on a 0.48 um grid, and stay inside the
-outline.
+The two north rows stand apart, with 129.44 um between ``u_elem0`` and
+``u_elem1``, and their west SRAMs start 110.40 um from the core's west
+edge. Every block lies inside the core.
 
 Top pins
 ~~~~~~~~
@@ -320,7 +319,7 @@ in bit order, bit 0 at the lower coordinate.
    * - north, Metal2
      - ``modem_frame``, ``modem_qual_valid``, ``modem_qual_beam``,
        ``modem_qual_level[7:0]``, ``modem_handover_req``
-     - x = 20.16, 27.36, 34.56, 41.76 to 92.64, 99.84
+     - x = 20.16, 27.36, 34.56, 41.76 to 93.12, 100.32
    * - west, Metal3
      - ``hrdata[31:0]``, ``hresp``, ``hreadyout``
      - y = 377.58 to 518.70, 523.32, 527.94
@@ -411,7 +410,7 @@ Routing layers
        global-routing rows (14.4 um) of the tile's north and south edges.
    * - wire length by layer (um)
      - Metal2 76,886, Metal3 126,137, Metal4 31,789
-     - Metal2 412,593, Metal3 684,034, Metal4 218,879, Metal5 465,703
+     - Metal2 407,894, Metal3 689,279, Metal4 220,705, Metal5 458,962
    * - supply layers
      - Metal1, Metal4
      - Metal1, Metal5, TopMetal1
@@ -506,7 +505,7 @@ two worst drops is conservative, because the top's worst points lie south of
 the tiles.
 
 Source: the sign-off runs of the tile built at ``d9adf6a`` and of the top
-built by the flow of commit ``8412107``.
+built by the flow of commit ``90d38ba``.
 
 .. list-table::
    :header-rows: 1
@@ -522,28 +521,28 @@ built by the flow of commit ``8412107``.
      - 0.781
      - 0.065
    * - ``bsc_top``, to the tile pins
-     - 1.99
-     - 0.166
-     - 2.854
-     - 0.238
+     - 2.39
+     - 0.199
+     - 3.62
+     - 0.302
    * - both levels, added
-     - 2.89
-     - 0.241
-     - 3.64
-     - 0.303
+     - 3.29
+     - 0.274
+     - 4.40
+     - 0.367
    * - left for the die
-     - 33.11
-     - 2.76
-     - 32.36
-     - 2.70
+     - 32.71
+     - 2.73
+     - 31.60
+     - 2.63
 
 The top's worst points are ``u_clk_srams`` (``VSS``, at 971.00, 162.84 um)
-and ``u_clk_strip_south`` (``VDD``, at 964.76, 158.31 um), both buffers of
+and ``u_clk_strip_west`` (``VDD``, at 964.76, 165.87 um), both buffers of
 the clock tree just north of the south pins.
 
-The power that this drop comes from is 34.3 mW for the top with its four
+The power that this drop comes from is 35.8 mW for the top with its four
 tiles (4.36 mW each), in the workload bench run at the typical corner,
-without glitch power (estimate). Of this, 10.0 mW is in the clock network.
+without glitch power (estimate). Of this, 11.6 mW is in the clock network.
 
 Clocks
 ------
@@ -589,7 +588,7 @@ constraints drive it, and midway between the early and the late arrival.
 
 Sources: the slow and fast figures of the registers of both levels, the
 tiles and the SRAMs come from the clock skew check (``make clock-skew``) on
-the top built by the flow of commit ``8412107``. The typical figures and the
+the top built by the flow of commit ``90d38ba``. The typical figures and the
 tile clock roots were measured for this guide with the same script
 (``scripts/clock_skew.tcl``) on the same netlists and the typical parasitics
 of the two sign-off runs. The top's own registers and the tile alone come
@@ -603,41 +602,41 @@ from the sign-off runs.
      - typ
      - fast
    * - top's own registers (2,175), mean
-     - 2.528
-     - 1.578
-     - 1.052
+     - 2.849
+     - 1.804
+     - 1.222
    * - registers of both levels (3,587), earliest
-     - 2.308
-     - 1.441
-     - 0.961
+     - 2.674
+     - 1.654
+     - 1.092
    * - registers of both levels, mean
-     - 2.572
-     - 1.608
-     - 1.077
+     - 2.794
+     - 1.764
+     - 1.194
    * - registers of both levels, latest
-     - 2.810
-     - 1.731
-     - 1.182
+     - 3.182
+     - 2.002
+     - 1.341
    * - spread (limit 0.6)
-     - 0.502
-     - 0.290
-     - 0.221
+     - 0.508
+     - 0.349
+     - 0.249
    * - tiles' registers in the top (4 x 353)
-     - 2.561 to 2.761
-     - 1.601 to 1.731
-     - 1.073 to 1.182
+     - 2.674 to 2.798
+     - 1.677 to 1.758
+     - 1.127 to 1.202
    * - tile clock roots in the top (input of ``u_tileN/clkbuf_0_clk``)
-     - 1.033 to 1.120
-     - 0.646 to 0.701
-     - 0.431 to 0.470
+     - 1.147 to 1.153
+     - 0.722 to 0.727
+     - 0.486 to 0.490
    * - tile alone, its 353 registers from its own ``clk`` pin, mean
      - 1.649
      - 1.033
      - 0.696
    * - SRAM clock pins
-     - 1.518 to 1.605
-     - 0.910 to 0.994
-     - 0.576 to 0.654
+     - 1.741 to 1.852
+     - 1.028 to 1.140
+     - 0.636 to 0.751
 
 .. list-table:: ``hclk``, 91 registers
    :header-rows: 1
@@ -647,16 +646,16 @@ from the sign-off runs.
      - typ
      - fast
    * - mean
-     - 0.874
-     - 0.549
-     - 0.370
+     - 0.896
+     - 0.561
+     - 0.377
    * - spread
-     - 0.117
-     - 0.074
-     - 0.051
+     - 0.123
+     - 0.077
+     - 0.052
 
 Clock slew at the register clock pins, at the typical corner, is at most
-41.4 ps in the top and 47.8 ps in the tile (limit 150 ps, sign-off runs).
+88.0 ps in the top and 47.8 ps in the tile (limit 150 ps, sign-off runs).
 
 Port reference
 ~~~~~~~~~~~~~~
@@ -669,7 +668,7 @@ SRAMs are macros, so the mean is that of the top's own registers. The table
 gives the register that each corner's reference resolves to.
 
 Source: the sign-off runs of the tile built at ``d9adf6a`` and of the top
-built by the flow of commit ``8412107``, and the arrivals of the clock skew
+built by the flow of commit ``90d38ba``, and the arrivals of the clock skew
 script (section "Insertion delay").
 
 .. list-table::
@@ -681,24 +680,20 @@ script (section "Insertion delay").
      - arrival (ns)
    * - top, ``clk``
      - slow
-     - ``u_pointing_engine.u_multiplier.a_q[6]_reg``
-     - 2.528
+     - ``u_pointing_engine.capture_a[36]_reg``
+     - 2.849
    * - top, ``clk``
      - typ
-     - ``u_pointing_engine.capture_a_pending_reg``
-     - 1.578
+     - ``u_pointing_engine.acc_high[17]_reg``
+     - 1.804
    * - top, ``clk``
      - fast
-     - ``u_handover_ctrl.u_history.g_entry[2].value[2]_reg``
-     - 1.053
+     - ``u_pointing_engine.u_multiplier.a_q[3]_reg``
+     - 1.222
    * - top, ``hclk``
-     - slow, typ
-     - ``u_ahb_slave.req_wdata[11]_reg``
-     - 0.895, 0.562
-   * - top, ``hclk``
-     - fast
-     - ``u_ahb_slave.u_ack_sync.meta_reg``
-     - 0.366
+     - slow, typ, fast
+     - ``u_ahb_slave.req_wdata[9]_reg``
+     - 0.915, 0.573, 0.385
    * - tile, ``clk``
      - slow
      - ``g_pack.word_pack[11]_reg``
@@ -712,24 +707,24 @@ script (section "Insertion delay").
      - ``wt_data[21]_reg``
      - 0.696
 
-The top's registers on port paths lie within 0.203 ns of the ``clk`` mean
-and 0.087 ns of the ``hclk`` mean at the slow corner (limits 0.5 and 0.6 ns).
+The top's registers on port paths lie within 0.159 ns of the ``clk`` mean
+and 0.089 ns of the ``hclk`` mean at the slow corner (limits 0.5 and 0.6 ns).
 
 If you time the die against the top's Liberty model, the model carries the
 insertion delay and you need no adjustment for it, but its check arcs need
 the margins of section "Timing model margins". If you time a die register
 against the budgets below, the budgets hold as written when that register's
 clock arrives at the time ``clk`` reaches the top's pin plus the reference
-arrival above (2.528 ns at the slow corner). Any difference comes out of the
+arrival above (2.849 ns at the slow corner). Any difference comes out of the
 budget or adds to it.
 
 The project's flat timing reads the same constraints in one session with
-both levels, so its reference is taken from the registers of both levels.
-On the top built by the flow of commit ``8412107`` it resolves to
-``u_handover_ctrl.epoch_v_b[13]_reg`` at 2.570 ns at the slow corner and
-``u_tile3/valid_tree_reg`` at 1.076 ns at the fast corner, 0.042 and
-0.023 ns later than the sign-off run's reference (measured for this guide
-with the clock skew script).
+both levels, so its reference is taken from the registers of both levels. On
+the top built by the flow of commit ``90d38ba`` it resolves to
+``u_pointing_engine.u_multiplier.partial[0][17]_reg`` at 2.793 ns at the
+slow corner and ``u_feeder2.rec_data[32]_reg`` at 1.193 ns at the fast
+corner, 0.056 and 0.029 ns earlier than the sign-off run's reference
+(measured for this guide with the clock skew script).
 
 Port budgets
 ------------
@@ -745,7 +740,7 @@ specification are in ``signoff/bsc_top.limits.toml``, and
 ``signoff/bsc_top.toml`` adds the scan ports.
 
 Source: ``constraints/bsc_top/func.sdc`` and ``shift.sdc``. The slacks are
-those of the top built by the flow of commit ``8412107``, timed port by port
+those of the top built by the flow of commit ``90d38ba``, timed port by port
 for this guide on its hand-off netlist, SPEF and SDC with the tile views
 that its sign-off run read, which give the sign-off run's worst slacks at
 both corners.
@@ -761,48 +756,48 @@ both corners.
    * - ``lane*_data``, ``lane*_valid`` (out)
      - ``clk``
      - 4.9
-     - +0.645
-     - +0.091
+     - +0.949
+     - +0.116
    * - ``lane*_ready`` (in)
      - ``clk``
      - 4.9
-     - +0.721
-     - +0.172
+     - +0.383
+     - +0.247
    * - ``modem_*`` (in)
      - ``clk``
      - 3.4
-     - +2.199
-     - +0.248
+     - +2.089
+     - +0.280
    * - ``scan_in[9:1]`` (in)
      - ``clk``
      - 2.0
-     - +3.108
-     - +0.293
+     - +3.005
+     - +0.322
    * - ``scan_out[9:1]`` (out)
      - ``clk``
      - 2.0
-     - +2.224
-     - +0.362
+     - +2.836
+     - +0.374
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
        ``hwdata``, ``hready`` (in)
      - ``hclk``
      - 8.0
-     - +10.387
-     - +0.051
+     - +10.423
+     - +0.094
    * - ``hreadyout``, ``hresp``, ``hrdata`` (out)
      - ``hclk``
      - 8.0
-     - +10.866
-     - +0.182
+     - +10.824
+     - +0.171
    * - ``scan_in[0]`` (in), ``scan_out[0]`` (out)
      - ``hclk``
      - 10.0
-     - +8.519, +8.575
-     - +0.255, +0.378
+     - +8.225, +8.497
+     - +0.338, +0.387
    * - ``rst_n``, ``hresetn``
      - none
      - ``set_max_delay`` 4.0 from the pin, no hold
-     - +3.096 (recovery at ``u_core_reset``)
+     - +2.711 (recovery at ``u_core_reset``)
      - 
 
 In shift mode every port has 20.0 ns, half the 40 ns period, against its own
@@ -874,7 +869,7 @@ Every flip-flop of both levels is a scan flip-flop on a chain, and no chain
 mixes the clocks. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
 
 Source: the scan flush check (``make scan-flush``) on the final netlists of
-both levels, run on the top built by the flow of commit ``8412107`` and its
+both levels, run on the top built by the flow of commit ``90d38ba`` and its
 tile.
 
 .. list-table::
@@ -936,9 +931,10 @@ their transitions. ``scan_en`` reaches every flip-flop of both clocks through
 a buffer tree of about 2 ns (``constraints/bsc_top/flow.sdc``), so let it
 settle before a capture cycle. ``scan_out`` is defined only in shift mode.
 
-In shift mode the sign-off runs give setup slack of +6.333 ns (top) and
-+8.907 ns (tile) at the slow corner, and hold slack of +0.047 ns and
-+0.067 ns at the fast corner.
+In shift mode the sign-off runs give setup slack of +6.324 ns (top) and
++8.907 ns (tile) at the slow corner, and hold slack of +0.051 ns and
++0.067 ns at the fast corner. The top's worst hold slack in shift mode is
++0.033 ns, at the slow corner.
 
 SRAMs
 -----
@@ -976,7 +972,7 @@ faster corners the offset shrinks with the cell delays, and hold at the SRAM
 pins is judged by timing there.
 
 Source: the clock skew check on the top built by the flow of commit
-``8412107`` (slow, fast) and the same script at the typical corner for this
+``90d38ba`` (slow, fast) and the same script at the typical corner for this
 guide.
 
 .. list-table:: SRAM clock ahead of the register mean (ns)
@@ -987,35 +983,35 @@ guide.
      - typ
      - fast
    * - ``u_beam_a.u_mem``
-     - 1.023
-     - 0.647
-     - 0.447
+     - 0.942
+     - 0.624
+     - 0.453
    * - ``u_beam_b.u_mem``
-     - 1.006
-     - 0.629
-     - 0.427
+     - 0.985
+     - 0.639
+     - 0.448
    * - ``u_elem0.u_mem``
-     - 0.967
-     - 0.613
-     - 0.423
+     - 0.978
+     - 0.634
+     - 0.443
    * - ``u_elem1.u_mem``
-     - 1.020
-     - 0.644
-     - 0.441
+     - 1.035
+     - 0.672
+     - 0.468
    * - ``u_elem2.u_mem``
-     - 1.054
-     - 0.698
-     - 0.500
+     - 1.039
+     - 0.711
+     - 0.524
    * - ``u_elem3.u_mem``
-     - 1.020
-     - 0.686
-     - 0.501
+     - 1.053
+     - 0.737
+     - 0.558
 
 What was checked
 ----------------
 
 Source: the sign-off runs of the tile built at ``d9adf6a`` (29 checks
-passed) and of the top built by the flow of commit ``8412107`` (30 checks
+passed) and of the top built by the flow of commit ``90d38ba`` (30 checks
 passed), and the project's own checks on that build, except the four-state
 reset simulation of the RTL, which is from ``make signoff`` at ``f189e62``
 on the same RTL. The kit's antenna deck was run on the top's GDS for this
@@ -1033,14 +1029,15 @@ after routing, and the tiles' pin rows".
      - SIGNOFF PASS
    * - setup, ``func``, slow
      - +0.750 ns
-     - +0.067 ns, tiles by their timing models (estimate)
-   * - hold, ``func``, fast
-     - +0.067 ns
-     - +0.047 ns, tiles by their timing models (estimate)
+     - +0.071 ns, tiles by their timing models (estimate)
+   * - hold, ``func``
+     - +0.067 ns (fast)
+     - +0.033 ns (slow) and +0.051 ns (fast), tiles by their timing models
+       (estimate)
    * - flat timing of both levels (``make flat-timing``)
      - 
-     - setup +0.067 ns and hold +0.089 ns (slow), setup +1.755 ns and hold
-       +0.047 ns (fast)
+     - setup +0.071 ns and hold +0.033 ns (slow), setup +1.639 ns and hold
+       +0.051 ns (fast)
    * - clock skew of both levels (``make clock-skew``)
      - 
      - passes at slow and fast (above)
@@ -1049,7 +1046,7 @@ after routing, and the tiles' pin rows".
      - 0 markers, tiles and SRAMs as black boxes
    * - LVS
      - clean (16,313 instances, 9,480 nets, 194 ports)
-     - clean with tiles and SRAMs as black boxes (89,489 instances, 16,519
+     - clean with tiles and SRAMs as black boxes (89,797 instances, 16,858
        nets, 266 ports)
    * - antennas, ``check_antennas`` on the database
      - 0 nets
@@ -1063,7 +1060,7 @@ after routing, and the tiles' pin rows".
      - passes
    * - static IR drop
      - 0.075% (estimate)
-     - 0.238% (estimate)
+     - 0.302% (estimate)
    * - equivalence and gate-level simulation
      - pass, with ``scan_en`` = 0
      - pass, with ``scan_en`` = 0 and ``test_mode`` = 0
@@ -1087,17 +1084,19 @@ These were not checked, or not in full:
 * Inside the tiles and SRAMs at the top. The top's DRC and LVS treat the
   tiles and the SRAMs as black boxes. The tile passed both in its own run,
   and the SRAM is the kit's macro, checked by neither run.
-* Antennas at the SRAM inputs under a stricter deck. A copy of the kit's
-  antenna deck that credits only an antenna diode joining the gate's net at
-  the layer being checked was run on the top's GDS outside the sign-off run
-  (run record "Stricter antenna deck on the top's GDS", section "Layout with
-  the north SRAM rows apart"). It flags two SRAM data-input gates,
-  ``u_elem0``'s ``A_DIN[13]`` and ``u_elem2``'s ``A_DIN[43]``, at cumulative
-  ratios of 201.1 and 202.6 from Metal4 up against 200, and under 200
-  through Metal3. Both were left as they are. OpenROAD's checker, and with
-  it the flow's antenna repair, leaves out the SRAM pins' internal partial
-  metal area (``ANTENNAPARTIALMETALAREA`` in the kit's LEF), so the flow
-  does not see such a gate. No run of the stricter deck on the tile's GDS is
+* Antennas under a stricter deck. A copy of the kit's antenna deck that
+  credits only an antenna diode joining the gate's net at the layer being
+  checked was run on the top's GDS outside the sign-off run (run record
+  "Stricter antenna deck on the top's GDS", section "Released layout"). It
+  gives 20 markers on two gates, all of rule Ant.b on Metal3, Metal4,
+  Metal5, TopMetal1 and TopMetal2. The gate inside ``u_elem2`` behind
+  ``A_ADDR[6]`` (``net3339``) reaches a cumulative ratio of 245.9 after
+  Metal3 and 247.5 from Metal4 up, against 200. The gate of ``_09996_`` on
+  ``host_elem_rdata[105]``, in the channel between tiles 0 and 1, reaches
+  200.2. Neither was repaired. OpenROAD's checker, and with it the flow's
+  antenna repair, leaves out the SRAM pins' internal partial metal area
+  (``ANTENNAPARTIALMETALAREA`` in the kit's LEF), so the flow does not see
+  the first gate. No run of the stricter deck on the tile's GDS is
   recorded.
 * The top's timing models against flat timing. The hand-off checks hold each
   model to the top's netlist at its ports, with the tiles on their models

@@ -91,17 +91,17 @@ the synthesized count is twice the count of trial synthesis.
    * - ``bsc_top``
      - 13,000
      - 8,050
-     - 16,976
+     - 17,408
      - 16,500
 
 The synthesized counts are those of the sign-off runs. The placed counts
 were read from the final databases, the tile built at commit ``d9adf6a``
-and the top built by the flow of commit ``8412107``. With four tiles,
-54,268 cells are placed on the die. The placed count of a level adds the
+and the top built by the flow of commit ``90d38ba``. With four tiles,
+54,700 cells are placed on the die. The placed count of a level adds the
 clock tree, the repair and hold buffers and a tie cell for every flip-flop
 without a reset, because every flip-flop of the library has a reset pin. At
-the top it also adds the delay chains of the SRAM and tile clocks and about
-1,000 antenna diodes at the tiles' pins. Logic cells without buffers, ties
+the top it also adds the delay chains of the SRAM and tile clocks and 1,164
+antenna diodes, 768 of them at the tiles' pins. Logic cells without buffers, ties
 and diodes are 6,958 a tile and 6,947 at the top.
 
 Data flow

@@ -261,7 +261,7 @@ the stage column says which parasitics.
      -
      -
      -
-     - one gate at 205.9 (``0cbc577``); two gates at 201.1 and 202.6 (north rows apart); limit 200
+     - one gate at 205.9 (``0cbc577``); two at 201.1 and 202.6 (``8412107``); two at 245.9 and 200.2 (``90d38ba``, released); limit 200
      -
    * - :doc:`signoff_clean_8412107` (``make signoff`` from a fresh clone, north SRAM rows apart, hand-off views)
      - both
@@ -272,12 +272,21 @@ the stage column says which parasitics.
      - 0 (global route)
      - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels; 14 passed, 0 failed; databases identical to the earlier build of that flow
      - 306,674 (top cell area, sign-off)
+   * - :doc:`bsc_top_grt_sessions` (east SRAMs rounded inside the core, commit ``90d38ba``, released layout)
+     - ``bsc_top``
+     - routing, GDS, sign-off and the project's own checks
+     - +0.071 (sign-off, slow)
+     - 0
+     - +0.033 (sign-off, slow), +0.051 (fast)
+     - 0 (global route; sessions -0.014, +0.000, +0.002 after repair)
+     - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels
+     - 311,816 (cell area, sign-off)
    * - :doc:`bsc_top_flat_timing` (stall and broadcast paths across both levels)
      - both
      - flat timing on the final netlists and sign-off parasitics
-     - +0.067 (slow)
+     - +0.071 (slow)
      - 0
-     - +0.047 (fast)
+     - +0.033 (slow), +0.051 (fast)
      -
      -
      -

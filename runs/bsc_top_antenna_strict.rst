@@ -59,8 +59,8 @@ Layout with the north SRAM rows apart
 -------------------------------------
 
 The same deck on the top's GDS of the layout with the north element SRAMs
-130 um apart (run record "Top global-route sessions and the north SRAM
-row") took 330 s and gave 16 markers, on two gates, both SRAM data inputs
+130.4 um apart (commit ``8412107``, run record "Top global-route sessions
+and the north SRAM row") took 330 s and gave 16 markers, on two gates, both SRAM data inputs
 found by their position: ``u_elem0``'s ``A_DIN[13]`` (``net3660``) and
 ``u_elem2``'s ``A_DIN[43]`` (``net3909``). The gate behind ``u_elem2``'s
 ``A_ADDR[6]`` is no longer flagged.
@@ -88,3 +88,37 @@ sign-off tool's notes allow to stand, and were left as they are. Of each
 ratio, 8.9 is the SRAM's own Metal2 inside the macro
 (``ANTENNAPARTIALMETALAREA 1.794`` on these pins), which OpenROAD's checker
 leaves out, so to the flow's repair both nets stood at about 192 (the deck's figure less 8.9, not measured).
+
+Released layout
+---------------
+
+On the top's GDS of the released layout (commit ``90d38ba``, the north
+element SRAMs 129.4 um apart) the deck took 272 s and gave 20 markers, on
+two gates, all on Ant.b from Metal3 up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - net
+     - cumulative ratio after Metal3 (limit 200)
+   * - ``u_elem2`` behind ``A_ADDR[6]`` (1368.9 to 1369.0 um, 88.6 to 91.2 um)
+     - ``net3339``, from ``place3341``
+     - 245.9
+   * - ``_09996_`` (``a22oi_1`` in the channel between tiles 0 and 1, at 961.6 um, 890.5 um)
+     - ``host_elem_rdata[105]`` on its ``B1``
+     - 200.2
+
+``net3339`` runs from its driver in the south feeder strip on Metal2 and
+Metal3, hops over 37 um on Metal5, and runs 173 um east on Metal3 to the
+SRAM pin. At the Metal3 step the SRAM gate is joined to 10.95 um2 of the
+SRAM's own Metal2 and the whole Metal3 run, without the driver. The ratio is
+23% over the rule and over the 220 that the sign-off tool's notes allow to
+stand, so it is a real violation by this deck's reading. The kit's own deck
+passes it, since the driver's diffusion joins the net at Metal5, and so does
+the sign-off run. It stays open in the release: the flow's repair does not
+see it, because OpenROAD's checker leaves out the SRAM pin's internal metal.
+A repair that counts that metal, or a diode beside each SRAM input whose
+internal metal is large (``A_ADDR[6]`` carries 10.95 um2, ``A_DIN[13]`` and
+``A_DIN[43]`` 1.79 um2), was not built or run. The second gate is 0.1% over, with the
+tile pin diode ``antenna_314`` on its net joined only from a higher metal.

@@ -180,7 +180,8 @@ channel). Every session closed after its repair, and hold after repair was
 +0.021, +0.039 and -0.120 ns against -0.107, -0.119 and -0.112 ns. The
 floorplan check now counts an SRAM as over its tile when the two share more
 than half the narrower one's width (it failed on a database with
-``u_elem0`` moved 700 um east). The floorplan change is the one kept.
+``u_elem0`` moved 700 um east). The floorplan change is the one kept, with
+the rounding that the section "Blocks inside the core" describes.
 
 Detailed routing of that layout left one antenna violation after the
 flow's four rounds (134, 18, 7, 2 and 1 violations at the start of each
@@ -248,6 +249,88 @@ The new layout closes in every global-route session and leaves more room on
 the stall paths, but its worst path, the host read multiplexer into
 ``ack_rdata``, has 0.09 ns less setup slack than the old layout's worst.
 The recorded figures in ``runs/signoff.csv`` are those of this run.
+
+Blocks inside the core
+----------------------
+
+.. image:: bsc_top_release.png
+
+On a clean checkout of ``27f0f25``, CI's stage check (``make check-stage``)
+failed on the placed top:
+
+.. code-block:: text
+
+   check fail: macro u_beam_b.u_mem lies outside the core
+   check fail: macro u_elem1.u_mem lies outside the core
+
+The floorplan had rounded the east SRAMs' origin to the nearest site, which
+put them 0.16 um past the core's east edge. From commit ``90d38ba`` it
+rounds that origin down: ``u_elem0`` and ``u_beam_a`` start at 120.48 um,
+``u_elem1`` and ``u_beam_b`` at 1034.40 um and end 0.32 um inside the
+core, and the channel is 129.44 um. The layout was built again to GDS in
+the same build folder (``make bsc_top-finish THREADS=8``) and signed off
+with ``--record``:
+
+.. code-block:: text
+
+   pick_session: session 1 setup -0.014 ns, hold -0.083 ns
+   pick_session: session 2 setup 0.000 ns, hold -0.040 ns
+   pick_session: session 3 setup 0.002 ns, hold -0.111 ns
+   pick_session: session 3 taken, setup 0.002 ns, hold -0.111 ns
+   SIGNOFF PASS bsc_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS bsc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Before repair the sessions gave -1.24, -0.49 and -0.19 ns. The sessions
+now end within 0.014 ns of zero after their repair, against a range of
+-0.299 to +0.006 ns with the 50 um channel, but the first one misses by
+0.014 ns on global-route parasitics, so this layout does not meet the bar
+of every session closing that the channel of 130.4 um met. It is the one
+released. Detailed routing needed three rounds (141, 19 and 2 antenna violations at
+their start, none after the third). Every check of the project's own passed on that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - channel 50 um (``0cbc577``)
+     - 130.4 um (``8412107``)
+     - 129.4 um (``90d38ba``)
+   * - setup slack, slow (ns)
+     - +0.159
+     - +0.067
+     - +0.071 (``u_pointing_engine.running_reg`` to ``beam_b_addr[0]_reg``)
+   * - hold slack (ns)
+     - +0.054 (fast)
+     - +0.047 (fast)
+     - +0.033 (slow, ``u_beam_a.u_mem`` input), +0.051 (fast)
+   * - cell area (um2)
+     - 306,906
+     - 306,674
+     - 311,816
+   * - wire length (um)
+     - 1,831,930
+     - 1,781,210
+     - 1,776,841
+   * - power (mW)
+     - 34.86
+     - 34.25
+     - 35.82
+   * - static IR drop (VSS)
+     - 0.31%
+     - 0.24%
+     - 0.30%
+   * - register spread, slow (limit 0.6 ns)
+     - 0.497 ns
+     - 0.502 ns
+     - 0.508 ns
+   * - SRAMs ahead of the register mean, slow
+     - 1.009 to 1.073 ns
+     - 0.967 to 1.054 ns
+     - 0.942 to 1.053 ns
+   * - stall to the top's own clock gates, slow
+     - +0.393 ns
+     - +0.692 ns
+     - +0.556 ns
 
 Not done
 --------

@@ -10,18 +10,20 @@ holding a mix of old and new weights. The top level, `bsc_top`, holds four
 instances of the hardened tile `bsc_tile`, one per 256-element quadrant, and six
 256x64 SRAMs, on IHP SG13G2 at 133 MHz.
 
-![Top level as signed off: beam SRAMs along the north edge, the pointing engine in the strip below them, element SRAMs above and below the 2 x 2 tile array with a 130 um channel between the north ones, control logic in the west strip](runs/bsc_top_rows_apart.png)
+![Top level as signed off: beam SRAMs along the north edge, the pointing engine in the strip below them, element SRAMs above and below the 2 x 2 tile array with a 129 um channel between the north ones, control logic in the west strip](runs/bsc_top_release.png)
 
 Both levels are signed off (SIGNOFF PASS), and every check of the project's
 own passes: the scan flush, the four-state reset simulation, flat timing and
 clock skew across the hierarchy, the floorplan checks and the read-back of
-the hand-off views. The figures below come from `make signoff THREADS=8` on
-a fresh clone of commit `8412107` with an empty build folder (run record
-"Clean sign-off run of commit 8412107": SIGNOFF PASS at both levels, 14
-passed, 0 failed), unless a row names another run. That run reproduced the
-layout of the run record "Top global-route sessions and the north SRAM
-row" byte for byte. Release 1.0 (tag `v1.0`) is the commit that carries this
-README. Its flow, constraints and RTL are those of `8412107`.
+the hand-off views. The figures below come from the top built by the flow
+of commit `90d38ba` and its sign-off run (run record "Top global-route
+sessions and the north SRAM row", section "Blocks inside the core"), on the
+tile built at commit `d9adf6a`, unless a row names another run. Release 1.0
+(tag `v1.0`) is the commit that carries this README. Its flow, constraints
+and RTL are those of `90d38ba`. The flow of the commit before
+(`8412107`, with the north rows 0.48 um further apart) gave its layout twice, once
+from a fresh clone (run record "Clean sign-off run of commit 8412107"),
+byte for byte.
 
 The RTL is frozen at commit `ed63f24`. A later RTL change needs a reason
 from a report, a review or a failing test.
@@ -36,24 +38,24 @@ they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 7.52 ns, met at the slow corner | tile: setup slack +0.750 ns; top: +0.067 ns | sign-off runs |
-| hold | met at every corner | tile: +0.067 ns; top: +0.047 ns (fast), +0.089 ns (slow) | sign-off runs |
-| fabric clock | 20 ns | top: endpoints in the bus slave (`hclk`) setup +5.02 ns (slow), hold +0.051 ns (fast) | the top's sign-off timing reports |
-| flat timing across the hierarchy | met | setup +0.067 ns (slow), hold +0.047 ns (fast). Stall paths at the slow corner: +3.50 ns to the tiles' clock gates, +2.15 ns into the feeders, +2.83 ns to the element SRAM `A_MEN`, +0.69 ns to the top's own clock gates. Epoch broadcast +3.85 ns setup (slow), +0.21 ns hold (fast) | `make flat-timing`, run record "Flat timing across the hierarchy" |
+| core clock | 7.52 ns, met at the slow corner | tile: setup slack +0.750 ns; top: +0.071 ns | sign-off runs |
+| hold | met at every corner | tile: +0.067 ns; top: +0.033 ns (slow), +0.051 ns (fast) | sign-off runs |
+| fabric clock | 20 ns | top: endpoints in the bus slave (`hclk`) setup +4.26 ns (slow), hold +0.094 ns (fast) | the top's sign-off timing reports |
+| flat timing across the hierarchy | met | setup +0.071 ns (slow), hold +0.033 ns (slow) and +0.051 ns (fast). Stall paths at the slow corner: +1.85 ns to the tiles' clock gates, +2.00 ns into the feeders, +2.03 ns to the element SRAM `A_MEN`, +0.56 ns to the top's own clock gates. Epoch broadcast +3.89 ns setup (slow), +0.33 ns hold (fast) | `make flat-timing`, run record "Flat timing across the hierarchy" |
 | backpressure | no word lost, duplicated or mixed across a swap | passes: 12,288 words checked a lane, 966 to 1,593 cycles with ready low a lane, longest 200; 2 swaps, both with a stalled pass beside them; fails on a planted dropped, repeated or mixed word | bench run `backpressure`, run record "Backpressure run with lane and swap counts" |
-| core clock skew | 0.6 ns across both levels | 0.502 ns at the slow corner, 0.221 ns at the fast corner | `make clock-skew` |
-| SRAM clock offset | 1.0 ns ahead of the registers | 0.967 to 1.054 ns at the slow corner (window 0.85 to 1.15 ns) | `make clock-skew` |
+| core clock skew | 0.6 ns across both levels | 0.508 ns at the slow corner, 0.249 ns at the fast corner | `make clock-skew` |
+| SRAM clock offset | 1.0 ns ahead of the registers | 0.942 to 1.053 ns at the slow corner (window 0.85 to 1.15 ns) | `make clock-skew` |
 | strobe to first word | at most 16 cycles | 11 | bench run `workload` |
 | full regeneration | 256 cycles | 256 | bench run `workload` |
 | weight lanes a tile | 1 to 2, planned 2 | 2 | run record "Tile synthesis" |
-| cells | limits 17,000 a tile and 16,500 at the top, twice the trial synthesis; the requirements estimate 16,000 and 13,000 | synthesized 8,414 a tile and 8,050 at the top; placed without fill 9,323 a tile and 16,976 at the top, 54,268 on the die. The function is complete at about half the estimate, and the placed count adds the clock tree, buffers, tie cells and the top's antenna diodes (specification, section "Size") | sign-off runs (size) |
+| cells | limits 17,000 a tile and 16,500 at the top, twice the trial synthesis; the requirements estimate 16,000 and 13,000 | synthesized 8,414 a tile and 8,050 at the top; placed without fill 9,323 a tile and 17,408 at the top, 54,700 on the die. The function is complete at about half the estimate, and the placed count adds the clock tree, buffers, tie cells and the top's antenna diodes (specification, section "Size") | sign-off runs (size) |
 | tile outline | 1.5:1, 58% starting utilization | 499.20 x 332.64 um (166,054 um2, goal 166,100), 58.0% | floorplan check; sign-off run (goals) |
 | die | at most 2,704,000 um2 at RTL freeze | 1829.28 x 1477.98 um (2,703,639 um2) | sign-off run (goals) |
 | channels between tiles | at most 50 um | 50 um | floorplan check on the routed top |
 | routing layers | tile Metal1 to Metal4, top Metal1 to Metal5 | tile on Metal2 to Metal4, top on Metal2 to Metal5; the router reports no violation at either level | sign-off runs |
 | layout rules and LVS | clean | DRC and LVS clean at both levels (the top with the tiles and SRAMs as black boxes) | sign-off runs |
-| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.24% (2.85 mV, VSS), fed over its TopMetal1 pins (estimates) | sign-off runs |
-| power | | tile: 4.36 mW; top: 34.3 mW with the four tiles, in the workload run, without glitch power (estimates) | sign-off runs |
+| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.30% (3.62 mV, VSS), fed over its TopMetal1 pins (estimates) | sign-off runs |
+| power | | tile: 4.36 mW; top: 35.8 mW with the four tiles, in the workload run, without glitch power (estimates) | sign-off runs |
 | scan | full scan, chains within one clock | top: 2 chains (91 `hclk`, 2,175 `clk` flip-flops), tiles 177 and 176; the flush passes through all chains of both levels | `make scan-flush` |
 | reset | no control output unknown after reset | passes on the RTL and on the routed top netlist | `make reset-x` |
 | coverage | 90% of lines and branches | 99.7% and 98.9% | sign-off run (coverage) |
@@ -81,27 +83,28 @@ run", committed after the tag.
 
 These stay open:
 
-- The top's setup slack is +0.067 ns, on the host read multiplexer into
-  `u_core_regs.ack_rdata`, and its fast-corner hold +0.047 ns. The register
-  spread at the slow corner is 0.502 ns against 0.6.
+- The top's setup slack is +0.071 ns (`u_pointing_engine.running_reg` to
+  `beam_b_addr[0]_reg`), and its hold +0.033 ns at the slow corner, at an
+  input of `u_beam_a`. The register spread at the slow corner is 0.508 ns
+  against 0.6.
+- The top's global-route sessions end within 0.014 ns of zero after their
+  repair, the first at -0.014 ns. The flow still takes the best of three.
 - The Liberty models of both levels leave the 5% OCV out of their setup
   and hold check arcs (OpenROAD's `write_timing_model` drops derates), so
-  input budgets timed on a model are optimistic by up to about 0.16 ns
-  setup and 0.21 ns hold at the slow corner. The integration guide says
+  input budgets timed on a model are optimistic by up to about 0.17 ns
+  setup and 0.22 ns hold at the slow corner. The integration guide says
   how to time the block without that error.
 - The top's own flow and sign-off run read tile timing views written on the
   tile's nominal extraction at every corner. Flat timing, with both levels'
   corner parasitics, covers the paths into the tiles at the slow and fast
   corners.
-- A stricter copy of the kit's antenna deck flags two SRAM data-input gates
-  at 201.1 and 202.6 against 200 from Metal4 up (run record "Stricter
-  antenna deck on the top's GDS"). The kit's own deck and the sign-off run
-  pass. OpenROAD's checker leaves out the SRAM pins' internal metal, so the
-  flow's repair does not see such nets.
-- The east SRAMs of the two north rows (`u_elem1`, `u_beam_b`) end 0.16 um
-  past the core's east edge, inside the die, because blocks are placed on
-  the 0.48 um site grid. No row lies under them, and the sign-off run's
-  placement, DRC and LVS checks pass.
+- A stricter copy of the kit's antenna deck, which credits a net's driver
+  only where it joins at the layer being checked, flags the gate behind
+  `u_elem2`'s `A_ADDR[6]` at 245.9 against 200 after Metal3, and one gate
+  of the host read path at 200.2 (run record "Stricter antenna deck on the
+  top's GDS"). The kit's own deck and the sign-off run pass. OpenROAD's
+  checker leaves out the SRAM pins' internal metal, so the flow's repair
+  does not see such nets, and no repair for them was built.
 - No metal fill is inserted at either level, and density was not checked.
   The top's DRC and LVS treat the tiles and SRAMs as black boxes. No ATPG
   was run, and the SRAM arrays have no test.
@@ -183,8 +186,8 @@ its own extraction (`flow/bsc_top/rc.tcl`), buffers every net that crosses
 the north element SRAM row at the gap it is routed through, and routes
 globally in three sessions, each of which routes every net afresh and
 repairs once; the best session goes on to detailed routing
-(`flow/common/pick_session.tcl`). With the north element SRAMs 130.4 um apart,
-every session closes after its repair. Detailed routing repairs antennas and
+(`flow/common/pick_session.tcl`). With the north element SRAMs 129.4 um apart,
+the sessions end within 0.014 ns of zero after their repair. Detailed routing repairs antennas and
 reroutes the nets of the router's markers in up to six rounds. The flow's
 extraction writes a copy of the SPEF for each corner, scaled as the
 sign-off run scales its own. The top then has a repair stage on its

@@ -281,6 +281,15 @@ the stage column says which parasitics.
      - 0 (global route; sessions -0.014, +0.000, +0.002 after repair)
      - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels
      - 311,816 (cell area, sign-off)
+   * - :doc:`release_1.0` (``make signoff`` of the tag ``v1.0`` from a fresh clone)
+     - both
+     - routing, GDS, sign-off, the project's own checks and the hand-off views
+     - +0.071 (top, sign-off, slow)
+     - 0
+     - +0.033 (top, slow), +0.051 (top, fast)
+     - 0 (global route)
+     - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels; 14 passed, 0 failed
+     - 311,816 (top cell area, sign-off)
    * - :doc:`bsc_top_flat_timing` (stall and broadcast paths across both levels)
      - both
      - flat timing on the final netlists and sign-off parasitics

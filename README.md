@@ -19,8 +19,10 @@ the hand-off views. The figures below come from the top built by the flow
 of commit `90d38ba` and its sign-off run (run record "Top global-route
 sessions and the north SRAM row", section "Blocks inside the core"), on the
 tile built at commit `d9adf6a`, unless a row names another run. Release 1.0
-(tag `v1.0`) is the commit that carries this README. Its flow, constraints
-and RTL are those of `90d38ba`. The flow of the commit before
+is commit `09467cc`, tagged `v1.0`. Its flow, constraints and RTL are those
+of `90d38ba`, and its own `make signoff THREADS=8` from a fresh clone gave
+the same databases and figures (run record "Release 1.0 sign-off run":
+SIGNOFF PASS at both levels, 14 passed, 0 failed). The flow of the commit before
 (`8412107`, with the north rows 0.48 um further apart) gave its layout twice, once
 from a fresh clone (run record "Clean sign-off run of commit 8412107"),
 byte for byte.
@@ -69,7 +71,7 @@ record with `--record` and then compare every run against.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. It contains the RTL of both levels, the
+Release 1.0 is commit `09467cc`, tagged `v1.0`. It contains the RTL of both levels, the
 testbench and its reference model, the constraints by mode, the flow from
 synthesis to GDS with its repair, clock tuning and hand-off stages, the
 sign-off configuration and locked limits, the documents (specification,
@@ -78,8 +80,8 @@ records. `make signoff THREADS=8` on a fresh clone rebuilds both levels
 from the sources, signs them off, runs every check of the project's own and
 writes the hand-off views to `build/handoff/`. No view, database or log is
 committed. The tag's own `make signoff THREADS=8`, from a fresh clone and an
-empty build folder, is recorded in the run record "Release 1.0 sign-off
-run", committed after the tag.
+empty build folder, passed in 48 minutes (run record "Release 1.0 sign-off
+run").
 
 These stay open:
 
@@ -148,7 +150,8 @@ check-stage`: unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supply pins), and `signoff run --early` on each
 placed database. It ends with a line `N passed, N failed`. On a clean
 checkout with an empty home folder, `.ci/run` took 602 s (10 minutes) at
-commit `949c5c8`: 13 passed, 0 failed.
+commit `949c5c8` and 672 s at the release commit `09467cc`, beside a
+sign-off run: 13 passed, 0 failed.
 
 The sign-off of the block is:
 

@@ -37,6 +37,9 @@ SRAM_FAST_LIB = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 # bsc_tile_registers.txt.
 TILE_DB = build/bsc_tile/final.odb
 TILE_SPEF = build/bsc_tile/final.spef
+TILE_SPEF_slow = build/bsc_tile/final_slow.spef
+TILE_SPEF_typ = build/bsc_tile/final.spef
+TILE_SPEF_fast = build/bsc_tile/final_fast.spef
 TILE_VIEWS ?= build/bsc_top/tile
 export TILE_VIEWS
 TILE_LEF = $(TILE_VIEWS)/bsc_tile.lef
@@ -76,13 +79,15 @@ build/bsc_top/tile/bsc_tile.lef: $(TILE_DB) flow/bsc_top/tile_views.tcl
 	  $(OPENROAD) -no_init -no_splash -exit flow/bsc_top/tile_views.tcl > $(@D)/abstract.log 2>&1 \
 	  || { tail -20 $(@D)/abstract.log; exit 1; }
 
-# Timing models of the tile, one corner a session
+# Timing models of the tile, one corner a session on that corner's extraction
 build/bsc_top/tile/bsc_tile_%.lib: $(TILE_DB) flow/bsc_top/tile_views.tcl constraints/bsc_tile/func.sdc
 	mkdir -p $(@D)
-	TILE_DB=$(TILE_DB) TILE_SPEF=$(TILE_SPEF) VIEW=$* OUT=$@ THREADS=$(THREADS) SDC=constraints/bsc_tile/func.sdc \
+	TILE_DB=$(TILE_DB) TILE_SPEF=$(TILE_SPEF_$*) VIEW=$* OUT=$@ THREADS=$(THREADS) SDC=constraints/bsc_tile/func.sdc \
 	  SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) TYP_LIB=$(TILE_TYP_LIB) SET_RC_TCL=$(SET_RC_TCL) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/bsc_top/tile_views.tcl > $(@D)/timing_$*.log 2>&1 \
 	  || { tail -20 $(@D)/timing_$*.log; exit 1; }
+
+$(foreach corner,slow typ fast,$(eval build/bsc_top/tile/bsc_tile_$(corner).lib: $(TILE_SPEF_$(corner))))
 
 # Register count of the tile, for the top's clock tuning
 build/bsc_top/tile/bsc_tile_registers.txt: $(TILE_DB) flow/bsc_top/tile_views.tcl constraints/bsc_tile/func.sdc

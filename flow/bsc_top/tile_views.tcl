@@ -45,7 +45,7 @@ switch $::env(VIEW) {
   default { error "tile_views: unknown view $::env(VIEW)" }
 }
 
-# Read the tile's extracted wires
+# Read the extracted wires of this corner
 read_spef $::env(TILE_SPEF)
 
 # Read the tile's constraints against its built tree, without its port drivers

@@ -10,7 +10,8 @@ HANDOFF_LEF_REPORT = build/handoff/$(LEVEL)_lef.txt
 HANDOFF_PORTS_REPORT = build/handoff/$(LEVEL)_ports.txt
 HANDOFF_SIGNOFF = build/signoff/$(LEVEL)
 
-# The sign-off runs' corners, and the flow's extraction of each, which the sign-off run's own matches
+# Sign-off corners and their extraction
+# The sign-off run extracts each corner itself, and its SPEF must match the flow's.
 HANDOFF_CORNER_slow = slow_1p08V_125C
 HANDOFF_CORNER_typ = typ_1p20V_25C
 HANDOFF_CORNER_fast = fast_1p32V_m40C
@@ -19,8 +20,8 @@ HANDOFF_SPEF_typ = build/$(LEVEL)/final.spef
 HANDOFF_SPEF_fast = build/$(LEVEL)/final_fast.spef
 
 # Libraries of each corner
-# The models are written on the libraries that the level was built and signed off with; the readback takes the
-# standard cells, the kit's SRAM and, at the top, the tile's hand-off model.
+# The top times its tiles on the flow's tile views, as its sign-off run does. The tile's hand-off models carry
+# margins for the die integrator and are not read here.
 HANDOFF_TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 HANDOFF_EXTRA_TYP_LIBS = $(if $(filter bsc_top,$(LEVEL)),$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE_VIEWS)/bsc_tile_typ.lib)
 HANDOFF_LIBS_slow = $(SLOW_LIB) $(EXTRA_SLOW_LIBS)
@@ -29,35 +30,38 @@ HANDOFF_LIBS_fast = $(FAST_LIB) $(EXTRA_FAST_LIBS)
 HANDOFF_CELL_LIB_slow = $(SLOW_LIB)
 HANDOFF_CELL_LIB_typ = $(HANDOFF_TYP_LIB)
 HANDOFF_CELL_LIB_fast = $(FAST_LIB)
-HANDOFF_SRAM_LIB_slow = $(SRAM_SLOW_LIB)
-HANDOFF_SRAM_LIB_typ = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
-HANDOFF_SRAM_LIB_fast = $(SRAM_FAST_LIB)
-HANDOFF_TILE_DIR = build/handoff/bsc_tile
 HANDOFF_TILE_SUMMARY = build/handoff/bsc_tile_timing.txt
-HANDOFF_READBACK_LIBS = $(HANDOFF_CELL_LIB_$(1)) \
-  $(if $(filter bsc_top,$(LEVEL)),$(HANDOFF_SRAM_LIB_$(1)) $(HANDOFF_TILE_DIR)/bsc_tile_$(1).lib)
+HANDOFF_TILE_LOGS = build/handoff_logs/bsc_tile
 
-# Largest difference of a readback slack from the sign-off run's, in ns
-# The tile reads back on the very files that its sign-off run timed. The top reads back on the tile's hand-off
-# models, which are written on each corner's own extraction of the tile, whereas the views that the top's flow
-# and sign-off run read take the typical extraction at every corner; the tiles' pins then differ by a few tenths
-# of a fF and the paths through them by a few ps.
+# Timing models before their margins
+HANDOFF_UNMARGINED = $(HANDOFF_LOGS)/$(TOP)_$(1)_unmargined.lib
+
+# Port margins of the models, in ns
+# Every port is left HANDOFF_GUARD pessimistic against the netlist, and the check allows no optimism and up to
+# HANDOFF_PESSIMISM of pessimism.
+HANDOFF_GUARD = 0.002
+HANDOFF_PESSIMISM = 0.10
+
+# Largest difference of a read-back slack from the sign-off run's, in ns
+# The top's sign-off run of release 1.0 read tile views taken on the typical extraction at every corner. On those
+# views the read-back agrees with it to 0.000001 ns, but on the views of each corner's own extraction it comes
+# out 0.0071 ns apart in shift mode at the slow corner. Lower the top's figure to 0.001 once the top has been
+# signed off on the current views.
 HANDOFF_TOLERANCE = $(if $(filter bsc_top,$(LEVEL)),0.010,0.001)
 
-# Inputs that the views are taken from
+# Inputs of the views
 HANDOFF_INPUTS = $(foreach suffix,odb gds v def,build/$(LEVEL)/final.$(suffix)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_$(corner))) \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(LEVEL)/$(mode).sdc)
 
-# Run one session of the views or checks, with its log, and fail on an error or a time-out:
-# $(call handoff_run,log,command)
+# Run one session with its log, and fail on an error or a time-out: $(call handoff_run,log,command)
 HANDOFF_TIMEOUT = 900
 handoff_run = timeout $(HANDOFF_TIMEOUT) $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
   || { tail -20 $(HANDOFF_LOGS)/$(1).log; echo "handoff: $(LEVEL) $(1) failed or timed out; log in $(HANDOFF_LOGS)/$(1).log"; exit 1; }
 handoff_openroad = $(call handoff_run,$(1),$(OPENROAD) -no_init -no_splash -exit $(2))
 
-.PHONY: handoff level-handoff level-handoff-timing level-handoff-lef \
-  $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff $(level)-handoff-timing)
+.PHONY: handoff level-handoff level-handoff-timing level-handoff-margins level-handoff-lef \
+  $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff $(level)-handoff-timing $(level)-handoff-margins)
 
 handoff:
 	@start=$$SECONDS; \
@@ -72,9 +76,10 @@ $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff): %-handoff:
 $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff-timing): %-handoff-timing:
 	$(MAKE) --no-print-directory level-handoff-timing LEVEL=$*
 
-# GDS, netlist, DEF, the SPEF of each sign-off corner, the abstract, a timing model a corner and the SDC of
-# each mode at each corner, each view in an openroad session of its own; then the checks of the abstract and
-# the readback of the timing
+$(foreach level,$(HANDOFF_LEVELS),$(level)-handoff-margins): %-handoff-margins:
+	$(MAKE) --no-print-directory level-handoff-margins LEVEL=$*
+
+# Write every view, each in a session of its own, then margin the models and check the views
 level-handoff:
 	@test -n "$(filter $(LEVEL),$(HANDOFF_LEVELS))" || { echo "handoff: unknown level $(LEVEL)"; exit 1; }
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
@@ -97,7 +102,7 @@ endif
 	VIEW=lef OUT=$(HANDOFF_DIR)/$(TOP).lef $(call handoff_openroad,lef,flow/common/views.tcl); \
 	$(foreach corner,$(HANDOFF_CORNERS), \
 	  echo "== $(LEVEL) handoff: $(corner) timing model"; \
-	  VIEW=$(corner) OUT=$(HANDOFF_DIR)/$(TOP)_$(corner).lib LIBERTY="$(HANDOFF_LIBS_$(corner))" \
+	  VIEW=$(corner) OUT=$(call HANDOFF_UNMARGINED,$(corner)) LIBERTY="$(HANDOFF_LIBS_$(corner))" \
 	    SPEF=$(HANDOFF_SPEF_$(corner)) MODE_SDC=constraints/$(LEVEL)/func.sdc \
 	    $(call handoff_openroad,lib_$(corner),flow/common/views.tcl);) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -107,6 +112,7 @@ endif
 	    OUT=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc EFFECTIVE=$(HANDOFF_LOGS)/effective_$(mode)_$(corner).sdc \
 	    $(call handoff_openroad,sdc_$(mode)_$(corner),flow/common/handoff_sdc.tcl);)) \
 	echo "== $(LEVEL) views written in $$((SECONDS - start)) s"
+	@$(MAKE) --no-print-directory level-handoff-margins
 	@$(MAKE) --no-print-directory level-handoff-lef
 	@$(MAKE) --no-print-directory level-handoff-timing
 	@ls -l $(HANDOFF_DIR)
@@ -121,15 +127,36 @@ level-handoff-lef:
 	  -r scripts/handoff_lef.py)
 	@cat $(HANDOFF_LEF_REPORT)
 
-# Each mode and corner read back in a clean OpenSTA session on the hand-off files alone, beside the sign-off
-# run; then the timing model of each corner at the ports, beside the netlist's functional mode
+# Margin each timing model from its ports' slacks beside the netlist's, in the functional mode
+level-handoff-margins:
+	@echo "== $(LEVEL) handoff: timing model margins"
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  rm -f $(HANDOFF_DIR)/$(TOP)_$(corner).lib; \
+	  echo "   netlist, $(corner) corner"; \
+	  LABEL="$(LEVEL) func $(corner)" THREADS=$(THREADS) TOP=$(TOP) LIBERTY="$(HANDOFF_LIBS_$(corner))" \
+	    NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(TOP)_$(corner).spef SDC=$(HANDOFF_DIR)/$(TOP)_func_$(corner).sdc \
+	    RESULT=$(HANDOFF_LOGS)/margins_timing_$(corner).txt PORTS=$(HANDOFF_LOGS)/margins_netlist_$(corner).txt \
+	    $(call handoff_run,margins_netlist_$(corner),$(STA) -no_init -no_splash -exit scripts/handoff_timing.tcl); \
+	  echo "   unmargined model, $(corner) corner"; \
+	  LABEL="$(LEVEL) $(corner) unmargined" THREADS=$(THREADS) TOP=$(TOP) LIBERTY=$(HANDOFF_CELL_LIB_$(corner)) \
+	    MODEL=$(call HANDOFF_UNMARGINED,$(corner)) NETLIST=$(HANDOFF_DIR)/$(TOP).v SDC=$(HANDOFF_DIR)/$(TOP)_func_$(corner).sdc \
+	    PORTS=$(HANDOFF_LOGS)/margins_model_$(corner).txt \
+	    $(call handoff_run,margins_model_$(corner),$(STA) -no_init -no_splash -exit scripts/handoff_model.tcl); \
+	  $(PYTHON) scripts/handoff_margins.py --label "$(TOP) $(corner) ($(HANDOFF_CORNER_$(corner)))" \
+	    --model $(call HANDOFF_UNMARGINED,$(corner)) --netlist-ports $(HANDOFF_LOGS)/margins_netlist_$(corner).txt \
+	    --model-ports $(HANDOFF_LOGS)/margins_model_$(corner).txt --sdc $(HANDOFF_DIR)/$(TOP)_func_$(corner).sdc \
+	    --guard $(HANDOFF_GUARD) --out $(HANDOFF_DIR)/$(TOP)_$(corner).lib || exit 1;)
+
+# Read back each mode and corner on the hand-off files alone beside the sign-off run, then hold each timing
+# model to the netlist port by port
 level-handoff-timing:
 	@echo "== $(LEVEL) handoff: timing read back"
 	@rm -f $(HANDOFF_SUMMARY) $(HANDOFF_PORTS_REPORT)
 	@mkdir -p $(HANDOFF_LOGS)
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	  echo "   $(mode) mode, $(corner) corner"; \
-	  LABEL="$(LEVEL) $(mode) $(corner)" THREADS=$(THREADS) TOP=$(TOP) LIBERTY="$(call HANDOFF_READBACK_LIBS,$(corner))" \
+	  LABEL="$(LEVEL) $(mode) $(corner)" THREADS=$(THREADS) TOP=$(TOP) LIBERTY="$(HANDOFF_LIBS_$(corner))" \
 	    NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(TOP)_$(corner).spef SDC=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc \
 	    RESULT=$(HANDOFF_LOGS)/timing_$(mode)_$(corner).txt \
 	    PORTS=$(if $(filter func,$(mode)),$(HANDOFF_LOGS)/ports_netlist_$(corner).txt) \
@@ -147,6 +174,6 @@ level-handoff-timing:
 	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(corner)).spef) \
 	  $(foreach mode,$(HANDOFF_MODES),--constraints constraints/$(LEVEL)/$(mode).sdc \
 	    $(foreach corner,$(HANDOFF_CORNERS),--effective $(HANDOFF_LOGS)/effective_$(mode)_$(corner).sdc=$(HANDOFF_SIGNOFF)/timing/$(mode)/$(HANDOFF_CORNER_$(corner))/effective.sdc)) \
-	  --tolerance $(HANDOFF_TOLERANCE) \
-	  $(if $(filter bsc_top,$(LEVEL)),$(foreach corner,$(HANDOFF_CORNERS),--tile-model $(HANDOFF_TILE_DIR)/bsc_tile_$(corner).lib=$(TILE_VIEWS)/bsc_tile_$(corner).lib)) \
-	  --sdc-dir $(HANDOFF_DIR) --top $(TOP) --out $(HANDOFF_SUMMARY) --ports-out $(HANDOFF_PORTS_REPORT)
+	  --tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) \
+	  $(if $(filter bsc_top,$(LEVEL)),$(foreach corner,$(HANDOFF_CORNERS),--tile-model $(TILE_VIEWS)/bsc_tile_$(corner).lib=$(HANDOFF_TILE_LOGS)/bsc_tile_$(corner)_unmargined.lib)) \
+	  --top $(TOP) --out $(HANDOFF_SUMMARY) --ports-out $(HANDOFF_PORTS_REPORT)

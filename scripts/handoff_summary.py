@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off timing readback beside the sign-off run."""
+"""Hand-off timing read-back beside the sign-off run."""
 
 import argparse
 import hashlib
@@ -60,26 +60,19 @@ def read_result(path):
 
 
 def read_ports(path):
-    """Direction and worst setup and hold slack (None where no path is timed) of each port."""
+    """Direction and worst setup and hold slack of each port, None where no path is timed."""
     ports = {}
     with open(path) as file:
         for line in file:
             words = line.split()
-            if len(words) != 4 or words[1] not in ("input", "output"):
+            if len(words) != 6 or words[1] not in ("input", "output") or words[0] in ports:
                 raise ValueError(f"{path}: cannot read the line '{line.rstrip()}'")
-            ports[words[0]] = (words[1], *(None if word == "-" else number(word, path) for word in words[2:]))
+            slacks = [None if word == "-" else number(word, path) for word in words[2:]]
+            worst = [min((slack for slack in pair if slack is not None), default=None) for pair in (slacks[:2], slacks[2:])]
+            ports[words[0]] = (words[1], *worst)
     if not ports:
         raise ValueError(f"{path}: no ports")
     return ports
-
-
-def clocked_ports(path):
-    """Ports with an input or output delay in a hand-off SDC."""
-    with open(path) as file:
-        found = set(re.findall(r"^set_(?:input|output)_delay .*\[get_ports \{([^}]+)\}\]$", file.read(), re.M))
-    if not found:
-        raise ValueError(f"{path}: no port delays")
-    return found
 
 
 def group(name):
@@ -89,17 +82,16 @@ def group(name):
 def compare_ports(args, corners, failures):
     """Lines of the model's port slacks beside the netlist's, by port group and corner."""
     lines = [f"{args.level} timing model ({args.top}_CORNER.lib) against the hand-off netlist, functional mode",
-             "Each port with a clocked budget, under the hand-off SDC of its corner. Slack in ns: worst of the",
-             "group on the netlist and on the model, and the range of model minus netlist over its ports.", ""]
+             "Each timed port under the hand-off SDC of its corner. Slack in ns: worst of the group on the netlist",
+             "and on the model, and the range of model minus netlist over its ports, which must lie between",
+             f"-{args.pessimism:.3f} and 0.", ""]
     for short, name in corners:
         netlist = read_ports(os.path.join(args.results, f"ports_netlist_{short}.txt"))
         model = read_ports(os.path.join(args.results, f"ports_model_{short}.txt"))
-        clocked = clocked_ports(os.path.join(args.sdc_dir, f"{args.top}_func_{short}.sdc"))
+        if set(netlist) != set(model):
+            failures.append(f"{name}: the netlist and the model differ in their ports, e.g. {sorted(set(netlist) ^ set(model))[:3]}")
         groups = {}
-        for port in sorted(clocked):
-            if port not in netlist or port not in model:
-                failures.append(f"{name}: port {port} missing from the netlist's or the model's slacks")
-                continue
+        for port in sorted(set(netlist) & set(model)):
             for index, side in ((1, "setup"), (2, "hold")):
                 ours, theirs = model[port][index], netlist[port][index]
                 if (ours is None) != (theirs is None):
@@ -107,19 +99,32 @@ def compare_ports(args, corners, failures):
                     continue
                 if ours is None:
                     continue
-                entry = groups.setdefault((netlist[port][0], group(port), side), [])
-                entry.append((theirs, ours, ours - theirs, port))
-                if abs(ours - theirs) > args.port_bound:
-                    failures.append(f"{name}: {side} slack of {port} {ours:.3f} ns on the model, {theirs:.3f} ns on the netlist")
+                difference = ours - theirs
+                groups.setdefault((netlist[port][0], group(port), side), []).append((theirs, ours, difference, port))
+                if difference > 0:
+                    failures.append(f"{name}: {side} slack of {port} {ours:.6f} ns on the model, {theirs:.6f} ns on the "
+                                    f"netlist: {difference:.6f} ns optimistic")
+                elif difference < -args.pessimism:
+                    failures.append(f"{name}: {side} slack of {port} {ours:.6f} ns on the model, {theirs:.6f} ns on the "
+                                    f"netlist: {-difference:.6f} ns pessimistic")
+        if not groups:
+            failures.append(f"{name}: no port timed on both the netlist and the model")
         lines.append(f"{name}")
         lines.append(f"  {'port':24} {'side':6} {'ports':>5} {'netlist':>9} {'model':>9} {'model - netlist':>20}")
         for (direction, label, side), entries in sorted(groups.items()):
             worst_netlist = min(entry[0] for entry in entries)
             worst_model = min(entry[1] for entry in entries)
-            low = min(entry[2] for entry in entries)
-            high = max(entry[2] for entry in entries)
+            low = min(entries, key=lambda entry: entry[2])
+            high = max(entries, key=lambda entry: entry[2])
             lines.append(f"  {label + ' (' + direction[:3] + ')':24} {side:6} {len(entries):5d} {worst_netlist:9.3f} "
-                         f"{worst_model:9.3f} {low:+9.3f} to {high:+7.3f}")
+                         f"{worst_model:9.3f} {low[2]:+9.3f} to {high[2]:+7.3f}")
+        for side in ("setup", "hold"):
+            entries = [entry for (direction, label, check), group_entries in groups.items() if check == side
+                       for entry in group_entries]
+            if entries:
+                high = max(entries, key=lambda entry: entry[2])
+                low = min(entries, key=lambda entry: entry[2])
+                lines.append(f"  {side}: model - netlist from {low[2]:+.6f} ns ({low[3]}) to {high[2]:+.6f} ns ({high[3]})")
         lines.append("")
     return lines
 
@@ -137,12 +142,11 @@ def main():
     parser.add_argument("--effective", action="append", default=[],
                         help="HANDOFF=SIGNOFF: the constraints as the timer held them, written as the sign-off run writes them")
     parser.add_argument("--tile-model", action="append", default=[],
-                        help="HANDOFF=SIGNED: the tile's hand-off model and the one the top was signed off with")
+                        help="VIEW=UNMARGINED: a tile view that the top is timed on and the tile's model before margins")
     parser.add_argument("--tolerance", type=float, default=0.001, help="largest difference in ns")
-    parser.add_argument("--sdc-dir", required=True, help="folder of the hand-off SDC")
     parser.add_argument("--top", required=True, help="the level's top module")
-    parser.add_argument("--port-bound", type=float, default=0.3,
-                        help="largest difference in ns between the model's and the netlist's port slack")
+    parser.add_argument("--pessimism", type=float, required=True,
+                        help="largest amount in ns by which a port's slack on the model may fall below the netlist's")
     parser.add_argument("--out", required=True)
     parser.add_argument("--ports-out", required=True)
     args = parser.parse_args()
@@ -167,7 +171,7 @@ def main():
     inputs = report["inputs"]
     lines.append(f"sign-off verdict: {report['verdict']}")
 
-    # The sign-off run judged this layout and these constraints
+    # Compare the layout and constraints with the sign-off run's
     built, handed = pairs([args.layout], "--layout")[0]
     if built not in inputs:
         failures.append(f"the sign-off report names no {built}")
@@ -175,8 +179,9 @@ def main():
         failures.append(f"{handed} is not the GDS that the sign-off run judged ({built})")
     else:
         lines.append(f"layout: {handed} is the GDS that the sign-off run judged (sha256 {inputs[built][:16]})")
-    # A committed SDC may have changed since in its comments alone: what counts is the constraints as the timer
-    # held them, which both runs write with write_sdc
+
+    # Compare the constraints as the timer held them
+    # A committed SDC may have changed in its comments alone, so both runs' write_sdc output is compared.
     for sdc in args.constraints:
         if sdc not in inputs:
             failures.append(f"the sign-off report names no {sdc}")
@@ -192,20 +197,26 @@ def main():
     lines.append(f"constraints: {same} of {len(args.effective)} mode and corner sessions held the same constraints as the "
                  f"sign-off run's (its effective.sdc), before the references were resolved")
 
-    # Parasitics: the flow's extraction against the sign-off run's own
+    # Compare the parasitics with the sign-off run's extraction
     for handoff, signoff in pairs(args.spef, "--spef"):
         if spef_body(handoff) != spef_body(signoff):
             failures.append(f"{handoff} differs from the sign-off run's extraction {signoff}")
         else:
             lines.append(f"parasitics: {handoff} matches the sign-off run's {signoff} (all but the date)")
 
-    # The tile's hand-off models beside those that the top was signed off with
-    for handoff, signed in pairs(args.tile_model, "--tile-model"):
-        same = digest(handoff) == digest(signed)
-        lines.append(f"tile model: {handoff} {'is the same as' if same else 'differs from'} {signed}, "
-                     f"which the top's sign-off run read")
+    # Compare the tile views with the tile's models before margins and with the sign-off run's
+    for view, unmargined in pairs(args.tile_model, "--tile-model"):
+        if digest(view) != digest(unmargined):
+            failures.append(f"{view} is not the tile's timing model before margins ({unmargined})")
+        else:
+            lines.append(f"tile view: {view} is the tile's timing model before margins ({unmargined})")
+        if view not in inputs:
+            failures.append(f"the sign-off report names no {view}")
+        elif digest(view) != inputs[view]:
+            lines.append(f"note: the sign-off run read another {view} (sha256 {inputs[view][:16]}), so the slacks "
+                         f"through the tiles may differ from its own")
 
-    # Slacks
+    # Compare the slacks
     lines.append("")
     lines.append(f"{'mode':6} {'corner':16} {'setup':>10} {'sign-off':>10} {'diff':>9}  {'hold':>10} {'sign-off':>10} {'diff':>9}")
     for mode in modes:
@@ -222,11 +233,10 @@ def main():
                 if abs(difference) > args.tolerance:
                     failures.append(f"{mode} {name} {side} slack {result[side]:.6f} ns, sign-off {signed:.6f} ns")
             lines.append(row.rstrip())
-    lines.append(f"(ns; a difference up to {args.tolerance} ns passes"
-                 f"{', since the tile models differ' if args.tile_model and args.tolerance > 0.001 else ''})")
+    lines.append(f"(ns; a difference up to {args.tolerance} ns passes)")
     lines.append("")
 
-    # The timing model at the ports
+    # Hold the timing models to the netlist
     port_failures = []
     port_lines = compare_ports(args, corners, port_failures)
     for failure in port_failures:

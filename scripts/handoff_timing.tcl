@@ -1,4 +1,4 @@
-# Read back one mode and corner of a level's hand-off views in a clean OpenSTA session
+# Hand-off timing read-back
 
 proc fail {message} {
   puts "$::label: FAIL: $message"
@@ -29,11 +29,12 @@ link_design $::env(TOP)
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 
-# Time as the sign-off run does: recovery, removal and clock gating checks count among setup and hold
+# Count recovery, removal and clock gating checks
+# The sign-off run counts them among setup and hold, so the read-back does too.
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# Every net with a load must have its parasitics
+# Find loaded nets without parasitics
 # A driver without a load (an unread input, a dummy clock load) has nothing to annotate.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -64,7 +65,7 @@ if {[llength $missing]} {
   fail "[llength $missing] loaded nets lack parasitics in $::env(SPEF), e.g. [lrange $missing 0 4]"
 }
 
-# Worst slacks, in ns
+# Write the worst slacks
 set result [open $::env(RESULT).part w]
 foreach {side name} {max setup min hold} {
   set slack [worst_slack -$side]
@@ -77,35 +78,13 @@ foreach {side name} {max setup min hold} {
 close $result
 file rename -force $::env(RESULT).part $::env(RESULT)
 
-# Keep the worst paths beside the result
+# Keep the worst paths
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 4 > $::env(RESULT).rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 4 >> $::env(RESULT).rpt
 
-# Worst slack of the paths through each port: to an output, from an input
-proc port_slack {port direction side} {
-  set option [expr {$direction eq "input" ? "-from" : "-to"}]
-  set paths [find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-  set worst ""
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  if {$worst eq ""} {
-    return -
-  }
-  return [format %.6f $worst]
-}
-
+# Write the slacks at each port
 if {$ports_file ne ""} {
-  set ports [open $ports_file.part w]
-  foreach port [get_ports *] {
-    set direction [get_property $port direction]
-    if {$direction ni {input output}} continue
-    puts $ports "[get_full_name $port] $direction [port_slack $port $direction max] [port_slack $port $direction min]"
-  }
-  close $ports
-  file rename -force $ports_file.part $ports_file
-  puts "$label: slacks of each port written to $ports_file"
+  source [file join [file dirname [info script]] handoff_ports.tcl]
+  set timed [write_port_slacks $ports_file]
+  puts "$label: slacks of $timed timed ports written to $ports_file"
 }

@@ -1,16 +1,18 @@
-# Hand-off constraints of one mode at one corner, with the port reference resolved to numbers
+# Hand-off constraints
 
 set_thread_count $::env(THREADS)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 file delete $::env(OUT) $::env(EFFECTIVE)
+
+# Check the inputs
 foreach file [concat $::env(LIBERTY) $::env(SPEF) $::env(MODE_SDC) $::env(BUILD_DIR)/final.odb] {
   if {![file readable $file]} {
     error "handoff_sdc: $file is missing"
   }
 }
 
-# Read the corner and the constraints against the built tree, with clocks propagated
+# Read the corner
 foreach lib $::env(LIBERTY) {
   read_liberty $lib
 }
@@ -19,8 +21,8 @@ read_spef $::env(SPEF)
 
 # Hold every port reference to a register pin
 # Without a tree, at_mean_arrival gives '-clock CLOCK' alone, and the budget would count from the clock's edge.
-# The SDC sources /opt/signoff/sdc.tcl itself, which defines at_mean_arrival afresh, so the check goes in after
-# each source.
+# The SDC sources the sign-off command's sdc.tcl, which defines at_mean_arrival afresh, so the check is put
+# back after each source.
 namespace eval ::handoff {
   variable check {::handoff::at_register $clock}
 }
@@ -40,6 +42,7 @@ proc ::handoff::watch {args} {
 }
 trace add execution source leave ::handoff::watch
 
+# Read the constraints against the built tree
 set ::clock_tree_built 1
 source $::env(MODE_SDC)
 foreach clock [all_clocks] {
@@ -47,11 +50,13 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
-# Read the wires again, as the sign-off run does, since the SDC asked for clock arrivals
+# Read the wires again
+# The SDC asked for clock arrivals, and the sign-off run reads the wires after them too.
 read_spef $::env(SPEF)
 
-# Arrivals at each reference pin that the SDC asked for, in ns: early and late of the clock's rising edge,
-# once the timer has found them on the wires read last
+# Find the arrival at each reference pin
+# These are the early and late arrivals of the clock's rising edge in ns, once the timer has found them on the
+# wires read last.
 sta::worst_slack_cmd max
 set references {}
 foreach key [array names ::clock_arrival::chosen] {
@@ -87,7 +92,7 @@ set text [read $in]
 close $in
 file delete $written
 
-# Write them once more as the sign-off run writes its effective.sdc, capacitance in fF, to set the two side by side
+# Write them as the sign-off run writes its effective.sdc
 set_cmd_units -time ns -capacitance fF -resistance kohm
 write_sdc -no_timestamp -digits 6 $::env(EFFECTIVE)
 
@@ -138,7 +143,7 @@ foreach line [split [string trimright $text \n] \n] {
   }
 }
 
-# Write the file with a header that names the references
+# Write the file with the references in its header
 set out [open $::env(OUT) w]
 puts $out "# $::env(TOP), $mode mode, $corner corner ($::env(CORNER_NAME))"
 puts $out "# Written from $::env(MODE_SDC) on the final layout with this corner's libraries and parasitics, for"

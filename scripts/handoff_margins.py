@@ -177,6 +177,8 @@ def main():
         match = re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)
         if match:
             timing_type = match.group(1)
+        if re.match(r"\s*timing\(\)\s*\{", line):
+            timing_type = None
         match = re.match(r"\s*(\w+)\([^)]*\)\s*\{", line)
         if match:
             present.add((pin, timing_type, match.group(1)))

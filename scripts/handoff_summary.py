@@ -45,7 +45,7 @@ def number(text, where):
 
 
 def read_result(path):
-    """The setup and hold slack of one readback session."""
+    """The setup and hold slack of one read-back session."""
     slacks = {}
     with open(path) as file:
         for line in file:
@@ -133,7 +133,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--report", required=True, help="the sign-off run's report.json")
-    parser.add_argument("--results", required=True, help="folder of the readback sessions' results")
+    parser.add_argument("--results", required=True, help="folder of the read-back sessions' results")
     parser.add_argument("--modes", required=True)
     parser.add_argument("--corner", action="append", default=[], help="SHORT=NAME, e.g. slow=slow_1p08V_125C")
     parser.add_argument("--layout", required=True, help="BUILT=HANDOFF: the built GDS, as the report names it, and its copy")

@@ -46,7 +46,9 @@ TILE_LEF = $(TILE_VIEWS)/bsc_tile.lef
 TILE_LIBS = $(foreach corner,slow fast typ,$(TILE_VIEWS)/bsc_tile_$(corner).lib)
 TILE_TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-bsc_top_EXTRA_LEFS = $(SRAM_LEF) $(TILE_LEF)
+# The flow reads a copy of the SRAM's abstract whose inputs count their own metal in the antenna check
+SRAM_ANTENNA_LEF = build/bsc_top/lef/$(SRAM).lef
+bsc_top_EXTRA_LEFS = $(SRAM_ANTENNA_LEF) $(TILE_LEF)
 bsc_top_EXTRA_SLOW_LIBS = $(SRAM_SLOW_LIB) $(TILE_VIEWS)/bsc_tile_slow.lib
 bsc_top_EXTRA_FAST_LIBS = $(SRAM_FAST_LIB) $(TILE_VIEWS)/bsc_tile_fast.lib
 bsc_top_SYNTH_LIBS = $(SRAM_SLOW_LIB)
@@ -64,13 +66,18 @@ ifeq ($(LEVEL),bsc_top)
 override MAX_ROUTING_LAYER = Metal5
 
 # Build the tile views ahead of the floorplan, and the tile ahead of them
-build/bsc_top/floorplan.digest: $(TILE_LEF) $(TILE_LIBS)
+build/bsc_top/floorplan.digest: $(TILE_LEF) $(TILE_LIBS) $(SRAM_ANTENNA_LEF)
 $(TILE_DB):
 	$(MAKE) --no-print-directory bsc_tile-finish
 endif
 
 .PHONY: bsc_top-tile-views
 bsc_top-tile-views: $(TILE_LEF) $(TILE_LIBS)
+
+# SRAM abstract for antenna repair
+$(SRAM_ANTENNA_LEF): $(SRAM_LEF) $(TECH_LEF) scripts/sram_antenna_lef.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/sram_antenna_lef.py --tech $(TECH_LEF) --lef $(SRAM_LEF) --out $@
 
 # Abstract of the tile
 build/bsc_top/tile/bsc_tile.lef: $(TILE_DB) flow/bsc_top/tile_views.tcl

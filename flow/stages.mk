@@ -60,7 +60,7 @@ route: $(STAGE_DIR)/route.odb
 
 $(STAGE_DIR)/route.digest: $(STAGE_DIR)/grt.odb FORCE
 	@$(call stamp,route,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ITERATIONS),$(STAGE_DIR)/grt.odb \
-	  flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/route.tcl $(ROUTE_TCL))
+	  flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/route.tcl flow/common/antennas.tcl $(ROUTE_TCL))
 
 $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.digest
 	$(call run_openroad,route,flow/common/route.tcl)
@@ -79,7 +79,7 @@ export FINISH_FROM
 $(STAGE_DIR)/eco.digest: $(STAGE_DIR)/route.odb $($(LEVEL)_ECO_INPUTS) FORCE
 	@$(call stamp,eco,$(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(STAGE_DIR)/route.odb $(SDC_FILES) \
 	  $(RCX_RULES) flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/extract.tcl flow/common/extract_db.tcl flow/common/eco.tcl \
-	  flow/common/reroute.tcl flow/common/clock_arrivals.tcl $(ECO_TCL) $(wildcard $(TILE_VIEWS)/bsc_tile_slow.lib) $($(LEVEL)_ECO_INPUTS))
+	  flow/common/reroute.tcl flow/common/antennas.tcl flow/common/clock_arrivals.tcl $(ECO_TCL) $(wildcard $(TILE_VIEWS)/bsc_tile_slow.lib) $($(LEVEL)_ECO_INPUTS))
 
 $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.digest
 	EXTRACT_FROM=route $(call run_openroad,eco_extract,flow/common/extract_db.tcl)
@@ -89,7 +89,7 @@ $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.digest
 $(STAGE_DIR)/trim.digest: $(STAGE_DIR)/eco.odb $($(LEVEL)_ECO_INPUTS) FORCE
 	@$(call stamp,trim,$(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(STAGE_DIR)/eco.odb $(SDC_FILES) \
 	  $(RCX_RULES) flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/extract.tcl flow/common/extract_db.tcl flow/common/eco.tcl \
-	  flow/common/reroute.tcl flow/common/clock_arrivals.tcl $(ECO_TCL) $(wildcard $(TILE_VIEWS)/bsc_tile_slow.lib) $($(LEVEL)_ECO_INPUTS))
+	  flow/common/reroute.tcl flow/common/antennas.tcl flow/common/clock_arrivals.tcl $(ECO_TCL) $(wildcard $(TILE_VIEWS)/bsc_tile_slow.lib) $($(LEVEL)_ECO_INPUTS))
 
 $(STAGE_DIR)/trim.odb: $(STAGE_DIR)/trim.digest
 	@test -n "$(ECO_TCL)" -a -n "$($(LEVEL)_CLOCK_TRIM)" || { echo "$(LEVEL) has no clock trim stage"; exit 1; }

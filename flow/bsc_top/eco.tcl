@@ -24,6 +24,9 @@ set_input_delay {*}$::core -min -0.1 -add_delay [get_ports {lane*_ready modem_* 
 # Stop the router where the top's detailed route stops
 set route_iterations 30
 
+# Protect every rerouted net within 5% of the antenna rule, as the detailed route stage does
+set antenna_margin 5
+
 # Size up the drivers of slow register clock pins and SRAM inputs
 # The sign-off run of the first finished top found two register clock pins at 178 ps at the typical corner
 # (against 150), on a leaf net that crosses the north element SRAM row, and one SRAM address pin 0.9 ps over

@@ -75,3 +75,7 @@ set slack_floor -0.5
 # With the north element SRAMs 130 um apart, the antenna violations left after each round fell from 134 to 18,
 # 7, 2 and 1, one round more than four allow. Global routing reads the same name but repairs once a session.
 set repair_rounds 6
+
+# Protect every net within 5% of the antenna rule
+# A stricter copy of the kit's antenna deck measured a host read net at 200.2 where OpenROAD's checker gave 199.5.
+set antenna_margin 5

@@ -22,6 +22,7 @@ set design_repair_args {}
 set eco_design_repair 1
 set eco_setup_args {}
 set antenna_iterations 5
+set antenna_margin 0
 set route_iterations 64
 set eco_slew_sizing 0
 set eco_clock_slew 0.2
@@ -46,6 +47,7 @@ read_extracted $::env(BUILD_DIR)/$from.spef
 report_eco "$from, extracted"
 
 # Record the layout and open the routing for edits
+source flow/common/antennas.tcl
 source flow/common/reroute.tcl
 open_routing
 

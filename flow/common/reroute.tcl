@@ -87,11 +87,14 @@ proc route_changes {stage} {
 
   # Repair antennas that the new wires brought, and route again
   set round 0
-  while {[check_antennas] > 0 && $round < 2} {
+  while {$round < 2} {
+    set violations [check_antennas]
+    if {$violations == 0 && $::antenna_margin == 0} break
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations $::antenna_iterations
+    set diodes [repair_antennas_with_margin $violations]
     filler_placement $::fill_cells
     global_connect
+    if {$violations == 0 && $diodes == 0} break
     detailed_route {*}$route_args
     incr round
   }

@@ -9,11 +9,14 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_iterations 5
+set antenna_margin 0
 set repair_rounds 4
 set route_iterations [expr {$::env(ROUTE_ITERATIONS) ne "" ? $::env(ROUTE_ITERATIONS) : 64}]
 if {$::env(ROUTE_TCL) ne ""} {
   source $::env(ROUTE_TCL)
 }
+
+source flow/common/antennas.tcl
 
 # Fill the rows
 # Fill goes in before the router, which then sees its rails. The kit's decap cells break M1.b, so only plain fill is used.
@@ -95,17 +98,17 @@ while {$round < $repair_rounds} {
   set antennas [check_antennas]
   lassign [router_markers $drc_report] markers nets boxes
   puts "route: round $round, $markers DRC markers and $antennas antenna violations"
-  if {$antennas == 0 && ($markers == 0 || [llength $nets] == 0)} break
+  set reroute [expr {$markers > 0 && [llength $nets] > 0}]
+  if {$antennas == 0 && !$reroute && $antenna_margin == 0} break
   remove_fillers
-  if {$antennas > 0} {
-    repair_antennas sg13g2_antennanp -iterations $antenna_iterations
-  }
+  set diodes [repair_antennas_with_margin $antennas]
   set blocks {}
-  if {$markers > 0 && [llength $nets] > 0} {
+  if {$reroute} {
     set blocks [reroute_markers $nets $boxes]
   }
   filler_placement $fill_cells
   global_connect
+  if {$antennas == 0 && !$reroute && $diodes == 0} break
   detailed_route {*}$route_args
   foreach block $blocks {
     odb::dbObstruction_destroy $block

@@ -157,12 +157,13 @@ early: $(BUILD_DIR)/place.odb
 clean:
 	rm -rf $(BUILD_DIR)
 
-# Hold the placed database to its constraints, macros and supplies
+# Hold the placed database, or another stage's (CHECK_STAGE=final), to its constraints, macros and supplies
 # (CHECK_SDCS names other constraint files, to see the check fail on a bad one)
 CHECK_SDCS ?= $(foreach mode,$(MODES),constraints/$(LEVEL)/$(mode).sdc)
-check-stage: $(BUILD_DIR)/place.odb
-	DATABASE=$(BUILD_DIR)/place.odb MODE_SDCS="$(CHECK_SDCS)" \
-	  flow/common/check_stage.sh $(BUILD_DIR)/check_stage.log
+CHECK_STAGE ?= place
+check-stage: $(BUILD_DIR)/$(CHECK_STAGE).odb
+	DATABASE=$< MODE_SDCS="$(CHECK_SDCS)" \
+	  flow/common/check_stage.sh $(BUILD_DIR)/check_stage_$(CHECK_STAGE).log
 
 # Checks of every landing, as CI runs them
 .PHONY: ci

@@ -20,6 +20,8 @@ step reset-x make reset-x
 step reset-x-netlist make reset-x RESET_X_NETLIST=build/bsc_top/final.v RESET_X_OPTIONS=--scan-out-as-data
 step flat-timing make flat-timing
 step clock-skew make clock-skew
+step tile-stage-check make check-stage LEVEL=bsc_tile CHECK_STAGE=final
+step top-stage-check make check-stage LEVEL=bsc_top CHECK_STAGE=final
 step tile-outline make check LEVEL=bsc_tile DATABASE=build/bsc_tile/final.odb
 step top-floorplan make check LEVEL=bsc_top DATABASE=build/bsc_top/final.odb
 

@@ -642,6 +642,17 @@ routes filled both to 77 to 97% and sent the last nets round the west end
 puts a buffer at the gap that each such net is routed through, so that
 placement and repair see its length.
 
+Each SRAM still counts as standing over its tile, or a beam SRAM over its
+element SRAM, because the two share more than half of the narrower width
+(249.6 um of a tile's 499.2 um). The north element SRAMs reach 325 um
+beyond the outer edges of their tiles and share 459.5 um with them. The
+floorplan check holds every pair to this rule, the vertical order of the
+rows and the outer rows against the core edge. It fails for an SRAM placed
+in the other column, which shares no width with the tile since the columns
+are 50 um apart, and for an SRAM in the wrong row. On a copy of the placed
+top with ``u_elem0`` moved 700 um east it failed on ``u_elem0`` over tile 0
+and on ``u_beam_a`` over ``u_elem0``.
+
 The top routes its signals on Metal2 to Metal5. Over a tile it has only
 Metal5, and not over the two gcell rows along each tile's north and south
 edges, where the tile's pins lie on Metal2. The grid uses Metal5 straps over

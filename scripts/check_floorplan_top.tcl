@@ -115,8 +115,10 @@ if {[$box(u_tile0) xMin] < [$box(u_tile1) xMin] && [$box(u_tile0) yMin] > [$box(
 }
 
 # SRAM rows: each over or under its tile, outer rows flush with the core
-# The north rows stand apart from the tile columns to widen the channel between the north element SRAMs, so
-# a block counts as over the other when they share more than half the narrower one's width.
+# A block lies over another when it is wholly above it and shares more than half of the narrower width (249.6 um
+# of a tile). The north element SRAMs reach 325 um beyond the outer edges of their tiles to widen the channel
+# between them, and still share 459.5 um. An SRAM in the other column shares nothing, since the columns are 50 um
+# apart, and an SRAM in the wrong row breaks the order.
 proc above {upper lower} {
   upvar box box
   set shared [expr {min([$box($upper) xMax], [$box($lower) xMax]) - max([$box($upper) xMin], [$box($lower) xMin])}]

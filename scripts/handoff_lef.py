@@ -1,16 +1,19 @@
-# Hold a level's hand-off abstract to its layout
+# Hand-off abstract against the layout
 
 import re
 import sys
 
 import pya
 
-# Metal layers of the kit (GDS layer numbers) and what each level gives the next one
+# Kit metals by GDS layer number
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+
+# Layers each level gives the next one
 SUPPLY_LAYER = {"bsc_tile": "Metal4", "bsc_top": "TopMetal1"}
 FREE_LAYERS = {"bsc_tile": ["Metal5", "TopMetal1", "TopMetal2"], "bsc_top": ["TopMetal2"]}
 SUPPLIES = ("POWER", "GROUND")
-# LEF and DEF numbers are in microns and database units; 1 nm here
+
+# Microns per database unit
 DBU = 0.001
 
 failures = []
@@ -20,8 +23,11 @@ def fail(message):
     failures.append(message)
 
 
+def progress(message):
+    print(f"handoff_lef: {message}", flush=True)
+
+
 def read_lef(path):
-    """Size, pins and obstructions of the one macro of an abstract, rectangles in database units."""
     text = open(path).read()
     macros = re.findall(r"^MACRO\s+(\S+)", text, re.M)
     if len(macros) != 1:
@@ -30,24 +36,26 @@ def read_lef(path):
     if not size:
         raise RuntimeError(f"{path}: no SIZE")
     width, height = (round(float(value) / DBU) for value in size.groups())
+
     pins = {}
-    obstructions = {}
     for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
         use = re.search(r"^\s*USE\s+(\w+)", body, re.M)
         direction = re.search(r"^\s*DIRECTION\s+(\w+)", body, re.M)
         pins[name] = {"use": use.group(1) if use else "SIGNAL",
                       "direction": direction.group(1) if direction else "",
                       "shapes": shapes(body, path, f"pin {name}")}
+    if not pins:
+        raise RuntimeError(f"{path}: no pins")
+
+    obstructions = {}
     for body in re.findall(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S):
         for layer, rects in shapes(body, path, "OBS").items():
             obstructions.setdefault(layer, []).extend(rects)
-    if not pins:
-        raise RuntimeError(f"{path}: no pins")
     return width, height, pins, obstructions
 
 
+# Rectangles by layer, and nothing else
 def shapes(body, path, where):
-    """Rectangles by layer in a LEF PORT or OBS body; a polygon or another statement fails."""
     found = {}
     layer = None
     for line in body.splitlines():
@@ -65,7 +73,6 @@ def shapes(body, path, where):
 
 
 def read_def_pins(path):
-    """Die size and the shapes of each pin of a DEF, in database units of 1 nm."""
     text = open(path).read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if not units or int(units.group(1)) != 1000:
@@ -74,6 +81,7 @@ def read_def_pins(path):
     section = re.search(r"^PINS \d+ ;$(.*?)^END PINS$", text, re.M | re.S)
     if not die or not section:
         raise RuntimeError(f"{path}: no die area or pins")
+
     pins = {}
     for statement in section.group(1).split(";"):
         statement = " ".join(statement.split())
@@ -96,7 +104,6 @@ def read_def_pins(path):
 
 
 def edges(rect, width, height):
-    """The die edges that a rectangle touches."""
     x1, y1, x2, y2 = rect
     return [edge for edge, touches in (("west", x1 <= 0), ("east", x2 >= width), ("south", y1 <= 0),
                                         ("north", y2 >= height)) if touches]
@@ -108,6 +115,9 @@ def bus(name):
 
 def main():
     lines = []
+
+    # Read the abstract and the DEF
+    progress(f"reading {lef} and {layout_def}")
     width, height, pins, obstructions = read_lef(lef)
     die_width, die_height, def_pins = read_def_pins(layout_def)
     lines.append(f"{level} abstract {lef}")
@@ -115,7 +125,8 @@ def main():
     if (width, height) != (die_width, die_height):
         fail(f"abstract size {width} x {height} differs from the DEF's die {die_width} x {die_height}")
 
-    # Pins against the layout's
+    # Compare the pins with the DEF's
+    progress(f"comparing {len(pins)} pins with the DEF")
     if set(pins) != set(def_pins):
         fail(f"pins only in the abstract: {sorted(set(pins) - set(def_pins))[:10]}, "
              f"only in the DEF: {sorted(set(def_pins) - set(pins))[:10]}")
@@ -143,7 +154,7 @@ def main():
         listed = ", ".join(f"{name} ({number})" if number > 1 else name for name, number in names.items())
         lines.append(f"signal pins, {edge} edge, {layer}: {count}: {listed}")
 
-    # Layers
+    # Check the layers
     layers_used = sorted({layer for pin in pins.values() for layer in pin["shapes"]} | set(obstructions),
                          key=lambda layer: list(METALS).index(layer) if layer in METALS else 99)
     for layer in layers_used:
@@ -155,7 +166,8 @@ def main():
         if layer in layers_used:
             fail(f"the abstract holds shapes on {layer}, which the level leaves free")
 
-    # The layout's metal inside the abstract's shapes
+    # Read the layout
+    progress(f"reading {gds}")
     layout = pya.Layout()
     layout.read(gds)
     top = layout.top_cell()
@@ -163,9 +175,12 @@ def main():
         fail(f"the GDS's top cell {top.name} is not the abstract's macro")
     if abs(layout.dbu - DBU) > 1e-9:
         raise RuntimeError(f"{gds}: database unit {layout.dbu}, not {DBU}")
+
+    # Cover the layout's metal with the abstract's shapes, layer by layer
     store = pya.DeepShapeStore()
     empty = layout.layer()
     for layer, number in METALS.items():
+        progress(f"covering {layer}")
         metal = pya.Region(top.begin_shapes_rec(empty), store)
         for index in layout.layer_indexes():
             if layout.get_info(index).layer == number:
@@ -176,7 +191,8 @@ def main():
         if metal.is_empty():
             lines.append(f"layout {layer}: no metal")
             continue
-        # An obstruction over all of the layer's metal covers it without a boolean, which is slow at the top
+
+        # Skip the boolean where one obstruction spans all of the layer's metal, because it is slow at the top
         box = metal.bbox()
         if any(pya.Box(*rect).contains(box.p1) and pya.Box(*rect).contains(box.p2) for rect in obstructions.get(layer, [])):
             outside = pya.Region()
@@ -192,6 +208,7 @@ def main():
         if layer in FREE_LAYERS[level]:
             fail(f"the layout holds metal on {layer}, which the level leaves free")
 
+    # Write the report
     for message in failures:
         lines.append(f"FAIL: {message}")
     lines.append(f"result: {'FAIL' if failures else 'PASS'}")

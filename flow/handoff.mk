@@ -7,6 +7,7 @@ HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SUMMARY = build/handoff/$(LEVEL)_timing.txt
 HANDOFF_LEF_REPORT = build/handoff/$(LEVEL)_lef.txt
+HANDOFF_ANTENNA_REPORT = build/handoff/$(LEVEL)_antenna.txt
 HANDOFF_PORTS_REPORT = build/handoff/$(LEVEL)_ports.txt
 HANDOFF_SIGNOFF = build/signoff/$(LEVEL)
 
@@ -56,7 +57,7 @@ handoff_run = timeout $(HANDOFF_TIMEOUT) $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
   || { tail -20 $(HANDOFF_LOGS)/$(1).log; echo "handoff: $(LEVEL) $(1) failed or timed out; log in $(HANDOFF_LOGS)/$(1).log"; exit 1; }
 handoff_openroad = $(call handoff_run,$(1),$(OPENROAD) -no_init -no_splash -exit $(2))
 
-.PHONY: handoff level-handoff level-handoff-timing level-handoff-lef \
+.PHONY: handoff level-handoff level-handoff-timing level-handoff-lef level-handoff-antenna \
   $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff $(level)-handoff-timing)
 
 handoff:
@@ -94,7 +95,7 @@ endif
 	cp build/$(LEVEL)/final.def $(HANDOFF_DIR)/$(TOP).def; \
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SPEF_$(corner)) $(HANDOFF_DIR)/$(TOP)_$(corner).spef;) \
 	echo "== $(LEVEL) handoff: abstract"; \
-	VIEW=lef OUT=$(HANDOFF_DIR)/$(TOP).lef $(call handoff_openroad,lef,flow/common/views.tcl); \
+	VIEW=lef OUT=$(HANDOFF_ABSTRACT) $(call handoff_openroad,lef,flow/common/views.tcl); \
 	$(foreach corner,$(HANDOFF_CORNERS), \
 	  echo "== $(LEVEL) handoff: $(corner) timing model"; \
 	  VIEW=$(corner) OUT=$(HANDOFF_DIR)/$(TOP)_$(corner).lib LIBERTY="$(HANDOFF_LIBS_$(corner))" \
@@ -107,17 +108,40 @@ endif
 	    OUT=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc EFFECTIVE=$(HANDOFF_LOGS)/effective_$(mode)_$(corner).sdc \
 	    $(call handoff_openroad,sdc_$(mode)_$(corner),flow/common/handoff_sdc.tcl);)) \
 	echo "== $(LEVEL) views written in $$((SECONDS - start)) s"
+	@$(MAKE) --no-print-directory level-handoff-antenna
 	@$(MAKE) --no-print-directory level-handoff-lef
 	@$(MAKE) --no-print-directory level-handoff-timing
 	@ls -l $(HANDOFF_DIR)
 
-# Layers and edges of the abstract's pins and obstructions, and the layout's metal that they cover
+# Antenna areas of the abstract's signal pins
+# The cell figures come from the kit's own abstracts on disk, never from the database's masters, because the
+# top's flow may read a copy of the SRAM abstract with its antenna figures changed for the flow's own repair.
+# At the top, a net that enters a tile takes the tile's figures from the tile's hand-off abstract.
+HANDOFF_ABSTRACT = $(HANDOFF_LOGS)/$(TOP)_abstract.lef
+HANDOFF_CELL_LEFS = $(SC_LEF) $(if $(filter bsc_top,$(LEVEL)),$(SRAM_LEF))
+HANDOFF_BLOCK_LEFS = $(if $(filter bsc_top,$(LEVEL)),$(HANDOFF_TILE_DIR)/bsc_tile.lef)
+
+level-handoff-antenna:
+	@echo "== $(LEVEL) handoff: antenna areas"
+	@rm -f $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_ANTENNA_REPORT)
+	@mkdir -p $(HANDOFF_LOGS)
+	@start=$$SECONDS; \
+	$(call handoff_openroad,antenna,-python scripts/handoff_antenna.py --database build/$(LEVEL)/final.odb \
+	  --abstract $(HANDOFF_ABSTRACT) --out $(HANDOFF_DIR)/$(TOP).lef --report $(HANDOFF_ANTENNA_REPORT) \
+	  $(foreach lef,$(HANDOFF_CELL_LEFS),--cell-lef $(lef)) $(foreach lef,$(HANDOFF_BLOCK_LEFS),--block-lef $(lef))); \
+	echo "   $$(grep -h 'antenna areas on' $(HANDOFF_LOGS)/antenna.log) in $$((SECONDS - start)) s"
+
+# Layers and edges of the abstract's pins and obstructions, the layout's metal that they cover, and the antenna
+# areas of every signal pin as OpenROAD reads them back after the technology LEF
 level-handoff-lef:
 	@echo "== $(LEVEL) handoff: abstract against the layout"
 	@rm -f $(HANDOFF_LEF_REPORT)
 	@mkdir -p $(HANDOFF_LOGS)
+	@TECH_LEF=$(TECH_LEF) ABSTRACT=$(HANDOFF_DIR)/$(TOP).lef OUT=$(HANDOFF_LOGS)/$(TOP)_readback.lef \
+	  $(call handoff_openroad,lef_read,scripts/handoff_lef_read.tcl)
 	@$(call handoff_run,lef_check,$(KLAYOUT) -b -rd level=$(LEVEL) -rd lef=$(HANDOFF_DIR)/$(TOP).lef \
 	  -rd layout_def=$(HANDOFF_DIR)/$(TOP).def -rd gds=$(HANDOFF_DIR)/$(TOP).gds -rd report=$(HANDOFF_LEF_REPORT) \
+	  -rd readback=$(HANDOFF_LOGS)/$(TOP)_readback.lef -rd readback_log=$(HANDOFF_LOGS)/lef_read.log \
 	  -r scripts/handoff_lef.py)
 	@cat $(HANDOFF_LEF_REPORT)
 

@@ -13,6 +13,14 @@ SUPPLY_LAYER = {"bsc_tile": "Metal4", "bsc_top": "TopMetal1"}
 FREE_LAYERS = {"bsc_tile": ["Metal5", "TopMetal1", "TopMetal2"], "bsc_top": ["TopMetal2"]}
 SUPPLIES = ("POWER", "GROUND")
 
+# Antenna statements of a signal pin, and the layers each may name
+ANTENNA_KINDS = {"ANTENNAGATEAREA": "gate", "ANTENNADIFFAREA": "diff", "ANTENNAPARTIALMETALAREA": "metal",
+                 "ANTENNAPARTIALCUTAREA": "cut"}
+CUTS = ("Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2")
+
+# The readback writes six significant digits
+READBACK_TOLERANCE = 1e-5
+
 # Microns per database unit
 DBU = 0.001
 
@@ -37,12 +45,17 @@ def read_lef(path):
         raise RuntimeError(f"{path}: no SIZE")
     width, height = (round(float(value) / DBU) for value in size.groups())
 
+    if not re.search(r"^VERSION 5\.8 ;$", text, re.M):
+        raise RuntimeError(f"{path}: not LEF 5.8")
+
     pins = {}
     for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
         use = re.search(r"^\s*USE\s+(\w+)", body, re.M)
         direction = re.search(r"^\s*DIRECTION\s+(\w+)", body, re.M)
+        statements, body = antenna(body, path, name)
         pins[name] = {"use": use.group(1) if use else "SIGNAL",
                       "direction": direction.group(1) if direction else "",
+                      "antenna": statements,
                       "shapes": shapes(body, path, f"pin {name}")}
     if not pins:
         raise RuntimeError(f"{path}: no pins")
@@ -52,6 +65,47 @@ def read_lef(path):
         for layer, rects in shapes(body, path, "OBS").items():
             obstructions.setdefault(layer, []).extend(rects)
     return width, height, pins, obstructions
+
+
+# Antenna statements of a pin, and the body without them
+# OpenROAD writes a pin's default model without its ANTENNAMODEL line, so the readback goes without one. It
+# drops a layer that it does not know, which the readback records as layer "none".
+def antenna(body, path, pin, model_line=True):
+    found = {"model": None, "gate": {}, "diff": {}, "metal": {}, "cut": {}}
+    rest = []
+    for line in body.splitlines():
+        words = line.split()
+        if not words or not words[0].startswith("ANTENNA"):
+            rest.append(line)
+            continue
+        if words[0] == "ANTENNAMODEL" and words[1:] == ["OXIDE1", ";"] and found["model"] is None:
+            found["model"] = "OXIDE1"
+            continue
+        kind = ANTENNA_KINDS.get(words[0])
+        if not model_line and len(words) == 3 and words[2] == ";":
+            words[2:] = ["LAYER", "none", ";"]
+        if kind is None or len(words) != 5 or words[2] != "LAYER" or words[4] != ";":
+            raise RuntimeError(f"{path}: pin {pin}: cannot read '{line.strip()}'")
+        if kind == "gate" and found["model"] is None and model_line:
+            raise RuntimeError(f"{path}: pin {pin}: gate area ahead of ANTENNAMODEL OXIDE1")
+        try:
+            value = float(words[1])
+        except ValueError:
+            raise RuntimeError(f"{path}: pin {pin}: cannot read the number in '{line.strip()}'")
+        if not 0 <= value < 1e6 or words[3] in found[kind]:
+            raise RuntimeError(f"{path}: pin {pin}: '{line.strip()}' is out of range or repeated")
+        found[kind][words[3]] = value
+    return found, "\n".join(rest)
+
+
+def read_antenna(path):
+    text = open(path).read()
+    pins = {}
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        pins[name] = antenna(body, path, name, model_line=False)[0]
+    if not pins:
+        raise RuntimeError(f"{path}: no pins")
+    return pins
 
 
 # Rectangles by layer, and nothing else
@@ -153,6 +207,70 @@ def main():
         count = sum(names.values())
         listed = ", ".join(f"{name} ({number})" if number > 1 else name for name, number in names.items())
         lines.append(f"signal pins, {edge} edge, {layer}: {count}: {listed}")
+
+    # Check every signal pin's antenna areas
+    progress("checking the antenna areas")
+    signals = {name: pin for name, pin in pins.items() if pin["use"] not in SUPPLIES}
+    lacking = []
+    for name, pin in sorted(pins.items()):
+        areas = pin["antenna"]
+        if pin["use"] in SUPPLIES:
+            if any(areas[kind] for kind in ANTENNA_KINDS.values()) or areas["model"]:
+                fail(f"supply pin {name} carries antenna areas")
+            continue
+        layer = "/".join(sorted(pin["shapes"]))
+        if not (areas["model"] and areas["gate"] and areas["diff"] and areas["metal"]):
+            lacking.append(name)
+            continue
+        if list(areas["gate"]) != [layer] or list(areas["diff"]) != [layer]:
+            fail(f"pin {name}: gate area on {list(areas['gate'])} and diffusion on {list(areas['diff'])}, not on {layer}")
+        pin_area = sum((x2 - x1) * (y2 - y1) for rects in pin["shapes"].values() for x1, y1, x2, y2 in rects) * DBU * DBU
+        if areas["metal"].get(layer, 0) < pin_area - 1e-6:
+            fail(f"pin {name}: partial metal area {areas['metal'].get(layer, 0)} on {layer} is less than the pin's own {pin_area:.6f}")
+        for other in areas["metal"]:
+            if other not in METALS:
+                fail(f"pin {name}: partial metal area on {other}, which is no metal layer")
+        for other in areas["cut"]:
+            if other not in CUTS:
+                fail(f"pin {name}: partial cut area on {other}, which is no cut layer")
+    if lacking:
+        fail(f"{len(lacking)} of {len(signals)} signal pins lack ANTENNAMODEL OXIDE1, ANTENNAGATEAREA, ANTENNADIFFAREA "
+             f"or ANTENNAPARTIALMETALAREA, such as {', '.join(lacking[:5])}")
+    else:
+        gates = [pin["antenna"]["gate"][next(iter(pin["antenna"]["gate"]))] for pin in signals.values()]
+        diffs = [pin["antenna"]["diff"][next(iter(pin["antenna"]["diff"]))] for pin in signals.values()]
+        metals = [sum(pin["antenna"]["metal"].values()) for pin in signals.values()]
+        lines.append(f"antenna areas on all {len(signals)} signal pins: gate {min(gates):g} to {max(gates):g} um2, "
+                     f"diffusion {min(diffs):g} to {max(diffs):g} um2, partial metal {min(metals):g} to {max(metals):g} um2")
+        lines.append(f"signal pins without a gate inside: {sum(1 for gate in gates if gate == 0)}, without diffusion: "
+                     f"{sum(1 for diff in diffs if diff == 0)}")
+
+    # Hold the readback in OpenROAD to the abstract
+    progress(f"comparing the readback {readback} with the abstract")
+    log = open(readback_log).read()
+    complaints = [line for line in log.splitlines() if re.search(r"\[(WARNING|ERROR)\b|^Error", line)]
+    summary = re.search(r"^handoff_lef_read: 1 macro, (\d+) pins, (\d+) with an antenna model", log, re.M)
+    if complaints:
+        fail(f"OpenROAD logs {len(complaints)} warning or error lines as it reads the abstract, the first '{complaints[0]}'")
+    if not summary:
+        fail(f"the readback log {readback_log} holds no summary line")
+    elif (int(summary.group(1)), int(summary.group(2))) != (len(pins), len(signals)):
+        fail(f"the readback holds {summary.group(1)} pins, {summary.group(2)} with an antenna model, "
+             f"against {len(pins)} pins and {len(signals)} signal pins in the abstract")
+    read_back = read_antenna(readback)
+    differing = []
+    for name, pin in signals.items():
+        theirs = read_back.get(name, {})
+        for kind in ANTENNA_KINDS.values():
+            ours = pin["antenna"][kind]
+            if set(ours) != set(theirs.get(kind, {})) or any(
+                    abs(value - theirs[kind][layer]) > READBACK_TOLERANCE * max(1.0, value) for layer, value in ours.items()):
+                differing.append(f"{name} {kind}")
+    if differing:
+        fail(f"{len(differing)} antenna figures differ in the readback, such as {', '.join(differing[:5])}")
+    elif summary and not complaints:
+        lines.append(f"readback in OpenROAD after the technology LEF: no warning or error, {summary.group(2)} antenna "
+                     f"models, every antenna figure as written")
 
     # Check the layers
     layers_used = sorted({layer for pin in pins.values() for layer in pin["shapes"]} | set(obstructions),

@@ -1,16 +1,27 @@
-# Hold a level's hand-off abstract to its layout
+# Hand-off abstract against the layout
 
 import re
 import sys
 
 import pya
 
-# Metal layers of the kit (GDS layer numbers) and what each level gives the next one
+# Kit metals by GDS layer number
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+
+# Layers each level gives the next one
 SUPPLY_LAYER = {"bsc_tile": "Metal4", "bsc_top": "TopMetal1"}
 FREE_LAYERS = {"bsc_tile": ["Metal5", "TopMetal1", "TopMetal2"], "bsc_top": ["TopMetal2"]}
 SUPPLIES = ("POWER", "GROUND")
-# LEF and DEF numbers are in microns and database units; 1 nm here
+
+# Antenna statements of a signal pin, and the layers each may name
+ANTENNA_KINDS = {"ANTENNAGATEAREA": "gate", "ANTENNADIFFAREA": "diff", "ANTENNAPARTIALMETALAREA": "metal",
+                 "ANTENNAPARTIALCUTAREA": "cut"}
+CUTS = ("Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2")
+
+# The readback writes six significant digits
+READBACK_TOLERANCE = 1e-5
+
+# Microns per database unit
 DBU = 0.001
 
 failures = []
@@ -20,8 +31,11 @@ def fail(message):
     failures.append(message)
 
 
+def progress(message):
+    print(f"handoff_lef: {message}", flush=True)
+
+
 def read_lef(path):
-    """Size, pins and obstructions of the one macro of an abstract, rectangles in database units."""
     text = open(path).read()
     macros = re.findall(r"^MACRO\s+(\S+)", text, re.M)
     if len(macros) != 1:
@@ -30,24 +44,72 @@ def read_lef(path):
     if not size:
         raise RuntimeError(f"{path}: no SIZE")
     width, height = (round(float(value) / DBU) for value in size.groups())
+
+    if not re.search(r"^VERSION 5\.8 ;$", text, re.M):
+        raise RuntimeError(f"{path}: not LEF 5.8")
+
     pins = {}
-    obstructions = {}
     for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
         use = re.search(r"^\s*USE\s+(\w+)", body, re.M)
         direction = re.search(r"^\s*DIRECTION\s+(\w+)", body, re.M)
+        statements, body = antenna(body, path, name)
         pins[name] = {"use": use.group(1) if use else "SIGNAL",
                       "direction": direction.group(1) if direction else "",
+                      "antenna": statements,
                       "shapes": shapes(body, path, f"pin {name}")}
+    if not pins:
+        raise RuntimeError(f"{path}: no pins")
+
+    obstructions = {}
     for body in re.findall(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S):
         for layer, rects in shapes(body, path, "OBS").items():
             obstructions.setdefault(layer, []).extend(rects)
-    if not pins:
-        raise RuntimeError(f"{path}: no pins")
     return width, height, pins, obstructions
 
 
+# Antenna statements of a pin, and the body without them
+# OpenROAD writes a pin's default model without its ANTENNAMODEL line, so the readback goes without one. It
+# drops a layer that it does not know, which the readback records as layer "none".
+def antenna(body, path, pin, model_line=True):
+    found = {"model": None, "gate": {}, "diff": {}, "metal": {}, "cut": {}}
+    rest = []
+    for line in body.splitlines():
+        words = line.split()
+        if not words or not words[0].startswith("ANTENNA"):
+            rest.append(line)
+            continue
+        if words[0] == "ANTENNAMODEL" and words[1:] == ["OXIDE1", ";"] and found["model"] is None:
+            found["model"] = "OXIDE1"
+            continue
+        kind = ANTENNA_KINDS.get(words[0])
+        if not model_line and len(words) == 3 and words[2] == ";":
+            words[2:] = ["LAYER", "none", ";"]
+        if kind is None or len(words) != 5 or words[2] != "LAYER" or words[4] != ";":
+            raise RuntimeError(f"{path}: pin {pin}: cannot read '{line.strip()}'")
+        if kind == "gate" and found["model"] is None and model_line:
+            raise RuntimeError(f"{path}: pin {pin}: gate area ahead of ANTENNAMODEL OXIDE1")
+        try:
+            value = float(words[1])
+        except ValueError:
+            raise RuntimeError(f"{path}: pin {pin}: cannot read the number in '{line.strip()}'")
+        if not 0 <= value < 1e6 or words[3] in found[kind]:
+            raise RuntimeError(f"{path}: pin {pin}: '{line.strip()}' is out of range or repeated")
+        found[kind][words[3]] = value
+    return found, "\n".join(rest)
+
+
+def read_antenna(path):
+    text = open(path).read()
+    pins = {}
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        pins[name] = antenna(body, path, name, model_line=False)[0]
+    if not pins:
+        raise RuntimeError(f"{path}: no pins")
+    return pins
+
+
+# Rectangles by layer, and nothing else
 def shapes(body, path, where):
-    """Rectangles by layer in a LEF PORT or OBS body; a polygon or another statement fails."""
     found = {}
     layer = None
     for line in body.splitlines():
@@ -65,7 +127,6 @@ def shapes(body, path, where):
 
 
 def read_def_pins(path):
-    """Die size and the shapes of each pin of a DEF, in database units of 1 nm."""
     text = open(path).read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if not units or int(units.group(1)) != 1000:
@@ -74,6 +135,7 @@ def read_def_pins(path):
     section = re.search(r"^PINS \d+ ;$(.*?)^END PINS$", text, re.M | re.S)
     if not die or not section:
         raise RuntimeError(f"{path}: no die area or pins")
+
     pins = {}
     for statement in section.group(1).split(";"):
         statement = " ".join(statement.split())
@@ -96,7 +158,6 @@ def read_def_pins(path):
 
 
 def edges(rect, width, height):
-    """The die edges that a rectangle touches."""
     x1, y1, x2, y2 = rect
     return [edge for edge, touches in (("west", x1 <= 0), ("east", x2 >= width), ("south", y1 <= 0),
                                         ("north", y2 >= height)) if touches]
@@ -108,6 +169,9 @@ def bus(name):
 
 def main():
     lines = []
+
+    # Read the abstract and the DEF
+    progress(f"reading {lef} and {layout_def}")
     width, height, pins, obstructions = read_lef(lef)
     die_width, die_height, def_pins = read_def_pins(layout_def)
     lines.append(f"{level} abstract {lef}")
@@ -115,7 +179,8 @@ def main():
     if (width, height) != (die_width, die_height):
         fail(f"abstract size {width} x {height} differs from the DEF's die {die_width} x {die_height}")
 
-    # Pins against the layout's
+    # Compare the pins with the DEF's
+    progress(f"comparing {len(pins)} pins with the DEF")
     if set(pins) != set(def_pins):
         fail(f"pins only in the abstract: {sorted(set(pins) - set(def_pins))[:10]}, "
              f"only in the DEF: {sorted(set(def_pins) - set(pins))[:10]}")
@@ -143,7 +208,71 @@ def main():
         listed = ", ".join(f"{name} ({number})" if number > 1 else name for name, number in names.items())
         lines.append(f"signal pins, {edge} edge, {layer}: {count}: {listed}")
 
-    # Layers
+    # Check every signal pin's antenna areas
+    progress("checking the antenna areas")
+    signals = {name: pin for name, pin in pins.items() if pin["use"] not in SUPPLIES}
+    lacking = []
+    for name, pin in sorted(pins.items()):
+        areas = pin["antenna"]
+        if pin["use"] in SUPPLIES:
+            if any(areas[kind] for kind in ANTENNA_KINDS.values()) or areas["model"]:
+                fail(f"supply pin {name} carries antenna areas")
+            continue
+        layer = "/".join(sorted(pin["shapes"]))
+        if not (areas["model"] and areas["gate"] and areas["diff"] and areas["metal"]):
+            lacking.append(name)
+            continue
+        if list(areas["gate"]) != [layer] or list(areas["diff"]) != [layer]:
+            fail(f"pin {name}: gate area on {list(areas['gate'])} and diffusion on {list(areas['diff'])}, not on {layer}")
+        pin_area = sum((x2 - x1) * (y2 - y1) for rects in pin["shapes"].values() for x1, y1, x2, y2 in rects) * DBU * DBU
+        if areas["metal"].get(layer, 0) < pin_area - 1e-6:
+            fail(f"pin {name}: partial metal area {areas['metal'].get(layer, 0)} on {layer} is less than the pin's own {pin_area:.6f}")
+        for other in areas["metal"]:
+            if other not in METALS:
+                fail(f"pin {name}: partial metal area on {other}, which is no metal layer")
+        for other in areas["cut"]:
+            if other not in CUTS:
+                fail(f"pin {name}: partial cut area on {other}, which is no cut layer")
+    if lacking:
+        fail(f"{len(lacking)} of {len(signals)} signal pins lack ANTENNAMODEL OXIDE1, ANTENNAGATEAREA, ANTENNADIFFAREA "
+             f"or ANTENNAPARTIALMETALAREA, such as {', '.join(lacking[:5])}")
+    else:
+        gates = [pin["antenna"]["gate"][next(iter(pin["antenna"]["gate"]))] for pin in signals.values()]
+        diffs = [pin["antenna"]["diff"][next(iter(pin["antenna"]["diff"]))] for pin in signals.values()]
+        metals = [sum(pin["antenna"]["metal"].values()) for pin in signals.values()]
+        lines.append(f"antenna areas on all {len(signals)} signal pins: gate {min(gates):g} to {max(gates):g} um2, "
+                     f"diffusion {min(diffs):g} to {max(diffs):g} um2, partial metal {min(metals):g} to {max(metals):g} um2")
+        lines.append(f"signal pins without a gate inside: {sum(1 for gate in gates if gate == 0)}, without diffusion: "
+                     f"{sum(1 for diff in diffs if diff == 0)}")
+
+    # Hold the readback in OpenROAD to the abstract
+    progress(f"comparing the readback {readback} with the abstract")
+    log = open(readback_log).read()
+    complaints = [line for line in log.splitlines() if re.search(r"\[(WARNING|ERROR)\b|^Error", line)]
+    summary = re.search(r"^handoff_lef_read: 1 macro, (\d+) pins, (\d+) with an antenna model", log, re.M)
+    if complaints:
+        fail(f"OpenROAD logs {len(complaints)} warning or error lines as it reads the abstract, the first '{complaints[0]}'")
+    if not summary:
+        fail(f"the readback log {readback_log} holds no summary line")
+    elif (int(summary.group(1)), int(summary.group(2))) != (len(pins), len(signals)):
+        fail(f"the readback holds {summary.group(1)} pins, {summary.group(2)} with an antenna model, "
+             f"against {len(pins)} pins and {len(signals)} signal pins in the abstract")
+    read_back = read_antenna(readback)
+    differing = []
+    for name, pin in signals.items():
+        theirs = read_back.get(name, {})
+        for kind in ANTENNA_KINDS.values():
+            ours = pin["antenna"][kind]
+            if set(ours) != set(theirs.get(kind, {})) or any(
+                    abs(value - theirs[kind][layer]) > READBACK_TOLERANCE * max(1.0, value) for layer, value in ours.items()):
+                differing.append(f"{name} {kind}")
+    if differing:
+        fail(f"{len(differing)} antenna figures differ in the readback, such as {', '.join(differing[:5])}")
+    elif summary and not complaints:
+        lines.append(f"readback in OpenROAD after the technology LEF: no warning or error, {summary.group(2)} antenna "
+                     f"models, every antenna figure as written")
+
+    # Check the layers
     layers_used = sorted({layer for pin in pins.values() for layer in pin["shapes"]} | set(obstructions),
                          key=lambda layer: list(METALS).index(layer) if layer in METALS else 99)
     for layer in layers_used:
@@ -155,7 +284,8 @@ def main():
         if layer in layers_used:
             fail(f"the abstract holds shapes on {layer}, which the level leaves free")
 
-    # The layout's metal inside the abstract's shapes
+    # Read the layout
+    progress(f"reading {gds}")
     layout = pya.Layout()
     layout.read(gds)
     top = layout.top_cell()
@@ -163,9 +293,12 @@ def main():
         fail(f"the GDS's top cell {top.name} is not the abstract's macro")
     if abs(layout.dbu - DBU) > 1e-9:
         raise RuntimeError(f"{gds}: database unit {layout.dbu}, not {DBU}")
+
+    # Cover the layout's metal with the abstract's shapes, layer by layer
     store = pya.DeepShapeStore()
     empty = layout.layer()
     for layer, number in METALS.items():
+        progress(f"covering {layer}")
         metal = pya.Region(top.begin_shapes_rec(empty), store)
         for index in layout.layer_indexes():
             if layout.get_info(index).layer == number:
@@ -176,7 +309,8 @@ def main():
         if metal.is_empty():
             lines.append(f"layout {layer}: no metal")
             continue
-        # An obstruction over all of the layer's metal covers it without a boolean, which is slow at the top
+
+        # Skip the boolean where one obstruction spans all of the layer's metal, because it is slow at the top
         box = metal.bbox()
         if any(pya.Box(*rect).contains(box.p1) and pya.Box(*rect).contains(box.p2) for rect in obstructions.get(layer, [])):
             outside = pya.Region()
@@ -192,6 +326,7 @@ def main():
         if layer in FREE_LAYERS[level]:
             fail(f"the layout holds metal on {layer}, which the level leaves free")
 
+    # Write the report
     for message in failures:
         lines.append(f"FAIL: {message}")
     lines.append(f"result: {'FAIL' if failures else 'PASS'}")

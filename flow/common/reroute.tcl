@@ -90,10 +90,7 @@ proc route_changes {stage} {
   while {$round < 2} {
     set violations [check_antennas]
     if {$violations == 0 && $::antenna_margin == 0} break
-    remove_fillers
-    set diodes [repair_antennas_with_margin $violations]
-    filler_placement $::fill_cells
-    global_connect
+    set diodes [repair_antennas_keeping_fill $violations]
     if {$violations == 0 && $diodes == 0} break
     detailed_route {*}$route_args
     incr round
@@ -113,4 +110,43 @@ proc route_changes {stage} {
     write_db $::env(BUILD_DIR)/${stage}_unfinished.odb
     error "$stage: $markers DRC markers and $antennas antenna violations left, see $drc_report"
   }
+}
+
+# Hold the row fill while antennas are repaired after an ECO
+# After an ECO's detailed route, filler_placement places nothing once remove_fillers has run in the same session,
+# which left the top without fill. The fill is therefore put back cell by cell where no diode went in, and a
+# filler placement that places nothing stops the stage.
+proc repair_antennas_keeping_fill {violations} {
+  set block [ord::get_db_block]
+  set fill {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $::fill_cells} {
+      lappend fill [list [$inst getName] $master [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  remove_fillers
+  set diodes [repair_antennas_with_margin $violations]
+  if {$diodes == 0} {
+    foreach cell $fill {
+      lassign $cell name master location orient
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+    }
+  } else {
+    filler_placement $::fill_cells
+    set placed 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] in $::fill_cells} {
+        incr placed
+      }
+    }
+    if {[llength $fill] > 0 && $placed == 0} {
+      error "antennas: filler placement placed nothing after the repair"
+    }
+  }
+  global_connect
+  return $diodes
 }

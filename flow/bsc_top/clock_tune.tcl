@@ -43,6 +43,36 @@ proc launch_slack {insts} {
   return $worst
 }
 
+# Size up the gates on the paths that a set of registers launch with less slack than a leaf's delay needs
+# Returns the number of cells sized. The paths are timed in the user's time unit.
+proc size_launch_paths {insts need} {
+  set unit [sta::unit_scale time]
+  set limit [expr {($need + $::tune_launch_margin * 1e-9) / $unit}]
+  set cells {}
+  foreach name $insts {
+    lappend cells {*}[get_cells $name]
+  }
+  set paths [find_timing_paths -from $cells -path_delay max -group_path_count 20 \
+    -endpoint_path_count 1 -slack_max $limit]
+  set sized {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set name [$inst getName]
+      if {[dict exists $sized $name] || [[$inst getMaster] isBlock]} continue
+      set bigger [next_size $inst]
+      if {$bigger eq ""} continue
+      dict set sized $name $bigger
+    }
+  }
+  dict for {name bigger} $sized {
+    replace_cell $name $bigger
+  }
+  return [dict size $sized]
+}
+
 # Register arrivals at one corner: a dict of leaf driver to a list of {pin instance arrival}
 proc register_groups {corner} {
   set groups {}
@@ -135,6 +165,18 @@ proc tune_clock_tree {} {
       set first [tcl::mathfunc::min {*}[lmap member $early { lindex $member 2 }]]
       set need [expr {max($floor + 0.03e-9 - $first, $least)}]
       set room [expr {[launch_slack [lmap member $early { lindex $member 1 }]] - $::tune_launch_margin * 1e-9}]
+
+      # Speed up the paths that hold the leaf back, and time them again
+      if {$room < $need} {
+        set sized [size_launch_paths [lmap member $early { lindex $member 1 }] $need]
+        if {$sized > 0} {
+          sta::delays_invalid
+          set before $room
+          set room [expr {[launch_slack [lmap member $early { lindex $member 1 }]] - $::tune_launch_margin * 1e-9}]
+          puts [format "clock tuning: leaf %s, %d cells sized up on its launch paths, room from %.3f to %.3f ns" \
+            $leaf $sized [expr {$before * 1e9}] [expr {$room * 1e9}]]
+        }
+      }
       if {$room < $need} {
         puts [format "clock tuning: leaf %s, %d registers up to %.3f ns early, limited to %.3f ns by the paths they launch" \
           $leaf [llength $early] [expr {($floor - $first) * 1e9}] [expr {$room * 1e9}]]

@@ -45,11 +45,8 @@ HANDOFF_GUARD = 0.002
 HANDOFF_PESSIMISM = 0.10
 
 # Largest difference of a read-back slack from the sign-off run's, in ns
-# The top's sign-off run of release 1.0 read tile views taken on the typical extraction at every corner. On those
-# views the read-back agrees with it to 0.000001 ns, but on the views of each corner's own extraction it comes
-# out 0.0071 ns apart in shift mode at the slow corner. Lower the top's figure to 0.001 once the top has been
-# signed off on the current views.
-HANDOFF_TOLERANCE = $(if $(filter bsc_top,$(LEVEL)),0.010,0.001)
+# Both levels read back on the very files and views that their sign-off runs timed.
+HANDOFF_TOLERANCE = 0.001
 
 # Inputs of the views
 HANDOFF_INPUTS = $(foreach suffix,odb gds v def,build/$(LEVEL)/final.$(suffix)) \

@@ -299,6 +299,51 @@ the stage column says which parasitics.
      -
      -
      -
+   * - :doc:`bsc_top_corner_views` (tile views of each corner; first rebuild)
+     - ``bsc_top``
+     - routing, GDS, sign-off and the project's own checks
+     - +0.011 (sign-off, slow)
+     - 0
+     - +0.038 (sign-off, fast)
+     - 0 (global route; sessions -0.010, +0.005, +0.005 after repair)
+     - 0 (router, KLayout deck); LVS clean; register spread 0.613 ns fails the clock skew check
+     - 312,490 (cell area, sign-off, rounded)
+   * - :doc:`bsc_top_corner_views` (launch paths sized ahead of the clock tuning, commit ``ea6792b``)
+     - ``bsc_top``
+     - routing, GDS, sign-off and the project's own checks
+     - +0.212 (sign-off, slow)
+     - 0
+     - +0.090 (slow), +0.038 (fast)
+     - 0 (global route)
+     - 0 (router, KLayout deck); LVS clean; register spread 0.505 ns; sign-off fails only its record of excepted endpoints (2,462 against 2,454)
+     - 312,639 (cell area, sign-off)
+   * - :doc:`bsc_top_sram_antennas` (SRAM inputs' own metal in the antenna repair, 5% margin)
+     - ``bsc_top``
+     - routing and GDS
+     -
+     -
+     -
+     -
+     - stricter antenna deck: no marker at either level (top was 245.9 and 200.2)
+     -
+   * - :doc:`handoff_antenna` (antenna areas in the hand-off abstracts)
+     - both
+     - hand-off views of release 1.0
+     -
+     -
+     -
+     -
+     - every signal pin carries gate, diffusion and partial metal areas; the check fails on the 1.0 abstracts
+     -
+   * - :doc:`handoff_models` (timing models with on-chip variation)
+     - both
+     - hand-off views of release 1.0
+     -
+     -
+     -
+     -
+     - model less netlist slack -0.002 ns at every port; the check fails on the 1.0 models (up to +2.74 ns at ``rst_n``)
+     -
 
 RTL freeze
 ----------

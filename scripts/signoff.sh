@@ -7,10 +7,12 @@ mkdir -p "$out"
 threads=${THREADS:-8}
 source scripts/steps.sh
 
-# Build each level to GDS and run its sign-off
+# Build each level to GDS, fill it and run its sign-off
 step tile-build make bsc_tile-finish THREADS="$threads"
+step tile-fill make bsc_tile-fill
 step tile-signoff bash -c "signoff run signoff/bsc_tile.toml --out $out/bsc_tile | tee $out/bsc_tile.out; grep -q '^SIGNOFF PASS' $out/bsc_tile.out"
 step top-build make bsc_top-finish THREADS="$threads"
+step top-fill make bsc_top-fill
 step top-signoff bash -c "signoff run signoff/bsc_top.toml --out $out/bsc_top | tee $out/bsc_top.out; grep -q '^SIGNOFF PASS' $out/bsc_top.out"
 
 # The project's own checks on the final databases and netlists

@@ -45,7 +45,7 @@ HANDOFF_READBACK_LIBS = $(HANDOFF_CELL_LIB_$(1)) \
 HANDOFF_TOLERANCE = $(if $(filter bsc_top,$(LEVEL)),0.010,0.001)
 
 # Inputs that the views are taken from
-HANDOFF_INPUTS = $(foreach suffix,odb gds v def,build/$(LEVEL)/final.$(suffix)) \
+HANDOFF_INPUTS = $(foreach suffix,odb v def,build/$(LEVEL)/final.$(suffix)) build/$(LEVEL)/final_filled.gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_$(corner))) \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(LEVEL)/$(mode).sdc)
 
@@ -78,7 +78,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff-timing): %-handoff-timing:
 level-handoff:
 	@test -n "$(filter $(LEVEL),$(HANDOFF_LEVELS))" || { echo "handoff: unknown level $(LEVEL)"; exit 1; }
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
-	  test -f $$file || { echo "handoff: $$file is missing (make $(LEVEL)-finish builds it)"; missing=1; }; \
+	  test -f $$file || { echo "handoff: $$file is missing (make $(LEVEL)-finish and $(LEVEL)-fill build it)"; missing=1; }; \
 	done; test $$missing = 0
 ifeq ($(LEVEL),bsc_top)
 	@if ! grep -qx 'result: PASS' $(HANDOFF_TILE_SUMMARY) 2>/dev/null || [ $(TILE_DB) -nt $(HANDOFF_TILE_SUMMARY) ]; then \
@@ -89,7 +89,7 @@ endif
 	@start=$$SECONDS; \
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_SUMMARY) $(HANDOFF_LEF_REPORT) $(HANDOFF_PORTS_REPORT); \
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS); \
-	cp build/$(LEVEL)/final.gds $(HANDOFF_DIR)/$(TOP).gds; \
+	cp build/$(LEVEL)/final_filled.gds $(HANDOFF_DIR)/$(TOP).gds; \
 	cp build/$(LEVEL)/final.v $(HANDOFF_DIR)/$(TOP).v; \
 	cp build/$(LEVEL)/final.def $(HANDOFF_DIR)/$(TOP).def; \
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SPEF_$(corner)) $(HANDOFF_DIR)/$(TOP)_$(corner).spef;) \
@@ -143,7 +143,7 @@ level-handoff-timing:
 	$(PYTHON) scripts/handoff_summary.py --level $(LEVEL) --report $(HANDOFF_SIGNOFF)/report.json \
 	  --results $(HANDOFF_LOGS) --modes "$(HANDOFF_MODES)" \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_CORNER_$(corner))) \
-	  --layout build/$(LEVEL)/final.gds=$(HANDOFF_DIR)/$(TOP).gds \
+	  --layout build/$(LEVEL)/final_filled.gds=$(HANDOFF_DIR)/$(TOP).gds \
 	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(corner)).spef) \
 	  $(foreach mode,$(HANDOFF_MODES),--constraints constraints/$(LEVEL)/$(mode).sdc \
 	    $(foreach corner,$(HANDOFF_CORNERS),--effective $(HANDOFF_LOGS)/effective_$(mode)_$(corner).sdc=$(HANDOFF_SIGNOFF)/timing/$(mode)/$(HANDOFF_CORNER_$(corner))/effective.sdc)) \

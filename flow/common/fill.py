@@ -8,6 +8,7 @@ import pya
 # Kit layers (GDS numbers) and datatypes
 LAYERS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
           "TopMetal1": 126, "TopMetal2": 134}
+METAL_NUMBERS = [number for name, number in LAYERS.items() if "Metal" in name]
 DRAWING, PIN, FILLER, NOFILL, SLIT = 0, 2, 22, 23, 24
 EDGE_SEAL = (39, 0)
 TRANS = (26, 0)
@@ -20,7 +21,7 @@ FILL_MAX_WIDTH = 5.0       # AFil.a, MFil.a2
 FILL_SPACE = 0.42          # AFil.b, MFil.b
 METAL_SPACE = 0.42         # MFil.c
 METAL_TRANS_SPACE = 1.0    # MFil.d
-ACTIV_DEVICE_SPACE = 1.1   # AFil.c to Cont and GatPoly; AFil.d (1.0) to NWell
+ACTIV_DEVICE_SPACE = 1.1   # AFil.c to Cont and GatPoly, AFil.d (1.0) to NWell
 ACTIV_TRANS_SPACE = 1.0    # AFil.e
 ACTIV_PWELL_SPACE = 1.5    # AFil.i
 TOPMETAL_EDGE = 3.0        # TM1Fil.c
@@ -33,9 +34,12 @@ ACTIV_EDGE = 2.0
 ACTIV_MACRO_MARGIN = 2.0
 
 # Fill patterns: squares and pitch, in um
-# Where a 5 um square fits, metal is filled to about half; the narrow space between wires is filled as
-# densely as the rules allow, since that is where a routed block lacks metal.
+# Where a 5 um square fits, metal is filled to about half, or to three quarters on a layer that would
+# otherwise stay under the target. The narrow space between wires is filled as densely as the rules allow,
+# since that is where a routed block lacks metal.
 OPEN_SQUARE, OPEN_PITCH = 3.0, 4.2
+DENSE_OPEN_SQUARE, DENSE_OPEN_PITCH = 4.0, 4.62
+METAL_TARGET = 0.40
 NARROW_SQUARE, NARROW_PITCH = 4.8, 5.22
 ACTIV_SQUARE, ACTIV_PITCH = 4.8, 5.22
 
@@ -105,7 +109,7 @@ def clean(layout, fill):
     """Fill pieces of the rules' width, less any piece that is still too narrow or too close to another."""
     # Drop pieces, rather than mend them
     # Opening by a square leaves a staircase where two squares overlap, whose inner corners can lie
-    # closer than the width diagonally; and removing a narrow neck can leave two pieces closer than the space.
+    # closer than the width diagonally, and removing a narrow neck can leave two pieces closer than the space.
     fill = opened(layout, fill, FILL_MIN_WIDTH)
     faults = fill.width_check(to_dbu(layout, FILL_MIN_WIDTH)).polygons()
     faults += fill.space_check(to_dbu(layout, FILL_SPACE)).polygons()
@@ -131,7 +135,7 @@ def macros_of(layout, top, names):
     return found
 
 
-def metal_fill(layout, top, layer, outline, macros, sparse, dense):
+def metal_fill(layout, top, layer, outline, extent, macros, sparse, dense):
     number = LAYERS[layer]
     metal = flat(layout, top, [(number, DRAWING), (number, PIN), (number, FILLER)])
     keepout = metal.sized(to_dbu(layout, METAL_SPACE))
@@ -140,12 +144,16 @@ def metal_fill(layout, top, layer, outline, macros, sparse, dense):
     for entry in macros.values():
         if layer in entry["layers"]:
             keepout += entry["boxes"].sized(to_dbu(layout, METAL_EDGE))
-    free = outline.sized(-to_dbu(layout, METAL_EDGE)) - keepout
+    free = (outline.sized(-to_dbu(layout, METAL_EDGE)) & extent) - keepout
 
     # Split the free area into open and narrow parts, a fill space apart
     wide = opened(layout, free, FILL_MAX_WIDTH)
     narrow = free - wide.sized(to_dbu(layout, FILL_SPACE))
-    fill, dropped = clean(layout, (wide & sparse) + (narrow & dense))
+    fill, dropped = clean(layout, (wide & sparse[0]) + (narrow & dense))
+
+    # Fill the open parts more densely on a layer still under the target
+    if (metal.area() + fill.area()) / outline.area() < METAL_TARGET:
+        fill, dropped = clean(layout, (wide & sparse[1]) + (narrow & dense))
     return metal, fill, dropped
 
 
@@ -249,15 +257,24 @@ def merge(path, out):
     if setting("tile_gds", ""):
         tile_cell = add_tile(layout, top, setting("tile_gds"), setting("tile_cell"))
 
-    # Fill each metal layer
-    sparse = grid(layout, top.bbox(), OPEN_SQUARE, OPEN_PITCH)
+    # Fill each metal layer within the extent of the level's own metal
+    # The abstract obstructs that extent and no more, so fill beyond it would lie where the next level may
+    # route (the tile's metal starts 4.655 um from its west edge).
+    extent = pya.Box()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer in METAL_NUMBERS and info.datatype in (DRAWING, PIN):
+            extent += top.bbox_per_layer(index)
+    extent = pya.Region(extent)
+    sparse = [grid(layout, top.bbox(), OPEN_SQUARE, OPEN_PITCH),
+              grid(layout, top.bbox(), DENSE_OPEN_SQUARE, DENSE_OPEN_PITCH)]
     dense = grid(layout, top.bbox(), NARROW_SQUARE, NARROW_PITCH)
     report = []
     for layer in metals:
         if layer not in LAYERS or not layer.startswith("Metal"):
             raise RuntimeError(f"unknown metal layer {layer}")
         begin = time.time()
-        metal, fill, dropped = metal_fill(layout, top, layer, outline, macros, sparse, dense)
+        metal, fill, dropped = metal_fill(layout, top, layer, outline, extent, macros, sparse, dense)
         if fill.is_empty():
             raise RuntimeError(f"{layer}: no room for fill")
         top.shapes(layout.layer(LAYERS[layer], FILLER)).insert(fill)

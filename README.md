@@ -13,19 +13,14 @@ instances of the hardened tile `bsc_tile`, one per 256-element quadrant, and six
 ![Top level as signed off: beam SRAMs along the north edge, the pointing engine in the strip below them, element SRAMs above and below the 2 x 2 tile array with a 129 um channel between the north ones, control logic in the west strip](runs/bsc_top_release.png)
 
 Both levels are signed off (SIGNOFF PASS), and every check of the project's
-own passes: the scan flush, the four-state reset simulation, flat timing and
-clock skew across the hierarchy, the floorplan checks and the read-back of
-the hand-off views. The figures below come from the top built by the flow
-of commit `90d38ba` and its sign-off run (run record "Top global-route
-sessions and the north SRAM row", section "Blocks inside the core"), on the
-tile built at commit `d9adf6a`, unless a row names another run. Release 1.0
-is commit `09467cc`, tagged `v1.0`. Its flow, constraints and RTL are those
-of `90d38ba`, and its own `make signoff THREADS=8` from a fresh clone gave
-the same databases and figures (run record "Release 1.0 sign-off run":
-SIGNOFF PASS at both levels, 14 passed, 0 failed). The flow of the commit before
-(`8412107`, with the north rows 0.48 um further apart) gave its layout twice, once
-from a fresh clone (run record "Clean sign-off run of commit 8412107"),
-byte for byte.
+own passes: the scan flush, the four-state reset simulation, the stage and
+floorplan checks, flat timing and clock skew across the hierarchy, and the
+read-back of the hand-off views. The figures below come from the top built
+by the flow of commit `ea6792b` on the tile views of each corner, filled by
+the flow of commit `6c7d4d3`, and its sign-off run (run record "Tile views
+of each corner at the top"), on the tile built at commit `d9adf6a`, unless a
+row names another run. The releases, each named by its commit, are listed
+under "Releases".
 
 The RTL is frozen at commit `ed63f24`. A later RTL change needs a reason
 from a report, a review or a failing test.
@@ -40,75 +35,75 @@ they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 7.52 ns, met at the slow corner | tile: setup slack +0.750 ns; top: +0.071 ns | sign-off runs |
-| hold | met at every corner | tile: +0.067 ns; top: +0.033 ns (slow), +0.051 ns (fast) | sign-off runs |
+| core clock | 7.52 ns, met at the slow corner | tile: setup slack +0.750 ns; top: +0.212 ns | sign-off runs |
+| hold | met at every corner | tile: +0.067 ns; top: +0.090 ns (slow), +0.054 ns (typical), +0.038 ns (fast) | sign-off runs |
 | fabric clock | 20 ns | top: endpoints in the bus slave (`hclk`) setup +4.26 ns (slow), hold +0.094 ns (fast) | the top's sign-off timing reports |
-| flat timing across the hierarchy | met | setup +0.071 ns (slow), hold +0.033 ns (slow) and +0.051 ns (fast). Stall paths at the slow corner: +1.85 ns to the tiles' clock gates, +2.00 ns into the feeders, +2.03 ns to the element SRAM `A_MEN`, +0.56 ns to the top's own clock gates. Epoch broadcast +3.89 ns setup (slow), +0.33 ns hold (fast) | `make flat-timing`, run record "Flat timing across the hierarchy" |
+| flat timing across the hierarchy | met | setup +0.212 ns (slow), hold +0.090 ns (slow) and +0.038 ns (fast). Stall paths at the slow corner: +2.05 ns to the tiles' clock gates, +1.02 ns into the feeders, +2.16 ns to the element SRAM `A_MEN`, +0.32 ns to the top's own clock gates. Epoch broadcast +3.89 ns setup (slow), +0.23 ns hold (fast) | `make flat-timing`, run record "Tile views of each corner at the top" |
 | backpressure | no word lost, duplicated or mixed across a swap | passes: 12,288 words checked a lane, 966 to 1,593 cycles with ready low a lane, longest 200; 2 swaps, both with a stalled pass beside them; fails on a planted dropped, repeated or mixed word | bench run `backpressure`, run record "Backpressure run with lane and swap counts" |
-| core clock skew | 0.6 ns across both levels | 0.508 ns at the slow corner, 0.249 ns at the fast corner | `make clock-skew` |
-| SRAM clock offset | 1.0 ns ahead of the registers | 0.942 to 1.053 ns at the slow corner (window 0.85 to 1.15 ns) | `make clock-skew` |
+| core clock skew | 0.6 ns across both levels | 0.505 ns at the slow corner, 0.217 ns at the fast corner | `make clock-skew` |
+| SRAM clock offset | 1.0 ns ahead of the registers | 0.912 to 1.020 ns at the slow corner (window 0.85 to 1.15 ns) | `make clock-skew` |
 | strobe to first word | at most 16 cycles | 11 | bench run `workload` |
 | full regeneration | 256 cycles | 256 | bench run `workload` |
 | weight lanes a tile | 1 to 2, planned 2 | 2 | run record "Tile synthesis" |
-| cells | limits 17,000 a tile and 16,500 at the top, twice the trial synthesis; the requirements estimate 16,000 and 13,000 | synthesized 8,414 a tile and 8,050 at the top; placed without fill 9,323 a tile and 17,408 at the top, 54,700 on the die. The function is complete at about half the estimate, and the placed count adds the clock tree, buffers, tie cells and the top's antenna diodes (specification, section "Size") | sign-off runs (size) |
+| cells | limits 17,000 a tile and 16,500 at the top, twice the trial synthesis; the requirements estimate 16,000 and 13,000 | synthesized 8,414 a tile and 8,050 at the top; placed without fill 9,323 a tile and 17,452 at the top, 54,744 on the die. The function is complete at about half the estimate, and the placed count adds the clock tree, buffers, tie cells and the top's antenna diodes (specification, section "Size") | sign-off runs (size) |
 | tile outline | 1.5:1, 58% starting utilization | 499.20 x 332.64 um (166,054 um2, goal 166,100), 58.0% | floorplan check; sign-off run (goals) |
 | die | at most 2,704,000 um2 at RTL freeze | 1829.28 x 1477.98 um (2,703,639 um2) | sign-off run (goals) |
 | channels between tiles | at most 50 um | 50 um | floorplan check on the routed top |
 | routing layers | tile Metal1 to Metal4, top Metal1 to Metal5 | tile on Metal2 to Metal4, top on Metal2 to Metal5; the router reports no violation at either level | sign-off runs |
-| layout rules and LVS | clean | DRC and LVS clean at both levels (the top with the tiles and SRAMs as black boxes) | sign-off runs |
-| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.30% (3.62 mV, VSS), fed over its TopMetal1 pins (estimates) | sign-off runs |
-| power | | tile: 4.36 mW; top: 35.8 mW with the four tiles, in the workload run, without glitch power (estimates) | sign-off runs |
+| layout rules and LVS | clean | DRC and LVS clean at both levels with the fill in (the top with the tiles and SRAMs as black boxes) | sign-off runs |
+| antennas | the kit's rule | the kit's deck and the sign-off run pass at both levels; a stricter copy of the deck, which credits a diffusion only where it joins at the layer being checked, gives no marker at either level | sign-off runs; run record "Antenna repair at the SRAM inputs" |
+| density | the kit's rules | met on every layer that a level owns (tile Metal1 to Metal4 37 to 48%, top Metal1 to Metal5 41 to 50%, TopMetal1 32%, Activ 37 to 39%); TopMetal2 is left to the chip | `make NAME-density`, run record "Metal and Activ fill of both levels" |
+| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.28% (3.35 mV), fed over its TopMetal1 pins (estimates) | sign-off runs |
+| power | | tile: 4.36 mW; top: 35.2 mW with the four tiles, in the workload run, without glitch power (estimates) | sign-off runs |
 | scan | full scan, chains within one clock | top: 2 chains (91 `hclk`, 2,175 `clk` flip-flops), tiles 177 and 176; the flush passes through all chains of both levels | `make scan-flush` |
 | reset | no control output unknown after reset | passes on the RTL and on the routed top netlist | `make reset-x` |
 | coverage | 90% of lines and branches | 99.7% and 98.9% | sign-off run (coverage) |
 | port budgets | lanes 4.9 ns, modem 3.4 ns, AHB 8 ns | in the top's SDC, timed by its sign-off run; the tile's own budgets pass at its sign-off | sign-off runs |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make signoff`; the stand-alone SDC read back in OpenSTA on the hand-off files alone gives the sign-off slack to 0.001 ns (tile) and 0.010 ns (top) | `make handoff` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make signoff`; the stand-alone SDC read back in OpenSTA on the hand-off files alone gives the sign-off slack to 0.000001 ns at both levels; the abstracts carry antenna areas on every signal pin; each timing model is 0.002 ns pessimistic against the netlist at every port, in the functional mode at each corner | `make handoff`, run records "Antenna areas in the hand-off abstracts" and "Hand-off timing models with on-chip variation" |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | sign-off runs |
 
 The tile is the build of commit `d9adf6a`, rebuilt unchanged by every later
 flow. Its figures are those of runs/signoff.csv, which the sign-off runs
 record with `--record` and then compare every run against.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `09467cc`, tagged `v1.0`. It contains the RTL of both levels, the
+Each release is named by its commit. A release is the commit whose own
+`make signoff THREADS=8`, from a fresh clone and an empty build folder,
+passes at both levels with every check of the project's own and builds and
+checks the hand-off views. It contains the RTL of both levels, the
 testbench and its reference model, the constraints by mode, the flow from
-synthesis to GDS with its repair, clock tuning and hand-off stages, the
-sign-off configuration and locked limits, the documents (specification,
-interface, verification plan, design review, integration guide) and the run
-records. `make signoff THREADS=8` on a fresh clone rebuilds both levels
-from the sources, signs them off, runs every check of the project's own and
-writes the hand-off views to `build/handoff/`. No view, database or log is
-committed. The tag's own `make signoff THREADS=8`, from a fresh clone and an
-empty build folder, passed in 48 minutes (run record "Release 1.0 sign-off
-run").
+synthesis to GDS with its repair, clock tuning, fill and hand-off stages,
+the sign-off configuration and locked limits, the documents and the run
+records. No view, database or log is committed. An older release is rebuilt
+by checking out its commit.
+
+| release | commit | sign-off run | what changed | open |
+|---|---|---|---|---|
+| 1.0 | `09467cc` | run record "Release 1.0 sign-off run": SIGNOFF PASS at both levels, 14 passed, 0 failed, 48 minutes | first release | as listed in that commit's README |
+| 1.1 | the commit that first lists it here | run record "Release 1.1 sign-off run" (not yet run at that commit) | the top signed off on the tile views of each corner; the top's antenna repair counts the SRAM inputs' own metal; antenna areas in both abstracts; timing models with on-chip variation margins, checked port by port; metal and Activ fill of both levels with a density table; the clock tuning sizes launch paths; `make signoff` runs the stage check on the final databases | below |
 
 These stay open:
 
-- The top's setup slack is +0.071 ns (`u_pointing_engine.running_reg` to
-  `beam_b_addr[0]_reg`), and its hold +0.033 ns at the slow corner, at an
-  input of `u_beam_a`. The register spread at the slow corner is 0.508 ns
-  against 0.6.
-- The top's global-route sessions end within 0.014 ns of zero after their
-  repair, the first at -0.014 ns. The flow still takes the best of three.
-- The Liberty models of both levels leave the 5% OCV out of their setup
-  and hold check arcs (OpenROAD's `write_timing_model` drops derates), so
-  input budgets timed on a model are optimistic by up to about 0.17 ns
-  setup and 0.22 ns hold at the slow corner. The integration guide says
-  how to time the block without that error.
-- The top's own flow and sign-off run read tile timing views written on the
-  tile's nominal extraction at every corner. Flat timing, with both levels'
-  corner parasitics, covers the paths into the tiles at the slow and fast
-  corners.
-- A stricter copy of the kit's antenna deck, which credits a net's driver
-  only where it joins at the layer being checked, flags the gate behind
-  `u_elem2`'s `A_ADDR[6]` at 245.9 against 200 after Metal3, and one gate
-  of the host read path at 200.2 (run record "Stricter antenna deck on the
-  top's GDS"). The kit's own deck and the sign-off run pass. OpenROAD's
-  checker leaves out the SRAM pins' internal metal, so the flow's repair
-  does not see such nets, and no repair for them was built.
-- No metal fill is inserted at either level, and density was not checked.
-  The top's DRC and LVS treat the tiles and SRAMs as black boxes. No ATPG
+- Neither extraction sees the fill, which lies in the GDS alone. On the
+  tile, fill taken as grounded metal lowered the setup slack at the slow
+  corner from +0.750 to +0.501 ns and the hold slack at the fast corner from
+  +0.072 to +0.059 ns (run record "Metal and Activ fill of both levels").
+  The top was not measured, and its setup slack is +0.212 ns.
+- `decks.density` is left out of both sign-off configurations, because the
+  kit's density rules fail on the layers left to the level above (the
+  tile's Metal5 to TopMetal2, the top's TopMetal2). The project's density
+  report covers every layer, but it does not gate.
+- The tile views that the top's flow and sign-off run read carry no
+  on-chip variation in their check arcs, as the raw timing models do. Flat
+  timing, which times the tiles' netlists, covers the paths into the tiles
+  at the slow and fast corners. The hand-off models carry margins, in the
+  functional mode only.
+- The top's global-route sessions end within 0.010 ns of zero after their
+  repair, the first at -0.010 ns. The flow still takes the best of three.
+- The antenna margin of 5% was chosen from one measured difference between
+  the kit's deck and OpenROAD's checker (0.25%), not from a survey of nets.
+- The top's DRC and LVS treat the tiles and SRAMs as black boxes. No ATPG
   was run, and the SRAM arrays have no test.
 
 ## Layout of the repository
@@ -209,7 +204,9 @@ each sign-off corner and a stand-alone SDC for each mode at each corner,
 with the port reference resolved to numbers. The tile's abstract covers all
 of its metal, Metal1 to Metal4. The top's abstract has its signal pins on
 their edges and layers, its supply pins on TopMetal1 and nothing on
-TopMetal2. The views are built from the finished databases and are not
+TopMetal2. Both abstracts carry the antenna areas of every signal pin,
+each timing model carries margins for on-chip variation, and the GDS is
+the filled one. The views are built from the finished databases and are not
 committed. The integration guide (doc/integration.rst) describes them, the
 pins, supplies, clocks, port budgets, resets, scan and SRAMs, and what was
 and was not checked.

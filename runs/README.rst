@@ -344,6 +344,24 @@ the stage column says which parasitics.
      -
      - model less netlist slack -0.002 ns at every port; the check fails on the 1.0 models (up to +2.74 ns at ``rst_n``)
      -
+   * - :doc:`metal_fill` (fill of both levels on the release 1.0 layout, density with the kit's rules)
+     - both
+     - filled GDS, DRC, LVS and density
+     -
+     -
+     -
+     -
+     - DRC and LVS clean with fill; density fails only on layers left to the level above (tile Metal5 and up, top TopMetal2)
+     -
+   * - :doc:`bsc_top_corner_views` (both levels filled, sign-off with ``--record``, commit ``8b04811``)
+     - both
+     - fill, sign-off, the project's own checks and the hand-off views
+     - +0.212 (top, sign-off, slow)
+     - 0
+     - +0.090 (top, slow), +0.038 (top, fast)
+     - 0 (global route)
+     - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels; hand-off read-back within 0.000001 ns
+     - 312,639 (top cell area, sign-off)
 
 RTL freeze
 ----------

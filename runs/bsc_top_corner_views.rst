@@ -129,3 +129,14 @@ Not checked: the tile views carry no on-chip variation in their check arcs
 (run record "Hand-off timing models with on-chip variation"). The top's
 sign-off times the paths into the tiles on them, and flat timing, which
 times the tiles' netlists, covers those paths at the slow and fast corners.
+
+Filled and signed off
+---------------------
+
+With both levels filled (run record "Metal and Activ fill of both
+levels"), the sign-off runs of this layout gave SIGNOFF PASS at both
+levels and were recorded in ``runs/signoff.csv`` (commit ``8b04811``). The
+top's DRC took 640 s and its LVS 230 s with the fill in. ``make handoff``
+then passed at both levels: every read-back within 0.000001 ns of its
+sign-off run, every model within the bound at every port, and both
+abstracts with their antenna areas.

@@ -13,22 +13,24 @@ stop at the tile boundary. You need the tile's netlist and parasitics to time
 the block flat and for any check that looks inside a tile. Its pins are all
 connected inside the top.
 
-Both levels are signed off (SIGNOFF PASS). Every figure below names its
-source. Most come from the top built by the flow of commit ``90d38ba``, its
-sign-off run and the project's own checks on that build (run record "Top
-global-route sessions and the north SRAM row", section "Blocks inside the
-core"). That build uses the tile built at commit ``d9adf6a`` unchanged (its
-database is byte for byte the same file), so the tile's figures come from
-that tile and its sign-off run. Figures that rest on an abstract view or on
-a typical-only model are marked as estimates.
+Both levels are signed off (SIGNOFF PASS) on their filled GDS. Every figure
+below names its source. Most come from the top built by the flow of commit
+``COMMIT_FLOW``, its sign-off run and the project's own checks on that build
+(run records "Tile views of each corner at the top" and "Antenna repair at
+the SRAM inputs"). That build uses the tile built at commit ``d9adf6a``
+unchanged (its database is byte for byte the same file), so the tile's
+figures come from that tile and from its sign-off run on its filled GDS.
+Figures that rest on an abstract view or on a timing model of the tile are
+marked as estimates.
 
 Views
 -----
 
-``make signoff`` builds the tile from its sources to GDS, then the top on the
-tile's views, runs ``signoff run`` on each level in both modes at every
-corner, then the project's own checks, and last writes and checks the
-hand-off views of both levels under ``build/handoff/LEVEL/``. ``make
+``make signoff`` builds the tile from its sources to GDS and fills it, then
+builds and fills the top on the tile's views. It runs ``signoff run`` on each
+level's filled GDS in both modes at every corner, then the project's own
+checks, and last writes and checks the hand-off views of both levels under
+``build/handoff/LEVEL/``. ``make
 handoff`` repeats that last step alone, and ``make bsc_tile-handoff`` or
 ``make bsc_top-handoff`` does it for one level. The file names are those
 that ``flow/handoff.mk`` gives them. Each timing model is written in a
@@ -41,17 +43,18 @@ session of its own, with one corner loaded.
      - contents
      - corners and modes
    * - layout (GDS)
-     - The whole layout. The top's GDS contains the tile's and the SRAMs'
+     - The whole layout with its metal and Activ fill (section "Fill and
+       density"). The top's GDS contains the filled tile's and the SRAMs'
        layouts.
      - 
    * - abstract (LEF)
-     - Outline, pins and obstructions (below)
+     - Outline, pins with their antenna data, and obstructions (below)
      - 
    * - timing model (Liberty)
      - Extracted timing model of the level against its built clock tree,
        from the functional constraints and that corner's SPEF, without port
-       drivers. The top's model is built on the tile's timing models
-       (estimate, see "Timing model margins" below).
+       drivers, with margins for on-chip variation (see "Timing model
+       margins" below). The top's model is built on the flow's tile views.
      - slow, typ, fast
    * - netlist (Verilog)
      - Final gate-level netlist. The top instantiates ``bsc_tile`` as a
@@ -92,7 +95,10 @@ Setup is signed off at the slow corner and hold at every corner, with
 propagated clocks and 5% derates on cells and nets, early and late. The
 kit's extraction rules are nominal only, so the slow and fast parasitics are
 the nominal capacitance scaled as shown. Every slow and fast timing figure in
-this guide rests on that scaling.
+this guide rests on that scaling. The top's flow and its sign-off run time
+each tile on a timing view written on the tile's SPEF of the same corner
+(``build/bsc_top/tile/bsc_tile_CORNER.lib``). These views equal the tile's
+hand-off models before margins.
 
 To time the block flat, read the tile's netlist and the top's, link
 ``bsc_top``, read the top's SPEF and then the tile's SPEF into each
@@ -105,30 +111,37 @@ Hand-off checks
 ``make handoff`` passes only if every view agrees with the level's sign-off
 run:
 
-* The GDS is the file that the sign-off run judged (the same SHA-256), and
-  each SPEF matches the sign-off run's own extraction of its corner in every
-  line but the date.
+* The GDS is the filled GDS that the sign-off run judged (the same
+  SHA-256), and each SPEF matches the sign-off run's own extraction of its
+  corner in every line but the date.
 * Each SDC is written from the committed constraints on the final layout,
   with that corner's libraries and SPEF. Before the port reference is
   resolved to numbers, the constraints as the timer holds them must equal
   the sign-off run's ``effective.sdc`` of that mode and corner.
 * Each mode and corner is read back in a clean OpenSTA session on the
   hand-off netlist, SPEF and SDC alone. Its worst setup and hold slack must
-  lie within 0.001 ns of the sign-off run's for the tile and within
-  0.010 ns for the top. The top's session times each tile on the tile's
-  hand-off models.
+  lie within 0.001 ns of the sign-off run's at both levels. The top's
+  session times each tile on the flow's tile views, which must equal the
+  tile's timing models before margins.
 * The abstract must carry every pin of the DEF, each signal pin with the
   DEF's shapes on one layer at one edge and each supply pin on the level's
   supply layer alone. Its pins and obstructions must cover all of the
-  layout's metal, and the layers left to the level above must hold nothing.
-* Each timing model is timed at the ports under its corner's functional SDC,
-  and every port's slack must lie within 0.3 ns of the netlist's (section
-  "Timing model margins").
+  filled layout's metal, and the layers left to the level above must hold
+  nothing.
+* Every signal pin of the abstract must carry ``ANTENNAMODEL OXIDE1``,
+  ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on its own layer and partial
+  metal at least as large as its pin shape. OpenROAD must read the abstract
+  after the technology LEF with no warning or error and keep every antenna
+  figure as written.
+* Each timing model is timed at the ports under its corner's functional SDC.
+  At every timed port, the model's setup and hold slack must lie between
+  0.10 ns below the netlist's and the netlist's own.
 
-Source: the hand-off checks of ``flow/handoff.mk`` on the tile built at
-``d9adf6a``, and the same steps on the top built by the flow of commit
-``90d38ba``, run for this guide on that build's files. Every check passed at
-both levels.
+Source: ``make handoff`` on the tile built at ``d9adf6a`` and on the top
+built by the flow of commit ``COMMIT_FLOW``, after the sign-off runs of
+both filled layouts (``build/handoff/LEVEL_timing.txt``,
+``LEVEL_lef.txt`` and ``LEVEL_ports.txt``). Every check passed at both
+levels.
 
 .. list-table:: Readback against the sign-off runs, largest slack difference over the three corners (ns)
    :header-rows: 1
@@ -143,72 +156,61 @@ both levels.
      - 0.000001
      - 0.000001
    * - top, ``func``
-     - 0.000000
+     - 0.000001
      - 0.000000
    * - top, ``shift``
-     - 0.007132 (slow), 0.003571 (fast)
+     - 0.000001
      - 0.000000
 
-Only the top's shift mode differs by more than rounding, by 7.1 ps at the
-slow corner and 3.6 ps at the fast one. The tile's hand-off models are
-written on each corner's own SPEF, whereas the top's own flow and its
-sign-off run read tile views written on the nominal SPEF at every corner. At
-the typical corner the two are the same file, and the readback matches.
+Source: ``build/handoff/bsc_tile_timing.txt`` and ``bsc_top_timing.txt``.
+Every difference is rounding. The top's sign-off run and its read-back time
+the tiles on the same views, written on each corner's own SPEF.
 
 Timing model margins
 ~~~~~~~~~~~~~~~~~~~~
 
-The timing models leave the 5% on-chip variation out of their setup and
-hold check arcs. ``write_timing_model`` drops the derates, and a cell delay
-derate, such as the one in the hand-off SDC, scales the model's delay arcs
-but not its check arcs. Timed on the model, the top's inputs therefore come
-out optimistic, by up to 0.17 ns for setup and 0.22 ns for hold at the slow
-corner (``lane0_ready`` +0.171 ns, ``modem_qual_valid`` +0.220 ns).
-Clock-to-output arcs come out 0.03 to 0.06 ns pessimistic for setup over
-the three corners, and 0.02 to 0.04 ns optimistic for hold. Time the top's
-netlist with the hand-off SPEF and SDC of each corner wherever these
-margins matter, or take them off the model's slack.
+``write_timing_model`` leaves the 5% on-chip variation out of the tables it
+writes. The hand-off flow therefore times each model and the netlist at
+every port under the hand-off SDC of each corner, and moves the model's
+tables until every port's worst setup and hold slack on the model is
+0.002 ns below the netlist's. Inputs take the margin on their setup and hold
+constraints. Outputs take it on their clock-to-output delays. The edge that
+sets an output's setup slack is moved for setup, and the other edge for
+hold. The comment at the head of each model lists what was added to every
+port.
 
-Source: the model check of the hand-off steps on the top built by the flow
-of commit ``90d38ba`` and on the tile built at ``d9adf6a`` (section
-"Hand-off checks"). A positive figure means that the model shows more slack
-than the netlist.
-
-.. list-table:: Model slack less netlist slack, slow corner (ns)
+.. list-table:: Margins added at the slow corner (ns)
    :header-rows: 1
 
-   * - ports
-     - setup
-     - hold
-   * - ``modem_*`` (in)
-     - +0.161 to +0.164
-     - +0.217 to +0.220
-   * - ``lane*_ready`` (in)
-     - +0.149 to +0.171
-     - +0.200 to +0.212
-   * - ``scan_in`` (in)
-     - +0.067 to +0.151
-     - +0.093 to +0.201
-   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
-       ``hwdata``, ``hready`` (in)
-     - +0.011 to +0.060
-     - +0.070 to +0.101
-   * - ``lane*_data``, ``lane*_valid`` (out)
-     - -0.060 to -0.035
-     - +0.032 to +0.043
-   * - ``hreadyout``, ``hresp``, ``hrdata`` (out)
-     - -0.058 to -0.052
-     - +0.038 to +0.042
-   * - ``scan_out`` (out)
-     - -0.067 to -0.005
-     - -0.003 to +0.047
+   * - tables
+     - tile
+     - top
+   * - input setup constraints
+     - +0.013 to +1.647
+     - +0.005 to +2.737
+   * - input hold constraints
+     - +0.088 to +0.160
+     - +0.064 to +0.213
+   * - clock-to-output rise and fall delays
+     - -0.043 to -0.027
+     - -0.077 to -0.027
 
-At the typical and fast corners every input margin is smaller, at most
-+0.107 and +0.075 ns for setup and +0.133 and +0.086 ns for hold. The
-tile's models show the same pattern at the tile's inputs, by up to 0.093 ns
-for setup and 0.158 ns for hold at the slow corner. Flat timing, which
-times the tile's netlist, covers the paths into the tiles at the slow and
-fast corners (section "What was checked").
+Source: the heads of ``build/handoff/LEVEL/LEVEL_slow.lib`` and
+``build/handoff/LEVEL_ports.txt``, written by ``make handoff`` on the tile
+built at ``d9adf6a`` and the top built by the flow of commit
+``COMMIT_FLOW`` (method in run record "Hand-off timing models with on-chip
+variation"). At every port of both levels and every corner, the model's
+setup and hold slack lies 0.001994 to 0.002006 ns below the netlist's. At the
+typical and fast corners the margins are smaller, for example +0.025 to
++0.082 ns on the top's input hold constraints at the fast corner.
+
+The largest input margins are on the reset inputs (``rst_n``,
+``hresetn``), which are budgeted with ``set_max_delay
+-ignore_clock_latency``. If you budget them against the clock instead, the
+model is pessimistic there by about the clock insertion delay. The margins
+hold for the hand-off SDC's loads, transitions and budgets, and in the
+functional mode only. Time the netlist with the hand-off SPEF and SDC if you
+use others.
 
 Abstracts
 ~~~~~~~~~
@@ -224,7 +226,7 @@ Three abstracts exist, and only two are handed off.
    * - tile, hand-off
      - Metal1 to Metal4, from x = 4.655 to 491.185 um over the full height
      - Any tool of yours that needs the tile as a block. It covers all the
-       tile's metal.
+       tile's metal, its fill included.
    * - tile, the top's own variant (``build/bsc_top/tile/bsc_tile.lef``,
        written by ``flow/bsc_top/tile_views.tcl``)
      - Metal1 to Metal3 only
@@ -237,15 +239,53 @@ Three abstracts exist, and only two are handed off.
      - Metal1 to TopMetal1 over the whole outline
      - Your die. Only TopMetal2 is free over the block.
 
-Neither hand-off abstract carries antenna areas (``ANTENNAGATEAREA``,
-``ANTENNADIFFAREA``), so your router cannot check antennas at the block's
-pins. Run the kit's antenna deck on the die's GDS.
+Antenna data
+~~~~~~~~~~~~
+
+Every signal pin of both hand-off abstracts carries its antenna areas in
+LEF 5.8, with ``ANTENNAMODEL OXIDE1`` as in the kit's own abstracts, so your
+router can check antennas at the block's pins. ``VDD`` and ``VSS`` carry
+none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - value
+   * - ``ANTENNAGATEAREA`` (pin layer)
+     - Gate area of every input on the pin's net inside the block, summed
+   * - ``ANTENNADIFFAREA`` (pin layer)
+     - Diffusion on the net, that is antenna diodes and, for an output, its
+       driver
+   * - ``ANTENNAPARTIALMETALAREA`` (each metal layer)
+     - The net's own metal on that layer inside the block, pin shape
+       included, plus the internal metal of SRAM and tile pins on the net
+   * - ``ANTENNAPARTIALCUTAREA`` (each via layer)
+     - The net's via cuts on that layer
+
+The cell figures are the kit's own. At the top, a net that enters a tile
+includes the tile's hand-off figures. A pin with no gate or no diffusion
+behind it carries an area of 0. This includes the unused tile inputs
+``rec_data[63:58]`` and the top's ``htrans[0]``. Scan pins carry the same
+data as every other pin. Every connected input meets one cell at the
+block's edge, a buffer or a hold delay cell, so its gate area is 0.1092 to
+0.3146 um2, except the clock pins ``clk`` and ``hclk`` at 1.4508 um2. Every
+output shows the diffusion of its driver, 0.7086 um2, and no pin of either
+level reaches an antenna diode. Partial metal ranges from 0.144 um2 (the pin
+shape alone) to 60.3279 um2 on the tile and 33.8477 um2 on the top. The gate area is one total for the whole
+net, and no ``ANTENNAMAXAREACAR`` is given, so your router cannot add the
+ratios already built up inside the block.
+
+Source: ``build/handoff/LEVEL_antenna.txt`` and ``LEVEL_lef.txt``, written
+by ``make handoff`` on the tile built at ``d9adf6a`` and the top built by
+the flow of commit ``COMMIT_FLOW`` (method in run record "Antenna areas in
+the hand-off abstracts").
 
 Outline and pins
 ----------------
 
 The tables of this section were read from the final databases (the tile
-built at ``d9adf6a``, the top built by the flow of commit ``90d38ba``). They
+built at ``d9adf6a``, the top built by the flow of commit ``COMMIT_FLOW``). They
 give pin centres in um from the level's lower-left corner. Every signal pin
 is 0.20 um wide along the edge and 0.72 um deep, at the edge.
 
@@ -410,7 +450,7 @@ Routing layers
        global-routing rows (14.4 um) of the tile's north and south edges.
    * - wire length by layer (um)
      - Metal2 76,886, Metal3 126,137, Metal4 31,789
-     - Metal2 407,894, Metal3 689,279, Metal4 220,705, Metal5 458,962
+     - Metal2 411,016, Metal3 691,472, Metal4 224,927, Metal5 462,978
    * - supply layers
      - Metal1, Metal4
      - Metal1, Metal5, TopMetal1
@@ -418,8 +458,126 @@ Routing layers
      - Metal5 and up
      - TopMetal2
 
-Wire lengths come from the sign-off runs. Metal1 carries no signal wire at
-either level.
+Wire lengths come from the sign-off runs of the filled layouts. Metal1
+carries no signal wire at either level. The fill on these layers is
+described in section "Fill and density".
+
+Fill and density
+----------------
+
+Both levels carry their own fill. ``make bsc_tile-fill`` and ``make
+bsc_top-fill`` write ``build/LEVEL/final_filled.gds``, and ``make signoff``
+runs each between the level's build and its sign-off run. The filled GDS is
+the one that the sign-off runs judge and that ``make handoff`` hands off, and
+the top's GDS contains the filled tiles. Fill shapes lie on the kit's filler
+datatype (22) in each level's top cell. No cell is added for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers filled
+   * - ``bsc_tile``
+     - Activ, Metal1 to Metal4
+   * - ``bsc_top``
+     - Activ, Metal1 to Metal5, TopMetal1
+
+``make NAME-density`` writes ``build/NAME/density.txt``, with each layer's
+density over the block and in the kit's 800 um windows at a 400 um step. The
+tile is smaller than one window, so its window figure is its block figure.
+GatPoly is not filled and has no window rule.
+
+.. list-table:: Density of the filled layouts (%)
+   :header-rows: 1
+
+   * - layer
+     - ``bsc_tile``, block
+     - ``bsc_top``, block
+     - ``bsc_top``, windows
+     - kit limits, block
+     - kit limits, window
+   * - Activ
+     - 38.9
+     - 37.2
+     - 36.0 to 40.4
+     - 35 to 55
+     - 25 to 65
+   * - GatPoly
+     - 18.5
+     - 22.8
+     - 
+     - 15 or more
+     - 
+   * - Metal1
+     - 43.2
+     - 48.5
+     - 43.9 to 51.0
+     - 35 to 60
+     - 25 to 75
+   * - Metal2
+     - 36.7
+     - 40.5
+     - 36.1 to 42.3
+     - 35 to 60
+     - 25 to 75
+   * - Metal3
+     - 39.4
+     - 42.1
+     - 38.1 to 43.8
+     - 35 to 60
+     - 25 to 75
+   * - Metal4
+     - 48.4
+     - 47.5
+     - 45.3 to 48.5
+     - 35 to 60
+     - 25 to 75
+   * - Metal5
+     - 0
+     - 50.2
+     - 48.5 to 51.0
+     - 35 to 60
+     - 25 to 75
+   * - TopMetal1
+     - 0
+     - 32.0
+     - 
+     - 25 to 70
+     - 
+   * - TopMetal2
+     - 0
+     - 0
+     - 
+     - 25 to 70
+     - 
+
+Source: ``build/bsc_tile/density.txt`` and ``build/bsc_top/density.txt``,
+from ``make NAME-density`` on the filled GDS of the tile built at
+``d9adf6a`` and of the top built by the flow of commit ``COMMIT_FLOW``. The
+method and the first attempts are in run record "Metal and Activ fill of
+both levels".
+
+The top's abstract obstructs Metal1 to TopMetal1 over its outline, and
+these layers already meet the kit's limits there, so you add no fill on
+them inside the outline. You must fill TopMetal2 over the top yourself, to
+at least 25%. The tightest layers of the top are Metal2 (36.1% in its
+worst window) and TopMetal1 (32.0%).
+
+The sign-off runs leave the kit's density rules out at both levels
+(``decks.density`` is not set). With them, the DRC of the tile fails only on
+M5.j, TM1.c and TM2.c, on layers left to the top, and that of the top only
+on TM2.c, on the layer left to the chip (run record "Metal and Activ fill of
+both levels", section "Sign-off runs", on the release 1.0 layouts with the
+same fill stage).
+
+None of the timing figures, SPEF files or timing models include fill,
+because both extractions read the database and the fill exists only in the
+GDS. On the tile, fill taken as grounded metal lowered setup slack at the
+slow corner from +0.750 to +0.501 ns and hold slack at the fast corner from
++0.072 to +0.059 ns (same run record, section "Extraction and timing"). The
+top was not measured. Metal5 fill over the tiles and SRAMs also couples to
+their Metal4, which neither the tile's timing model nor the SRAM's Liberty
+includes.
 
 Supplies and power grid
 -----------------------
@@ -505,7 +663,7 @@ two worst drops is conservative, because the top's worst points lie south of
 the tiles.
 
 Source: the sign-off runs of the tile built at ``d9adf6a`` and of the top
-built by the flow of commit ``90d38ba``.
+built by the flow of commit ``COMMIT_FLOW``.
 
 .. list-table::
    :header-rows: 1
@@ -521,28 +679,28 @@ built by the flow of commit ``90d38ba``.
      - 0.781
      - 0.065
    * - ``bsc_top``, to the tile pins
-     - 2.39
-     - 0.199
-     - 3.62
-     - 0.302
+     - 2.32
+     - 0.194
+     - 3.35
+     - 0.279
    * - both levels, added
-     - 3.29
-     - 0.274
-     - 4.40
-     - 0.367
+     - 3.22
+     - 0.269
+     - 4.13
+     - 0.344
    * - left for the die
-     - 32.71
+     - 32.78
      - 2.73
-     - 31.60
-     - 2.63
+     - 31.87
+     - 2.66
 
 The top's worst points are ``u_clk_srams`` (``VSS``, at 971.00, 162.84 um)
 and ``u_clk_strip_west`` (``VDD``, at 964.76, 165.87 um), both buffers of
 the clock tree just north of the south pins.
 
-The power that this drop comes from is 35.8 mW for the top with its four
+The power that this drop comes from is 35.2 mW for the top with its four
 tiles (4.36 mW each), in the workload bench run at the typical corner,
-without glitch power (estimate). Of this, 11.6 mW is in the clock network.
+without glitch power (estimate). Of this, 10.9 mW is in the clock network.
 
 Clocks
 ------
@@ -587,12 +745,13 @@ the level's clock pin with the pin driven by ``sg13g2_buf_4`` as the
 constraints drive it, and midway between the early and the late arrival.
 
 Sources: the slow and fast figures of the registers of both levels, the
-tiles and the SRAMs come from the clock skew check (``make clock-skew``) on
-the top built by the flow of commit ``90d38ba``. The typical figures and the
-tile clock roots were measured for this guide with the same script
-(``scripts/clock_skew.tcl``) on the same netlists and the typical parasitics
-of the two sign-off runs. The top's own registers and the tile alone come
-from the sign-off runs.
+tiles and the SRAMs come from the clock skew check (``make clock-skew``,
+``build/flat/skew.summary``) on the top built by the flow of commit
+``COMMIT_FLOW``. The top's own registers and the tile alone come from the
+sign-off runs at every corner. The other typical figures and the tile clock
+roots were measured with the same script (``scripts/clock_skew.tcl``) on
+the top built by the flow of commit ``90d38ba`` and have not been measured
+again on this build.
 
 .. list-table:: ``clk``
    :header-rows: 1
@@ -602,30 +761,31 @@ from the sign-off runs.
      - typ
      - fast
    * - top's own registers (2,175), mean
-     - 2.849
-     - 1.804
-     - 1.222
+     - 2.700
+     - 1.699
+     - 1.142
    * - registers of both levels (3,587), earliest
-     - 2.674
-     - 1.654
-     - 1.092
+     - 2.515
+     - 1.654 (``90d38ba``)
+     - 1.034
    * - registers of both levels, mean
-     - 2.794
-     - 1.764
-     - 1.194
+     - 2.689
+     - 1.764 (``90d38ba``)
+     - 1.135
    * - registers of both levels, latest
-     - 3.182
-     - 2.002
-     - 1.341
+     - 3.020
+     - 2.002 (``90d38ba``)
+     - 1.251
    * - spread (limit 0.6)
-     - 0.508
-     - 0.349
-     - 0.249
+     - 0.505
+     - 0.349 (``90d38ba``)
+     - 0.217
    * - tiles' registers in the top (4 x 353)
-     - 2.674 to 2.798
-     - 1.677 to 1.758
-     - 1.127 to 1.202
-   * - tile clock roots in the top (input of ``u_tileN/clkbuf_0_clk``)
+     - 2.626 to 2.764
+     - 1.677 to 1.758 (``90d38ba``)
+     - 1.098 to 1.176
+   * - tile clock roots in the top (input of ``u_tileN/clkbuf_0_clk``),
+       ``90d38ba``
      - 1.147 to 1.153
      - 0.722 to 0.727
      - 0.486 to 0.490
@@ -634,9 +794,9 @@ from the sign-off runs.
      - 1.033
      - 0.696
    * - SRAM clock pins
-     - 1.741 to 1.852
-     - 1.028 to 1.140
-     - 0.636 to 0.751
+     - 1.669 to 1.777
+     - 1.028 to 1.140 (``90d38ba``)
+     - 0.600 to 0.780
 
 .. list-table:: ``hclk``, 91 registers
    :header-rows: 1
@@ -646,16 +806,16 @@ from the sign-off runs.
      - typ
      - fast
    * - mean
-     - 0.896
-     - 0.561
-     - 0.377
+     - 0.874
+     - 0.549
+     - 0.371
    * - spread
-     - 0.123
-     - 0.077
+     - 0.121
+     - 0.077 (``90d38ba``)
      - 0.052
 
 Clock slew at the register clock pins, at the typical corner, is at most
-88.0 ps in the top and 47.8 ps in the tile (limit 150 ps, sign-off runs).
+78.2 ps in the top and 47.8 ps in the tile (limit 150 ps, sign-off runs).
 
 Port reference
 ~~~~~~~~~~~~~~
@@ -665,11 +825,12 @@ The constraints ask the sign-off command's procedure ``at_mean_arrival`` for
 the register nearest that mean at every corner and set each port delay with
 ``-reference_pin`` on its clock pin. In the top's sign-off run the tiles and
 SRAMs are macros, so the mean is that of the top's own registers. The table
-gives the register that each corner's reference resolves to.
+gives the register that each corner's reference resolves to and the mean
+that it stands for.
 
-Source: the sign-off runs of the tile built at ``d9adf6a`` and of the top
-built by the flow of commit ``90d38ba``, and the arrivals of the clock skew
-script (section "Insertion delay").
+Source: the effective constraints and the clock arrival figures of the
+sign-off runs of the tile built at ``d9adf6a`` and of the top built by the
+flow of commit ``COMMIT_FLOW``.
 
 .. list-table::
    :header-rows: 1
@@ -677,23 +838,27 @@ script (section "Insertion delay").
    * - level, clock
      - corner
      - reference register
-     - arrival (ns)
+     - mean arrival (ns)
    * - top, ``clk``
      - slow
-     - ``u_pointing_engine.capture_a[36]_reg``
-     - 2.849
+     - ``u_core_regs.att1_shadow[17]_reg``
+     - 2.700
    * - top, ``clk``
      - typ
-     - ``u_pointing_engine.acc_high[17]_reg``
-     - 1.804
+     - ``u_core_regs.att0_shadow[1]_reg``
+     - 1.699
    * - top, ``clk``
      - fast
-     - ``u_pointing_engine.u_multiplier.a_q[3]_reg``
-     - 1.222
+     - ``u_feeder0.rec_data[27]_reg``
+     - 1.142
    * - top, ``hclk``
-     - slow, typ, fast
-     - ``u_ahb_slave.req_wdata[9]_reg``
-     - 0.915, 0.573, 0.385
+     - slow, typ
+     - ``u_ahb_slave.req_wdata[7]_reg``
+     - 0.874, 0.549
+   * - top, ``hclk``
+     - fast
+     - ``u_ahb_slave.state[1]_reg``
+     - 0.371
    * - tile, ``clk``
      - slow
      - ``g_pack.word_pack[11]_reg``
@@ -707,24 +872,23 @@ script (section "Insertion delay").
      - ``wt_data[21]_reg``
      - 0.696
 
-The top's registers on port paths lie within 0.159 ns of the ``clk`` mean
-and 0.089 ns of the ``hclk`` mean at the slow corner (limits 0.5 and 0.6 ns).
+The top's registers on port paths lie within 0.178 ns of the ``clk`` mean
+and 0.088 ns of the ``hclk`` mean at the slow corner (limits 0.5 and 0.6 ns).
 
 If you time the die against the top's Liberty model, the model carries the
 insertion delay and you need no adjustment for it, but its check arcs need
 the margins of section "Timing model margins". If you time a die register
 against the budgets below, the budgets hold as written when that register's
 clock arrives at the time ``clk`` reaches the top's pin plus the reference
-arrival above (2.849 ns at the slow corner). Any difference comes out of the
+arrival above (2.700 ns at the slow corner). Any difference comes out of the
 budget or adds to it.
 
 The project's flat timing reads the same constraints in one session with
-both levels, so its reference is taken from the registers of both levels. On
-the top built by the flow of commit ``90d38ba`` it resolves to
-``u_pointing_engine.u_multiplier.partial[0][17]_reg`` at 2.793 ns at the
-slow corner and ``u_feeder2.rec_data[32]_reg`` at 1.193 ns at the fast
-corner, 0.056 and 0.029 ns earlier than the sign-off run's reference
-(measured for this guide with the clock skew script).
+both levels, so its reference is taken from the registers of both levels.
+On the top built by the flow of commit ``COMMIT_FLOW`` their mean is
+2.689 ns at the slow corner and 1.135 ns at the fast corner (clock skew
+check), 0.011 and 0.007 ns earlier than the mean that the sign-off run's
+reference stands for.
 
 Port budgets
 ------------
@@ -740,10 +904,10 @@ specification are in ``signoff/bsc_top.limits.toml``, and
 ``signoff/bsc_top.toml`` adds the scan ports.
 
 Source: ``constraints/bsc_top/func.sdc`` and ``shift.sdc``. The slacks are
-those of the top built by the flow of commit ``90d38ba``, timed port by port
-for this guide on its hand-off netlist, SPEF and SDC with the tile views
-that its sign-off run read, which give the sign-off run's worst slacks at
-both corners.
+the netlist's worst slack in each group of ``build/handoff/bsc_top_ports.txt``,
+timed port by port by ``make handoff`` on the hand-off netlist, SPEF and SDC
+of the top built by the flow of commit ``COMMIT_FLOW``, with the tile views
+that its sign-off run read.
 
 .. list-table:: ``bsc_top``, functional mode
    :header-rows: 1
@@ -756,48 +920,43 @@ both corners.
    * - ``lane*_data``, ``lane*_valid`` (out)
      - ``clk``
      - 4.9
-     - +0.949
-     - +0.116
+     - +0.807
+     - +0.139
    * - ``lane*_ready`` (in)
      - ``clk``
      - 4.9
-     - +0.383
-     - +0.247
+     - +0.785
+     - +0.174
    * - ``modem_*`` (in)
      - ``clk``
      - 3.4
-     - +2.089
-     - +0.280
-   * - ``scan_in[9:1]`` (in)
-     - ``clk``
-     - 2.0
-     - +3.005
-     - +0.322
-   * - ``scan_out[9:1]`` (out)
-     - ``clk``
-     - 2.0
-     - +2.836
-     - +0.374
+     - +2.646
+     - +0.087
+   * - ``scan_in[9:0]`` (in)
+     - ``clk`` (bits 9 to 1), ``hclk`` (bit 0)
+     - 2.0 (bits 9 to 1), 10.0 (bit 0)
+     - +3.001
+     - +0.269
+   * - ``scan_out[9:0]`` (out)
+     - ``clk`` (bits 9 to 1), ``hclk`` (bit 0)
+     - 2.0 (bits 9 to 1), 10.0 (bit 0)
+     - +2.317
+     - +0.375
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
        ``hwdata``, ``hready`` (in)
      - ``hclk``
      - 8.0
-     - +10.423
-     - +0.094
+     - +10.438
+     - +0.054
    * - ``hreadyout``, ``hresp``, ``hrdata`` (out)
      - ``hclk``
      - 8.0
-     - +10.824
-     - +0.171
-   * - ``scan_in[0]`` (in), ``scan_out[0]`` (out)
-     - ``hclk``
-     - 10.0
-     - +8.225, +8.497
-     - +0.338, +0.387
+     - +10.805
+     - +0.182
    * - ``rst_n``, ``hresetn``
      - none
      - ``set_max_delay`` 4.0 from the pin, no hold
-     - +2.711 (recovery at ``u_core_reset``)
+     - +2.775 (``rst_n``), +3.386 (``hresetn``)
      - 
 
 In shift mode every port has 20.0 ns, half the 40 ns period, against its own
@@ -870,7 +1029,9 @@ mixes the clocks. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
 
 Source: the scan flush check (``make scan-flush``) on the final netlists of
 both levels, run on the top built by the flow of commit ``90d38ba`` and its
-tile.
+tile. It has not been run again on the top built by the flow of commit
+``COMMIT_FLOW``, whose clock tree check counts the same 2,175 ``clk`` and
+91 ``hclk`` registers in the top.
 
 .. list-table::
    :header-rows: 1
@@ -931,10 +1092,9 @@ their transitions. ``scan_en`` reaches every flip-flop of both clocks through
 a buffer tree of about 2 ns (``constraints/bsc_top/flow.sdc``), so let it
 settle before a capture cycle. ``scan_out`` is defined only in shift mode.
 
-In shift mode the sign-off runs give setup slack of +6.324 ns (top) and
-+8.907 ns (tile) at the slow corner, and hold slack of +0.051 ns and
-+0.067 ns at the fast corner. The top's worst hold slack in shift mode is
-+0.033 ns, at the slow corner.
+In shift mode the sign-off runs give setup slack of +6.268 ns (top) and
++8.907 ns (tile) at the slow corner, and hold slack of +0.039 ns and
++0.067 ns at the fast corner, the worst hold of each level in that mode.
 
 SRAMs
 -----
@@ -971,9 +1131,10 @@ corner. The window of 0.85 to 1.15 ns is judged at the slow corner. At the
 faster corners the offset shrinks with the cell delays, and hold at the SRAM
 pins is judged by timing there.
 
-Source: the clock skew check on the top built by the flow of commit
-``90d38ba`` (slow, fast) and the same script at the typical corner for this
-guide.
+Source: the clock skew check (``build/flat/skew.summary``) on the top built
+by the flow of commit ``COMMIT_FLOW`` at the slow and fast corners. The
+typical column is from the same script on the top built by the flow of
+commit ``90d38ba`` and has not been measured again.
 
 .. list-table:: SRAM clock ahead of the register mean (ns)
    :header-rows: 1
@@ -983,40 +1144,48 @@ guide.
      - typ
      - fast
    * - ``u_beam_a.u_mem``
-     - 0.942
+     - 0.912
      - 0.624
-     - 0.453
+     - 0.355
    * - ``u_beam_b.u_mem``
-     - 0.985
+     - 1.007
      - 0.639
-     - 0.448
+     - 0.377
    * - ``u_elem0.u_mem``
-     - 0.978
+     - 0.980
      - 0.634
-     - 0.443
+     - 0.374
    * - ``u_elem1.u_mem``
-     - 1.035
+     - 1.010
      - 0.672
-     - 0.468
+     - 0.388
    * - ``u_elem2.u_mem``
-     - 1.039
+     - 0.982
      - 0.711
-     - 0.524
+     - 0.515
    * - ``u_elem3.u_mem``
-     - 1.053
+     - 1.020
      - 0.737
-     - 0.558
+     - 0.534
 
 What was checked
 ----------------
 
-Source: the sign-off runs of the tile built at ``d9adf6a`` (29 checks
-passed) and of the top built by the flow of commit ``90d38ba`` (30 checks
-passed), and the project's own checks on that build, except the four-state
-reset simulation of the RTL, which is from ``make signoff`` at ``f189e62``
-on the same RTL. The kit's antenna deck was run on the top's GDS for this
-guide, and on the tile's GDS it is from the run record "Top clock tuning
-after routing, and the tiles' pin rows".
+Source: the sign-off runs of the filled GDS of the tile built at
+``d9adf6a`` (28 checks passed) and of the top built by the flow of commit
+``COMMIT_FLOW`` (30 checks passed), flat timing and the clock skew check on
+that build (``build/flat/``), and the hand-off checks (section "Hand-off
+checks"). The scan flush, the four-state reset simulations and the
+floorplan checks are from the top built by the flow of commit ``90d38ba``,
+and the reset simulation of the RTL from ``make signoff`` at ``f189e62`` on
+the same RTL. The stage check of the final databases was added to ``make
+signoff`` after that build. None of these four has been run on the top
+built by the flow of commit ``COMMIT_FLOW``. The antenna decks on the
+top's GDS are from the run record "Antenna repair at the SRAM inputs", on a
+top with the same 1,150 antenna diodes. On the tile's GDS, which is
+unchanged apart from its fill, the kit's deck is from the run record "Top
+clock tuning after routing, and the tiles' pin rows" and the stricter deck
+from the run record "Antenna repair at the SRAM inputs".
 
 .. list-table::
    :header-rows: 1
@@ -1029,82 +1198,87 @@ after routing, and the tiles' pin rows".
      - SIGNOFF PASS
    * - setup, ``func``, slow
      - +0.750 ns
-     - +0.071 ns, tiles by their timing models (estimate)
+     - +0.212 ns, tiles by their timing views (estimate)
    * - hold, ``func``
      - +0.067 ns (fast)
-     - +0.033 ns (slow) and +0.051 ns (fast), tiles by their timing models
+     - +0.090 ns (slow) and +0.038 ns (fast), tiles by their timing views
        (estimate)
    * - flat timing of both levels (``make flat-timing``)
      - 
-     - setup +0.071 ns and hold +0.033 ns (slow), setup +1.639 ns and hold
-       +0.051 ns (fast)
+     - setup +0.212 ns and hold +0.090 ns (slow), setup +1.762 ns and hold
+       +0.038 ns (fast)
    * - clock skew of both levels (``make clock-skew``)
      - 
-     - passes at slow and fast (above)
-   * - DRC, KLayout deck of the kit (862 rules)
+     - passes at slow and fast (section "Insertion delay")
+   * - DRC, KLayout deck of the kit (862 rules), on the filled GDS
      - 0 markers
      - 0 markers, tiles and SRAMs as black boxes
-   * - LVS
+   * - density (``make NAME-density``)
+     - within the kit's limits on every layer but Metal5 to TopMetal2
+     - within the kit's limits on every layer but TopMetal2
+   * - LVS, on the filled GDS
      - clean (16,313 instances, 9,480 nets, 194 ports)
-     - clean with tiles and SRAMs as black boxes (89,797 instances, 16,858
+     - clean with tiles and SRAMs as black boxes (89,835 instances, 16,916
        nets, 266 ports)
    * - antennas, ``check_antennas`` on the database
      - 0 nets
-     - 0 nets. The tile inputs were not checked, for want of antenna areas
-       in the tile's abstract.
+     - 0 nets. The tile inputs were not checked, because the top's own
+       variant of the tile abstract carries no antenna areas.
    * - antennas, the kit's deck on the GDS (``run_drc.py --antenna_only``)
      - no violation
      - no violation
+   * - antennas, the stricter deck on the GDS (below)
+     - no marker
+     - no marker
    * - supply grid (nets, pins, connection, feed)
      - passes
      - passes
    * - static IR drop
      - 0.075% (estimate)
-     - 0.302% (estimate)
+     - 0.279% (estimate)
    * - equivalence and gate-level simulation
      - pass, with ``scan_en`` = 0
      - pass, with ``scan_en`` = 0 and ``test_mode`` = 0
-   * - scan flush (``make scan-flush``)
+   * - scan flush (``make scan-flush``), ``90d38ba``
      - passes, 2 chains
      - passes, 10 chains
-   * - four-state reset simulation (``make reset-x``)
+   * - four-state reset simulation (``make reset-x``), ``90d38ba``
      - 
      - passes on the routed netlist and on the RTL
-   * - floorplan checks
+   * - floorplan checks, ``90d38ba``
+     - pass
+     - pass
+   * - hand-off checks (``make handoff``)
      - pass
      - pass
 
 These were not checked, or not in full:
 
-* Metal fill. The flow places standard-cell filler (``sg13g2_fill_1`` to
-  ``sg13g2_fill_8``) but inserts no metal fill at either level, and neither
-  GDS holds fill shapes. The DRC runs did not check density. Fill that you
-  add inside the block's outline changes its parasitics, which none of the
-  timing figures here include.
+* Fill in the timing. No extraction sees the fill, so no slack, SPEF or
+  timing model includes it (section "Fill and density"). The top's effect
+  was not measured.
+* Density in the sign-off runs. ``decks.density`` is off at both levels,
+  and ``make NAME-density`` reports each layer against the kit's limits
+  without failing on them.
 * Inside the tiles and SRAMs at the top. The top's DRC and LVS treat the
   tiles and the SRAMs as black boxes. The tile passed both in its own run,
-  and the SRAM is the kit's macro, checked by neither run.
+  and the SRAM is the kit's macro, checked by neither run. The kit's full
+  deck was not run on a flat copy of the top with the tiles' fill in.
 * Antennas under a stricter deck. A copy of the kit's antenna deck that
   credits only an antenna diode joining the gate's net at the layer being
-  checked was run on the top's GDS outside the sign-off run (run record
-  "Stricter antenna deck on the top's GDS", section "Released layout"). It
-  gives 20 markers on two gates, all of rule Ant.b on Metal3, Metal4,
-  Metal5, TopMetal1 and TopMetal2. The gate inside ``u_elem2`` behind
-  ``A_ADDR[6]`` (``net3339``) reaches a cumulative ratio of 245.9 after
-  Metal3 and 247.5 from Metal4 up, against 200. The gate of ``_09996_`` on
-  ``host_elem_rdata[105]``, in the channel between tiles 0 and 1, reaches
-  200.2. Neither was repaired. OpenROAD's checker, and with it the flow's
-  antenna repair, leaves out the SRAM pins' internal partial metal area
-  (``ANTENNAPARTIALMETALAREA`` in the kit's LEF), so the flow does not see
-  the first gate. No run of the stricter deck on the tile's GDS is
-  recorded.
-* The top's timing models against flat timing. The hand-off checks hold each
-  model to the top's netlist at its ports, with the tiles on their models
-  (section "Hand-off checks"). The top's sign-off run times each tile by the
-  timing models of the top's own flow, which were written from the tile's
-  nominal extraction at every corner. Flat timing, with both levels' corner
-  parasitics, covers the paths inside the tiles at the slow and fast corners
+  checked gave no marker on the top's GDS (235 s) or on the tile's (43 s),
+  outside the sign-off runs (run record "Antenna repair at the SRAM
+  inputs"). The flow now counts the SRAM inputs' own metal in its repair
+  and protects every net within 5% of the rule. The margin of 5% rests on
+  one measured checker difference of 0.25%.
+* The timing views of the tiles. The top's sign-off run times each tile on
+  views written on the tile's SPEF of each corner, which carry no on-chip
+  variation in their check arcs. Flat timing, with both levels' corner
+  parasitics, covers the paths into the tiles at the slow and fast corners
   only.
+* The timing models outside the hand-off SDC. The margins are set and
+  checked in the functional mode, for the hand-off SDC's loads, transitions
+  and budgets (section "Timing model margins").
 * Power integrity beyond static drop. Dynamic drop was not analysed, and
   electromigration was not judged.
 * Crosstalk. No timing run analyses it.

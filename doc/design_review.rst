@@ -29,8 +29,8 @@ the README names for its figures.
        record position); flat timing of the stall path to ``A_MEN``
      - bench passes (12,288 words checked on each lane, 966 to 1,593
        cycles with ready low a lane); flat timing of the top built by the
-       flow of ``90d38ba`` passes: the stall paths to the four ``A_MEN``
-       pins have +2.03 ns at the slow corner
+       flow of ``COMMIT_FLOW`` passes: the stall paths to the four
+       ``A_MEN`` pins have +2.157 ns at the slow corner
    * - DR-2
      - Request and acknowledge toggles are reset in different domains. After
        an odd number of accesses a core reset alone lets the next write be
@@ -64,12 +64,12 @@ the README names for its figures.
        registers, as a stated offset in the clock tree.
      - clock-tree timing reports at both corners on every SRAM pin; the skew
        script's SRAM offset figure
-     - passes on the top built by the flow of ``90d38ba``: hold at every
-       SRAM input passes at every corner (sign-off run, the worst +0.033 ns
-       at an input of ``u_beam_a`` at the slow corner), and the six SRAM
-       clocks lead the register mean by 0.942 to 1.053 ns at the slow
-       corner, within the skew script's 0.85 to 1.15 ns (run record "Top
-       global-route sessions and the north SRAM row")
+     - passes on the top built by the flow of ``COMMIT_FLOW``: hold at
+       every SRAM input passes at every corner (sign-off run, the worst
+       +0.038 ns at an input of ``u_beam_a`` at the fast corner), and the
+       six SRAM clocks lead the register mean by 0.912 to 1.020 ns at the
+       slow corner, within the skew script's 0.85 to 1.15 ns (run record
+       "Tile views of each corner at the top")
    * - DR-5
      - At one lane the tile takes a record every other cycle, but a feeder
        that cannot see the tile's parameter sends one every cycle.
@@ -122,10 +122,13 @@ the README names for its figures.
        Metal5 straps, so no via reaches them.
      - medium
      - No SRAM is rotated. The beam SRAMs sit along the north core edge.
-     - floorplan check in CI (macro orientation); signoff ``macros`` and
-       ``grid`` on the top
-     - floorplan check passes; signoff macros and grid pass on the routed
-       top
+     - floorplan check in CI and in ``make signoff`` (macro orientation);
+       stage check of the final databases in ``make signoff``; signoff
+       ``macros`` and ``grid`` on the top
+     - floorplan check passes on the top built by the flow of ``90d38ba``;
+       signoff macros and grid pass on the top built by the flow of
+       ``COMMIT_FLOW``; the stage check of the final databases has not yet
+       been run on that top
    * - R2-1
      - Report latency 3, dwell 1, only step 10 finds the satellite. Late
        reports of steps 11 to 13 fail and release the hold before any report
@@ -180,3 +183,79 @@ the README names for its figures.
        ended.
      - bench run ``shadow`` (beam SRAM write during a run)
      - bench passes
+
+Items open at release 1.0
+-------------------------
+
+Release 1.0 left the items below open. The status column gives the state
+on the top built by the flow of ``COMMIT_FLOW`` and its tile, built at
+``d9adf6a``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 35 20
+
+   * - item
+     - at release 1.0
+     - status
+     - evidence
+   * - tile timing views of the top
+     - The top's flow and sign-off run read tile views written on the
+       tile's typical extraction at every corner. The top's shift mode
+       read back 7.1 ps apart from its sign-off run.
+     - closed: each view is written on the SPEF of its own corner and
+       equals the tile's hand-off model before margins. The top was
+       rebuilt and signed off on them (setup +0.212 ns, hold +0.038 ns),
+       and reads back within 0.000001 ns in both modes at every corner.
+       The views still carry no on-chip variation in their check arcs.
+     - run record "Tile views of each corner at the top";
+       ``build/handoff/bsc_top_timing.txt``
+   * - antennas at the SRAM inputs
+     - A stricter copy of the kit's antenna deck flagged the gate behind
+       ``u_elem2`` ``A_ADDR[6]`` at 245.9 against 200, and one gate of the
+       host read path at 200.2.
+     - closed: the top's repair counts each SRAM input's own metal and
+       protects every net within 5% of the rule. The stricter deck gives no
+       marker on either level. The 5% margin rests on one measured checker
+       difference.
+     - run record "Antenna repair at the SRAM inputs"
+   * - antenna data in the hand-off abstracts
+     - Neither abstract carried antenna areas.
+     - closed: every signal pin of both abstracts carries gate, diffusion
+       and partial metal and cut areas, checked after OpenROAD reads them
+       back. No ``ANTENNAMAXAREACAR`` is given.
+     - run record "Antenna areas in the hand-off abstracts";
+       ``build/handoff/LEVEL_lef.txt``
+   * - on-chip variation in the hand-off models
+     - The models left the 5% derates out of their check arcs, up to
+       0.171 ns optimistic in setup and 0.220 ns in hold at clocked ports.
+     - closed for the functional mode: every port of both models is
+       0.002 ns pessimistic against the netlist at every corner, and the
+       hand-off check fails on any optimism. The shift mode is not
+       margined.
+     - run record "Hand-off timing models with on-chip variation";
+       ``build/handoff/LEVEL_ports.txt``
+   * - metal fill and density
+     - Neither level was filled, and density was not checked.
+     - closed in part: both levels are filled, signed off and handed off
+       with the fill. Every layer meets the kit's density limits except
+       those left to the level above (the tile's Metal5 to TopMetal2, the
+       top's TopMetal2). Density is reported, not gated, and no timing
+       figure includes the fill.
+     - run record "Metal and Activ fill of both levels";
+       ``build/LEVEL/density.txt``
+   * - stage check
+     - CI held only the placed databases to their constraints, macros and
+       supplies.
+     - ``make signoff`` runs the stage check on both final databases. It was
+       seen to fail on a database with ``u_elem0`` moved onto ``u_elem1``.
+       It has not yet been run on the top built by the flow of
+       ``COMMIT_FLOW``.
+     - commit ``48e6470``
+   * - floorplan check of the SRAM rows
+     - The check did not state what counts as an SRAM row.
+     - closed: an SRAM counts as over its tile, or a beam SRAM over its
+       element SRAM, when the two share more than half of the narrower
+       width. The check failed on a placed top with ``u_elem0`` moved
+       700 um east.
+     - *Ponoka-BSC specification*, section "Floorplan"

@@ -272,9 +272,13 @@ block's edge, a buffer or a hold delay cell, so its gate area is 0.1092 to
 0.3146 um2, except the clock pins ``clk`` and ``hclk`` at 1.4508 um2. Every
 output shows the diffusion of its driver, 0.7086 um2, and no pin of either
 level reaches an antenna diode. Partial metal ranges from 0.144 um2 (the pin
-shape alone) to 60.3279 um2 on the tile and 33.8477 um2 on the top. The gate area is one total for the whole
-net, and no ``ANTENNAMAXAREACAR`` is given, so your router cannot add the
-ratios already built up inside the block.
+shape alone) to 60.3279 um2 on the tile and 33.8477 um2 on the top.
+
+The gate area is one total for the whole net, given on the pin's layer. A
+router that takes it at every layer treats a gate that joins the net only
+at a higher layer as joined from the start. No ``ANTENNAMAXAREACAR`` is
+given, so your router cannot add the ratios already built up inside the
+block.
 
 Source: ``build/handoff/LEVEL_antenna.txt`` and ``LEVEL_lef.txt``, written
 by ``make handoff`` on the tile built at ``d9adf6a`` and the top built by
@@ -285,9 +289,10 @@ Outline and pins
 ----------------
 
 The tables of this section were read from the final databases (the tile
-built at ``d9adf6a``, the top built by the flow of commit ``COMMIT_FLOW``). They
-give pin centres in um from the level's lower-left corner. Every signal pin
-is 0.20 um wide along the edge and 0.72 um deep, at the edge.
+built at ``d9adf6a``, the top built by the flow of commit
+``COMMIT_FLOW``). They give pin centres in um from the level's lower-left
+corner. Every signal pin is 0.20 um wide along the edge and 0.72 um deep,
+at the edge.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -876,8 +881,8 @@ The top's registers on port paths lie within 0.178 ns of the ``clk`` mean
 and 0.088 ns of the ``hclk`` mean at the slow corner (limits 0.5 and 0.6 ns).
 
 If you time the die against the top's Liberty model, the model carries the
-insertion delay and you need no adjustment for it, but its check arcs need
-the margins of section "Timing model margins". If you time a die register
+insertion delay and the margins of section "Timing model margins", and you
+need no adjustment for either. If you time a die register
 against the budgets below, the budgets hold as written when that register's
 clock arrives at the time ``clk`` reaches the top's pin plus the reference
 arrival above (2.700 ns at the slow corner). Any difference comes out of the

@@ -127,8 +127,8 @@ the README names for its figures.
        ``macros`` and ``grid`` on the top
      - floorplan check passes on the top built by the flow of ``90d38ba``;
        signoff macros and grid pass on the top built by the flow of
-       ``COMMIT_FLOW``; the stage check of the final databases has not yet
-       been run on that top
+       ``COMMIT_FLOW``; no result of the stage check of the final
+       databases on that top is in its build folder
    * - R2-1
      - Report latency 3, dwell 1, only step 10 finds the satellite. Late
        reports of steps 11 to 13 fail and release the hold before any report
@@ -249,8 +249,8 @@ on the top built by the flow of ``COMMIT_FLOW`` and its tile, built at
        supplies.
      - ``make signoff`` runs the stage check on both final databases. It was
        seen to fail on a database with ``u_elem0`` moved onto ``u_elem1``.
-       It has not yet been run on the top built by the flow of
-       ``COMMIT_FLOW``.
+       No result of it on the top built by the flow of ``COMMIT_FLOW`` is in
+       that build's folder.
      - commit ``48e6470``
    * - floorplan check of the SRAM rows
      - The check did not state what counts as an SRAM row.

@@ -1034,9 +1034,9 @@ mixes the clocks. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
 
 Source: the scan flush check (``make scan-flush``) on the final netlists of
 both levels, run on the top built by the flow of commit ``90d38ba`` and its
-tile. It has not been run again on the top built by the flow of commit
-``COMMIT_FLOW``, whose clock tree check counts the same 2,175 ``clk`` and
-91 ``hclk`` registers in the top.
+tile. The build folder of the top built by the flow of commit
+``COMMIT_FLOW`` holds no result of it. That top's clock skew check counts
+the same 2,175 ``clk`` and 91 ``hclk`` registers in the top.
 
 .. list-table::
    :header-rows: 1
@@ -1184,10 +1184,10 @@ checks"). The scan flush, the four-state reset simulations and the
 floorplan checks are from the top built by the flow of commit ``90d38ba``,
 and the reset simulation of the RTL from ``make signoff`` at ``f189e62`` on
 the same RTL. The stage check of the final databases was added to ``make
-signoff`` after that build. None of these four has been run on the top
-built by the flow of commit ``COMMIT_FLOW``. The antenna decks on the
-top's GDS are from the run record "Antenna repair at the SRAM inputs", on a
-top with the same 1,150 antenna diodes. On the tile's GDS, which is
+signoff`` after that build. The build folder of the top built by the flow
+of commit ``COMMIT_FLOW`` holds no result of these four. The antenna decks
+on the top's GDS are from the run record "Antenna repair at the SRAM
+inputs", on a top with the same 1,150 antenna diodes. On the tile's GDS, which is
 unchanged apart from its fill, the kit's deck is from the run record "Top
 clock tuning after routing, and the tiles' pin rows" and the stricter deck
 from the run record "Antenna repair at the SRAM inputs".
@@ -1253,6 +1253,10 @@ from the run record "Antenna repair at the SRAM inputs".
    * - floorplan checks, ``90d38ba``
      - pass
      - pass
+   * - stage check of the final databases (``make check-stage
+       CHECK_STAGE=final``)
+     - no result in the build folder
+     - no result in the build folder
    * - hand-off checks (``make handoff``)
      - pass
      - pass

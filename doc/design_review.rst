@@ -29,7 +29,7 @@ the README names for its figures.
        record position); flat timing of the stall path to ``A_MEN``
      - bench passes (12,288 words checked on each lane, 966 to 1,593
        cycles with ready low a lane); flat timing of the top built by the
-       flow of ``COMMIT_FLOW`` passes: the stall paths to the four
+       flow of ``8b04811`` passes: the stall paths to the four
        ``A_MEN`` pins have +2.157 ns at the slow corner
    * - DR-2
      - Request and acknowledge toggles are reset in different domains. After
@@ -64,7 +64,7 @@ the README names for its figures.
        registers, as a stated offset in the clock tree.
      - clock-tree timing reports at both corners on every SRAM pin; the skew
        script's SRAM offset figure
-     - passes on the top built by the flow of ``COMMIT_FLOW``: hold at
+     - passes on the top built by the flow of ``8b04811``: hold at
        every SRAM input passes at every corner (sign-off run, the worst
        +0.038 ns at an input of ``u_beam_a`` at the fast corner), and the
        six SRAM clocks lead the register mean by 0.912 to 1.020 ns at the
@@ -127,7 +127,7 @@ the README names for its figures.
        ``macros`` and ``grid`` on the top
      - floorplan check passes on the top built by the flow of ``90d38ba``;
        signoff macros and grid pass on the top built by the flow of
-       ``COMMIT_FLOW``; no result of the stage check of the final
+       ``8b04811``; no result of the stage check of the final
        databases on that top is in its build folder
    * - R2-1
      - Report latency 3, dwell 1, only step 10 finds the satellite. Late
@@ -188,7 +188,7 @@ Items open at release 1.0
 -------------------------
 
 Release 1.0 left the items below open. The status column gives the state
-on the top built by the flow of ``COMMIT_FLOW`` and its tile, built at
+on the top built by the flow of ``8b04811`` and its tile, built at
 ``d9adf6a``.
 
 .. list-table::
@@ -249,7 +249,7 @@ on the top built by the flow of ``COMMIT_FLOW`` and its tile, built at
        supplies.
      - ``make signoff`` runs the stage check on both final databases. It was
        seen to fail on a database with ``u_elem0`` moved onto ``u_elem1``.
-       No result of it on the top built by the flow of ``COMMIT_FLOW`` is in
+       No result of it on the top built by the flow of ``8b04811`` is in
        that build's folder.
      - commit ``48e6470``
    * - floorplan check of the SRAM rows

@@ -15,7 +15,7 @@ connected inside the top.
 
 Both levels are signed off (SIGNOFF PASS) on their filled GDS. Every figure
 below names its source. Most come from the top built by the flow of commit
-``COMMIT_FLOW``, its sign-off run and the project's own checks on that build
+``8b04811``, its sign-off run and the project's own checks on that build
 (run records "Tile views of each corner at the top" and "Antenna repair at
 the SRAM inputs"). That build uses the tile built at commit ``d9adf6a``
 unchanged (its database is byte for byte the same file), so the tile's
@@ -138,7 +138,7 @@ run:
   0.10 ns below the netlist's and the netlist's own.
 
 Source: ``make handoff`` on the tile built at ``d9adf6a`` and on the top
-built by the flow of commit ``COMMIT_FLOW``, after the sign-off runs of
+built by the flow of commit ``8b04811``, after the sign-off runs of
 both filled layouts (``build/handoff/LEVEL_timing.txt``,
 ``LEVEL_lef.txt`` and ``LEVEL_ports.txt``). Every check passed at both
 levels.
@@ -198,7 +198,7 @@ port.
 Source: the heads of ``build/handoff/LEVEL/LEVEL_slow.lib`` and
 ``build/handoff/LEVEL_ports.txt``, written by ``make handoff`` on the tile
 built at ``d9adf6a`` and the top built by the flow of commit
-``COMMIT_FLOW`` (method in run record "Hand-off timing models with on-chip
+``8b04811`` (method in run record "Hand-off timing models with on-chip
 variation"). At every port of both levels and every corner, the model's
 setup and hold slack lies 0.001994 to 0.002006 ns below the netlist's. At the
 typical and fast corners the margins are smaller, for example +0.025 to
@@ -282,7 +282,7 @@ block.
 
 Source: ``build/handoff/LEVEL_antenna.txt`` and ``LEVEL_lef.txt``, written
 by ``make handoff`` on the tile built at ``d9adf6a`` and the top built by
-the flow of commit ``COMMIT_FLOW`` (method in run record "Antenna areas in
+the flow of commit ``8b04811`` (method in run record "Antenna areas in
 the hand-off abstracts").
 
 Outline and pins
@@ -290,7 +290,7 @@ Outline and pins
 
 The tables of this section were read from the final databases (the tile
 built at ``d9adf6a``, the top built by the flow of commit
-``COMMIT_FLOW``). They give pin centres in um from the level's lower-left
+``8b04811``). They give pin centres in um from the level's lower-left
 corner. Every signal pin is 0.20 um wide along the edge and 0.72 um deep,
 at the edge.
 
@@ -558,7 +558,7 @@ GatPoly is not filled and has no window rule.
 
 Source: ``build/bsc_tile/density.txt`` and ``build/bsc_top/density.txt``,
 from ``make NAME-density`` on the filled GDS of the tile built at
-``d9adf6a`` and of the top built by the flow of commit ``COMMIT_FLOW``. The
+``d9adf6a`` and of the top built by the flow of commit ``8b04811``. The
 method and the first attempts are in run record "Metal and Activ fill of
 both levels".
 
@@ -668,7 +668,7 @@ two worst drops is conservative, because the top's worst points lie south of
 the tiles.
 
 Source: the sign-off runs of the tile built at ``d9adf6a`` and of the top
-built by the flow of commit ``COMMIT_FLOW``.
+built by the flow of commit ``8b04811``.
 
 .. list-table::
    :header-rows: 1
@@ -752,7 +752,7 @@ constraints drive it, and midway between the early and the late arrival.
 Sources: the slow and fast figures of the registers of both levels, the
 tiles and the SRAMs come from the clock skew check (``make clock-skew``,
 ``build/flat/skew.summary``) on the top built by the flow of commit
-``COMMIT_FLOW``. The top's own registers and the tile alone come from the
+``8b04811``. The top's own registers and the tile alone come from the
 sign-off runs at every corner. The other typical figures and the tile clock
 roots were measured with the same script (``scripts/clock_skew.tcl``) on
 the top built by the flow of commit ``90d38ba`` and have not been measured
@@ -835,7 +835,7 @@ that it stands for.
 
 Source: the effective constraints and the clock arrival figures of the
 sign-off runs of the tile built at ``d9adf6a`` and of the top built by the
-flow of commit ``COMMIT_FLOW``.
+flow of commit ``8b04811``.
 
 .. list-table::
    :header-rows: 1
@@ -890,7 +890,7 @@ budget or adds to it.
 
 The project's flat timing reads the same constraints in one session with
 both levels, so its reference is taken from the registers of both levels.
-On the top built by the flow of commit ``COMMIT_FLOW`` their mean is
+On the top built by the flow of commit ``8b04811`` their mean is
 2.689 ns at the slow corner and 1.135 ns at the fast corner (clock skew
 check), 0.011 and 0.007 ns earlier than the mean that the sign-off run's
 reference stands for.
@@ -911,7 +911,7 @@ specification are in ``signoff/bsc_top.limits.toml``, and
 Source: ``constraints/bsc_top/func.sdc`` and ``shift.sdc``. The slacks are
 the netlist's worst slack in each group of ``build/handoff/bsc_top_ports.txt``,
 timed port by port by ``make handoff`` on the hand-off netlist, SPEF and SDC
-of the top built by the flow of commit ``COMMIT_FLOW``, with the tile views
+of the top built by the flow of commit ``8b04811``, with the tile views
 that its sign-off run read.
 
 .. list-table:: ``bsc_top``, functional mode
@@ -1035,7 +1035,7 @@ mixes the clocks. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
 Source: the scan flush check (``make scan-flush``) on the final netlists of
 both levels, run on the top built by the flow of commit ``90d38ba`` and its
 tile. The build folder of the top built by the flow of commit
-``COMMIT_FLOW`` holds no result of it. That top's clock skew check counts
+``8b04811`` holds no result of it. That top's clock skew check counts
 the same 2,175 ``clk`` and 91 ``hclk`` registers in the top.
 
 .. list-table::
@@ -1137,7 +1137,7 @@ faster corners the offset shrinks with the cell delays, and hold at the SRAM
 pins is judged by timing there.
 
 Source: the clock skew check (``build/flat/skew.summary``) on the top built
-by the flow of commit ``COMMIT_FLOW`` at the slow and fast corners. The
+by the flow of commit ``8b04811`` at the slow and fast corners. The
 typical column is from the same script on the top built by the flow of
 commit ``90d38ba`` and has not been measured again.
 
@@ -1178,14 +1178,14 @@ What was checked
 
 Source: the sign-off runs of the filled GDS of the tile built at
 ``d9adf6a`` (28 checks passed) and of the top built by the flow of commit
-``COMMIT_FLOW`` (30 checks passed), flat timing and the clock skew check on
+``8b04811`` (30 checks passed), flat timing and the clock skew check on
 that build (``build/flat/``), and the hand-off checks (section "Hand-off
 checks"). The scan flush, the four-state reset simulations and the
 floorplan checks are from the top built by the flow of commit ``90d38ba``,
 and the reset simulation of the RTL from ``make signoff`` at ``f189e62`` on
 the same RTL. The stage check of the final databases was added to ``make
 signoff`` after that build. The build folder of the top built by the flow
-of commit ``COMMIT_FLOW`` holds no result of these four. The antenna decks
+of commit ``8b04811`` holds no result of these four. The antenna decks
 on the top's GDS are from the run record "Antenna repair at the SRAM
 inputs", on a top with the same 1,150 antenna diodes. On the tile's GDS, which is
 unchanged apart from its fill, the kit's deck is from the run record "Top

@@ -125,10 +125,8 @@ the README names for its figures.
      - floorplan check in CI and in ``make signoff`` (macro orientation);
        stage check of the final databases in ``make signoff``; signoff
        ``macros`` and ``grid`` on the top
-     - floorplan check passes on the top built by the flow of ``90d38ba``;
-       signoff macros and grid pass on the top built by the flow of
-       ``8b04811``; no result of the stage check of the final
-       databases on that top is in its build folder
+     - floorplan check, stage check of the final databases and signoff
+       macros and grid pass on the top built by the flow of ``8b04811``
    * - R2-1
      - Report latency 3, dwell 1, only step 10 finds the satellite. Late
        reports of steps 11 to 13 fail and release the hold before any report

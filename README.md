@@ -145,8 +145,8 @@ check-stage`: unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supply pins), and `signoff run --early` on each
 placed database. It ends with a line `N passed, N failed`. On a clean
 checkout with an empty home folder, `.ci/run` took 602 s (10 minutes) at
-commit `949c5c8` and 672 s at the release commit `09467cc`, beside a
-sign-off run: 13 passed, 0 failed.
+commit `949c5c8`, 672 s at the release commit `09467cc` and 508 s at the
+release commit `8b04811`, each beside a sign-off run: 13 passed, 0 failed.
 
 The sign-off of the block is:
 

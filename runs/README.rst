@@ -362,6 +362,15 @@ the stage column says which parasitics.
      - 0 (global route)
      - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels; hand-off read-back within 0.000001 ns
      - 312,639 (top cell area, sign-off)
+   * - :doc:`release_1.1` (``make signoff`` of ``8b04811`` from a fresh clone)
+     - both
+     - routing, fill, GDS, sign-off, the project's own checks and the hand-off views
+     - +0.212 (top, sign-off, slow)
+     - 0
+     - +0.090 (top, slow), +0.038 (top, fast)
+     - 0 (global route)
+     - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels; 18 passed, 0 failed; databases identical to the recorded build
+     - 312,639 (top cell area, sign-off)
 
 RTL freeze
 ----------

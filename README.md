@@ -81,7 +81,7 @@ by checking out its commit.
 | release | commit | sign-off run | what changed | open |
 |---|---|---|---|---|
 | 1.0 | `09467cc` | run record "Release 1.0 sign-off run": SIGNOFF PASS at both levels, 14 passed, 0 failed, 48 minutes | first release | as listed in that commit's README |
-| 1.1 | the commit that first lists it here | run record "Release 1.1 sign-off run" (not yet run at that commit) | the top signed off on the tile views of each corner; the top's antenna repair counts the SRAM inputs' own metal; antenna areas in both abstracts; timing models with on-chip variation margins, checked port by port; metal and Activ fill of both levels with a density table; the clock tuning sizes launch paths; `make signoff` runs the stage check on the final databases | below |
+| 1.1 | `8b04811` | run record "Release 1.1 sign-off run": SIGNOFF PASS at both levels, 18 passed, 0 failed, 47 minutes | the top signed off on the tile views of each corner; the top's antenna repair counts the SRAM inputs' own metal; antenna areas in both abstracts; timing models with on-chip variation margins, checked port by port; metal and Activ fill of both levels with a density table; the clock tuning sizes launch paths; `make signoff` runs the stage check on the final databases | below |
 
 These stay open:
 

@@ -26,7 +26,7 @@ summaries are the same, so the README's table holds for the release as it
 stands. The global-route sessions ended at -0.010, +0.005 and +0.005 ns
 after repair, and session 3 was taken.
 
-.. list-table:: Step times, 8 threads (a CI run shared the machine for the first 9 minutes)
+.. list-table:: Step times, 8 threads (a CI run and checks of the development build shared the machine for its first 15 minutes)
    :header-rows: 1
 
    * - step

@@ -10,7 +10,7 @@ holding a mix of old and new weights. The top level, `bsc_top`, holds four
 instances of the hardened tile `bsc_tile`, one per 256-element quadrant, and six
 256x64 SRAMs, on IHP SG13G2 at 133 MHz.
 
-![Top level as signed off: beam SRAMs along the north edge, the pointing engine in the strip below them, element SRAMs above and below the 2 x 2 tile array with a 129 um channel between the north ones, control logic in the west strip](runs/bsc_top_release.png)
+![Top level as signed off: beam SRAMs along the north edge, the pointing engine in the strip below them, element SRAMs above and below the 2 x 2 tile array with a 129 um channel between the north ones, control logic in the west strip](runs/bsc_top_release_1.1.png)
 
 Both levels are signed off (SIGNOFF PASS), and every check of the project's
 own passes: the scan flush, the four-state reset simulation, the stage and

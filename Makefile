@@ -73,8 +73,9 @@ help:
 	@echo "  make clean LEVEL=name     remove the level's build folder"
 	@echo "  make signoff              both levels to GDS, their signoff runs and the project's own checks"
 	@echo "  make name-handoff         GDS, netlist, DEF, SPEF, SDC, abstract and timing models of a level"
-	@echo "  make name-fill            metal and Activ fill of a level's final GDS, in build/NAME/final_filled.gds"
-	@echo "  make name-density         density of each layer of the filled GDS, in build/NAME/density.txt"
+	@echo "  make name-fill            fill list of a level's routed GDS, in build/NAME/routed_fill.tsv"
+	@echo "  make name-fill-check      the final database and GDS against the fill list"
+	@echo "  make name-density         density of each layer of the final GDS, in build/NAME/density.txt"
 	@echo "  LANES=1                   tile test build at one weight datapath, in build/NAME-lanes1"
 	@echo
 	@echo "Each stage writes build/LEVEL/STAGE.odb (synthesis: synth.v) with its log, reports and"

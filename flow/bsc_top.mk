@@ -19,6 +19,9 @@ bsc_top_GRT_SESSIONS = 3
 # Trim the SRAM clocks on the repaired layout's extracted wires (flow/bsc_top/clock_tune.tcl)
 bsc_top_CLOCK_TRIM = 1
 
+# Repair and trim on wires extracted with the fill
+bsc_top_FILL_REPAIR = 1
+
 # Stop the detailed router's iterations at 30: the top's first pass reaches its last marker in about 20
 # and then spins on it
 bsc_top_ROUTE_ITERATIONS = 30

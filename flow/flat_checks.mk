@@ -1,16 +1,27 @@
 # Flat checks of the top with its tiles
 
 STA ?= sta
-FLAT_DIR = build/flat
+FLAT_DIR ?= build/flat
 FLAT_THREADS ?= 2
 FLAT_TOP_NETLIST ?= build/bsc_top/final.v
 FLAT_TILE_NETLIST ?= build/bsc_tile/final.v
 
-# Parasitics of each corner as the levels' signoff runs extracted them; % stands for the corner's name
+# Parasitics of each corner with the fill, from the levels' final extraction; % stands for the corner's name
+# FLAT_PARASITICS=unfilled reads the sign-off runs' own extraction, which does not see the fill. It bounds the
+# capacitance from below, for hold.
+FLAT_PARASITICS ?= filled
+ifeq ($(FLAT_PARASITICS),unfilled)
 FLAT_TOP_SPEF ?= build/signoff/bsc_top/parasitics/%.spef
 FLAT_TILE_SPEF ?= build/signoff/bsc_tile/parasitics/%.spef
 FLAT_SPEF_slow = slow_1p08V_125C
 FLAT_SPEF_fast = fast_1p32V_m40C
+FLAT_DIR = build/flat/unfilled
+else
+FLAT_TOP_SPEF ?= build/bsc_top/final_%.spef
+FLAT_TILE_SPEF ?= build/bsc_tile/final_%.spef
+FLAT_SPEF_slow = slow
+FLAT_SPEF_fast = fast
+endif
 FLAT_SDC = constraints/bsc_top/func.sdc
 FLAT_LIBS_slow = $(SLOW_LIB) $(SRAM_SLOW_LIB)
 FLAT_LIBS_fast = $(FAST_LIB) $(SRAM_FAST_LIB)
@@ -68,9 +79,12 @@ flat_check = mkdir -p $(FLAT_DIR); \
   if [ $$status = 0 ]; then echo "$(1): PASS$(if $(filter 1,$(FLAT_DEV)), (development run))"; \
   else echo "$(1): FAIL"; exit 1; fi
 
-.PHONY: flat-timing clock-skew
+.PHONY: flat-timing flat-timing-unfilled clock-skew
 flat-timing:
 	@$(call flat_check,flat-timing,flat_timing,timing)
+
+flat-timing-unfilled:
+	@$(MAKE) --no-print-directory flat-timing FLAT_PARASITICS=unfilled
 
 clock-skew:
 	@$(call flat_check,clock-skew,clock_skew,skew)

@@ -49,7 +49,7 @@ HANDOFF_PESSIMISM = 0.10
 HANDOFF_TOLERANCE = 0.001
 
 # Inputs of the views
-HANDOFF_INPUTS = $(foreach suffix,odb v def,build/$(LEVEL)/final.$(suffix)) build/$(LEVEL)/final_filled.gds \
+HANDOFF_INPUTS = $(foreach suffix,odb v def,build/$(LEVEL)/final.$(suffix)) build/$(LEVEL)/final.gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_$(corner))) \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(LEVEL)/$(mode).sdc)
 
@@ -93,7 +93,7 @@ endif
 	@start=$$SECONDS; \
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_SUMMARY) $(HANDOFF_LEF_REPORT) $(HANDOFF_PORTS_REPORT); \
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS); \
-	cp build/$(LEVEL)/final_filled.gds $(HANDOFF_DIR)/$(TOP).gds; \
+	cp build/$(LEVEL)/final.gds $(HANDOFF_DIR)/$(TOP).gds; \
 	cp build/$(LEVEL)/final.v $(HANDOFF_DIR)/$(TOP).v; \
 	cp build/$(LEVEL)/final.def $(HANDOFF_DIR)/$(TOP).def; \
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SPEF_$(corner)) $(HANDOFF_DIR)/$(TOP)_$(corner).spef;) \
@@ -192,7 +192,7 @@ level-handoff-timing:
 	$(PYTHON) scripts/handoff_summary.py --level $(LEVEL) --report $(HANDOFF_SIGNOFF)/report.json \
 	  --results $(HANDOFF_LOGS) --modes "$(HANDOFF_MODES)" \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_CORNER_$(corner))) \
-	  --layout build/$(LEVEL)/final_filled.gds=$(HANDOFF_DIR)/$(TOP).gds \
+	  --layout build/$(LEVEL)/final.gds=$(HANDOFF_DIR)/$(TOP).gds \
 	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(corner)).spef) \
 	  $(foreach mode,$(HANDOFF_MODES),--constraints constraints/$(LEVEL)/$(mode).sdc \
 	    $(foreach corner,$(HANDOFF_CORNERS),--effective $(HANDOFF_LOGS)/effective_$(mode)_$(corner).sdc=$(HANDOFF_SIGNOFF)/timing/$(mode)/$(HANDOFF_CORNER_$(corner))/effective.sdc)) \

@@ -321,6 +321,7 @@ close $channel
 set result [expr {[llength $failures] ? "FAIL" : "PASS"}]
 set summary [open $out/timing_$corner.summary w]
 puts $summary "Flat timing of bsc_top, $corner corner ($::env(TOP_NETLIST), tiles from $::env(TILE_NETLIST))"
+puts $summary "parasitics: $::env(TOP_SPEF), tiles $::env(TILE_SPEF)"
 if {$development} {
   puts $summary "development run: the top's nets have no parasitics, so the figures are not sign-off figures"
 }

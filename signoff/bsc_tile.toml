@@ -5,7 +5,7 @@ design = "designs/bsc_tile.json"
 [files]
 synth = "build/bsc_tile/synth.v"
 odb = "build/bsc_tile/final.odb"
-gds = "build/bsc_tile/final_filled.gds"
+gds = "build/bsc_tile/final.gds"
 
 # The bench runs the tile inside the top, whose element and beam tables are this kit macro
 [[macro]]

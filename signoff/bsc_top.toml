@@ -7,7 +7,7 @@ tile_views = "build/bsc_top/tile"
 [files]
 synth = "build/bsc_top/synth.v"
 odb = "build/bsc_top/final.odb"
-gds = "build/bsc_top/final_filled.gds"
+gds = "build/bsc_top/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -15,7 +15,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "bsc_tile"
 lef = "$tile_views/bsc_tile.lef"
-gds = "build/bsc_tile/final_filled.gds"
+gds = "build/bsc_tile/final.gds"
 lib = { slow = "$tile_views/bsc_tile_slow.lib", typical = "$tile_views/bsc_tile_typ.lib", fast = "$tile_views/bsc_tile_fast.lib" }
 
 [[mode]]

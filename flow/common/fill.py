@@ -135,10 +135,11 @@ def macros_of(layout, top, names):
     return found
 
 
-def metal_fill(layout, top, layer, outline, extent, macros, sparse, dense):
+def metal_fill(layout, top, layer, outline, extent, macros, sparse, dense, held, held_space):
     number = LAYERS[layer]
     metal = flat(layout, top, [(number, DRAWING), (number, PIN), (number, FILLER)])
     keepout = metal.sized(to_dbu(layout, METAL_SPACE))
+    keepout += held.get(layer, pya.Region()).sized(to_dbu(layout, held_space))
     keepout += flat(layout, top, [(number, NOFILL), (number, SLIT), NO_METAL_FILLER])
     keepout += flat(layout, top, [TRANS]).sized(to_dbu(layout, METAL_TRANS_SPACE))
     for entry in macros.values():
@@ -192,31 +193,45 @@ def frame(path, out):
     return 0
 
 
-def add_tile(layout, top, tile_path, tile_name):
-    """Put the filled tile's fill into the tile cell, after checking that the cell is that tile's layout."""
-    tile_layout, tile_top = read(tile_path)
-    if tile_top.name != tile_name:
-        raise RuntimeError(f"{tile_path} holds {tile_top.name}, not {tile_name}")
+def tile_of(layout, top, tile_name):
+    """The tile cell, which the stream brings in with its own fill."""
     cell = layout.cell(tile_name)
     if cell is None:
         raise RuntimeError(f"{top.name} holds no cell {tile_name}")
-    for index in tile_layout.layer_indexes():
-        info = tile_layout.get_info(index)
-        theirs = tile_top.shapes(index).size()
-        target = layout.find_layer(info.layer, info.datatype)
-        ours = 0 if target is None else cell.shapes(target).size()
-        if info.datatype == FILLER:
-            if ours:
-                raise RuntimeError(f"{tile_name} in {top.name} already holds fill on {info.layer}/{info.datatype}")
-            cell.shapes(layout.layer(info.layer, info.datatype)).insert(tile_top.shapes(index))
-        elif ours != theirs:
-            raise RuntimeError(f"{tile_name} in {top.name} holds {ours} shapes on {info.layer}/{info.datatype}, "
-                               f"{tile_path} {theirs}: the top was streamed with another tile layout")
-    if cell.child_instances() != tile_top.child_instances():
-        raise RuntimeError(f"{tile_name} in {top.name} has {cell.child_instances()} instances, {tile_path} "
-                           f"{tile_top.child_instances()}")
-    print(f"fill: {tile_name} in {top.name} now holds the fill of {tile_path}")
+    index = layout.find_layer(LAYERS["Metal2"], FILLER)
+    if index is None or cell.shapes(index).is_empty():
+        raise RuntimeError(f"{tile_name} in {top.name} holds no fill: the top was streamed with an unfilled tile")
+    print(f"fill: {tile_name} in {top.name} holds its own fill")
     return cell
+
+
+def read_boxes(layout, path):
+    """Rectangles of a list in database units, by layer: layer, x1, y1, x2, y2 on each line."""
+    boxes = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            fields = line.split()
+            if len(fields) != 5 or fields[0] not in LAYERS:
+                raise RuntimeError(f"{path}:{number}: cannot read '{line.strip()}'")
+            left, bottom, right, top = (int(field) for field in fields[1:])
+            boxes.setdefault(fields[0], pya.Region()).insert(pya.Box(left, bottom, right, top))
+    return boxes
+
+
+def write_boxes(fills, path):
+    """Write each fill piece as rectangles, so that the database can hold it as it stands."""
+    count = 0
+    with open(path, "w") as text:
+        for layer, region in fills:
+            for polygon in region.each():
+                pieces = [polygon] if polygon.is_box() else polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids)
+                for piece in pieces:
+                    if not piece.is_box():
+                        raise RuntimeError(f"{layer}: fill piece {piece} is not made of rectangles")
+                    box = piece.bbox()
+                    text.write(f"{layer}\t{box.left}\t{box.bottom}\t{box.right}\t{box.top}\n")
+                    count += 1
+    return count
 
 
 def clashes(layout, top, tile_cell, macro_names):
@@ -242,7 +257,7 @@ def clashes(layout, top, tile_cell, macro_names):
     return found
 
 
-def merge(path, out):
+def fill(path, listing):
     start = time.time()
     layout, top = read(path)
     outline = pya.Region(top.bbox())
@@ -252,10 +267,15 @@ def merge(path, out):
     metals = setting("metals").split()
     print(f"fill: {top.name}, {area:.1f} um2, macros {', '.join(macro_names) or 'none'}, metal fill on {', '.join(metals)}")
 
-    # Put in the filled tile first, so that the top's fill keeps clear of it
-    tile_cell = None
-    if setting("tile_gds", ""):
-        tile_cell = add_tile(layout, top, setting("tile_gds"), setting("tile_cell"))
+    # Find the tile with its fill, so that the top's fill keeps clear of it
+    tile_cell = tile_of(layout, top, setting("tile_cell")) if setting("tile_cell", "") else None
+
+    # Read the wires that fill keeps back from
+    held = read_boxes(layout, setting("held")) if setting("held", "") else {}
+    held_space = float(setting("held_space", "0"))
+    if held:
+        print(f"fill: {sum(region.count() for region in held.values())} held-back wire shapes, fill kept "
+              f"{held_space} um from them")
 
     # Fill each metal layer within the extent of the level's own metal
     # The abstract obstructs that extent and no more, so fill beyond it would lie where the next level may
@@ -270,14 +290,15 @@ def merge(path, out):
               grid(layout, top.bbox(), DENSE_OPEN_SQUARE, DENSE_OPEN_PITCH)]
     dense = grid(layout, top.bbox(), NARROW_SQUARE, NARROW_PITCH)
     report = []
+    fills = []
     for layer in metals:
         if layer not in LAYERS or not layer.startswith("Metal"):
             raise RuntimeError(f"unknown metal layer {layer}")
         begin = time.time()
-        metal, fill, dropped = metal_fill(layout, top, layer, outline, extent, macros, sparse, dense)
+        metal, fill, dropped = metal_fill(layout, top, layer, outline, extent, macros, sparse, dense, held, held_space)
         if fill.is_empty():
             raise RuntimeError(f"{layer}: no room for fill")
-        top.shapes(layout.layer(LAYERS[layer], FILLER)).insert(fill)
+        fills.append((layer, fill))
         report.append((layer, fill.count(), um2(layout, fill), um2(layout, metal)))
         print(f"fill: {layer}: {fill.count()} pieces, {um2(layout, fill):.1f} um2, {dropped} dropped as too narrow or too close, "
               f"{time.time() - begin:.1f} s")
@@ -289,7 +310,7 @@ def merge(path, out):
         fill, dropped = activ_fill(layout, top, outline, macro_names, pattern)
         if fill.is_empty():
             raise RuntimeError("Activ: no room for fill")
-        top.shapes(layout.layer(LAYERS["Activ"], FILLER)).insert(fill)
+        fills.append(("Activ", fill))
         report.append(("Activ", fill.count(), um2(layout, fill), None))
         print(f"fill: Activ: {fill.count()} pieces, {um2(layout, fill):.1f} um2, {dropped} dropped as too narrow or too close, "
               f"{time.time() - begin:.1f} s")
@@ -303,36 +324,57 @@ def merge(path, out):
             fill = flat(kit_layout, kit_top, [(LAYERS[layer], FILLER)])
             if fill.is_empty():
                 raise RuntimeError(f"{layer}: the kit's filler put no fill in {setting('kit_gds')}")
-            top.shapes(layout.layer(LAYERS[layer], FILLER)).insert(fill)
+            fills.append((layer, fill))
             report.append((layer, fill.count(), um2(layout, fill), None))
             print(f"fill: {layer}: {fill.count()} pieces, {um2(layout, fill):.1f} um2 from the kit's filler")
         stray = flat(kit_layout, kit_top, [(LAYERS["TopMetal2"], FILLER)])
         if not stray.is_empty():
             raise RuntimeError("the kit's filler put fill on TopMetal2, which the level leaves to the next")
 
-    # Hold the top's own metal clear of the tile's fill
+    # Hold the top's own metal and fill clear of the tile's fill
+    for layer, region in fills:
+        top.shapes(layout.layer(LAYERS[layer], FILLER)).insert(region)
     if tile_cell is not None:
         found = clashes(layout, top, tile_cell, macro_names)
         if found:
             raise RuntimeError(f"{found} places where the top's own shapes come too close to the tile's fill")
 
-    # Write without a time stamp, so that the same input gives the same file
-    options = pya.SaveLayoutOptions()
-    options.gds2_write_timestamps = False
-    layout.write(out, options)
+    # Write the fill list
+    count = write_boxes(fills, listing)
+    print(f"fill: {count} rectangles written to {listing}")
     print()
     print(f"{'layer':10s} {'pieces':>8s} {'fill um2':>12s} {'fill %':>7s}")
     for layer, count, fill_area, _ in report:
         print(f"{layer:10s} {count:8d} {fill_area:12.1f} {100 * fill_area / area:7.2f}")
-    print(f"fill: {out} written in {time.time() - start:.0f} s")
+    print(f"fill: done in {time.time() - start:.0f} s")
+    return 0
+
+
+def merge(path, listing, out):
+    """The level's GDS with the fill of its list, on the kit's filler datatype."""
+    layout, top = read(path)
+    for layer, region in read_boxes(layout, listing).items():
+        index = layout.layer(LAYERS[layer], FILLER)
+        if not top.shapes(index).is_empty():
+            raise RuntimeError(f"{top.name} already holds fill on {layer}")
+        top.shapes(index).insert(region)
+        print(f"fill: {layer}: {region.count()} rectangles")
+
+    # Write without a time stamp, so that the same input gives the same file
+    options = pya.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(out, options)
+    print(f"fill: {out} written")
     return 0
 
 
 try:
     if setting("step") == "frame":
         status = frame(setting("gds"), setting("out"))
+    elif setting("step") == "fill":
+        status = fill(setting("gds"), setting("listing"))
     elif setting("step") == "merge":
-        status = merge(setting("gds"), setting("out"))
+        status = merge(setting("gds"), setting("listing"), setting("out"))
     else:
         raise RuntimeError(f"unknown step {setting('step')}")
 except Exception as error:

@@ -1,4 +1,4 @@
-# Final views of one level
+# Routed database of one level
 
 # Read the routed level, repaired where the level has an ECO stage
 read_db $::env(BUILD_DIR)/$::env(FINISH_FROM).odb
@@ -40,33 +40,6 @@ foreach net [$block getNets] {
 }
 puts "finish: $renamed nets renamed apart from their instances"
 
-# Write the views
-# The database and the DEF are written ahead of extraction, which drops the router's patches.
-write_db $::env(BUILD_DIR)/final.odb
-write_def $::env(BUILD_DIR)/final.def
-write_verilog $::env(BUILD_DIR)/final.v
-
-# Extract with the platform's rules
-source flow/common/extract.tcl
-write_extracted $::env(BUILD_DIR)/final.spef
-read_extracted $::env(BUILD_DIR)/final.spef
-
-# Time the flow constraints against the tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-set report $::env(BUILD_DIR)/final_timing.rpt
-report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
-report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -digits 3 >> $report
-puts "finish: extracted timing"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_clock_skew -setup -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-
-# Report the register clock arrivals
-set arrival_label finish
-source flow/common/clock_arrivals.tcl
+# Write the routed database ahead of its fill
+write_db $::env(BUILD_DIR)/routed.odb
+write_def $::env(BUILD_DIR)/routed.def

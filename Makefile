@@ -75,6 +75,7 @@ help:
 	@echo "  make name-handoff         GDS, netlist, DEF, SPEF, SDC, abstract and timing models of a level"
 	@echo "  make name-fill            metal and Activ fill of a level's final GDS, in build/NAME/final_filled.gds"
 	@echo "  make name-density         density of each layer of the filled GDS, in build/NAME/density.txt"
+	@echo "  make tile-under-top       timing cost of the top's metal over one tile (TILE_UNDER_TOP_INSTANCE), in build/tile_under_top"
 	@echo "  LANES=1                   tile test build at one weight datapath, in build/NAME-lanes1"
 	@echo
 	@echo "Each stage writes build/LEVEL/STAGE.odb (synthesis: synth.v) with its log, reports and"

@@ -371,6 +371,15 @@ the stage column says which parasitics.
      - 0 (global route)
      - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels; 18 passed, 0 failed; databases identical to the recorded build
      - 312,639 (top cell area, sign-off)
+   * - :doc:`tile_under_top` (the top's Metal5 and TopMetal1 over ``u_tile0``, grounded, with the tile's own fill)
+     - ``bsc_tile``
+     - extraction and timing of the release 1.1 tile under the top's metal
+     - +0.387 (slow; +0.493 with its own fill alone)
+     - 0
+     - +0.058 (fast)
+     -
+     - ``make tile-under-top`` fails: ``scan_out[0]`` loses 0.069 ns, over a tenth of the tile's margin (0.049 ns)
+     -
 
 RTL freeze
 ----------

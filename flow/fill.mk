@@ -14,10 +14,21 @@ bsc_top_FILL_METALS = Metal1 Metal2 Metal3 Metal4 Metal5
 bsc_top_FILL_MACROS = bsc_tile RM_IHPSG13_1P_256x64_c2_bm_bist
 bsc_top_FILL_KIT = TopMetal1
 bsc_top_FILL_TILE = bsc_tile
+
+# The top's Metal5 fill keeps FILL_ABOVE_SPACE off the tile's Metal4 wires that the tile's own fill keeps
+# back from, and off those of the worst path through each tile port, since these lose the most to the
+# grounded Metal5 fill above them (run record "Tile timing under the top's metal").
+bsc_tile_FILL_PORT_PATHS = 1
+bsc_top_FILL_ABOVE = build/bsc_tile/routed_fill_above.tsv
+bsc_top_FILL_ABOVE_LAYER = Metal5
+FILL_ABOVE_SPACE = 1.0
 FILL_METALS = $($(LEVEL)_FILL_METALS)
 FILL_MACROS = $($(LEVEL)_FILL_MACROS)
 FILL_KIT = $($(LEVEL)_FILL_KIT)
 FILL_TILE = $($(LEVEL)_FILL_TILE)
+FILL_PORT_PATHS = $(or $($(LEVEL)_FILL_PORT_PATHS),0)
+FILL_ABOVE = $($(LEVEL)_FILL_ABOVE)
+FILL_ABOVE_LAYER = $($(LEVEL)_FILL_ABOVE_LAYER)
 
 # Wires that the fill keeps back from, and by how much, in ns and um
 # A first fill at the rules' spacing is extracted as grounded metal. The fill then keeps FILL_HELD_SPACE
@@ -43,9 +54,10 @@ fill: $(FILL_DIR)/routed_fill.tsv
 # Inputs of a fill list, beside the stage's database and GDS
 FILL_INPUTS = $(SDC_FILES) $(RCX_RULES) $(EXTRA_SLOW_LIBS) $(EXTRA_FAST_LIBS) flow/common/libraries.tcl \
   flow/common/settings.tcl $(RC_TCL) flow/common/extract.tcl flow/common/fill.py flow/common/fill_db.tcl \
-  flow/common/fill_paths.tcl flow/common/fill_held.py \
+  flow/common/fill_paths.tcl flow/common/fill_held.py $(FILL_ABOVE) \
   $(if $(FILL_KIT),$(KIT_FILLER) $(KIT_KLAYOUT)/tech/macros/sg13g2_filler_TopMetal.lym)
-FILL_SETTINGS = $(FILL_METALS) / $(FILL_MACROS) / $(FILL_KIT) / $(FILL_TILE) / $(FILL_CLEAR_SLACK) $(FILL_HELD_SPACE)
+FILL_SETTINGS = $(FILL_METALS) / $(FILL_MACROS) / $(FILL_KIT) / $(FILL_TILE) / $(FILL_CLEAR_SLACK) $(FILL_HELD_SPACE) \
+  / $(FILL_PORT_PATHS) $(FILL_ABOVE_LAYER) $(FILL_ABOVE_SPACE)
 
 $(FILL_DIR)/fill.digest: $(FILL_DIR)/routed.gds FORCE
 	@test -n "$(FILL_METALS)" -a -n "$(FILL_CLEAR_SLACK)" -a -n "$(FILL_HELD_SPACE)" || { echo "fill: no fill settings for $(LEVEL)"; exit 1; }
@@ -57,7 +69,8 @@ $(FILL_DIR)/routed_fill.tsv: $(FILL_DIR)/fill.digest
 # Run the fill on a stage's GDS, with the options of the pass: $(call fill_pass,stage,log,options)
 fill_pass = $(call TIME,$(1)_$(2)) $(KLAYOUT) -b -r flow/common/fill.py -rd step=fill -rd gds=$(FILL_DIR)/$(1).gds \
   -rd "metals=$(FILL_METALS)" -rd "macros=$(FILL_MACROS)" $(if $(FILL_TILE),-rd tile_cell=$(FILL_TILE)) \
-  $(if $(FILL_KIT),-rd kit_gds=$(FILL_DIR)/$(1)_fill_kit.gds -rd "kit_layers=$(FILL_KIT)") $(3) \
+  $(if $(FILL_KIT),-rd kit_gds=$(FILL_DIR)/$(1)_fill_kit.gds -rd "kit_layers=$(FILL_KIT)") \
+  $(if $(FILL_ABOVE),-rd tile_above=$(FILL_ABOVE) -rd tile_above_layer=$(FILL_ABOVE_LAYER) -rd tile_above_space=$(FILL_ABOVE_SPACE)) $(3) \
   > $(FILL_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(FILL_DIR)/$(1)_$(2).log; exit 1; }
 
 # Fill list of a stage's database and GDS: $(call fill_list,stage)
@@ -72,7 +85,7 @@ $(if $(FILL_KIT),$(call TIME,$(1)_fill_kit) bash -c '$(KLAYOUT) -b -r flow/commo
   > $(FILL_DIR)/$(1)_fill_kit.log 2>&1 || { tail -20 $(FILL_DIR)/$(1)_fill_kit.log; exit 1; })
 $(call fill_pass,$(1),fill_stock,-rd listing=$(FILL_DIR)/$(1)_fill_stock.tsv)
 @echo "== $(LEVEL) $(1) stock fill done in $$(cat $(FILL_DIR)/$(1)_fill_stock.time)"
-FILL_FROM=$(1) FILL_CLEAR_SLACK=$(FILL_CLEAR_SLACK) $(call run_openroad,$(1)_fill_paths,flow/common/fill_paths.tcl)
+FILL_FROM=$(1) FILL_CLEAR_SLACK=$(FILL_CLEAR_SLACK) FILL_PORT_PATHS=$(FILL_PORT_PATHS) $(call run_openroad,$(1)_fill_paths,flow/common/fill_paths.tcl)
 @grep -E '^fill paths:|^worst slack' $(FILL_DIR)/$(1)_fill_paths.log
 FILL_FROM=$(1) $(call run_openroad,$(1)_fill_held,-python flow/common/fill_held.py)
 @grep '^fill held:' $(FILL_DIR)/$(1)_fill_held.log

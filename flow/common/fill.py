@@ -135,11 +135,12 @@ def macros_of(layout, top, names):
     return found
 
 
-def metal_fill(layout, top, layer, outline, extent, macros, sparse, dense, held, held_space):
+def metal_fill(layout, top, layer, outline, extent, macros, sparse, dense, held, held_space, above):
     number = LAYERS[layer]
     metal = flat(layout, top, [(number, DRAWING), (number, PIN), (number, FILLER)])
     keepout = metal.sized(to_dbu(layout, METAL_SPACE))
     keepout += held.get(layer, pya.Region()).sized(to_dbu(layout, held_space))
+    keepout += above.get(layer, pya.Region())
     keepout += flat(layout, top, [(number, NOFILL), (number, SLIT), NO_METAL_FILLER])
     keepout += flat(layout, top, [TRANS]).sized(to_dbu(layout, METAL_TRANS_SPACE))
     for entry in macros.values():
@@ -277,6 +278,24 @@ def fill(path, listing):
         print(f"fill: {sum(region.count() for region in held.values())} held-back wire shapes, fill kept "
               f"{held_space} um from them")
 
+    # Keep the fill of the layer above the tile off its listed wires in every instance
+    above = {}
+    if setting("tile_above", ""):
+        if tile_cell is None:
+            raise RuntimeError("tile_above is given without tile_cell")
+        layer = setting("tile_above_layer")
+        wires = pya.Region()
+        for region in read_boxes(layout, setting("tile_above")).values():
+            wires += region
+        region = pya.Region()
+        for inst in top.each_inst():
+            if inst.cell.cell_index() == tile_cell.cell_index():
+                region += wires.transformed(inst.cplx_trans)
+        space = float(setting("tile_above_space"))
+        above[layer] = region.sized(to_dbu(layout, space))
+        print(f"fill: {layer} kept {space} um off {wires.count()} wire shapes of each {tile_cell.name}, "
+              f"{um2(layout, above[layer].merged()):.1f} um2 in all")
+
     # Fill each metal layer within the extent of the level's own metal
     # The abstract obstructs that extent and no more, so fill beyond it would lie where the next level may
     # route (the tile's metal starts 4.655 um from its west edge).
@@ -295,7 +314,8 @@ def fill(path, listing):
         if layer not in LAYERS or not layer.startswith("Metal"):
             raise RuntimeError(f"unknown metal layer {layer}")
         begin = time.time()
-        metal, fill, dropped = metal_fill(layout, top, layer, outline, extent, macros, sparse, dense, held, held_space)
+        metal, fill, dropped = metal_fill(layout, top, layer, outline, extent, macros, sparse, dense, held, held_space,
+                                          above)
         if fill.is_empty():
             raise RuntimeError(f"{layer}: no room for fill")
         fills.append((layer, fill))

@@ -17,15 +17,19 @@ names = []
 with open(f"{source}_fill_held_nets.txt") as text:
     for number, line in enumerate(text, 1):
         fields = line.split()
-        if len(fields) != 2 or fields[0] not in ("clock", "path"):
+        if len(fields) != 2 or fields[0] not in ("clock", "path", "port"):
             sys.exit(f"fill held: {source}_fill_held_nets.txt:{number}: cannot read '{line.strip()}'")
-        names.append(fields[1])
+        names.append(fields)
 
 # Write the routed segments of each net
 # Vias and the router's small patches are left out, since the fill space around the segments covers them.
+# The level's own fill keeps off the clock and path nets. The level above keeps its fill off every held net's
+# wires on this level's top routing layer.
+top_layer = os.environ["MAX_ROUTING_LAYER"]
 count = 0
-with open(f"{source}_fill_held.tsv", "w") as out:
-    for name in names:
+above = 0
+with open(f"{source}_fill_held.tsv", "w") as out, open(f"{source}_fill_above.tsv", "w") as out_above:
+    for kind, name in names:
         net = block.findNet(name)
         if net is None:
             sys.exit(f"fill held: no net {name} in {source}.odb")
@@ -42,6 +46,12 @@ with open(f"{source}_fill_held.tsv", "w") as out:
                 if shape.isVia():
                     continue
                 layer = shape.getTechLayer().getName()
-                out.write(f"{layer}\t{shape.xMin()}\t{shape.yMin()}\t{shape.xMax()}\t{shape.yMax()}\n")
-                count += 1
-print(f"fill held: {count} wire shapes of {len(names)} nets written to {source}_fill_held.tsv")
+                line = f"{layer}\t{shape.xMin()}\t{shape.yMin()}\t{shape.xMax()}\t{shape.yMax()}\n"
+                if kind != "port":
+                    out.write(line)
+                    count += 1
+                if layer == top_layer:
+                    out_above.write(line)
+                    above += 1
+print(f"fill held: {count} wire shapes of {len(names)} nets written to {source}_fill_held.tsv, {above} on {top_layer} "
+      f"to {source}_fill_above.tsv")

@@ -49,6 +49,26 @@ foreach path $paths {
 puts [format "fill paths: %d clock nets and %d nets of %d endpoints under %.3f ns of setup slack at the slow corner" \
   $clock_nets [expr {[dict size $held] - $clock_nets}] $ends $::env(FILL_CLEAR_SLACK)]
 
+# Collect the nets of the worst path through each port, for a level whose fill the level above keeps off
+if {$::env(FILL_PORT_PATHS) eq "1"} {
+  set before [dict size $held]
+  set ports 0
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach path [find_timing_paths -path_delay max -corner slow $side $port -group_path_count 1] {
+      incr ports
+      foreach point [get_property $path points] {
+        set pin [sta::sta_to_db_pin [get_property $point pin]]
+        if {$pin eq "NULL"} continue
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $held [$net getName]]} continue
+        dict set held [$net getName] port
+      }
+    }
+  }
+  puts "fill paths: [expr {[dict size $held] - $before}] more nets on the worst paths of $ports ports"
+}
+
 # Write the nets
 set file [open ${from}_fill_held_nets.txt w]
 dict for {name kind} $held {

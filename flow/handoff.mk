@@ -171,7 +171,7 @@ level-handoff-margins:
 	    --guard $(HANDOFF_GUARD) --out $(HANDOFF_DIR)/$(TOP)_$(corner).lib || exit 1;)
 
 # Read back each mode and corner on the hand-off files alone beside the sign-off run, then hold each timing
-# model to the netlist port by port
+# model to the netlist port by port in every mode
 level-handoff-timing:
 	@echo "== $(LEVEL) handoff: timing read back"
 	@rm -f $(HANDOFF_SUMMARY) $(HANDOFF_PORTS_REPORT)
@@ -180,15 +180,14 @@ level-handoff-timing:
 	  echo "   $(mode) mode, $(corner) corner"; \
 	  LABEL="$(LEVEL) $(mode) $(corner)" THREADS=$(THREADS) TOP=$(TOP) LIBERTY="$(HANDOFF_LIBS_$(corner))" \
 	    NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(TOP)_$(corner).spef SDC=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc \
-	    RESULT=$(HANDOFF_LOGS)/timing_$(mode)_$(corner).txt \
-	    PORTS=$(if $(filter func,$(mode)),$(HANDOFF_LOGS)/ports_netlist_$(corner).txt) \
+	    RESULT=$(HANDOFF_LOGS)/timing_$(mode)_$(corner).txt PORTS=$(HANDOFF_LOGS)/ports_netlist_$(mode)_$(corner).txt \
 	    $(call handoff_run,timing_$(mode)_$(corner),$(STA) -no_init -no_splash -exit scripts/handoff_timing.tcl);))
-	@$(foreach corner,$(HANDOFF_CORNERS), \
-	  echo "   timing model, $(corner) corner"; \
-	  LABEL="$(LEVEL) $(corner)" THREADS=$(THREADS) TOP=$(TOP) LIBERTY=$(HANDOFF_CELL_LIB_$(corner)) \
-	    MODEL=$(HANDOFF_DIR)/$(TOP)_$(corner).lib NETLIST=$(HANDOFF_DIR)/$(TOP).v SDC=$(HANDOFF_DIR)/$(TOP)_func_$(corner).sdc \
-	    PORTS=$(HANDOFF_LOGS)/ports_model_$(corner).txt \
-	    $(call handoff_run,model_$(corner),$(STA) -no_init -no_splash -exit scripts/handoff_model.tcl);)
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "   timing model, $(mode) mode, $(corner) corner"; \
+	  LABEL="$(LEVEL) $(mode) $(corner)" THREADS=$(THREADS) TOP=$(TOP) LIBERTY=$(HANDOFF_CELL_LIB_$(corner)) \
+	    MODEL=$(HANDOFF_DIR)/$(TOP)_$(corner).lib NETLIST=$(HANDOFF_DIR)/$(TOP).v SDC=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc \
+	    PORTS=$(HANDOFF_LOGS)/ports_model_$(mode)_$(corner).txt \
+	    $(call handoff_run,model_$(mode)_$(corner),$(STA) -no_init -no_splash -exit scripts/handoff_model.tcl);))
 	$(PYTHON) scripts/handoff_summary.py --level $(LEVEL) --report $(HANDOFF_SIGNOFF)/report.json \
 	  --results $(HANDOFF_LOGS) --modes "$(HANDOFF_MODES)" \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_CORNER_$(corner))) \

@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import itertools
 import json
 import math
 import os
@@ -79,15 +80,16 @@ def group(name):
     return re.sub(r"\[\d+\]$", "[*]", name)
 
 
-def compare_ports(args, corners, failures):
-    """Lines of the model's port slacks beside the netlist's, by port group and corner."""
-    lines = [f"{args.level} timing model ({args.top}_CORNER.lib) against the hand-off netlist, functional mode",
-             "Each timed port under the hand-off SDC of its corner. Slack in ns: worst of the group on the netlist",
-             "and on the model, and the range of model minus netlist over its ports, which must lie between",
+def compare_ports(args, modes, corners, failures):
+    """Lines of the model's port slacks beside the netlist's, by port group, mode and corner."""
+    lines = [f"{args.level} timing model ({args.top}_CORNER.lib) against the hand-off netlist, modes {', '.join(modes)}",
+             "Each timed port under the hand-off SDC of its mode and corner. Slack in ns: worst of the group on the",
+             "netlist and on the model, and the range of model minus netlist over its ports, which must lie between",
              f"-{args.pessimism:.3f} and 0.", ""]
-    for short, name in corners:
-        netlist = read_ports(os.path.join(args.results, f"ports_netlist_{short}.txt"))
-        model = read_ports(os.path.join(args.results, f"ports_model_{short}.txt"))
+    for mode, (short, corner) in itertools.product(modes, corners):
+        name = f"{mode} {corner}"
+        netlist = read_ports(os.path.join(args.results, f"ports_netlist_{mode}_{short}.txt"))
+        model = read_ports(os.path.join(args.results, f"ports_model_{mode}_{short}.txt"))
         if set(netlist) != set(model):
             failures.append(f"{name}: the netlist and the model differ in their ports, e.g. {sorted(set(netlist) ^ set(model))[:3]}")
         groups = {}
@@ -238,7 +240,7 @@ def main():
 
     # Hold the timing models to the netlist
     port_failures = []
-    port_lines = compare_ports(args, corners, port_failures)
+    port_lines = compare_ports(args, modes, corners, port_failures)
     for failure in port_failures:
         port_lines.append(f"FAIL: {failure}")
     port_lines.append(f"result: {'FAIL' if port_failures else 'PASS'}")

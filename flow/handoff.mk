@@ -35,8 +35,16 @@ HANDOFF_TILE_DIR = build/handoff/bsc_tile
 HANDOFF_TILE_SUMMARY = build/handoff/bsc_tile_timing.txt
 HANDOFF_TILE_LOGS = build/handoff_logs/bsc_tile
 
-# Timing models before their margins
-HANDOFF_UNMARGINED = $(HANDOFF_LOGS)/$(TOP)_$(1)_unmargined.lib
+# Timing models before their margins, of each mode and of both modes in one
+# The top's flow times its tiles on the functional ones (flow/bsc_top.mk), so their name stays as it was.
+HANDOFF_UNMARGINED_func = $(HANDOFF_LOGS)/$(TOP)_$(1)_unmargined.lib
+HANDOFF_UNMARGINED_shift = $(HANDOFF_LOGS)/$(TOP)_$(1)_shift_unmargined.lib
+HANDOFF_UNMARGINED = $(HANDOFF_LOGS)/$(TOP)_$(1)_modes_unmargined.lib
+
+# Largest difference in ns between the two modes' arcs of a pin that share one table
+# A pin whose arcs differ more gets an arc for each mode. In test mode the reset pins clear every flip-flop
+# through the synchronizer bypass, so their arcs lie 0.3 to 1.6 ns apart.
+HANDOFF_MODE_TOLERANCE = 0.002
 
 # Port margins of the models, in ns
 # Every port is left HANDOFF_GUARD pessimistic against the netlist, and the check allows no optimism and up to
@@ -99,11 +107,11 @@ endif
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SPEF_$(corner)) $(HANDOFF_DIR)/$(TOP)_$(corner).spef;) \
 	echo "== $(LEVEL) handoff: abstract"; \
 	VIEW=lef OUT=$(HANDOFF_ABSTRACT) $(call handoff_openroad,lef,flow/common/views.tcl); \
-	$(foreach corner,$(HANDOFF_CORNERS), \
-	  echo "== $(LEVEL) handoff: $(corner) timing model"; \
-	  VIEW=$(corner) OUT=$(call HANDOFF_UNMARGINED,$(corner)) LIBERTY="$(HANDOFF_LIBS_$(corner))" \
-	    SPEF=$(HANDOFF_SPEF_$(corner)) MODE_SDC=constraints/$(LEVEL)/func.sdc \
-	    $(call handoff_openroad,lib_$(corner),flow/common/views.tcl);) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "== $(LEVEL) handoff: $(corner) timing model, $(mode) mode"; \
+	  VIEW=$(corner) OUT=$(call HANDOFF_UNMARGINED_$(mode),$(corner)) LIBERTY="$(HANDOFF_LIBS_$(corner))" \
+	    SPEF=$(HANDOFF_SPEF_$(corner)) MODE_SDC=constraints/$(LEVEL)/$(mode).sdc \
+	    $(call handoff_openroad,lib_$(mode)_$(corner),flow/common/views.tcl);)) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	  echo "== $(LEVEL) handoff: $(mode) constraints at the $(corner) corner"; \
 	  MODE=$(mode) CORNER=$(corner) CORNER_NAME=$(HANDOFF_CORNER_$(corner)) LIBERTY="$(HANDOFF_LIBS_$(corner))" \
@@ -149,26 +157,35 @@ level-handoff-lef:
 	  -r scripts/handoff_lef.py)
 	@cat $(HANDOFF_LEF_REPORT)
 
-# Margin each timing model from its ports' slacks beside the netlist's, in the functional mode
+# Join the models of both modes, then margin them from their ports' slacks beside the netlist's in each mode
 level-handoff-margins:
 	@echo "== $(LEVEL) handoff: timing model margins"
 	@mkdir -p $(HANDOFF_LOGS)
+	@rm -f $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 	@$(foreach corner,$(HANDOFF_CORNERS), \
-	  rm -f $(HANDOFF_DIR)/$(TOP)_$(corner).lib; \
-	  echo "   netlist, $(corner) corner"; \
-	  LABEL="$(LEVEL) func $(corner)" THREADS=$(THREADS) TOP=$(TOP) LIBERTY="$(HANDOFF_LIBS_$(corner))" \
-	    NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(TOP)_$(corner).spef SDC=$(HANDOFF_DIR)/$(TOP)_func_$(corner).sdc \
-	    RESULT=$(HANDOFF_LOGS)/margins_timing_$(corner).txt PORTS=$(HANDOFF_LOGS)/margins_netlist_$(corner).txt \
-	    $(call handoff_run,margins_netlist_$(corner),$(STA) -no_init -no_splash -exit scripts/handoff_timing.tcl); \
-	  echo "   unmargined model, $(corner) corner"; \
-	  LABEL="$(LEVEL) $(corner) unmargined" THREADS=$(THREADS) TOP=$(TOP) LIBERTY=$(HANDOFF_CELL_LIB_$(corner)) \
-	    MODEL=$(call HANDOFF_UNMARGINED,$(corner)) NETLIST=$(HANDOFF_DIR)/$(TOP).v SDC=$(HANDOFF_DIR)/$(TOP)_func_$(corner).sdc \
-	    PORTS=$(HANDOFF_LOGS)/margins_model_$(corner).txt \
-	    $(call handoff_run,margins_model_$(corner),$(STA) -no_init -no_splash -exit scripts/handoff_model.tcl); \
+	  echo "   both modes in one model, $(corner) corner"; \
+	  $(PYTHON) scripts/handoff_modes.py --label "$(TOP) $(corner)" \
+	    $(foreach mode,$(HANDOFF_MODES),--model $(mode)=$(call HANDOFF_UNMARGINED_$(mode),$(corner)) \
+	      --sdc $(mode)=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc) \
+	    --tolerance $(HANDOFF_MODE_TOLERANCE) --out $(call HANDOFF_UNMARGINED,$(corner)) || exit 1; \
+	  $(foreach mode,$(HANDOFF_MODES), \
+	    echo "   netlist, $(mode) mode, $(corner) corner"; \
+	    LABEL="$(LEVEL) $(mode) $(corner)" THREADS=$(THREADS) TOP=$(TOP) LIBERTY="$(HANDOFF_LIBS_$(corner))" \
+	      NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(TOP)_$(corner).spef \
+	      SDC=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc RESULT=$(HANDOFF_LOGS)/margins_timing_$(mode)_$(corner).txt \
+	      PORTS=$(HANDOFF_LOGS)/margins_netlist_$(mode)_$(corner).txt \
+	      $(call handoff_run,margins_netlist_$(mode)_$(corner),$(STA) -no_init -no_splash -exit scripts/handoff_timing.tcl); \
+	    echo "   unmargined model, $(mode) mode, $(corner) corner"; \
+	    LABEL="$(LEVEL) $(mode) $(corner) unmargined" THREADS=$(THREADS) TOP=$(TOP) LIBERTY=$(HANDOFF_CELL_LIB_$(corner)) \
+	      MODEL=$(call HANDOFF_UNMARGINED,$(corner)) NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+	      SDC=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc PORTS=$(HANDOFF_LOGS)/margins_model_$(mode)_$(corner).txt \
+	      $(call handoff_run,margins_model_$(mode)_$(corner),$(STA) -no_init -no_splash -exit scripts/handoff_model.tcl);) \
 	  $(PYTHON) scripts/handoff_margins.py --label "$(TOP) $(corner) ($(HANDOFF_CORNER_$(corner)))" \
-	    --model $(call HANDOFF_UNMARGINED,$(corner)) --netlist-ports $(HANDOFF_LOGS)/margins_netlist_$(corner).txt \
-	    --model-ports $(HANDOFF_LOGS)/margins_model_$(corner).txt --sdc $(HANDOFF_DIR)/$(TOP)_func_$(corner).sdc \
-	    --guard $(HANDOFF_GUARD) --out $(HANDOFF_DIR)/$(TOP)_$(corner).lib || exit 1;)
+	    --model $(call HANDOFF_UNMARGINED,$(corner)) \
+	    $(foreach mode,$(HANDOFF_MODES),--netlist-ports $(mode)=$(HANDOFF_LOGS)/margins_netlist_$(mode)_$(corner).txt \
+	      --model-ports $(mode)=$(HANDOFF_LOGS)/margins_model_$(mode)_$(corner).txt \
+	      --sdc $(mode)=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc) \
+	    --guard $(HANDOFF_GUARD) --pessimism $(HANDOFF_PESSIMISM) --out $(HANDOFF_DIR)/$(TOP)_$(corner).lib || exit 1;)
 
 # Read back each mode and corner on the hand-off files alone beside the sign-off run, then hold each timing
 # model to the netlist port by port in every mode

@@ -27,7 +27,7 @@ foreach lib $::env(LIBERTY) {
 }
 read_spef $::env(SPEF)
 
-# Read the functional constraints against the built tree, without port drivers
+# Read the mode's constraints against the built tree, without port drivers
 # write_timing_model counts the clock port's driving cell into every arc, which the next level's own
 # drivers would count again.
 set ::clock_tree_built 1

@@ -73,15 +73,15 @@ def read_cases(path):
 
 
 def holds(when, cases):
-    """Whether a when condition of ports and their negations, joined by &, holds under the constant ports."""
-    for term in when.split("&"):
+    """Whether a when condition of ports and their negations, joined by |, holds under the constant ports."""
+    for term in when.split("|"):
         term = term.strip()
         port = term.lstrip("!")
         if not re.fullmatch(r"[A-Za-z_]\w*", port) or port not in cases:
             raise ValueError(f"cannot evaluate the condition '{when}' under the constants {cases}")
-        if cases[port] == (1 if term.startswith("!") else 0):
-            return False
-    return True
+        if cases[port] == (0 if term.startswith("!") else 1):
+            return True
+    return False
 
 
 def pairs(values, option):

@@ -88,10 +88,13 @@ def differ(first, second):
     return largest
 
 
-def conditioned(block, cases):
-    """A timing group that holds only under the mode's constant ports."""
-    when = " & ".join(("" if value else "!") + port for port, value in sorted(cases.items()))
-    sdf = " && ".join(f"{port} == 1'b{value}" for port, value in sorted(cases.items()))
+def conditioned(block, cases, other):
+    """A timing group that is disabled only where every port that tells the modes apart takes the other mode's value.
+
+    Where those ports are left open, or only some take the other mode's value, both modes' arcs apply."""
+    ports = sorted(port for port in cases if cases[port] != other[port])
+    when = " | ".join(("" if cases[port] else "!") + port for port in ports)
+    sdf = " || ".join(f"{port} == 1'b{cases[port]}" for port in ports)
     indent = re.match(r"\s*", block[1]).group(0)
     for index, line in enumerate(block):
         if re.match(r"\s*timing_type\s*:", line):
@@ -141,8 +144,8 @@ def main():
         if pin not in split:
             out.extend(line for block in first_groups[pin] for line in block)
             continue
-        for mode, groups in ((first, first_groups), (second, second_groups)):
-            out.extend(line for block in groups[pin] for line in conditioned(block, cases[mode]))
+        for mode, other, groups in ((first, second, first_groups), (second, first, second_groups)):
+            out.extend(line for block in groups[pin] for line in conditioned(block, cases[mode], cases[other]))
     with open(args.out, "w") as file:
         file.write("\n".join(out))
 

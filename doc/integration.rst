@@ -171,13 +171,40 @@ Timing model margins
 
 ``write_timing_model`` leaves the 5% on-chip variation out of the tables it
 writes. The hand-off flow therefore times each model and the netlist at
-every port under the hand-off SDC of each corner, and moves the model's
-tables until every port's worst setup and hold slack on the model is
+every port under the hand-off SDC of each mode and corner, and moves the
+model's tables until every port's worst setup and hold slack on the model is
 0.002 ns below the netlist's. Inputs take the margin on their setup and hold
 constraints. Outputs take it on their clock-to-output delays. The edge that
 sets an output's setup slack is moved for setup, and the other edge for
-hold. The comment at the head of each model lists what was added to every
+hold. A table that serves both modes takes the larger of the two modes'
+moves. The comment at the head of each model lists what was added to every
 port.
+
+One model of each corner serves both modes. It is written under the
+functional and the shift SDC, and the two are joined. In test mode the
+reset inputs (``rst_n`` at both levels, ``hresetn`` at the top) bypass their
+synchronizers, so their arcs differ between the modes by 0.29 to 1.64 ns.
+These pins carry an arc for each mode under a ``when`` condition. Every
+other pin has one set of arcs for both modes.
+
+.. list-table:: Conditions of the reset arcs
+   :header-rows: 1
+
+   * - arcs
+     - ``when``
+     - disabled where
+   * - functional
+     - ``!scan_en | !test_mode``
+     - ``scan_en`` and ``test_mode`` are both 1
+   * - shift
+     - ``scan_en | test_mode``
+     - ``scan_en`` and ``test_mode`` are both 0
+
+Hold ``scan_en`` and ``test_mode`` by case analysis in each mode, as the
+hand-off SDCs do. If you leave them open, or your timer ignores ``when``
+conditions, both arcs apply. Shift mode is then unchanged, but the reset
+inputs become pessimistic in the functional mode, at the slow corner by
+0.634 ns at the tile's ``rst_n`` and by 2.507 ns at the top's.
 
 .. list-table:: Margins added at the slow corner (ns)
    :header-rows: 1
@@ -196,21 +223,22 @@ port.
      - -0.077 to -0.027
 
 Source: the heads of ``build/handoff/LEVEL/LEVEL_slow.lib`` and
-``build/handoff/LEVEL_ports.txt``, written by ``make handoff`` on the tile
-built at ``d9adf6a`` and the top built by the flow of commit
-``8b04811`` (method in run record "Hand-off timing models with on-chip
-variation"). At every port of both levels and every corner, the model's
-setup and hold slack lies 0.001994 to 0.002006 ns below the netlist's. At the
-typical and fast corners the margins are smaller, for example +0.025 to
+``build/handoff/LEVEL_ports.txt``, written by ``make handoff`` at commit
+``3e1b9f4`` on the tile built at ``d9adf6a`` and the top built by the flow
+of commit ``8b04811`` (method in run records "Hand-off timing models with
+on-chip variation" and "Hand-off timing models in shift mode"). At every
+timed port of both levels, in both modes and at every corner, the model's
+setup and hold slack lies 0.001993 to 0.002314 ns below the netlist's. At
+the typical and fast corners the margins are smaller, for example +0.025 to
 +0.082 ns on the top's input hold constraints at the fast corner.
 
-The largest input margins are on the reset inputs (``rst_n``,
-``hresetn``), which are budgeted with ``set_max_delay
--ignore_clock_latency``. If you budget them against the clock instead, the
-model is pessimistic there by about the clock insertion delay. The margins
-hold for the hand-off SDC's loads, transitions and budgets, and in the
-functional mode only. Time the netlist with the hand-off SPEF and SDC if you
-use others.
+The largest input margins are on the reset inputs, which are budgeted with
+``set_max_delay -ignore_clock_latency``. At the slow corner the tile's
+``rst_n`` takes +1.647 ns in the functional mode and +1.561 ns in shift
+mode, and the top's +2.737 and +1.468 ns. If you budget them against the
+clock instead, the model is pessimistic there by about the clock insertion
+delay. The margins hold for the hand-off SDC's loads, transitions and
+budgets. Time the netlist with the hand-off SPEF and SDC if you use others.
 
 Abstracts
 ~~~~~~~~~

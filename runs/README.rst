@@ -371,6 +371,15 @@ the stage column says which parasitics.
      - 0 (global route)
      - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels; 18 passed, 0 failed; databases identical to the recorded build
      - 312,639 (top cell area, sign-off)
+   * - :doc:`handoff_models_shift` (timing models margined in shift mode too)
+     - both
+     - hand-off views of release 1.1
+     -
+     -
+     -
+     -
+     - model less netlist slack -0.0023 to -0.0019 ns at every port in both modes; the check fails on the 1.1 models in shift mode (up to +2.50 ns at ``rst_n``)
+     -
 
 RTL freeze
 ----------

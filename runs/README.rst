@@ -380,6 +380,15 @@ the stage column says which parasitics.
      -
      - ``make tile-under-top`` fails: ``scan_out[0]`` loses 0.069 ns, over a tenth of the tile's margin (0.049 ns)
      -
+   * - :doc:`handoff_models_shift` (timing models margined in shift mode too)
+     - both
+     - hand-off views of release 1.1
+     -
+     -
+     -
+     -
+     - model less netlist slack -0.0023 to -0.0019 ns at every port in both modes; the check fails on the 1.1 models in shift mode (up to +2.50 ns at ``rst_n``)
+     -
 
 RTL freeze
 ----------

@@ -12,13 +12,15 @@ HANDOFF_PORTS_REPORT = build/handoff/$(LEVEL)_ports.txt
 HANDOFF_SIGNOFF = build/signoff/$(LEVEL)
 
 # Sign-off corners and their extraction
-# The sign-off run extracts each corner itself, and its SPEF must match the flow's.
+# The hand-off SPEF is the flow's extraction with the fill grounded. The sign-off run's own extraction does
+# not see the fill, so each mode and corner is also read back on it and held to the sign-off run's slack.
 HANDOFF_CORNER_slow = slow_1p08V_125C
 HANDOFF_CORNER_typ = typ_1p20V_25C
 HANDOFF_CORNER_fast = fast_1p32V_m40C
 HANDOFF_SPEF_slow = build/$(LEVEL)/final_slow.spef
 HANDOFF_SPEF_typ = build/$(LEVEL)/final.spef
 HANDOFF_SPEF_fast = build/$(LEVEL)/final_fast.spef
+HANDOFF_UNFILLED_SPEF = $(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(1)).spef
 
 # Libraries of each corner
 # The top times its tiles on the flow's tile views, as its sign-off run does. The tile's hand-off models carry
@@ -118,6 +120,12 @@ endif
 	    SPEF=$(HANDOFF_SPEF_$(corner)) MODE_SDC=constraints/$(LEVEL)/$(mode).sdc \
 	    OUT=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc EFFECTIVE=$(HANDOFF_LOGS)/effective_$(mode)_$(corner).sdc \
 	    $(call handoff_openroad,sdc_$(mode)_$(corner),flow/common/handoff_sdc.tcl);)) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "== $(LEVEL) handoff: $(mode) constraints at the $(corner) corner, without the fill"; \
+	  MODE=$(mode) CORNER=$(corner) CORNER_NAME=$(HANDOFF_CORNER_$(corner)) LIBERTY="$(HANDOFF_LIBS_$(corner))" \
+	    SPEF=$(call HANDOFF_UNFILLED_SPEF,$(corner)) MODE_SDC=constraints/$(LEVEL)/$(mode).sdc \
+	    OUT=$(HANDOFF_LOGS)/unfilled_$(mode)_$(corner).sdc EFFECTIVE=$(HANDOFF_LOGS)/unfilled_effective_$(mode)_$(corner).sdc \
+	    $(call handoff_openroad,unfilled_sdc_$(mode)_$(corner),flow/common/handoff_sdc.tcl);)) \
 	echo "== $(LEVEL) views written in $$((SECONDS - start)) s"
 	@$(MAKE) --no-print-directory level-handoff-margins
 	@$(MAKE) --no-print-directory level-handoff-antenna
@@ -187,8 +195,8 @@ level-handoff-margins:
 	      --sdc $(mode)=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc) \
 	    --guard $(HANDOFF_GUARD) --pessimism $(HANDOFF_PESSIMISM) --out $(HANDOFF_DIR)/$(TOP)_$(corner).lib || exit 1;)
 
-# Read back each mode and corner on the hand-off files alone beside the sign-off run, then hold each timing
-# model to the netlist port by port in every mode
+# Read back each mode and corner on the hand-off files alone, and on the sign-off run's extraction beside the
+# sign-off run, then hold each timing model to the netlist port by port in every mode
 level-handoff-timing:
 	@echo "== $(LEVEL) handoff: timing read back"
 	@rm -f $(HANDOFF_SUMMARY) $(HANDOFF_PORTS_REPORT)
@@ -199,6 +207,12 @@ level-handoff-timing:
 	    NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(TOP)_$(corner).spef SDC=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc \
 	    RESULT=$(HANDOFF_LOGS)/timing_$(mode)_$(corner).txt PORTS=$(HANDOFF_LOGS)/ports_netlist_$(mode)_$(corner).txt \
 	    $(call handoff_run,timing_$(mode)_$(corner),$(STA) -no_init -no_splash -exit scripts/handoff_timing.tcl);))
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "   $(mode) mode, $(corner) corner, without the fill"; \
+	  LABEL="$(LEVEL) $(mode) $(corner) unfilled" THREADS=$(THREADS) TOP=$(TOP) LIBERTY="$(HANDOFF_LIBS_$(corner))" \
+	    NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(call HANDOFF_UNFILLED_SPEF,$(corner)) \
+	    SDC=$(HANDOFF_LOGS)/unfilled_$(mode)_$(corner).sdc RESULT=$(HANDOFF_LOGS)/unfilled_$(mode)_$(corner).txt \
+	    $(call handoff_run,unfilled_$(mode)_$(corner),$(STA) -no_init -no_splash -exit scripts/handoff_timing.tcl);))
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	  echo "   timing model, $(mode) mode, $(corner) corner"; \
 	  LABEL="$(LEVEL) $(mode) $(corner)" THREADS=$(THREADS) TOP=$(TOP) LIBERTY=$(HANDOFF_CELL_LIB_$(corner)) \
@@ -211,7 +225,7 @@ level-handoff-timing:
 	  --layout build/$(LEVEL)/final.gds=$(HANDOFF_DIR)/$(TOP).gds \
 	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(corner)).spef) \
 	  $(foreach mode,$(HANDOFF_MODES),--constraints constraints/$(LEVEL)/$(mode).sdc \
-	    $(foreach corner,$(HANDOFF_CORNERS),--effective $(HANDOFF_LOGS)/effective_$(mode)_$(corner).sdc=$(HANDOFF_SIGNOFF)/timing/$(mode)/$(HANDOFF_CORNER_$(corner))/effective.sdc)) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--effective $(HANDOFF_LOGS)/unfilled_effective_$(mode)_$(corner).sdc=$(HANDOFF_SIGNOFF)/timing/$(mode)/$(HANDOFF_CORNER_$(corner))/effective.sdc)) \
 	  --tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM) \
 	  $(if $(filter bsc_top,$(LEVEL)),$(foreach corner,$(HANDOFF_CORNERS),--tile-model $(TILE_VIEWS)/bsc_tile_$(corner).lib=$(HANDOFF_TILE_LOGS)/bsc_tile_$(corner)_unmargined.lib)) \
 	  --top $(TOP) --out $(HANDOFF_SUMMARY) --ports-out $(HANDOFF_PORTS_REPORT)

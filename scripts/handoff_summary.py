@@ -17,10 +17,25 @@ def digest(path):
         return hashlib.sha256(file.read()).hexdigest()
 
 
-def spef_body(path):
-    """A SPEF without its date line, which is all that differs between two extractions of one layout."""
-    with open(path, "rb") as file:
-        return [line for line in file if not line.startswith(b"*DATE")]
+def spef_totals(path):
+    """Total capacitance of each net of a SPEF, in its capacitance unit, with the unit's scale."""
+    names = {}
+    totals = {}
+    scale = None
+    with open(path) as file:
+        for line in file:
+            if line.startswith("*C_UNIT"):
+                scale = number(line.split()[1], f"{path}: *C_UNIT")
+            elif line.startswith("*D_NET"):
+                words = line.split()
+                totals[words[1]] = number(words[2], f"{path}: {line.strip()}")
+            elif line.startswith("*") and not totals:
+                words = line.split()
+                if len(words) == 2 and words[0][1:].isdigit():
+                    names[words[0]] = words[1]
+    if scale is None or not totals:
+        raise ValueError(f"{path}: no *C_UNIT or no nets")
+    return {names.get(key, key): value for key, value in totals.items()}, scale
 
 
 def pairs(values, option):
@@ -196,15 +211,23 @@ def main():
                 failures.append(f"the constraints as the timer held them ({handoff}) differ from the sign-off run's {signoff}")
             else:
                 same += 1
-    lines.append(f"constraints: {same} of {len(args.effective)} mode and corner sessions held the same constraints as the "
-                 f"sign-off run's (its effective.sdc), before the references were resolved")
+    lines.append(f"constraints: {same} of {len(args.effective)} mode and corner sessions on the sign-off run's extraction "
+                 f"held the same constraints as the sign-off run's (its effective.sdc), before the references were "
+                 f"resolved; with the fill, the register nearest the mean clock arrival can be another")
 
-    # Compare the parasitics with the sign-off run's extraction
+    # Compare the parasitics with the sign-off run's extraction, which leaves the fill out
     for handoff, signoff in pairs(args.spef, "--spef"):
-        if spef_body(handoff) != spef_body(signoff):
-            failures.append(f"{handoff} differs from the sign-off run's extraction {signoff}")
-        else:
-            lines.append(f"parasitics: {handoff} matches the sign-off run's {signoff} (all but the date)")
+        filled, filled_scale = spef_totals(handoff)
+        unfilled, unfilled_scale = spef_totals(signoff)
+        if set(filled) != set(unfilled) or filled_scale != unfilled_scale:
+            failures.append(f"{handoff} does not hold the nets and capacitance unit of the sign-off run's {signoff}")
+            continue
+        total = sum(filled.values()) * filled_scale
+        before = sum(unfilled.values()) * unfilled_scale
+        if total <= before:
+            failures.append(f"{handoff} has no more capacitance than the sign-off run's {signoff}, so it lacks the fill")
+        lines.append(f"parasitics: {handoff} holds the fill, {total:.2f} pF on {len(filled)} nets against "
+                     f"{before:.2f} pF in the sign-off run's {signoff} (+{100 * (total / before - 1):.1f}%)")
 
     # Compare the tile views with the tile's models before margins and with the sign-off run's
     for view, unmargined in pairs(args.tile_model, "--tile-model"):
@@ -218,24 +241,28 @@ def main():
             lines.append(f"note: the sign-off run read another {view} (sha256 {inputs[view][:16]}), so the slacks "
                          f"through the tiles may differ from its own")
 
-    # Compare the slacks
+    # Compare the slacks without the fill with the sign-off run's, and hold those with the fill to zero
     lines.append("")
-    lines.append(f"{'mode':6} {'corner':16} {'setup':>10} {'sign-off':>10} {'diff':>9}  {'hold':>10} {'sign-off':>10} {'diff':>9}")
+    lines.append(f"{'mode':6} {'corner':16} {'side':5} {'filled':>10} {'unfilled':>10} {'sign-off':>10} {'diff':>9}")
     for mode in modes:
         for short, name in corners:
-            result = read_result(os.path.join(args.results, f"timing_{mode}_{short}.txt"))
-            row = f"{mode:6} {name:16}"
+            filled = read_result(os.path.join(args.results, f"timing_{mode}_{short}.txt"))
+            unfilled = read_result(os.path.join(args.results, f"unfilled_{mode}_{short}.txt"))
             for side in ("setup", "hold"):
                 key = f"{side}_slack_{mode}_{name}_ns"
                 if key not in figures:
                     raise ValueError(f"{args.report}: no figure {key}")
                 signed = number(figures[key], f"{args.report}: {key}")
-                difference = result[side] - signed
-                row += f" {result[side]:10.6f} {signed:10.6f} {difference:+9.6f} "
+                difference = unfilled[side] - signed
+                lines.append(f"{mode:6} {name:16} {side:5} {filled[side]:10.6f} {unfilled[side]:10.6f} {signed:10.6f} "
+                             f"{difference:+9.6f}")
                 if abs(difference) > args.tolerance:
-                    failures.append(f"{mode} {name} {side} slack {result[side]:.6f} ns, sign-off {signed:.6f} ns")
-            lines.append(row.rstrip())
-    lines.append(f"(ns; a difference up to {args.tolerance} ns passes)")
+                    failures.append(f"{mode} {name} {side} slack without the fill {unfilled[side]:.6f} ns, "
+                                    f"sign-off {signed:.6f} ns")
+                if filled[side] < 0:
+                    failures.append(f"{mode} {name} {side} slack with the fill {filled[side]:.6f} ns")
+    lines.append(f"(ns; filled on the hand-off files, unfilled on the sign-off run's extraction; a difference up to "
+                 f"{args.tolerance} ns from the sign-off run passes, and no filled slack may be negative)")
     lines.append("")
 
     # Hold the timing models to the netlist

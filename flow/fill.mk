@@ -42,6 +42,12 @@ bsc_top_FILL_HELD_SPACE = 2.0
 FILL_CLEAR_SLACK = $($(LEVEL)_FILL_CLEAR_SLACK)
 FILL_HELD_SPACE = $($(LEVEL)_FILL_HELD_SPACE)
 
+# Fill on the layers above and below the worst paths' wires, kept FILL_PATHS_SPACE off them, in um
+# At the top, fill beside these wires alone still left the worst path 0.07 ns short, most of it from the fill
+# above and below them (run record "Fill in the timing").
+bsc_top_FILL_PATHS_SPACE = 1.0
+FILL_PATHS_SPACE = $($(LEVEL)_FILL_PATHS_SPACE)
+
 .PHONY: fill density fill-check $(foreach level,$(FILL_LEVELS),$(level)-fill $(level)-density $(level)-fill-check)
 $(foreach level,$(FILL_LEVELS),$(level)-fill $(level)-density):
 	$(MAKE) --no-print-directory $(lastword $(subst -, ,$@)) LEVEL=$(firstword $(subst -, ,$@))
@@ -57,7 +63,7 @@ FILL_INPUTS = $(SDC_FILES) $(RCX_RULES) $(EXTRA_SLOW_LIBS) $(EXTRA_FAST_LIBS) fl
   flow/common/fill_paths.tcl flow/common/fill_held.py $(FILL_ABOVE) \
   $(if $(FILL_KIT),$(KIT_FILLER) $(KIT_KLAYOUT)/tech/macros/sg13g2_filler_TopMetal.lym)
 FILL_SETTINGS = $(FILL_METALS) / $(FILL_MACROS) / $(FILL_KIT) / $(FILL_TILE) / $(FILL_CLEAR_SLACK) $(FILL_HELD_SPACE) \
-  / $(FILL_PORT_PATHS) $(FILL_ABOVE_LAYER) $(FILL_ABOVE_SPACE)
+  $(FILL_PATHS_SPACE) / $(FILL_PORT_PATHS) $(FILL_ABOVE_LAYER) $(FILL_ABOVE_SPACE)
 
 $(FILL_DIR)/fill.digest: $(FILL_DIR)/routed.gds FORCE
 	@test -n "$(FILL_METALS)" -a -n "$(FILL_CLEAR_SLACK)" -a -n "$(FILL_HELD_SPACE)" || { echo "fill: no fill settings for $(LEVEL)"; exit 1; }
@@ -89,7 +95,8 @@ FILL_FROM=$(1) FILL_CLEAR_SLACK=$(FILL_CLEAR_SLACK) FILL_PORT_PATHS=$(FILL_PORT_
 @grep -E '^fill paths:|^worst slack' $(FILL_DIR)/$(1)_fill_paths.log
 FILL_FROM=$(1) $(call run_openroad,$(1)_fill_held,-python flow/common/fill_held.py)
 @grep '^fill held:' $(FILL_DIR)/$(1)_fill_held.log
-$(call fill_pass,$(1),fill,-rd listing=$(FILL_DIR)/$(1)_fill.part -rd held=$(FILL_DIR)/$(1)_fill_held.tsv -rd held_space=$(FILL_HELD_SPACE))
+$(call fill_pass,$(1),fill,-rd listing=$(FILL_DIR)/$(1)_fill.part -rd held=$(FILL_DIR)/$(1)_fill_held.tsv \
+  -rd held_space=$(FILL_HELD_SPACE) $(if $(FILL_PATHS_SPACE),-rd paths=$(FILL_DIR)/$(1)_fill_paths.tsv -rd paths_space=$(FILL_PATHS_SPACE)))
 @sed -n '/^layer/,/^$$/p' $(FILL_DIR)/$(1)_fill.log
 @mv $(FILL_DIR)/$(1)_fill.part $(FILL_DIR)/$(1)_fill.tsv
 @echo "== $(LEVEL) $(1) fill done in $$(cat $(FILL_DIR)/$(1)_fill.time)"

@@ -6,6 +6,11 @@
 set eco_design_repair 0
 set eco_setup_args {-skip_buffering -skip_gate_cloning}
 
+# Aim 0.15 ns above zero
+# The repair stages see the fill that their own layout would get, and the fill after the clock trim differs
+# from it. The first filled build lost 0.19 ns on its worst path between the trim's extraction and the final one.
+set setup_margin 0.15
+
 # Leave 50 ps of hold to the sign-off extraction
 # The flow's extraction and the sign-off run's agreed on the earlier layout, but the hold buffers' own short
 # nets are timed here without extracted wires.

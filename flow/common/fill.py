@@ -135,11 +135,12 @@ def macros_of(layout, top, names):
     return found
 
 
-def metal_fill(layout, top, layer, outline, extent, macros, sparse, dense, held, held_space, above):
+def metal_fill(layout, top, layer, outline, extent, macros, sparse, dense, held, held_space, crossed, above):
     number = LAYERS[layer]
     metal = flat(layout, top, [(number, DRAWING), (number, PIN), (number, FILLER)])
     keepout = metal.sized(to_dbu(layout, METAL_SPACE))
     keepout += held.get(layer, pya.Region()).sized(to_dbu(layout, held_space))
+    keepout += crossed.get(layer, pya.Region())
     keepout += above.get(layer, pya.Region())
     keepout += flat(layout, top, [(number, NOFILL), (number, SLIT), NO_METAL_FILLER])
     keepout += flat(layout, top, [TRANS]).sized(to_dbu(layout, METAL_TRANS_SPACE))
@@ -278,6 +279,18 @@ def fill(path, listing):
         print(f"fill: {sum(region.count() for region in held.values())} held-back wire shapes, fill kept "
               f"{held_space} um from them")
 
+    # Keep the fill of the layers above and below off the worst paths' wires
+    crossed = {}
+    if setting("paths", ""):
+        space = float(setting("paths_space"))
+        order = [name for name in LAYERS if name.startswith("Metal")]
+        for name, region in read_boxes(layout, setting("paths")).items():
+            index = order.index(name)
+            for neighbour in order[max(index - 1, 0):index + 2]:
+                if neighbour != name:
+                    crossed[neighbour] = crossed.get(neighbour, pya.Region()) + region.sized(to_dbu(layout, space))
+        print(f"fill: the layers above and below kept {space} um off the worst paths' wires")
+
     # Keep the fill of the layer above the tile off its listed wires in every instance
     above = {}
     if setting("tile_above", ""):
@@ -315,7 +328,7 @@ def fill(path, listing):
             raise RuntimeError(f"unknown metal layer {layer}")
         begin = time.time()
         metal, fill, dropped = metal_fill(layout, top, layer, outline, extent, macros, sparse, dense, held, held_space,
-                                          above)
+                                          crossed, above)
         if fill.is_empty():
             raise RuntimeError(f"{layer}: no room for fill")
         fills.append((layer, fill))

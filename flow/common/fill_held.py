@@ -23,12 +23,14 @@ with open(f"{source}_fill_held_nets.txt") as text:
 
 # Write the routed segments of each net
 # Vias and the router's small patches are left out, since the fill space around the segments covers them.
-# The level's own fill keeps off the clock and path nets. The level above keeps its fill off every held net's
-# wires on this level's top routing layer.
+# The level's own fill keeps off the clock and path nets, and off the path nets on the layers above and below
+# too. The level above keeps its fill off every held net's wires on this level's top routing layer.
 top_layer = os.environ["MAX_ROUTING_LAYER"]
 count = 0
 above = 0
-with open(f"{source}_fill_held.tsv", "w") as out, open(f"{source}_fill_above.tsv", "w") as out_above:
+path_shapes = 0
+with open(f"{source}_fill_held.tsv", "w") as out, open(f"{source}_fill_above.tsv", "w") as out_above, \
+        open(f"{source}_fill_paths.tsv", "w") as out_paths:
     for kind, name in names:
         net = block.findNet(name)
         if net is None:
@@ -50,8 +52,11 @@ with open(f"{source}_fill_held.tsv", "w") as out, open(f"{source}_fill_above.tsv
                 if kind != "port":
                     out.write(line)
                     count += 1
+                if kind == "path":
+                    out_paths.write(line)
+                    path_shapes += 1
                 if layer == top_layer:
                     out_above.write(line)
                     above += 1
-print(f"fill held: {count} wire shapes of {len(names)} nets written to {source}_fill_held.tsv, {above} on {top_layer} "
-      f"to {source}_fill_above.tsv")
+print(f"fill held: {count} wire shapes of {len(names)} nets written to {source}_fill_held.tsv, {path_shapes} of the path "
+      f"nets to {source}_fill_paths.tsv, {above} on {top_layer} to {source}_fill_above.tsv")

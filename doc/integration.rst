@@ -26,11 +26,11 @@ marked as estimates.
 Views
 -----
 
-``make signoff`` builds the tile from its sources to GDS and fills it, then
-builds and fills the top on the tile's views. It runs ``signoff run`` on each
-level's filled GDS in both modes at every corner, then the project's own
-checks, and last writes and checks the hand-off views of both levels under
-``build/handoff/LEVEL/``. ``make
+``make signoff`` builds the tile from its sources to its filled database and
+GDS, then builds the top on the tile's views the same way. It runs ``signoff
+run`` on each level's filled database and GDS in both modes at every corner,
+then the project's own checks, and last writes and checks the hand-off views
+of both levels under ``build/handoff/LEVEL/``. ``make
 handoff`` repeats that last step alone, and ``make bsc_tile-handoff`` or
 ``make bsc_top-handoff`` does it for one level. The file names are those
 that ``flow/handoff.mk`` gives them. Each timing model is written in a
@@ -61,10 +61,11 @@ session of its own, with one corner loaded.
        module and the SRAM as the kit's macro.
      - 
    * - placed and routed design (DEF)
-     - As routed
+     - As routed, with the metal fill in its ``FILLS`` section
      - 
    * - parasitics (SPEF)
-     - Extracted wires of the level alone, one file for each sign-off corner
+     - Extracted wires of the level alone, with its metal fill taken as
+       grounded metal, one file for each sign-off corner
      - slow, typ, fast
    * - constraints (SDC)
      - Stand-alone constraints, with the port reference resolved to numbers
@@ -112,15 +113,20 @@ Hand-off checks
 run:
 
 * The GDS is the filled GDS that the sign-off run judged (the same
-  SHA-256), and each SPEF matches the sign-off run's own extraction of its
-  corner in every line but the date.
+  SHA-256). Each SPEF holds the same nets as the sign-off run's own
+  extraction of its corner and more capacitance, since the sign-off run does
+  not see the fill (section "Fill in the timing").
 * Each SDC is written from the committed constraints on the final layout,
-  with that corner's libraries and SPEF. Before the port reference is
-  resolved to numbers, the constraints as the timer holds them must equal
-  the sign-off run's ``effective.sdc`` of that mode and corner.
+  with that corner's libraries and SPEF. Written on the sign-off run's
+  extraction, before the port reference is resolved to numbers, the
+  constraints as the timer holds them must equal the sign-off run's
+  ``effective.sdc`` of that mode and corner. With the fill, the register
+  nearest the mean clock arrival, which the reference names, can be another.
 * Each mode and corner is read back in a clean OpenSTA session on the
-  hand-off netlist, SPEF and SDC alone. Its worst setup and hold slack must
-  lie within 0.001 ns of the sign-off run's at both levels. The top's
+  hand-off netlist, SPEF and SDC alone, and its worst setup and hold slack
+  must not be negative. It is read back once more on the sign-off run's own
+  extraction, with an SDC written on that extraction, and there its worst
+  setup and hold slack must lie within 0.001 ns of the sign-off run's. The top's
   session times each tile on the flow's tile views, which must equal the
   tile's timing models before margins.
 * The abstract must carry every pin of the DEF, each signal pin with the
@@ -498,12 +504,14 @@ described in section "Fill and density".
 Fill and density
 ----------------
 
-Both levels carry their own fill. ``make bsc_tile-fill`` and ``make
-bsc_top-fill`` write ``build/LEVEL/final_filled.gds``, and ``make signoff``
-runs each between the level's build and its sign-off run. The filled GDS is
-the one that the sign-off runs judge and that ``make handoff`` hands off, and
-the top's GDS contains the filled tiles. Fill shapes lie on the kit's filler
-datatype (22) in each level's top cell. No cell is added for them.
+Both levels carry their own fill, in the final database and in the GDS
+alike. The fill stage writes one fill list from the level's routed GDS. The
+final stage adds its metal to the database as fill shapes (``final.odb``,
+and the ``FILLS`` section of ``final.def``), and the final GDS carries the
+same list on the kit's filler datatype (22) in the level's top cell. The
+technology LEF has no Activ layer, so Activ fill lies in the GDS alone. No
+cell is added for the fill. ``make NAME-fill-check`` holds the database and
+the GDS to the list, layer by layer. The top's GDS contains the filled tiles.
 
 .. list-table::
    :header-rows: 1
@@ -514,6 +522,32 @@ datatype (22) in each level's top cell. No cell is added for them.
      - Activ, Metal1 to Metal4
    * - ``bsc_top``
      - Activ, Metal1 to Metal5, TopMetal1
+
+The fill keeps back from the wires that lose the most to it. A first pass
+fills at the rules' spacing and is extracted and timed. The fill that stays
+keeps a wider space from every clock tree wire and from the wires of each
+path that the first pass left under a set setup slack at the slow corner,
+on the wire's own layer. At the top, the fill on the layers above and below
+those paths' wires keeps off them too, and the Metal5 fill over each tile
+keeps off the tile's Metal4 wires of its clock tree, its worst paths and the
+worst path through each of its ports.
+
+.. list-table:: Fill held back
+   :header-rows: 1
+
+   * - level
+     - paths held back
+     - space on the wire's layer
+     - space on the layers above and below
+   * - ``bsc_tile``
+     - under 0.5 ns of setup slack (35 nets), with 201 clock nets
+     - 1.0 um
+     - none
+   * - ``bsc_top``
+     - under 0.4 ns of setup slack (264 nets), with 3,385 clock nets
+     - 2.0 um
+     - 1.0 um, paths only. Metal5 over the tiles keeps 1.0 um off the
+       tiles' listed Metal4 wires.
 
 ``make NAME-density`` writes ``build/NAME/density.txt``, with each layer's
 density over the block and in the kit's 800 um windows at a 400 um step. The
@@ -532,7 +566,7 @@ GatPoly is not filled and has no window rule.
    * - Activ
      - 38.9
      - 37.2
-     - 36.0 to 40.4
+     - 35.9 to 40.4
      - 35 to 55
      - 25 to 65
    * - GatPoly
@@ -543,32 +577,32 @@ GatPoly is not filled and has no window rule.
      - 
    * - Metal1
      - 43.2
-     - 48.5
-     - 43.9 to 51.0
+     - 48.3
+     - 43.6 to 50.8
      - 35 to 60
      - 25 to 75
    * - Metal2
-     - 36.7
-     - 40.5
-     - 36.1 to 42.3
+     - 35.4
+     - 44.5
+     - 33.6 to 48.4
      - 35 to 60
      - 25 to 75
    * - Metal3
-     - 39.4
-     - 42.1
-     - 38.1 to 43.8
+     - 38.4
+     - 40.3
+     - 35.8 to 41.9
      - 35 to 60
      - 25 to 75
    * - Metal4
-     - 48.4
      - 47.5
-     - 45.3 to 48.5
+     - 45.9
+     - 42.3 to 47.7
      - 35 to 60
      - 25 to 75
    * - Metal5
      - 0
-     - 50.2
-     - 48.5 to 51.0
+     - 48.4
+     - 44.6 to 49.7
      - 35 to 60
      - 25 to 75
    * - TopMetal1
@@ -585,32 +619,85 @@ GatPoly is not filled and has no window rule.
      - 
 
 Source: ``build/bsc_tile/density.txt`` and ``build/bsc_top/density.txt``,
-from ``make NAME-density`` on the filled GDS of the tile built at
-``d9adf6a`` and of the top built by the flow of commit ``8b04811``. The
-method and the first attempts are in run record "Metal and Activ fill of
-both levels".
+from ``make NAME-density`` on the final GDS of both levels built by the flow
+of commit ``c94f047``. Holding the fill back cost the tile's Metal2 1.3
+points (36.7% with the first pass alone), which leaves it 0.4 points over
+its minimum (run record "Fill in the timing").
 
 The top's abstract obstructs Metal1 to TopMetal1 over its outline, and
 these layers already meet the kit's limits there, so you add no fill on
 them inside the outline. You must fill TopMetal2 over the top yourself, to
-at least 25%. The tightest layers of the top are Metal2 (36.1% in its
-worst window) and TopMetal1 (32.0%).
+at least 25%.
 
 The sign-off runs leave the kit's density rules out at both levels
 (``decks.density`` is not set). With them, the DRC of the tile fails only on
 M5.j, TM1.c and TM2.c, on layers left to the top, and that of the top only
 on TM2.c, on the layer left to the chip (run record "Metal and Activ fill of
-both levels", section "Sign-off runs", on the release 1.0 layouts with the
-same fill stage).
+both levels", section "Sign-off runs", on the release 1.0 layouts).
 
-None of the timing figures, SPEF files or timing models include fill,
-because both extractions read the database and the fill exists only in the
-GDS. On the tile, fill taken as grounded metal lowered setup slack at the
-slow corner from +0.750 to +0.501 ns and hold slack at the fast corner from
-+0.072 to +0.059 ns (same run record, section "Extraction and timing"). The
-top was not measured. Metal5 fill over the tiles and SRAMs also couples to
-their Metal4, which neither the tile's timing model nor the SRAM's Liberty
-includes.
+Fill in the timing
+~~~~~~~~~~~~~~~~~~
+
+The flow extracts each level's final database with every fill shape taken
+as grounded metal (``final.spef``, ``final_slow.spef``, ``final_fast.spef``).
+Grounded fill gives each wire the most capacitance that the fill can add,
+so it bounds setup. The hand-off SPEF, SDC and timing models, the top's tile
+views, flat timing and the clock skew check all rest on this extraction.
+The sign-off run extracts the database itself and passes over its fill
+shapes, so its slacks are those of the layout without fill. Without fill
+the capacitance is least, so that run bounds hold from the other side, and
+hold is met on both.
+
+.. list-table:: Worst slack without and with the fill, functional mode (ns)
+   :header-rows: 1
+
+   * - level, corner
+     - setup, sign-off (no fill)
+     - setup, fill grounded
+     - hold, sign-off (no fill)
+     - hold, fill grounded
+   * - tile, slow
+     - +0.750
+     - +0.558
+     - +0.253
+     - +0.261
+   * - tile, fast
+     - +1.826
+     - +1.824
+     - +0.067
+     - +0.068
+   * - top, slow
+     - +0.166
+     - +0.037
+     - +0.151
+     - +0.199
+   * - top, fast
+     - +1.750
+     - +1.646
+     - +0.016
+     - +0.052
+
+Source: the sign-off runs and the hand-off read-back
+(``build/handoff/LEVEL_timing.txt``), on both levels built by the flow of
+commit ``c94f047``. The top's figures time the tiles on their views
+(estimates).
+
+Metal above the tiles
+~~~~~~~~~~~~~~~~~~~~~
+
+The tile's SPEF and views see no metal above Metal4. The top's Metal5
+wiring, its Metal5 and TopMetal1 fill and its grid lie over every tile.
+``make tile-under-top`` extracts one tile with the top's shapes over it,
+every one grounded, and times it against the tile with its own fill. On
+``u_tile0``, the instance under the most Metal5 wiring, the top's metal
+takes the tile's worst setup slack at the slow corner from +0.558 to +0.480
+ns, and no path through a tile port loses more than 0.037 ns (``stall``).
+Hold changes by at most 0.017 ns at the slow corner and 0.006 ns at the fast
+one (``bc_tag[1]``). Flat timing with the fill gives the stall paths into
+the tiles' clock gates at least +1.650 ns of setup slack and the epoch
+broadcast +3.955 ns at the slow corner, so the metal above breaks no path
+into a tile. Keep a tenth of the tile's margin at its pins, and run ``make
+tile-under-top`` again after you change the top's metal over the tiles.
 
 Supplies and power grid
 -----------------------

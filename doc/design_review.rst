@@ -257,3 +257,47 @@ on the top built by the flow of ``8b04811`` and its tile, built at
        width. The check failed on a placed top with ``u_elem0`` moved
        700 um east.
      - *Ponoka-BSC specification*, section "Floorplan"
+
+Items open at release 1.1
+-------------------------
+
+Release 1.1 left the items below open. The status column gives the state
+on both levels built by the flow of ``c94f047``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 35 20
+
+   * - item
+     - at release 1.1
+     - status
+     - evidence
+   * - fill in the timing
+     - The fill lay in the GDS alone, so no slack, SPEF or model included
+       it. Grounded, it took the top from +0.212 to -0.181 ns of setup.
+     - closed in the flow: one fill list writes the database and the GDS,
+       the final SPEFs take the fill as grounded metal, and the fill keeps
+       back from the clock tree and the worst paths. The top closes at
+       +0.037 ns with the fill. Open in the sign-off runs, whose extraction
+       does not see the fill in any form that their other checks pass
+       (``signoff/pending``, ``fill-extraction``).
+     - run record "Fill in the timing"; ``make NAME-fill-check``
+   * - hold without the fill
+     - Not judged apart from setup.
+     - closed: the sign-off runs and ``make flat-timing-unfilled`` judge
+       hold on the extraction without fill (top +0.016 ns at the fast
+       corner), and the hand-off read-back on the filled one (+0.052 ns).
+     - ``build/flat/unfilled/timing.summary``
+   * - the top's metal over the tiles
+     - Not measured. The tile's views see no metal above Metal4.
+     - closed for ``u_tile0``: the top's Metal5 fill keeps off the tile's
+       sensitive Metal4 wires, and the top's metal then costs at most
+       0.037 ns on a port path, under a tenth of the tile's margin.
+     - run record "Tile timing under the top's metal"
+   * - shift mode in the hand-off models
+     - The models were margined in the functional mode only. In shift
+       mode the reset inputs were up to 2.50 ns optimistic.
+     - closed: every port of both models lies within [-0.10, 0] ns of the
+       netlist in both modes at every corner. The reset pins carry an arc
+       for each mode under a ``when`` condition.
+     - run record "Hand-off timing models in shift mode"

@@ -389,6 +389,42 @@ the stage column says which parasitics.
      -
      - model less netlist slack -0.0023 to -0.0019 ns at every port in both modes; the check fails on the 1.1 models in shift mode (up to +2.50 ns at ``rst_n``)
      -
+   * - :doc:`fill_timing` (release 1.1 top, its stock fill grounded)
+     - ``bsc_top``
+     - sign-off timing on the flow's filled extraction
+     - -0.181 (slow)
+     - 
+     - +0.0015 (fast)
+     - 
+     - three negative endpoints, the worst ``running_reg`` to the ``u_din_b_gate`` clock gate
+     - 
+   * - :doc:`fill_timing` (second filled build, fill held back on the wire's own layer)
+     - ``bsc_top``
+     - final, fill grounded
+     - -0.067 (slow)
+     - -0.07
+     - +0.05 (fast, flow)
+     - 0
+     - fill check passes; not signed off
+     - 
+   * - :doc:`fill_timing` (third filled build, fill held back above and below too, repair margin 0.15 ns)
+     - ``bsc_top``
+     - final, fill grounded
+     - +0.037 (slow; +0.166 in the sign-off run, no fill)
+     - 0
+     - +0.052 (fast; +0.016 in the sign-off run, no fill)
+     - 0
+     - 0 (router, KLayout deck); SIGNOFF PASS; flat timing, skew, hand-off and fill checks pass
+     - 308,200 (top cell area, sign-off)
+   * - :doc:`tile_under_top` (the third build, Metal5 fill kept off the tile's listed wires)
+     - ``bsc_tile``
+     - extraction and timing of ``u_tile0`` under the top's metal
+     - +0.480 (slow; +0.558 with its own fill alone)
+     - 0
+     - +0.064 (fast)
+     - 
+     - ``make tile-under-top`` passes: worst port path change 0.037 ns (``stall``), bound 0.056 ns
+     - 
 
 RTL freeze
 ----------

@@ -348,20 +348,54 @@ quoted from its release 1.1 sign-off, which lists only the worst path of
 each endpoint, so a tile path hidden behind a worse one at a top register
 was not seen.
 
+Metal5 fill kept off the tile's wires
+-------------------------------------
+
+The release 1.1 figures above come from the tile without fill in its own
+extraction and from the top's stock fill. The failing port path and most of
+the loss came from the top's Metal5 fill. The tile's fill stage now lists
+its Metal4 wires of its clock tree, of the paths that its first fill pass
+leaves under 0.5 ns of setup slack, and of the worst path through each of
+its 185 timed ports (724 nets, 261 Metal4 segments). The top's Metal5 fill
+keeps 1.0 um off each of them in every tile instance (run record "Fill in
+the timing").
+
+On both levels built by the flow of commit ``c94f047``, ``make
+tile-under-top`` passes::
+
+    slow             worst setup slack               +0.558    +0.480  -0.0775
+    slow             worst port change (setup)                         -0.0365  stall
+    fast             worst hold slack                +0.068    +0.064  -0.0044
+    fast             worst port change (hold)                          -0.0059  bc_tag[1]
+    tile under top PASS
+
+.. list-table:: ``u_tile0`` under the top's metal (ns)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 layouts
+     - keep-off in the top's Metal5 fill
+   * - tile with its own fill, worst setup (slow)
+     - +0.493
+     - +0.558
+   * - with the top's metal above, worst setup (slow)
+     - +0.387
+     - +0.480
+   * - loss to the top's metal
+     - 0.107
+     - 0.078
+   * - worst port path change, setup (slow)
+     - 0.069 (``scan_out[0]``), bound 0.049
+     - 0.037 (``stall``), bound 0.056
+   * - worst port path change, hold (fast)
+     - 0.0045 (``bc_tag[1]``), bound 0.0060
+     - 0.0059 (``bc_tag[1]``), bound 0.0068
+
+The hold bound at the fast corner is the tightest, with 0.0009 ns to spare.
+Only ``u_tile0`` was measured on the new layouts.
+
 Integration guide
 -----------------
 
-Draft paragraph for the section Views of the Ponoka-BSC integration guide:
-
-   The tile's SPEF and Liberty views come from an extraction that sees no
-   metal above Metal4 and none of the tile's fill. They leave out the top's
-   Metal5 and TopMetal1 wiring, power grid and fill over each tile, which
-   were measured on ``u_tile0``, the instance under the most Metal5 wiring,
-   with every fill and top shape grounded. The tile's own fill takes its
-   worst setup slack at the slow corner from +0.750 to +0.493 ns, and the
-   top's metal over it costs 0.107 ns more (+0.387 ns) and up to 0.069 ns
-   on a path through a tile port (``scan_out[0]``; ``bc_gain_a`` 0.049 ns,
-   ``stall`` 0.046 ns). Hold changes by at most 0.0045 ns at the fast
-   corner. You should keep that much slack at the tile pins in the top, and
-   run ``make tile-under-top`` again after a change of the top's metal over
-   the tiles.
+The integration guide, section "Metal above the tiles", gives the figures of
+the new layouts.

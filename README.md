@@ -12,14 +12,16 @@ instances of the hardened tile `bsc_tile`, one per 256-element quadrant, and six
 
 ![Top level as signed off: beam SRAMs along the north edge, the pointing engine in the strip below them, element SRAMs above and below the 2 x 2 tile array with a 129 um channel between the north ones, control logic in the west strip](runs/bsc_top_release_1.1.png)
 
-Both levels are signed off (SIGNOFF PASS), and every check of the project's
-own passes: the scan flush, the four-state reset simulation, the stage and
-floorplan checks, flat timing and clock skew across the hierarchy, and the
-read-back of the hand-off views. The figures below come from the top built
-by the flow of commit `ea6792b` on the tile views of each corner, filled by
-the flow of commit `6c7d4d3`, and its sign-off run (run record "Tile views
-of each corner at the top"), on the tile built at commit `d9adf6a`, unless a
-row names another run. The releases, each named by its commit, are listed
+Both levels are signed off (SIGNOFF PASS) on their filled databases and
+GDS, and every check of the project's own passes: the fill check, the scan
+flush, the four-state reset simulation, the stage and floorplan checks, flat
+timing and clock skew across the hierarchy on the filled parasitics, flat
+timing on the sign-off runs' parasitics without fill, the tile under the
+top's metal, and the read-back of the hand-off views. The figures below
+come from both levels built by the flow of commit `c94f047` and their
+sign-off runs (run record "Fill in the timing"), unless a row names another
+run. The tile's routing is that of commit `d9adf6a`, and only its fill and
+final stages ran again. The releases, each named by its commit, are listed
 under "Releases".
 
 The RTL is frozen at commit `ed63f24`. A later RTL change needs a reason
@@ -29,37 +31,41 @@ from a report, a review or a failing test.
 
 Timing is with extracted parasitics, propagated clocks and 5% OCV. Setup is
 at the slow corner (1.08 V, 125 C, extracted capacitance x 1.12) and hold at
-every corner. Power and IR drop are at the typical corner from the workload
+every corner. The sign-off runs extract the databases without their fill
+(see "Releases"), so each timing row gives the flow's extraction with the
+fill grounded beside them. Power and IR drop are at the typical corner from the workload
 bench run, and rest on the tiles' abstracts and the kit's SRAM models, so
 they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 7.52 ns, met at the slow corner | tile: setup slack +0.750 ns; top: +0.212 ns | sign-off runs |
-| hold | met at every corner | tile: +0.067 ns; top: +0.090 ns (slow), +0.054 ns (typical), +0.038 ns (fast) | sign-off runs |
+| core clock | 7.52 ns, met at the slow corner | with the fill: tile +0.558 ns, top +0.037 ns; sign-off runs without it: tile +0.750 ns, top +0.166 ns | hand-off read-back; sign-off runs |
+| hold | met at every corner | with the fill: tile +0.068 ns (fast); top +0.199 ns (slow), +0.108 ns (typical), +0.052 ns (fast). Without it: tile +0.067 ns; top +0.151, +0.093 and +0.016 ns | hand-off read-back; sign-off runs |
 | fabric clock | 20 ns | top: endpoints in the bus slave (`hclk`) setup +4.26 ns (slow), hold +0.094 ns (fast) | the top's sign-off timing reports |
-| flat timing across the hierarchy | met | setup +0.212 ns (slow), hold +0.090 ns (slow) and +0.038 ns (fast). Stall paths at the slow corner: +2.05 ns to the tiles' clock gates, +1.02 ns into the feeders, +2.16 ns to the element SRAM `A_MEN`, +0.32 ns to the top's own clock gates. Epoch broadcast +3.89 ns setup (slow), +0.23 ns hold (fast) | `make flat-timing`, run record "Tile views of each corner at the top" |
+| flat timing across the hierarchy | met | with the fill: setup +0.037 ns (slow), hold +0.199 ns (slow) and +0.052 ns (fast). Stall paths at the slow corner: +1.65 ns to the tiles' clock gates, +1.13 ns into the feeders, +1.88 ns to the element SRAM `A_MEN`, +0.15 ns to the top's own clock gates. Epoch broadcast +3.96 ns setup (slow), +0.20 ns hold (fast). Without the fill: setup +0.166 ns, hold +0.016 ns (fast) | `make flat-timing`, `make flat-timing-unfilled` |
 | backpressure | no word lost, duplicated or mixed across a swap | passes: 12,288 words checked a lane, 966 to 1,593 cycles with ready low a lane, longest 200; 2 swaps, both with a stalled pass beside them; fails on a planted dropped, repeated or mixed word | bench run `backpressure`, run record "Backpressure run with lane and swap counts" |
-| core clock skew | 0.6 ns across both levels | 0.505 ns at the slow corner, 0.217 ns at the fast corner | `make clock-skew` |
-| SRAM clock offset | 1.0 ns ahead of the registers | 0.912 to 1.020 ns at the slow corner (window 0.85 to 1.15 ns) | `make clock-skew` |
+| core clock skew | 0.6 ns across both levels | 0.499 ns at the slow corner, 0.249 ns at the fast corner, with the fill | `make clock-skew` |
+| SRAM clock offset | 1.0 ns ahead of the registers | 0.981 to 1.050 ns at the slow corner (window 0.85 to 1.15 ns), with the fill | `make clock-skew` |
 | strobe to first word | at most 16 cycles | 11 | bench run `workload` |
 | full regeneration | 256 cycles | 256 | bench run `workload` |
 | weight lanes a tile | 1 to 2, planned 2 | 2 | run record "Tile synthesis" |
-| cells | limits 17,000 a tile and 16,500 at the top, twice the trial synthesis; the requirements estimate 16,000 and 13,000 | synthesized 8,414 a tile and 8,050 at the top; placed without fill 9,323 a tile and 17,452 at the top, 54,744 on the die. The function is complete at about half the estimate, and the placed count adds the clock tree, buffers, tie cells and the top's antenna diodes (specification, section "Size") | sign-off runs (size) |
+| cells | limits 17,000 a tile and 16,500 at the top, twice the trial synthesis; the requirements estimate 16,000 and 13,000 | synthesized 8,414 a tile and 8,050 at the top; placed without fill 9,323 a tile and 17,207 at the top, 54,499 on the die. The function is complete at about half the estimate, and the placed count adds the clock tree, buffers, tie cells and the top's antenna diodes (specification, section "Size") | sign-off runs (size) |
 | tile outline | 1.5:1, 58% starting utilization | 499.20 x 332.64 um (166,054 um2, goal 166,100), 58.0% | floorplan check; sign-off run (goals) |
 | die | at most 2,704,000 um2 at RTL freeze | 1829.28 x 1477.98 um (2,703,639 um2) | sign-off run (goals) |
 | channels between tiles | at most 50 um | 50 um | floorplan check on the routed top |
 | routing layers | tile Metal1 to Metal4, top Metal1 to Metal5 | tile on Metal2 to Metal4, top on Metal2 to Metal5; the router reports no violation at either level | sign-off runs |
 | layout rules and LVS | clean | DRC and LVS clean at both levels with the fill in (the top with the tiles and SRAMs as black boxes) | sign-off runs |
 | antennas | the kit's rule | the kit's deck and the sign-off run pass at both levels; a stricter copy of the deck, which credits a diffusion only where it joins at the layer being checked, gives no marker at either level | sign-off runs; run record "Antenna repair at the SRAM inputs" |
-| density | the kit's rules | met on every layer that a level owns (tile Metal1 to Metal4 37 to 48%, top Metal1 to Metal5 41 to 50%, TopMetal1 32%, Activ 37 to 39%); TopMetal2 is left to the chip | `make NAME-density`, run record "Metal and Activ fill of both levels" |
-| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.28% (3.35 mV), fed over its TopMetal1 pins (estimates) | sign-off runs |
-| power | | tile: 4.36 mW; top: 35.2 mW with the four tiles, in the workload run, without glitch power (estimates) | sign-off runs |
+| density | the kit's rules | met on every layer that a level owns (tile Metal1 to Metal4 35.4 to 47.5%, top Metal1 to Metal5 40.3 to 48.4% with windows from 33.6%, TopMetal1 32%, Activ 37 to 39%); TopMetal2 is left to the chip | `make NAME-density`, run record "Fill in the timing" |
+| fill | in the timing | one fill list in the database and the GDS alike, checked by `make NAME-fill-check`; kept back from the clock tree and the worst paths; the final SPEFs take it as grounded metal (tile +10.4%, top +8.6% capacitance) | run record "Fill in the timing" |
+| metal above the tiles | | the top's metal over `u_tile0` costs it 0.078 ns of setup and at most 0.037 ns on a port path (`stall`), under a tenth of its margin | `make tile-under-top`, run record "Tile timing under the top's metal" |
+| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.27% (3.27 mV), fed over its TopMetal1 pins (estimates) | sign-off runs |
+| power | | tile: 4.36 mW; top: 34.7 mW with the four tiles, in the workload run, without glitch power (estimates) | sign-off runs |
 | scan | full scan, chains within one clock | top: 2 chains (91 `hclk`, 2,175 `clk` flip-flops), tiles 177 and 176; the flush passes through all chains of both levels | `make scan-flush` |
 | reset | no control output unknown after reset | passes on the RTL and on the routed top netlist | `make reset-x` |
 | coverage | 90% of lines and branches | 99.7% and 98.9% | sign-off run (coverage) |
 | port budgets | lanes 4.9 ns, modem 3.4 ns, AHB 8 ns | in the top's SDC, timed by its sign-off run; the tile's own budgets pass at its sign-off | sign-off runs |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make signoff`; the stand-alone SDC read back in OpenSTA on the hand-off files alone gives the sign-off slack to 0.000001 ns at both levels; the abstracts carry antenna areas on every signal pin; each timing model is 0.002 ns pessimistic against the netlist at every port, in the functional mode at each corner | `make handoff`, run records "Antenna areas in the hand-off abstracts" and "Hand-off timing models with on-chip variation" |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make signoff`, with the fill in the GDS, DEF and SPEF; read back on the hand-off files alone, no slack is negative, and read back on the sign-off runs' extraction, each gives the sign-off slack to 0.000001 ns at both levels; the abstracts carry antenna areas on every signal pin; each timing model is 0.002 ns pessimistic against the filled netlist at every port, in both modes at each corner | `make handoff`, run records "Hand-off timing models with on-chip variation" and "Hand-off timing models in shift mode" |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | sign-off runs |
 
 The tile is the build of commit `d9adf6a`, rebuilt unchanged by every later
@@ -85,22 +91,37 @@ by checking out its commit.
 
 These stay open:
 
-- Neither extraction sees the fill, which lies in the GDS alone. On the
-  tile, fill taken as grounded metal lowered the setup slack at the slow
-  corner from +0.750 to +0.501 ns and the hold slack at the fast corner from
-  +0.072 to +0.059 ns (run record "Metal and Activ fill of both levels").
-  The top was not measured, and its setup slack is +0.212 ns.
+- The sign-off runs do not see the fill. Their extraction (OpenRCX on
+  `final.odb`) passes over the database's fill shapes, and reads fill only
+  as special wiring of a supply net, a form that fails their own placement
+  check (DPL-0010, cells under Metal2 fill) and their check of the GDS
+  against the database. This stands in `signoff/pending` as
+  `fill-extraction`, a fault of the command. The flow's extraction with the
+  fill grounded stands in for the timing figures: the hand-off read-back
+  holds every mode and corner of both levels to a non-negative slack on it,
+  and flat timing and the skew check read it. Grounded fill bounds setup,
+  and the sign-off runs' extraction without fill bounds hold from the other
+  side. Floating fill was not extracted.
+- The top closes with the fill at +0.037 ns of setup on one path
+  (`running_reg` to the `u_din_b_gate` clock gate), and its fast hold
+  without fill is +0.016 ns. The repair margin of 0.15 ns did not add slack
+  there, and the path holds because the fill is kept off it.
+- The top's metal over the tiles was measured on `u_tile0` only, and its
+  fast hold bound on a port path is met by 0.0009 ns. The tile views leave
+  that metal out.
 - `decks.density` is left out of both sign-off configurations, because the
   kit's density rules fail on the layers left to the level above (the
   tile's Metal5 to TopMetal2, the top's TopMetal2). The project's density
-  report covers every layer, but it does not gate.
+  report covers every layer, but it does not gate. The tile's Metal2 is 0.4
+  points over its minimum.
 - The tile views that the top's flow and sign-off run read carry no
-  on-chip variation in their check arcs, as the raw timing models do. Flat
-  timing, which times the tiles' netlists, covers the paths into the tiles
-  at the slow and fast corners. The hand-off models carry margins, in the
-  functional mode only.
-- The top's global-route sessions end within 0.010 ns of zero after their
-  repair, the first at -0.010 ns. The flow still takes the best of three.
+  on-chip variation in their check arcs, as the raw timing models do, and
+  the top times them in shift mode too. Flat timing, which times the tiles'
+  netlists, covers the paths into the tiles at the slow and fast corners.
+- The margined models need a timer that honours `when` conditions on the
+  reset pins' arcs, and were margined at the hand-off SDC's loads.
+- The top's global-route sessions end within 0.011 ns of zero after their
+  repair. The flow still takes the best of three.
 - The antenna margin of 5% was chosen from one measured difference between
   the kit's deck and OpenROAD's checker (0.25%), not from a survey of nets.
 - The top's DRC and LVS treat the tiles and SRAMs as black boxes. No ATPG
@@ -168,9 +189,12 @@ detailed routing and 11 in the top's sign-off run.
 Other targets are listed by `make help`. The main ones:
 
     make bsc_tile-place          tile: synthesis, floorplan, placement
-    make bsc_tile-finish         tile: clock tree, routing, fill and GDS
+    make bsc_tile-finish         tile: clock tree, routing, fill, final database and GDS
     make bsc_top-finish          top: the same on the tile's views
     make handoff                 hand-off views of both levels, read back beside the sign-off runs
+    make NAME-fill-check         the final database and GDS against the level's fill list
+    make flat-timing-unfilled    flat timing on the sign-off runs' extraction, without the fill
+    make tile-under-top          one tile extracted and timed under the top's metal
     make check LEVEL=bsc_top     floorplan targets of a level (DATABASE=file for another stage)
     make scan-flush LEVEL=...    scan flush of a level's final netlist
     make flat-timing             flat timing of both levels, each corner in its own session
@@ -193,7 +217,12 @@ extracted wires (`make bsc_top-eco`: drivers sized up for slew and load,
 the clock tree tuned, sizing for setup and hold buffers, then incremental
 routing) and a clock trim stage on the repaired layout's extracted wires
 (`make bsc_top-trim`: delay cells taken out of or added to each SRAM's
-clock, repair, incremental routing).
+clock, repair, incremental routing). Both stages extract their layout with the fill that
+it would get. Each level's fill stage fills its routed GDS once at the
+rules' spacing, extracts and times it, and fills again with the fill kept
+back from the clock tree and the worst paths. The final stage writes that
+fill list into the database and the GDS alike and extracts with the fill
+taken as grounded metal.
 
 ## Hand-off
 

@@ -13,13 +13,12 @@ stop at the tile boundary. You need the tile's netlist and parasitics to time
 the block flat and for any check that looks inside a tile. Its pins are all
 connected inside the top.
 
-Both levels are signed off (SIGNOFF PASS) on their filled GDS. Every figure
-below names its source. Most come from the top built by the flow of commit
-``8b04811``, its sign-off run and the project's own checks on that build
-(run records "Tile views of each corner at the top" and "Antenna repair at
-the SRAM inputs"). That build uses the tile built at commit ``d9adf6a``
-unchanged (its database is byte for byte the same file), so the tile's
-figures come from that tile and from its sign-off run on its filled GDS.
+Both levels are signed off (SIGNOFF PASS) on their filled databases and
+GDS. Every figure below names its source. Most come from both levels built
+by the flow of commit ``c94f047``, their sign-off runs and the project's own
+checks on that build (run record "Fill in the timing"). The tile's routing
+is that of commit ``d9adf6a``, and only its fill and final stages ran again.
+Figures of earlier builds say so.
 Figures that rest on an abstract view or on a timing model of the tile are
 marked as estimates.
 
@@ -139,17 +138,18 @@ run:
   metal at least as large as its pin shape. OpenROAD must read the abstract
   after the technology LEF with no warning or error and keep every antenna
   figure as written.
-* Each timing model is timed at the ports under its corner's functional SDC.
+* Each timing model is timed at the ports under its corner's SDC of each
+  mode.
   At every timed port, the model's setup and hold slack must lie between
   0.10 ns below the netlist's and the netlist's own.
 
-Source: ``make handoff`` on the tile built at ``d9adf6a`` and on the top
-built by the flow of commit ``8b04811``, after the sign-off runs of
-both filled layouts (``build/handoff/LEVEL_timing.txt``,
+Source: ``make handoff`` on both levels built by the flow of commit
+``c94f047``, after their sign-off runs (``build/handoff/LEVEL_timing.txt``,
 ``LEVEL_lef.txt`` and ``LEVEL_ports.txt``). Every check passed at both
-levels.
+levels. The filled read-back gives the figures of section "Fill in the
+timing".
 
-.. list-table:: Readback against the sign-off runs, largest slack difference over the three corners (ns)
+.. list-table:: Readback on the sign-off runs' extraction against the sign-off runs, largest slack difference over the three corners (ns)
    :header-rows: 1
 
    * - level, mode
@@ -162,10 +162,10 @@ levels.
      - 0.000001
      - 0.000001
    * - top, ``func``
-     - 0.000001
+     - 0.000000
      - 0.000000
    * - top, ``shift``
-     - 0.000001
+     - 0.000000
      - 0.000000
 
 Source: ``build/handoff/bsc_tile_timing.txt`` and ``bsc_top_timing.txt``.
@@ -1289,14 +1289,13 @@ commit ``90d38ba`` and has not been measured again.
 What was checked
 ----------------
 
-Source: the sign-off runs of the filled GDS of the tile built at
-``d9adf6a`` (28 checks passed) and of the top built by the flow of commit
-``8b04811`` (30 checks passed), flat timing and the clock skew check on
-that build (``build/flat/``), and the hand-off checks (section "Hand-off
-checks"). The scan flush, the floorplan checks, the four-state reset
-simulation of the routed top and the stage check of the final databases
-were run on the same build, and the reset simulation of the RTL comes from
-``make signoff`` at ``f189e62`` on the same RTL. The antenna decks on the
+Source: the sign-off runs of both levels built by the flow of commit
+``c94f047`` (tile 29 checks passed, top 30), flat timing and the clock skew
+check on that build (``build/flat/``), and the hand-off checks (section
+"Hand-off checks"). The scan flush, the floorplan checks, the four-state
+reset simulation of the RTL and of the routed top, the stage check of the
+final databases, the fill checks and ``make tile-under-top`` were run on the
+same build. The antenna decks on the
 top's GDS are from the run record "Antenna repair at the SRAM inputs", on
 the same layout before fill. On the tile's GDS, which is
 unchanged apart from its fill, the kit's deck is from the run record "Top
@@ -1312,17 +1311,23 @@ from the run record "Antenna repair at the SRAM inputs".
    * - sign-off verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
-   * - setup, ``func``, slow
+   * - setup, ``func``, slow, sign-off run (no fill)
      - +0.750 ns
-     - +0.212 ns, tiles by their timing views (estimate)
-   * - hold, ``func``
+     - +0.166 ns, tiles by their timing views (estimate)
+   * - hold, ``func``, sign-off run (no fill)
      - +0.067 ns (fast)
-     - +0.090 ns (slow) and +0.038 ns (fast), tiles by their timing views
+     - +0.151 ns (slow) and +0.016 ns (fast), tiles by their timing views
        (estimate)
-   * - flat timing of both levels (``make flat-timing``)
+   * - setup and hold with the fill grounded (hand-off read-back)
+     - +0.558 ns (slow), +0.068 ns (fast)
+     - +0.037 ns (slow), +0.052 ns (fast)
+   * - flat timing of both levels (``make flat-timing``), with the fill
      - 
-     - setup +0.212 ns and hold +0.090 ns (slow), setup +1.762 ns and hold
-       +0.038 ns (fast)
+     - setup +0.037 ns and hold +0.199 ns (slow), setup +1.659 ns and hold
+       +0.052 ns (fast)
+   * - fill check (``make NAME-fill-check``)
+     - database, GDS and fill list agree
+     - database, GDS and fill list agree
    * - clock skew of both levels (``make clock-skew``)
      - 
      - passes at slow and fast (section "Insertion delay")
@@ -1351,7 +1356,7 @@ from the run record "Antenna repair at the SRAM inputs".
      - passes
    * - static IR drop
      - 0.075% (estimate)
-     - 0.279% (estimate)
+     - 0.27% (estimate)
    * - equivalence and gate-level simulation
      - pass, with ``scan_en`` = 0
      - pass, with ``scan_en`` = 0 and ``test_mode`` = 0
@@ -1374,9 +1379,9 @@ from the run record "Antenna repair at the SRAM inputs".
 
 These were not checked, or not in full:
 
-* Fill in the timing. No extraction sees the fill, so no slack, SPEF or
-  timing model includes it (section "Fill and density"). The top's effect
-  was not measured.
+* Fill in the sign-off runs. Their extraction does not see the fill, and
+  the flow's extraction with the fill grounded stands in for their timing
+  (section "Fill in the timing"). Floating fill was not extracted.
 * Density in the sign-off runs. ``decks.density`` is off at both levels,
   and ``make NAME-density`` reports each layer against the kit's limits
   without failing on them.
@@ -1397,8 +1402,8 @@ These were not checked, or not in full:
   parasitics, covers the paths into the tiles at the slow and fast corners
   only.
 * The timing models outside the hand-off SDC. The margins are set and
-  checked in the functional mode, for the hand-off SDC's loads, transitions
-  and budgets (section "Timing model margins").
+  checked in both modes, for the hand-off SDC's loads, transitions and
+  budgets (section "Timing model margins").
 * Power integrity beyond static drop. Dynamic drop was not analysed, and
   electromigration was not judged.
 * Crosstalk. No timing run analyses it.

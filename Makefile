@@ -123,7 +123,7 @@ place: $(BUILD_DIR)/place.odb picture
 
 $(BUILD_DIR)/place.digest: $(BUILD_DIR)/floorplan.odb FORCE
 	@$(call stamp,place,$(MODES) $(DONT_USE) $(GPL_TIMING_DRIVEN) $(SCAN_CHAINS) $(SCAN_CHAINS_PER_CLOCK) $(SYNC_FIRST_STAGE),$(BUILD_DIR)/floorplan.odb $(SDC_FILES) \
-	  flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/place.tcl flow/common/mode_timing.tcl flow/common/scan_chains.tcl $(PLACE_TCL))
+	  $(EXTRA_SLOW_LIBS) $(EXTRA_FAST_LIBS) flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/place.tcl flow/common/mode_timing.tcl flow/common/scan_chains.tcl $(PLACE_TCL))
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.digest
 	$(call run_openroad,place,flow/common/place.tcl)

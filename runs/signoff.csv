@@ -20,16 +20,16 @@ bsc_top,bench_regen_cycles,256
 bsc_top,bench_strobe_latency_cycles,11
 bsc_top,bench_traffic_end_ns,476
 bsc_top,bench_traffic_start_ns,411
-bsc_top,cell_area_um2,308201
+bsc_top,cell_area_um2,309682
 bsc_top,core_area_um2,2.63281e+06
 bsc_top,die_area_um2,2.70364e+06
-bsc_top,excepted_endpoints,2454
+bsc_top,excepted_endpoints,2462
 bsc_top,exceptions,16
-bsc_top,hold_slack_ns,0.016417
+bsc_top,hold_slack_ns,0.026962
 bsc_top,max_delays_ns,41.52
 bsc_top,period_ns,7.52
-bsc_top,power_mw,34.7032
-bsc_top,setup_slack_ns,0.16639
+bsc_top,power_mw,34.8772
+bsc_top,setup_slack_ns,0.083941
 bsc_top,synth_cells,8050
-bsc_top,timed_endpoints,13726
-bsc_top,wire_length_um,1.77904e+06
+bsc_top,timed_endpoints,13732
+bsc_top,wire_length_um,1.78954e+06

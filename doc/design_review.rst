@@ -262,7 +262,7 @@ Items open at release 1.1
 -------------------------
 
 Release 1.1 left the items below open. The status column gives the state
-on both levels built by the flow of ``c94f047``.
+on both levels of the clean build in the release 1.2 sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -278,21 +278,21 @@ on both levels built by the flow of ``c94f047``.
      - closed in the flow: one fill list writes the database and the GDS,
        the final SPEFs take the fill as grounded metal, and the fill keeps
        back from the clock tree and the worst paths. The top closes at
-       +0.037 ns with the fill. Open in the sign-off runs, whose extraction
+       +0.004 ns with the fill. Open in the sign-off runs, whose extraction
        does not see the fill in any form that their other checks pass
        (``signoff/pending``, ``fill-extraction``).
      - run record "Fill in the timing"; ``make NAME-fill-check``
    * - hold without the fill
      - Not judged apart from setup.
      - closed: the sign-off runs and ``make flat-timing-unfilled`` judge
-       hold on the extraction without fill (top +0.016 ns at the fast
-       corner), and the hand-off read-back on the filled one (+0.052 ns).
+       hold on the extraction without fill (top +0.027 ns at the fast
+       corner), and the hand-off read-back on the filled one (+0.044 ns).
      - ``build/flat/unfilled/timing.summary``
    * - the top's metal over the tiles
      - Not measured. The tile's views see no metal above Metal4.
      - closed for ``u_tile0``: the top's Metal5 fill keeps off the tile's
        sensitive Metal4 wires, and the top's metal then costs at most
-       0.037 ns on a port path, under a tenth of the tile's margin.
+       0.038 ns on a port path, under a tenth of the tile's margin.
      - run record "Tile timing under the top's metal"
    * - shift mode in the hand-off models
      - The models were margined in the functional mode only. In shift

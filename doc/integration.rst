@@ -14,9 +14,10 @@ the block flat and for any check that looks inside a tile. Its pins are all
 connected inside the top.
 
 Both levels are signed off (SIGNOFF PASS) on their filled databases and
-GDS. Every figure below names its source. Most come from both levels built
-by the flow of commit ``c94f047``, their sign-off runs and the project's own
-checks on that build (run record "Fill in the timing"). The tile's routing
+GDS. Every figure below names its source. Most come from the clean build of
+both levels in the release 1.2 sign-off run, their sign-off runs and the
+project's own checks on that build (run records "Release 1.2 sign-off run"
+and "Fill in the timing"). The tile's routing
 is that of commit ``d9adf6a``, and only its fill and final stages ran again.
 Figures of earlier builds say so.
 Figures that rest on an abstract view or on a timing model of the tile are
@@ -143,8 +144,8 @@ run:
   At every timed port, the model's setup and hold slack must lie between
   0.10 ns below the netlist's and the netlist's own.
 
-Source: ``make handoff`` on both levels built by the flow of commit
-``c94f047``, after their sign-off runs (``build/handoff/LEVEL_timing.txt``,
+Source: ``make handoff`` in the release 1.2 sign-off run, after the
+sign-off runs of both levels (``build/handoff/LEVEL_timing.txt``,
 ``LEVEL_lef.txt`` and ``LEVEL_ports.txt``). Every check passed at both
 levels. The filled read-back gives the figures of section "Fill in the
 timing".
@@ -162,10 +163,10 @@ timing".
      - 0.000001
      - 0.000001
    * - top, ``func``
-     - 0.000000
+     - 0.000001
      - 0.000000
    * - top, ``shift``
-     - 0.000000
+     - 0.000001
      - 0.000000
 
 Source: ``build/handoff/bsc_tile_timing.txt`` and ``bsc_top_timing.txt``.
@@ -544,7 +545,7 @@ worst path through each of its ports.
      - 1.0 um
      - none
    * - ``bsc_top``
-     - under 0.4 ns of setup slack (264 nets), with 3,385 clock nets
+     - under 0.4 ns of setup slack (281 nets), with 3,455 clock nets
      - 2.0 um
      - 1.0 um, paths only. Metal5 over the tiles keeps 1.0 um off the
        tiles' listed Metal4 wires.
@@ -566,7 +567,7 @@ GatPoly is not filled and has no window rule.
    * - Activ
      - 38.9
      - 37.2
-     - 35.9 to 40.4
+     - 35.9 to 40.3
      - 35 to 55
      - 25 to 65
    * - GatPoly
@@ -577,32 +578,32 @@ GatPoly is not filled and has no window rule.
      - 
    * - Metal1
      - 43.2
-     - 48.3
-     - 43.6 to 50.8
+     - 48.1
+     - 43.5 to 50.6
      - 35 to 60
      - 25 to 75
    * - Metal2
      - 35.4
-     - 44.5
-     - 33.6 to 48.4
+     - 44.2
+     - 33.4 to 48.3
      - 35 to 60
      - 25 to 75
    * - Metal3
      - 38.4
-     - 40.3
-     - 35.8 to 41.9
+     - 45.5
+     - 36.6 to 49.4
      - 35 to 60
      - 25 to 75
    * - Metal4
      - 47.5
-     - 45.9
-     - 42.3 to 47.7
+     - 45.5
+     - 41.9 to 47.9
      - 35 to 60
      - 25 to 75
    * - Metal5
      - 0
-     - 48.4
-     - 44.6 to 49.7
+     - 47.9
+     - 44.3 to 50.0
      - 35 to 60
      - 25 to 75
    * - TopMetal1
@@ -619,8 +620,8 @@ GatPoly is not filled and has no window rule.
      - 
 
 Source: ``build/bsc_tile/density.txt`` and ``build/bsc_top/density.txt``,
-from ``make NAME-density`` on the final GDS of both levels built by the flow
-of commit ``c94f047``. Holding the fill back cost the tile's Metal2 1.3
+from ``make NAME-density`` on the final GDS of both levels of the clean build
+in the release 1.2 sign-off run. Holding the fill back cost the tile's Metal2 1.3
 points (36.7% with the first pass alone), which leaves it 0.4 points over
 its minimum (run record "Fill in the timing").
 
@@ -667,19 +668,18 @@ hold is met on both.
      - +0.067
      - +0.068
    * - top, slow
-     - +0.166
-     - +0.037
-     - +0.151
-     - +0.199
+     - +0.084
+     - +0.004
+     - +0.062
+     - +0.048
    * - top, fast
      - +1.750
-     - +1.646
-     - +0.016
-     - +0.052
+     - +1.699
+     - +0.027
+     - +0.044
 
 Source: the sign-off runs and the hand-off read-back
-(``build/handoff/LEVEL_timing.txt``), on both levels built by the flow of
-commit ``c94f047``. The top's figures time the tiles on their views
+(``build/handoff/LEVEL_timing.txt``) of the release 1.2 sign-off run. The top's figures time the tiles on their views
 (estimates).
 
 Metal above the tiles
@@ -690,12 +690,12 @@ wiring, its Metal5 and TopMetal1 fill and its grid lie over every tile.
 ``make tile-under-top`` extracts one tile with the top's shapes over it,
 every one grounded, and times it against the tile with its own fill. On
 ``u_tile0``, the instance under the most Metal5 wiring, the top's metal
-takes the tile's worst setup slack at the slow corner from +0.558 to +0.480
-ns, and no path through a tile port loses more than 0.037 ns (``stall``).
+takes the tile's worst setup slack at the slow corner from +0.558 to +0.481
+ns, and no path through a tile port loses more than 0.038 ns (``stall``).
 Hold changes by at most 0.017 ns at the slow corner and 0.006 ns at the fast
 one (``bc_tag[1]``). Flat timing with the fill gives the stall paths into
-the tiles' clock gates at least +1.650 ns of setup slack and the epoch
-broadcast +3.955 ns at the slow corner, so the metal above breaks no path
+the tiles' clock gates at least +1.233 ns of setup slack and the epoch
+broadcast +3.803 ns at the slow corner, so the metal above breaks no path
 into a tile. Keep a tenth of the tile's margin at its pins, and run ``make
 tile-under-top`` again after you change the top's metal over the tiles.
 
@@ -1289,8 +1289,8 @@ commit ``90d38ba`` and has not been measured again.
 What was checked
 ----------------
 
-Source: the sign-off runs of both levels built by the flow of commit
-``c94f047`` (tile 29 checks passed, top 30), flat timing and the clock skew
+Source: the sign-off runs of both levels in the release 1.2 sign-off run
+(tile 29 checks passed, top 29), flat timing and the clock skew
 check on that build (``build/flat/``), and the hand-off checks (section
 "Hand-off checks"). The scan flush, the floorplan checks, the four-state
 reset simulation of the RTL and of the routed top, the stage check of the
@@ -1313,18 +1313,18 @@ from the run record "Antenna repair at the SRAM inputs".
      - SIGNOFF PASS
    * - setup, ``func``, slow, sign-off run (no fill)
      - +0.750 ns
-     - +0.166 ns, tiles by their timing views (estimate)
+     - +0.084 ns, tiles by their timing views (estimate)
    * - hold, ``func``, sign-off run (no fill)
      - +0.067 ns (fast)
-     - +0.151 ns (slow) and +0.016 ns (fast), tiles by their timing views
+     - +0.062 ns (slow) and +0.027 ns (fast), tiles by their timing views
        (estimate)
    * - setup and hold with the fill grounded (hand-off read-back)
      - +0.558 ns (slow), +0.068 ns (fast)
-     - +0.037 ns (slow), +0.052 ns (fast)
+     - +0.004 ns (slow), +0.044 ns (fast)
    * - flat timing of both levels (``make flat-timing``), with the fill
      - 
-     - setup +0.037 ns and hold +0.199 ns (slow), setup +1.659 ns and hold
-       +0.052 ns (fast)
+     - setup +0.004 ns and hold +0.048 ns (slow), setup +1.686 ns and hold
+       +0.044 ns (fast)
    * - fill check (``make NAME-fill-check``)
      - database, GDS and fill list agree
      - database, GDS and fill list agree
@@ -1356,7 +1356,7 @@ from the run record "Antenna repair at the SRAM inputs".
      - passes
    * - static IR drop
      - 0.075% (estimate)
-     - 0.27% (estimate)
+     - 0.24% (estimate)
    * - equivalence and gate-level simulation
      - pass, with ``scan_en`` = 0
      - pass, with ``scan_en`` = 0 and ``test_mode`` = 0

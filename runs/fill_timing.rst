@@ -88,23 +88,25 @@ clock skew check read it.
      - 39.84
      - 51.00 (+28.0%)
      - 50.90 (+27.8%)
-   * - ``leaf:clkbuf_2_0_0_clk_registers_engine_trim_delay9467`` (clock leaf of ``running_reg``)
+   * - ``leaf:clkbuf_2_0_0_clk_registers_engine_trim_delay9327`` (clock leaf of ``run_pending_reg``)
      - top
-     - 11.65
-     - 12.23 (+5.0%)
-     - 12.68 (+8.8%)
-   * - ``u_pointing_engine.running`` (the top's worst path)
+     - 13.32
+     - 13.98 (+4.9%)
+     - 14.72 (+10.5%)
+   * - ``u_pointing_engine.run_pending`` (the top's worst path)
      - top
-     - 132.09
-     - 147.49 (+11.7%)
-     - 153.05 (+15.9%)
-   * - ``net2874`` (the same path, at the clock gate's ``GATE``)
+     - 128.09
+     - 130.90 (+2.2%)
+     - 142.68 (+11.4%)
+   * - ``u_pointing_engine.u_din_a_gate.enable`` (the same path, at the clock gate's ``GATE``)
      - top
-     - 102.91
-     - 107.91 (+4.9%)
-     - 117.91 (+14.6%)
+     - 5.78
+     - 5.97 (+3.4%)
+     - 6.28 (+8.7%)
 
-The stock fill column is the first fill pass below, on the same layout.
+The stock fill column is the first fill pass below, on the same layout. The
+figures are those of the clean build in run record "Release 1.2 sign-off
+run".
 
 Fill kept back from the clock tree and the worst paths
 ------------------------------------------------------
@@ -144,7 +146,7 @@ points over its density minimum.
      - 0.4 ns
      - 2.0 um
      - 1.0 um, path nets only
-     - 3,385 clock, 264 path nets
+     - 3,455 clock, 281 path nets
 
 .. list-table:: Fill area of the two passes on the final layouts (um2)
    :header-rows: 1
@@ -157,35 +159,36 @@ points over its density minimum.
    * - Metal1
      - 24,839
      - 24,839
-     - 567,873
-     - 563,123
+     - 567,082
+     - 555,582
    * - Metal2
      - 43,259
      - 41,018
-     - 555,697
-     - 672,314
+     - 555,487
+     - 663,195
    * - Metal3
      - 39,331
      - 37,633
-     - 510,500
-     - 465,888
+     - 502,183
+     - 604,442
    * - Metal4
      - 64,412
      - 62,911
-     - 652,465
-     - 615,009
+     - 651,346
+     - 603,523
    * - Metal5
      - 
      - 
-     - 1,070,571
-     - 1,049,460
+     - 1,070,080
+     - 1,038,580
 
-Source: ``build/LEVEL/routed_fill_stock.log`` and ``routed_fill.log``. The
-top's Metal2 gains area, because the held-back first try falls under the
-fill's 40% target there and takes the denser pattern. Density stays within
+Source: ``build/LEVEL/routed_fill_stock.log`` and ``routed_fill.log`` of the
+clean build. The top's Metal2 and Metal3 gain area, because the held-back
+first try falls under the fill's 40% target there and takes the denser
+pattern. Density stays within
 the kit's limits on every layer that a level owns. The tile's Metal2 went
 from 36.7 to 35.4% (minimum 35), Metal3 from 39.4 to 38.4%, Metal4 from 48.4
-to 47.5%. The top's tightest window is Metal2 at 33.6% (window minimum 25).
+to 47.5%. The top's tightest window is Metal2 at 33.4% (window minimum 25).
 
 The tile's top layer, Metal4, is also listed for the top. The top's Metal5
 fill keeps 1 um off the tile's Metal4 wires of its clock tree, its held-back
@@ -229,10 +232,22 @@ went into the third build.
      - 
      - 
      - +0.037
+   * - clean build of the same flow (release 1.2)
+     - -0.63 (route), -0.21 (eco)
+     - 
+     - -0.22
+     - +0.004
 
 The repair's sizing found little more with the larger margin (two cells on
-three endpoints in both builds). The margin that closes the top comes from
-the fill held back from the path.
+three endpoints in both development builds). The margin that closes the top
+comes from the fill held back from the path.
+
+The development builds reused a placement made on the unfilled tile views,
+because the placement stage did not stamp the views that its timing-driven
+placement reads. The clean build placed afresh on the filled views, and
+closed at +0.004 ns on ``run_pending_reg`` to the ``u_din_a_gate`` clock
+gate, with +0.084 ns in its sign-off run. The placement stage now stamps
+those views.
 
 Not done or not checked
 -----------------------

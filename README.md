@@ -18,9 +18,9 @@ flush, the four-state reset simulation, the stage and floorplan checks, flat
 timing and clock skew across the hierarchy on the filled parasitics, flat
 timing on the sign-off runs' parasitics without fill, the tile under the
 top's metal, and the read-back of the hand-off views. The figures below
-come from both levels built by the flow of commit `c94f047` and their
-sign-off runs (run record "Fill in the timing"), unless a row names another
-run. The tile's routing is that of commit `d9adf6a`, and only its fill and
+come from the clean build of both levels in the release 1.2 sign-off run
+and its sign-off runs (run records "Release 1.2 sign-off run" and "Fill in
+the timing"), unless a row names another run. The tile's routing is that of commit `d9adf6a`, and only its fill and
 final stages ran again. The releases, each named by its commit, are listed
 under "Releases".
 
@@ -39,28 +39,28 @@ they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 7.52 ns, met at the slow corner | with the fill: tile +0.558 ns, top +0.037 ns; sign-off runs without it: tile +0.750 ns, top +0.166 ns | hand-off read-back; sign-off runs |
-| hold | met at every corner | with the fill: tile +0.068 ns (fast); top +0.199 ns (slow), +0.108 ns (typical), +0.052 ns (fast). Without it: tile +0.067 ns; top +0.151, +0.093 and +0.016 ns | hand-off read-back; sign-off runs |
+| core clock | 7.52 ns, met at the slow corner | with the fill: tile +0.558 ns, top +0.004 ns; sign-off runs without it: tile +0.750 ns, top +0.084 ns | hand-off read-back; sign-off runs |
+| hold | met at every corner | with the fill: tile +0.068 ns (fast); top +0.048 ns (slow), +0.044 ns (typical), +0.044 ns (fast). Without it: tile +0.067 ns; top +0.062, +0.053 and +0.027 ns | hand-off read-back; sign-off runs |
 | fabric clock | 20 ns | top: endpoints in the bus slave (`hclk`) setup +4.26 ns (slow), hold +0.094 ns (fast) | the top's sign-off timing reports |
-| flat timing across the hierarchy | met | with the fill: setup +0.037 ns (slow), hold +0.199 ns (slow) and +0.052 ns (fast). Stall paths at the slow corner: +1.65 ns to the tiles' clock gates, +1.13 ns into the feeders, +1.88 ns to the element SRAM `A_MEN`, +0.15 ns to the top's own clock gates. Epoch broadcast +3.96 ns setup (slow), +0.20 ns hold (fast). Without the fill: setup +0.166 ns, hold +0.016 ns (fast) | `make flat-timing`, `make flat-timing-unfilled` |
+| flat timing across the hierarchy | met | with the fill: setup +0.004 ns (slow), hold +0.048 ns (slow) and +0.044 ns (fast). Stall paths at the slow corner: +1.23 ns to the tiles' clock gates, +1.50 ns into the feeders, +1.30 ns to the element SRAM `A_MEN`, +0.078 ns to the top's own clock gates. Epoch broadcast +3.80 ns setup (slow), +0.26 ns hold (fast). Without the fill: setup +0.084 ns, hold +0.026 ns (fast) | `make flat-timing`, `make flat-timing-unfilled` |
 | backpressure | no word lost, duplicated or mixed across a swap | passes: 12,288 words checked a lane, 966 to 1,593 cycles with ready low a lane, longest 200; 2 swaps, both with a stalled pass beside them; fails on a planted dropped, repeated or mixed word | bench run `backpressure`, run record "Backpressure run with lane and swap counts" |
-| core clock skew | 0.6 ns across both levels | 0.499 ns at the slow corner, 0.249 ns at the fast corner, with the fill | `make clock-skew` |
-| SRAM clock offset | 1.0 ns ahead of the registers | 0.981 to 1.050 ns at the slow corner (window 0.85 to 1.15 ns), with the fill | `make clock-skew` |
+| core clock skew | 0.6 ns across both levels | 0.500 ns at the slow corner, 0.214 ns at the fast corner, with the fill | `make clock-skew` |
+| SRAM clock offset | 1.0 ns ahead of the registers | 0.930 to 1.056 ns at the slow corner (window 0.85 to 1.15 ns), with the fill | `make clock-skew` |
 | strobe to first word | at most 16 cycles | 11 | bench run `workload` |
 | full regeneration | 256 cycles | 256 | bench run `workload` |
 | weight lanes a tile | 1 to 2, planned 2 | 2 | run record "Tile synthesis" |
-| cells | limits 17,000 a tile and 16,500 at the top, twice the trial synthesis; the requirements estimate 16,000 and 13,000 | synthesized 8,414 a tile and 8,050 at the top; placed without fill 9,323 a tile and 17,207 at the top, 54,499 on the die. The function is complete at about half the estimate, and the placed count adds the clock tree, buffers, tie cells and the top's antenna diodes (specification, section "Size") | sign-off runs (size) |
+| cells | limits 17,000 a tile and 16,500 at the top, twice the trial synthesis; the requirements estimate 16,000 and 13,000 | synthesized 8,414 a tile and 8,050 at the top; placed without fill 9,323 a tile and 17,366 at the top, 54,658 on the die. The function is complete at about half the estimate, and the placed count adds the clock tree, buffers, tie cells and the top's antenna diodes (specification, section "Size") | sign-off runs (size) |
 | tile outline | 1.5:1, 58% starting utilization | 499.20 x 332.64 um (166,054 um2, goal 166,100), 58.0% | floorplan check; sign-off run (goals) |
 | die | at most 2,704,000 um2 at RTL freeze | 1829.28 x 1477.98 um (2,703,639 um2) | sign-off run (goals) |
 | channels between tiles | at most 50 um | 50 um | floorplan check on the routed top |
 | routing layers | tile Metal1 to Metal4, top Metal1 to Metal5 | tile on Metal2 to Metal4, top on Metal2 to Metal5; the router reports no violation at either level | sign-off runs |
 | layout rules and LVS | clean | DRC and LVS clean at both levels with the fill in (the top with the tiles and SRAMs as black boxes) | sign-off runs |
 | antennas | the kit's rule | the kit's deck and the sign-off run pass at both levels; a stricter copy of the deck, which credits a diffusion only where it joins at the layer being checked, gives no marker at either level | sign-off runs; run record "Antenna repair at the SRAM inputs" |
-| density | the kit's rules | met on every layer that a level owns (tile Metal1 to Metal4 35.4 to 47.5%, top Metal1 to Metal5 40.3 to 48.4% with windows from 33.6%, TopMetal1 32%, Activ 37 to 39%); TopMetal2 is left to the chip | `make NAME-density`, run record "Fill in the timing" |
-| fill | in the timing | one fill list in the database and the GDS alike, checked by `make NAME-fill-check`; kept back from the clock tree and the worst paths; the final SPEFs take it as grounded metal (tile +10.4%, top +8.6% capacitance) | run record "Fill in the timing" |
-| metal above the tiles | | the top's metal over `u_tile0` costs it 0.078 ns of setup and at most 0.037 ns on a port path (`stall`), under a tenth of its margin | `make tile-under-top`, run record "Tile timing under the top's metal" |
-| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.27% (3.27 mV), fed over its TopMetal1 pins (estimates) | sign-off runs |
-| power | | tile: 4.36 mW; top: 34.7 mW with the four tiles, in the workload run, without glitch power (estimates) | sign-off runs |
+| density | the kit's rules | met on every layer that a level owns (tile Metal1 to Metal4 35.4 to 47.5%, top Metal1 to Metal5 44.2 to 48.1% with windows from 33.4%, TopMetal1 32%, Activ 37 to 39%); TopMetal2 is left to the chip | `make NAME-density`, run record "Fill in the timing" |
+| fill | in the timing | one fill list in the database and the GDS alike, checked by `make NAME-fill-check`; kept back from the clock tree and the worst paths; the final SPEFs take it as grounded metal (tile +10.4%, top +8.3% capacitance) | run record "Fill in the timing" |
+| metal above the tiles | | the top's metal over `u_tile0` costs it 0.077 ns of setup and at most 0.038 ns on a port path (`stall`), under a tenth of its margin | `make tile-under-top`, run record "Tile timing under the top's metal" |
+| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.24% (2.85 mV), fed over its TopMetal1 pins (estimates) | sign-off runs |
+| power | | tile: 4.36 mW; top: 34.9 mW with the four tiles, in the workload run, without glitch power (estimates) | sign-off runs |
 | scan | full scan, chains within one clock | top: 2 chains (91 `hclk`, 2,175 `clk` flip-flops), tiles 177 and 176; the flush passes through all chains of both levels | `make scan-flush` |
 | reset | no control output unknown after reset | passes on the RTL and on the routed top netlist | `make reset-x` |
 | coverage | 90% of lines and branches | 99.7% and 98.9% | sign-off run (coverage) |
@@ -102,10 +102,10 @@ These stay open:
   and flat timing and the skew check read it. Grounded fill bounds setup,
   and the sign-off runs' extraction without fill bounds hold from the other
   side. Floating fill was not extracted.
-- The top closes with the fill at +0.037 ns of setup on one path
-  (`running_reg` to the `u_din_b_gate` clock gate), and its fast hold
-  without fill is +0.016 ns. The repair margin of 0.15 ns did not add slack
-  there, and the path holds because the fill is kept off it.
+- The top closes with the fill at +0.004 ns of setup on one path
+  (`run_pending_reg` to the `u_din_a_gate` clock gate), and its fast hold
+  without fill is +0.027 ns. The repair margin of 0.15 ns added little
+  slack there, and the path holds because the fill is kept off it.
 - The top's metal over the tiles was measured on `u_tile0` only, and its
   fast hold bound on a port path is met by 0.0009 ns. The tile views leave
   that metal out.

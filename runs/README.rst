@@ -416,6 +416,15 @@ the stage column says which parasitics.
      - 0
      - 0 (router, KLayout deck); SIGNOFF PASS; flat timing, skew, hand-off and fill checks pass
      - 308,200 (top cell area, sign-off)
+   * - :doc:`release_1.2` (``make signoff THREADS=8`` of ``3c01530`` from a fresh clone)
+     - both
+     - hand-off views
+     - +0.004 (top, slow, fill grounded; +0.084 in the sign-off run)
+     - 0
+     - +0.044 (top, fast, fill grounded; +0.027 in the sign-off run)
+     - 0 (global route)
+     - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels; 20 passed, 0 failed; the same build as the first clean run
+     - 309,682 (top cell area, sign-off)
    * - :doc:`tile_under_top` (the third build, Metal5 fill kept off the tile's listed wires)
      - ``bsc_tile``
      - extraction and timing of ``u_tile0`` under the top's metal

@@ -1,13 +1,15 @@
 Release 1.2 sign-off run
 ========================
 
-Release 1.2 is commit ``RELEASE``. ``make signoff THREADS=8`` was run on a
+Release 1.2 is commit ``3c01530``. ``make signoff THREADS=8`` was run on a
 fresh clone of that commit with an empty build folder under ``/var/cache``.
-It started at START UTC and ended at END UTC (MINUTES minutes), and passed:
+It started at 20:17 UTC and ended at 21:29 UTC (72 minutes), and passed:
 
 .. code-block:: text
 
-VERDICTS
+   SIGNOFF PASS bsc_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS bsc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   20 passed, 0 failed
 
 The lock comparison was not applicable, because the clone had no lock
 beside it. The steps now include the fill check of each level, flat timing
@@ -23,7 +25,45 @@ the unfilled tile views (``excepted_endpoints: 2462, recorded as 2454``).
 Every other check of both sign-off runs and every step of the project's own
 passed. The placement stage now stamps the views that it reads, the top's
 figures were recorded from that clean build, and the release is the commit
-that holds them. Its build equals the first clean build: SAMEBUILD
+that holds them. Its build equals the first clean build: every database of both levels, the
+fill lists, the final DEF, netlist and GDS are byte-identical, the final
+SPEFs differ in their date alone, and the hand-off read-back and the flat
+timing summaries are the same.
+
+.. list-table:: Step times, 8 threads (a CI run shared the machine for its first 9 minutes)
+   :header-rows: 1
+
+   * - step
+     - tile (s)
+     - top (s)
+   * - level build, with its fill stages
+     - 256
+     - 2,745
+   * - fill check
+     - 4
+     - 17
+   * - sign-off run
+     - 91
+     - 685
+   * - project's own checks
+     - 13
+     - 186 (both levels' flat timing, skew and the tile under the top included)
+   * - hand-off views and their checks
+     - 83
+     - 248
+
+The top's hand-off read-back, the last step, in the functional mode:
+
+.. code-block:: text
+
+   mode   corner           side      filled   unfilled   sign-off      diff
+   func   slow_1p08V_125C  setup   0.004066   0.083941   0.083941 +0.000000
+   func   slow_1p08V_125C  hold    0.047988   0.061916   0.061916 +0.000000
+   func   typ_1p20V_25C    setup   1.280098   1.369823   1.369822 +0.000001
+   func   typ_1p20V_25C    hold    0.043623   0.053012   0.053012 +0.000000
+   func   fast_1p32V_m40C  setup   1.699360   1.750164   1.750164 +0.000000
+   func   fast_1p32V_m40C  hold    0.044206   0.026988   0.026988 +0.000000
+   result: PASS
 
 .. list-table:: Release 1.1 without the fill against release 1.2 with the fill grounded (ns)
    :header-rows: 1
@@ -107,6 +147,6 @@ spread and SRAM lead from ``make clock-skew`` on the filled parasitics. The
 the slow and fast corners only, so the stall, broadcast, spread and lead
 have no typical figure.
 
-CI (``.ci/run``) on a clean clone with an empty home folder passed: CIRESULT
+CI (``.ci/run``) on a clean clone with an empty home folder passed: 13 passed, 0 failed, in 519 s, on commit ``3c01530``.
 
 What stays open is listed in the README under "Releases".

@@ -10,7 +10,7 @@ holding a mix of old and new weights. The top level, `bsc_top`, holds four
 instances of the hardened tile `bsc_tile`, one per 256-element quadrant, and six
 256x64 SRAMs, on IHP SG13G2 at 133 MHz.
 
-![Top level as signed off: beam SRAMs along the north edge, the pointing engine in the strip below them, element SRAMs above and below the 2 x 2 tile array with a 129 um channel between the north ones, control logic in the west strip](runs/bsc_top_release_1.1.png)
+![Top level of release 1.2 with its metal fill (blue): beam SRAMs along the north edge, the pointing engine in the strip below them, element SRAMs above and below the 2 x 2 tile array with a 129 um channel between the north ones, control logic in the west strip](runs/bsc_top_release_1.2.png)
 
 Both levels are signed off (SIGNOFF PASS) on their filled databases and
 GDS, and every check of the project's own passes: the fill check, the scan
@@ -19,7 +19,7 @@ timing and clock skew across the hierarchy on the filled parasitics, flat
 timing on the sign-off runs' parasitics without fill, the tile under the
 top's metal, and the read-back of the hand-off views. The figures below
 come from the clean build of both levels in the release 1.2 sign-off run
-and its sign-off runs (run records "Release 1.2 sign-off run" and "Fill in
+of commit `3c01530` and its sign-off runs (run records "Release 1.2 sign-off run" and "Fill in
 the timing"), unless a row names another run. The tile's routing is that of commit `d9adf6a`, and only its fill and
 final stages ran again. The releases, each named by its commit, are listed
 under "Releases".
@@ -87,7 +87,8 @@ by checking out its commit.
 | release | commit | sign-off run | what changed | open |
 |---|---|---|---|---|
 | 1.0 | `09467cc` | run record "Release 1.0 sign-off run": SIGNOFF PASS at both levels, 14 passed, 0 failed, 48 minutes | first release | as listed in that commit's README |
-| 1.1 | `8b04811` | run record "Release 1.1 sign-off run": SIGNOFF PASS at both levels, 18 passed, 0 failed, 47 minutes | the top signed off on the tile views of each corner; the top's antenna repair counts the SRAM inputs' own metal; antenna areas in both abstracts; timing models with on-chip variation margins, checked port by port; metal and Activ fill of both levels with a density table; the clock tuning sizes launch paths; `make signoff` runs the stage check on the final databases | below |
+| 1.1 | `8b04811` | run record "Release 1.1 sign-off run": SIGNOFF PASS at both levels, 18 passed, 0 failed, 47 minutes | the top signed off on the tile views of each corner; the top's antenna repair counts the SRAM inputs' own metal; antenna areas in both abstracts; timing models with on-chip variation margins, checked port by port; metal and Activ fill of both levels with a density table; the clock tuning sizes launch paths; `make signoff` runs the stage check on the final databases | as listed in that commit's README |
+| 1.2 | `3c01530` | run record "Release 1.2 sign-off run": SIGNOFF PASS at both levels, 20 passed, 0 failed, 72 minutes | the fill in the final databases and the final SPEFs, kept back from the clock tree and the worst paths; both levels closed with it; the top's Metal5 fill kept off the tiles' sensitive wires (`make tile-under-top`); hand-off views from the filled layouts, with timing models margined in shift mode too; fill check and flat timing without fill | below |
 
 These stay open:
 
@@ -167,7 +168,7 @@ illegal macros, unconnected supply pins), and `signoff run --early` on each
 placed database. It ends with a line `N passed, N failed`. On a clean
 checkout with an empty home folder, `.ci/run` took 602 s (10 minutes) at
 commit `949c5c8`, 672 s at the release commit `09467cc` and 508 s at the
-release commit `8b04811`, each beside a sign-off run: 13 passed, 0 failed.
+release commit `8b04811`, each beside a sign-off run, and 519 s at the release commit `3c01530`: 13 passed, 0 failed.
 
 The sign-off of the block is:
 
@@ -184,7 +185,8 @@ SRAM rows, lane pin order on the east edge). It ends with the hand-off views
 of both levels. Only SIGNOFF PASS from the `signoff` command signs a level
 off. The own checks stand beside it. From an empty build folder on 8
 threads it took 49 minutes at commit `8412107`, 19 of them in the top's
-detailed routing and 11 in the top's sign-off run.
+detailed routing and 11 in the top's sign-off run, and 72 minutes at the
+release commit `3c01530`, with the fill stages of each level.
 
 Other targets are listed by `make help`. The main ones:
 

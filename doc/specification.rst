@@ -579,6 +579,131 @@ bank with an enable is behind a ``clock_gate``, a wrapper around
        and bits 9:2 pass through the tiles' chains (tile N on bits
        2N + 2 and 2N + 3)
 
+Clock plan
+~~~~~~~~~~
+
+Each level's ``clk`` tree is designed from a latency budget. The latest
+registers of a level are the ones whose clock has the furthest to go and
+passes a clock gate, and their insertion delay is the least that the
+floorplan allows. Every other branch is delayed to them once, at its root,
+so that no register pays for balance at its own leaf. The stage delays below
+are computed from the kit's Liberty tables at each stage's input slew and
+load, with the flow's clock wire parasitics and the distances of the
+floorplan (``scripts/clock_budget.py``, which prints them). The script leaves
+out the wire from the top's clock port to its root buffer, about 0.07 ns at
+the slow corner.
+
+Both levels build their trees from the same pieces. A gated net's registers
+are cut into clusters of at most eight, the kit's fanout limit, by halving
+the set across its longer side, and a ``sg13g2_buf_8`` drives each cluster
+from its centre. Where a gate has more than two such leaf buffers, they are
+clustered once more under ``sg13g2_buf_16`` upper buffers. The clock gate
+stands at the centre of its tree and drives at most two buffers, which stand
+beside it, because a ``sg13g2_slgcp_1`` is a cell of drive 1: into two
+``sg13g2_buf_8`` 80 um apart it took 0.34 ns, against 0.22 ns into two beside
+it. Gated and free registers of one region so reach the same depth, a gate
+and two buffers, and the free registers' branch is delayed at its root by
+the gate's delay.
+
+.. list-table:: Tile clock budget
+   :header-rows: 1
+
+   * - stage
+     - drives
+     - slow (ns)
+     - fast (ns)
+   * - root ``sg13g2_buf_16`` beside the clock pin
+     - the four gates and the reset synchronizer, up to 440 um away
+     - 0.18
+     - 0.11
+   * - ``u_gate_front``, beside ``u_gate_epoch``
+     - ``u_gate_epoch`` and one buffer beside it
+     - 0.21
+     - 0.09
+   * - clock gate at its registers' centre
+     - two buffers beside it
+     - 0.22 to 0.24
+     - 0.10
+   * - upper ``sg13g2_buf_8``
+     - up to eight leaf buffers, 150 um
+     - 0.21
+     - 0.09
+   * - leaf ``sg13g2_buf_8``
+     - eight registers
+     - 0.15
+     - 0.06
+   * - epoch registers, behind two gates
+     -
+     - 0.99
+     - 0.46
+   * - other registers, behind one gate
+     -
+     - 0.77
+     - 0.36
+
+The tile's insertion delay is that of its epoch registers, about 1.0 ns at
+the slow corner. The lane, back and front branches and the reset
+synchronizer are delayed to it at their gates' clock pins. The tile's port
+budgets count from its mean register arrival, and its timing views give the
+insertion delay to the top.
+
+The top's ``clk`` enters at the middle of the south edge, in the gap of the
+south element SRAM row, under the channel between the tile columns. A trunk
+of ``sg13g2_buf_16``, one at least every 300 um, runs straight north up that
+channel to the channel between the tile rows, where it drives the tiles'
+branch and the middle strip. From there it runs west and east along that
+channel to the side strips, and north through the channel between the north
+element SRAMs to the north feeder strip and the engine strip, whose hubs are
+1.1 to 1.2 mm from the pin. Each strip has a hub at the centre of its clock
+gates and registers, where one buffer drives the strip's clock gates in
+clusters of eight and another its free registers. The pin stays where the
+floorplan puts it, because the trunk's path to the far strips is then
+straight, and any other point on the edge lengthens the way to one side.
+
+.. list-table:: Top clock budget, slow corner (ns)
+   :header-rows: 1
+
+   * - path
+     - trunk
+     - hub and clusters
+     - gate and its tree
+     - total
+   * - engine strip, gated registers
+     - 0.90
+     - 0.36
+     - 0.65
+     - 1.91
+   * - north feeder strip, gated registers
+     - 0.78
+     - 0.52
+     - 0.65
+     - 1.95
+   * - north feeder strip, free registers
+     - 0.78
+     - 0.20
+     - 0.30
+     - 1.28
+   * - tile registers, with the tile's 0.99
+     - 0.46
+     - 0.32
+     - 0.99
+     - 1.77
+   * - SRAM clock pins
+     - 0.15
+     - 0.72
+     -
+     - 0.86
+
+The gated registers of the north and engine strips set the top's latency,
+about 2.0 ns at the slow corner and 1.0 ns at the fast one, with the wire
+from the pin. Every other branch is delayed to them at its root: the free
+registers of a strip by about 0.6 ns, the strips nearer the pin by more,
+the tiles by about 0.2 ns. Each SRAM's clock pin is then delayed to 1.0 ns
+ahead of the register mean (see Memories). A clock gate whose tree is
+shallower than two buffers is delayed at its clock pin, and a leaf buffer
+only where it is still more than 0.1 ns early. The tree so needs delay cells
+at some 20 branch roots and 100 clock gates, and at few leaves.
+
 Floorplan
 ---------
 
@@ -660,11 +785,10 @@ the tiles and SRAMs and TopMetal1 straps at a 75.6 um pitch, which are also
 the top's supply pins. TopMetal2 is left to the chip.
 
 ``clk`` enters at the south edge through the gap between ``u_elem3`` and
-``u_elem2``. Its tree is split into a branch for each strip, one for the
-clock gates of each strip, one for the four tiles and one for the six SRAMs.
-Each branch is balanced to the tiles' own insertion delay as their timing
-views give it, and each SRAM is clocked 1.0 ns ahead of the registers (see
-Memories). A clock gate whose registers lie in several strips gets a copy in
-each, so that no gated net spans an SRAM row or a tile. After routing the
-tree is tuned on the extracted wires, and the SRAM clocks are trimmed again
-on the repaired layout.
+``u_elem2``, and its trunk runs up the channels to a hub in each strip (see
+Clock plan). Each strip has a branch for its clock gates and one for its free
+registers, and the four tiles and the six SRAMs have a branch each. A clock
+gate whose registers lie in several strips gets a copy in each, so that no
+gated net spans an SRAM row or a tile. After routing the tree is tuned on the
+extracted wires, and the SRAM clocks are trimmed again on the repaired
+layout.

@@ -55,7 +55,7 @@ bsc_top_EXTRA_LEFS = $(SRAM_ANTENNA_LEF) $(TILE_LEF)
 bsc_top_EXTRA_SLOW_LIBS = $(SRAM_SLOW_LIB) $(TILE_VIEWS)/bsc_tile_slow.lib
 bsc_top_EXTRA_FAST_LIBS = $(SRAM_FAST_LIB) $(TILE_VIEWS)/bsc_tile_fast.lib
 bsc_top_SYNTH_LIBS = $(SRAM_SLOW_LIB)
-bsc_top_ECO_INPUTS = flow/bsc_top/clock_tree.tcl flow/bsc_top/clock_tune.tcl $(TILE_VIEWS)/bsc_tile_registers.txt
+bsc_top_ECO_INPUTS = flow/common/clock_build.tcl flow/bsc_top/clock_tree.tcl flow/bsc_top/clock_tune.tcl $(TILE_VIEWS)/bsc_tile_registers.txt
 bsc_top_EXTRA_GDS = $(SRAM_DIR)/gds/$(SRAM).gds build/bsc_tile/final.gds
 
 # The SRAM LEF also defines the cells of its bit-cell kit, which the design never places and whose GDS the

@@ -31,7 +31,7 @@ cts: $(STAGE_DIR)/cts.odb
 $(STAGE_DIR)/cts.digest: $(STAGE_DIR)/place.odb FORCE
 	@$(call stamp,cts,$(DONT_USE),$(STAGE_DIR)/place.odb $(SDC_FILES) /opt/signoff/sdc.tcl \
 	  $(EXTRA_SLOW_LIBS) $(EXTRA_FAST_LIBS) flow/common/libraries.tcl flow/common/settings.tcl $(RC_TCL) flow/common/cts.tcl \
-	  flow/common/clock_arrivals.tcl $(CTS_TCL) $(CLOCK_TREE_TCL))
+	  flow/common/clock_arrivals.tcl flow/common/clock_build.tcl $(CTS_TCL) $(CLOCK_TREE_TCL))
 
 $(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.digest
 	$(call run_openroad,cts,flow/common/cts.tcl)

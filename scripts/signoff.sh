@@ -23,6 +23,8 @@ step reset-x-netlist make reset-x RESET_X_NETLIST=build/bsc_top/final.v RESET_X_
 step flat-timing make flat-timing
 step flat-timing-unfilled make flat-timing-unfilled
 step clock-skew make clock-skew
+step clock-power make clock-power
+step clock-picture make clock-picture
 step tile-under-top make tile-under-top
 step tile-stage-check make check-stage LEVEL=bsc_tile CHECK_STAGE=final
 step top-stage-check make check-stage LEVEL=bsc_top CHECK_STAGE=final

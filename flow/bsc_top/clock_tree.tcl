@@ -1,5 +1,7 @@
 # Top clock tree branches and balance
 
+source flow/common/clock_build.tcl
+
 # Branches of clk and their offsets
 # The tree builder puts the tiles, the SRAMs and the clock gates on one macro tree clustered across the die, and
 # balances it against the free registers only roughly. clk is therefore split at the south pin into
@@ -9,8 +11,7 @@
 # section Memories). The tree stage builds the SRAMs' offset sram_route_margin larger, and the repair after
 # routing delays each SRAM to sram_offset on the extracted wires (flow/bsc_top/clock_tune.tcl).
 set ::clock_root_cell sg13g2_buf_16
-set ::clock_branch_cell sg13g2_buf_8
-set ::clock_delay_cells {sg13g2_dlygate4sd3_1 0.80 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_1 0.12}
+set ::clock_branch_cell sg13g2_buf_16
 set ::sram_offset 1.0
 set ::sram_route_margin 0.45
 set ::balance_tolerance 0.04
@@ -18,7 +19,7 @@ set ::leaf_tolerance 0.10
 
 # Leave some of each branch's and clock gate's delay to the leaves
 # The delay cells' estimates are coarse, and a leaf made late by its branch cannot be made early again.
-set ::upper_margin 0.15
+set ::upper_margin 0.05
 set ::tile_views $::env(TILE_VIEWS)
 
 # Create a placed buffer between two nets
@@ -32,13 +33,6 @@ proc clock_buffer {name master_name input output x y} {
   return $inst
 }
 
-# Create a clock net
-proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
 # Split clk into its branches and name the nets that the tree builder must buffer
 proc prepare_clock_tree {} {
   set block [ord::get_db_block]
@@ -48,6 +42,7 @@ proc prepare_clock_tree {} {
   set y [expr {[ord::dbu_to_microns [[[$block findInst u_tile3] getBBox] yMin]] - 25.0}]
   set ::strip_bounds [strip_bounds]
   clone_clock_gates $clk
+  build_gated_trees
 
   # Sort every sink of clk onto its branch
   # The registers and clock gates get a branch for each strip of the floorplan, so that no tree spans an
@@ -72,26 +67,42 @@ proc prepare_clock_tree {} {
     dict lappend sinks $branch $iterm
   }
 
-  # Root and branch buffers north of the pin, in the south feeder strip
-  # Between the SRAMs at the pin the rows are 30 um wide, and legalization spread the branch buffers and
-  # their delay chains up the channel, which made the root net 0.45 pF.
-  # The root drives the tiles', the SRAMs' and one buffer for each strip, which drives the strip's branches
-  # of registers and of clock gates, within the kit's fanout limit of 8.
+  # Root at the pin, and a trunk of buf_16 to a hub for each strip
+  # The root drives the SRAMs' branch, the south strip's hub and the trunk, which runs up the channel between
+  # the tile columns to the channel between the tile rows, where it drives the tiles' branch and the middle
+  # strip's hub, and from there west and east along that channel to the side strips' hubs, and on north
+  # through the channel between the north element SRAMs to the north feeder strip's and the engine strip's.
+  # A strip's branch buffers of registers and of clock gates stand at the hub, the centre of the strip's
+  # clock gates and registers, and take the trunk's net there. At release 1.2 every branch buffer stood at
+  # the pin, and the tree builder's trees reached the far strips over unbuffered nets of up to 0.24 pF,
+  # 0.34 ns at the slow corner.
   set root [clock_net clk_root]
   clock_buffer u_clk_root $::clock_root_cell $clk $root $x $y
+  set hubs {}
+  foreach region {_south _middle _west _east _north _engine} {
+    set members [concat [expr {[dict exists $sinks registers$region] ? [dict get $sinks registers$region] : {}}] \
+      [expr {[dict exists $sinks gates$region] ? [dict get $sinks gates$region] : {}}]]
+    if {[llength $members]} {
+      lassign [clock_centre [lmap iterm $members { list $iterm {*}[clock_point $iterm] }]] hx hy
+      dict set hubs $region [list [ord::dbu_to_microns $hx] [ord::dbu_to_microns $hy]]
+    }
+  }
+  set taps [build_trunk $root $x $y $hubs]
   set branches {}
   set moved {}
   foreach branch [lsort [dict keys $sinks]] {
     set parent $root
+    set bx $x
+    set by [expr {$y + 4.0}]
     if {[regexp {^(registers|gates)(_\w+)$} $branch -> kind region]} {
-      set parent [$block findNet clk_strip$region]
-      if {$parent eq "NULL"} {
-        set parent [clock_net clk_strip$region]
-        clock_buffer u_clk_strip$region $::clock_branch_cell $root $parent $x [expr {$y + 4.0}]
-      }
+      lassign [dict get $hubs $region] bx by
+      set parent [dict get $taps $region]
+    } elseif {$branch eq "tiles"} {
+      set parent [dict get $taps tiles]
+      lassign [dict get $taps tiles_at] bx by
     }
     set net [clock_net clk_$branch]
-    clock_buffer u_clk_$branch $::clock_branch_cell $parent $net $x [expr {$y + 4.0}]
+    clock_buffer u_clk_$branch $::clock_branch_cell $parent $net $bx $by
     dict set branches $branch $net
     foreach iterm [dict get $sinks $branch] {
       $iterm disconnect
@@ -102,23 +113,99 @@ proc prepare_clock_tree {} {
   puts "cts: clk split at ([format %.1f $x], [format %.1f $y]) into $moved"
   build_sram_branch [dict get $branches srams] $x
 
-  # Name the branch nets but the SRAMs', the gated nets and hclk
-  # The tree builder takes the names as one string, so they are joined unescaped.
-  set nets {}
+  # Build each strip's branches of registers and of clock gates by hand, as the gated nets, and leave the tiles'
+  # branch and hclk to the tree builder
+  # On the first layout with hubs, the tree builder gave the 20 clock gates of the engine strip four levels of
+  # buffers below the branch buffer, 0.59 ns at the slow corner, where clusters of eight need one.
+  set depths {}
   foreach branch [dict keys $branches] {
-    if {$branch ne "srams"} {
-      lappend nets clk_$branch
+    if {[regexp {^(registers|gates)_} $branch]} {
+      set cells [expr {[string match gates_* $branch] ? $::branch_tree_cells : $::gate_tree_cells}]
+      dict set depths $branch [build_clock_fanout [dict get $branches $branch] ctb_clk_$branch $cells $::clock_fanout]
     }
   }
-  lappend nets hclk
-  foreach inst [$block getInsts] {
+  puts "cts: strip branches built by hand, levels: $depths"
+  set ::cts_nets "clk_tiles hclk"
+}
+
+# Build the tree of each gated net by hand
+# The tree builder's H-tree halves a gated net's registers at each level and buffers each branch point, and
+# at release 1.2 the gated net of u_handover_ctrl.commit_gclk had seven buffers between its gate and its
+# registers, 1.05 ns at the slow corner, which set the latency of the whole top. Here each gated net gets a
+# tree of eight-way clusters, at most gate_top buffers of which the gate drives; the gate stands at their
+# centre and they stand beside it, so that the gate, a cell of drive 1, drives short wires.
+set ::gate_tree_cells {sg13g2_buf_8 sg13g2_buf_16}
+set ::branch_tree_cells {sg13g2_buf_16}
+set ::gate_top 2
+proc build_gated_trees {} {
+  set depths {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend nets [$gated getName]
+    if {$gated eq "NULL"} continue
+    set depth [build_clock_fanout $gated ctb_[clock_name [$gated getName]] $::gate_tree_cells $::gate_top]
+    clock_move_to_loads $inst GCLK
+    if {$depth > 1} {
+      clock_gather $inst GCLK
+    }
+    dict incr depths $depth
+  }
+  puts "cts: gated nets built by hand, by levels below the gate: [lsort -stride 2 -integer $depths]"
+}
+
+# Trunk of the top's clock, from the root to the strips' hubs
+# Returns the net that feeds each strip's hub, and the tiles' branch, with the point where that branch stands.
+set ::trunk_cell sg13g2_buf_16
+set ::trunk_step 300.0
+proc build_trunk {root x y hubs} {
+  set block [ord::get_db_block]
+  set south [ord::dbu_to_microns [[[$block findInst u_tile3] getBBox] yMax]]
+  set north [ord::dbu_to_microns [[[$block findInst u_tile0] getBBox] yMin]]
+  set channel [expr {($south + $north) / 2.0}]
+  set taps [dict create _south $root]
+  set centre [clock_link $root $x $y $x $channel trunk_centre]
+  dict set taps tiles $centre
+  dict set taps tiles_at [list $x $channel]
+  dict set taps _middle $centre
+  foreach side {_west _east} {
+    if {[dict exists $hubs $side]} {
+      dict set taps $side [clock_link $centre $x $channel [lindex [dict get $hubs $side] 0] $channel trunk$side]
     }
   }
-  set ::cts_nets [join $nets " "]
+  set last $centre
+  set last_y $channel
+  foreach level {_north _engine} {
+    if {[dict exists $hubs $level]} {
+      set level_y [lindex [dict get $hubs $level] 1]
+      set last [clock_link $last $x $last_y $x $level_y trunk$level]
+      set last_y $level_y
+      dict set taps $level $last
+    }
+  }
+  return $taps
+}
+
+# A straight run of trunk buffers from a point to another, across first and then up or down, with a buffer at
+# least every trunk_step and one at the far end; returns the far buffer's output net
+proc clock_link {parent x0 y0 x1 y1 name} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / $::trunk_step)))}]
+  set net $parent
+  for {set index 1} {$index <= $steps} {incr index} {
+    set along [expr {$length * $index / $steps}]
+    if {$along <= abs($x1 - $x0)} {
+      set px [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set py $y0
+    } else {
+      set px $x1
+      set rest [expr {$along - abs($x1 - $x0)}]
+      set py [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
+    }
+    set output [clock_net clk_${name}_$index]
+    clock_buffer u_clk_${name}_$index $::trunk_cell $net $output $px $py
+    set net $output
+  }
+  return $net
 }
 
 # Strips of the floorplan: the engine strip north of the north element SRAM row, the north feeder strip
@@ -268,7 +355,7 @@ proc build_sram_branch {net x} {
     foreach member $members {
       lassign $member iterm px
       set name [string map {. _} [[$iterm getInst] getName]]_clk_tap
-      set tap_net [clock_net $name]
+      set tap_net [clock_net ${name}_net]
       $iterm disconnect
       clock_buffer $name $::clock_branch_cell $row_net $tap_net $px $y
       $iterm connect $tap_net
@@ -361,76 +448,6 @@ proc measure_clock {leaves blocks corner} {
   return $arrivals
 }
 
-# Put a chain of delay cells ahead of load pins, coarsest first and the finest next to the loads
-# Each cell is inserted at the loads' centre, so the chain is built from its far end. Where it drives several
-# registers, a buf_8 drives the routed leaf net, where a buf_2 gave up to 390 ps of clock slew at the
-# typical corner. Loads more than 60 um apart get chains of their own: a leaf cluster of the tree builder
-# can spread over a millimetre, and its net then came out at 0.5 pF.
-proc add_delay {name load_pins delay} {
-  set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu 60.0]
-  set points {}
-  foreach pin $load_pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "cts: no pin $pin"
-    }
-    set box [$iterm getBBox]
-    lappend points [list $pin [$box xMin] [$box yMin]]
-  }
-  set points [lsort -integer -index 1 $points]
-  set count 0
-  while {[llength $points]} {
-    lassign [lindex $points 0] first x0 y0
-    set group {}
-    set rest {}
-    foreach point $points {
-      lassign $point pin x y
-      if {abs($x - $x0) + abs($y - $y0) <= $reach} {
-        lappend group $point
-      } else {
-        lappend rest $point
-      }
-    }
-    set points $rest
-    incr count [add_delay_chain $name $group $delay]
-  }
-  return $count
-}
-
-proc add_delay_chain {name points delay} {
-  set x 0
-  set y 0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 1]}]
-    set y [expr {$y + [lindex $point 2]}]
-  }
-  set count [llength $points]
-  set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
-  # A tile clock pin is driven by a buf_8 too: the tile's timing view is written with no driving cell on
-  # its clock port, and behind a buf_1 at the end of a chain the tiles' registers came out 0.15 ns later
-  # than the view's insertion delay, on the layout of 9bd8909 timed flat.
-  set strong [expr {$count > 1 || [string match */clk [lindex $points 0 0]]}]
-  if {$strong} {
-    set delay [expr {$delay - [lindex $::clock_delay_cells end] * 1e-9}]
-  }
-  set chain {}
-  foreach {cell step} $::clock_delay_cells {
-    while {$delay >= $step * 1e-9} {
-      lappend chain $cell
-      set delay [expr {$delay - $step * 1e-9}]
-    }
-  }
-  if {$strong} {
-    lappend chain sg13g2_buf_8
-  }
-  set pins [lmap point $points { sta::get_port_pin_error pin [lindex $point 0] }]
-  foreach cell $chain {
-    insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name ${name}_delay -net_name ${name}_delay
-  }
-  return [llength $chain]
-}
-
 # Latest arrival, plus its offset, over a node's leaves and blocks
 proc node_arrival {node} {
   upvar 1 below below arrivals arrivals offsets offsets
@@ -469,7 +486,12 @@ proc balance_clock_tree {} {
       dict set below $gate $leaf {}
       dict set loads $gate [list $gate/CLK]
     }
-    dict lappend loads $leaf [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    # A leaf buffer is delayed at its input, by one chain for all its registers
+    if {[string match leaf:u_clk_* $leaf] || $leaf eq "leaf:$gate"} {
+      dict lappend loads $leaf [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    } else {
+      dict set loads $leaf [list [string range $leaf 5 end]/A]
+    }
   }
   set blocks {}
   foreach inst [$block getInsts] {

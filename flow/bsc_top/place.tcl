@@ -122,7 +122,7 @@ proc buffer_detours {} {
     set y [expr {$driver_side eq "south" ? $top + $step : $bottom - $step}]
     set pins [lmap iterm $far { sta::get_port_pin_error pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name detour -net_name detour
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name detour -net_name detour_net
     incr count
   }
   puts "place: $count nets buffered at the [llength $gaps] gaps of the north SRAM row, [join $used {, }] from west to east"

@@ -11,6 +11,7 @@ set cts_buffer_distance 100
 set setup_margin 0.0
 set hold_margin 0.05
 set timing_repair_args {}
+source flow/common/clock_build.tcl
 if {$::env(CTS_TCL) ne ""} {
   source $::env(CTS_TCL)
 }
@@ -38,7 +39,10 @@ if {[info exists cts_dummy_loads] && !$cts_dummy_loads} {
 if {[info exists cts_nets]} {
   lappend cts_args -clk_nets $cts_nets
 }
-clock_tree_synthesis {*}$cts_args
+# A level that builds every clock net itself names none
+if {![info exists cts_nets] || $cts_nets ne ""} {
+  clock_tree_synthesis {*}$cts_args
+}
 set_propagated_clock [all_clocks]
 
 # Legalize the tree buffers

@@ -76,8 +76,8 @@ help:
 	@echo "  make name-fill            fill list of a level's routed GDS, in build/NAME/routed_fill.tsv"
 	@echo "  make name-fill-check      the final database and GDS against the fill list"
 	@echo "  make name-density         density of each layer of the final GDS, in build/NAME/density.txt"
-	@echo "  make clock-power         clock network power of both levels from their sign-off runs"
-	@echo "  make clock-picture       the clock nets of both levels over their floorplans, in build/NAME/clock.png"
+	@echo "  make clock-power          clock network power of both levels from their sign-off runs"
+	@echo "  make clock-picture        the clock nets of both levels over their floorplans, in build/NAME/clock.png"
 	@echo "  make tile-under-top       timing cost of the top's metal over one tile (TILE_UNDER_TOP_INSTANCE), in build/tile_under_top"
 	@echo "  LANES=1                   tile test build at one weight datapath, in build/NAME-lanes1"
 	@echo

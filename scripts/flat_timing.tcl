@@ -104,6 +104,15 @@ foreach side {setup hold} {
 lappend rows "  violating: setup $violations(setup), hold $violations(hold)"
 puts [lindex $rows end]
 
+# Time every clock gate enable of both levels
+# A gate's clock arrives ahead of its registers' by the depth of its own tree, which its enable path loses.
+set enable_setup [dict filter $endpoints(setup) key */GATE]
+set enable_hold [dict filter $endpoints(hold) key */GATE]
+judge "clock gate enables" $enable_setup $enable_hold "  "
+if {![dict size $enable_setup]} {
+  fail "no clock gate enable timed"
+}
+
 # Write one endpoint table and the worst paths of a group
 proc write_group {channel name setup hold args} {
   puts $channel "== $name"

@@ -9,6 +9,13 @@ set layer_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 # flow/bsc_top.mk), each of which routes afresh and repairs once.
 set design_repair_args {-slew_margin 20 -cap_margin 20}
 
+# Repair setup on global routes to 0.3 ns above zero
+# The repair after routing may only size cells, since a buffer that it puts into a long net is timed there
+# without extracted wires. On the first layout with the designed clock tree, the host read path into
+# u_core_regs.ack_rdata went from +0.02 ns on global routes to -0.43 ns on the routed wires with the fill,
+# through gates of drive 1 on 0.09 pF nets, and sizing alone left it at +0.03 ns.
+set setup_margin 0.3
+
 # Leave hold to the repair after routing
 # Hold repair on global routes reroutes the changed nets after every buffer, in one thread, and stalled
 # for over ten minutes on a few endpoints; on placement estimates inside the incremental route it crashed

@@ -301,3 +301,49 @@ on both levels of the clean build in the release 1.2 sign-off run.
        netlist in both modes at every corner. The reset pins carry an arc
        for each mode under a ``when`` condition.
      - run record "Hand-off timing models in shift mode"
+
+Items open at release 1.2
+-------------------------
+
+Release 1.2 left the items below open. The status column gives the state of
+the release 1.3 build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 35 20
+
+   * - item
+     - at release 1.2
+     - status
+     - evidence
+   * - clock latency
+     - Both trees were left to the tree builder and balanced afterwards.
+       The top's registers sat at 2.714 ns (slow, tree stage), behind 1,967
+       delay cells, because two gated nets seven buffers deep set every
+       branch. The tile's insertion was 1.649 ns.
+     - closed: both trees are built from the budget of the specification's
+       section "Clock plan", with a trunk to each strip's hub, gates among
+       their registers over eight-way clusters and balance at the branch
+       roots. The tile's insertion is 0.937 ns (sign-off run), the top's
+       own registers 2.002 ns, with 488 delay cells at the tree stage.
+     - run record "Clock trees from a latency budget"
+   * - the top's setup margin with the fill
+     - +0.004 ns on the enable of ``u_din_a_gate``, and +0.027 ns of fast
+       hold without the fill.
+     - closed: +0.394 ns with the fill grounded (flat, slow), every clock
+       gate enable +0.405 ns or more, and the top's fast hold without the
+       fill +0.056 ns (sign-off run).
+     - ``build/flat/timing.summary``; sign-off runs
+   * - clock power
+     - The clock networks drew 2.31 mW of the tile's 4.36 mW and 10.63 mW
+       at the top.
+     - closed: 0.94 mW of the tile's 2.97 mW, and 4.52 mW at the top,
+       whose total with the tiles and SRAMs fell from 34.88 to 23.20 mW.
+     - ``make clock-power``
+   * - parasitics in the repair stages
+     - Not known: the repair and clock trim stages timed 246 clock pins of
+       the top without parasitics, where a buffer and its output net
+       shared one name.
+     - closed: no net takes an instance's name, and the repair stages'
+       SPEFs annotate every pin.
+     - run record "Clock trees from a latency budget"

@@ -15,10 +15,9 @@ connected inside the top.
 
 Both levels are signed off (SIGNOFF PASS) on their filled databases and
 GDS. Every figure below names its source. Most come from the clean build of
-both levels in the release 1.2 sign-off run, their sign-off runs and the
-project's own checks on that build (run records "Release 1.2 sign-off run"
-and "Fill in the timing"). The tile's routing
-is that of commit ``d9adf6a``, and only its fill and final stages ran again.
+both levels in the release 1.3 sign-off run of commit ``a09d877``, their
+sign-off runs and the project's own checks on that build (run records
+"Release 1.3 sign-off run" and "Clock trees from a latency budget").
 Figures of earlier builds say so.
 Figures that rest on an abstract view or on a timing model of the tile are
 marked as estimates.
@@ -144,7 +143,7 @@ run:
   At every timed port, the model's setup and hold slack must lie between
   0.10 ns below the netlist's and the netlist's own.
 
-Source: ``make handoff`` in the release 1.2 sign-off run, after the
+Source: ``make handoff`` in the release 1.3 sign-off run, after the
 sign-off runs of both levels (``build/handoff/LEVEL_timing.txt``,
 ``LEVEL_lef.txt`` and ``LEVEL_ports.txt``). Every check passed at both
 levels. The filled read-back gives the figures of section "Fill in the
@@ -164,10 +163,10 @@ timing".
      - 0.000001
    * - top, ``func``
      - 0.000001
-     - 0.000000
+     - 0.000001
    * - top, ``shift``
      - 0.000001
-     - 0.000000
+     - 0.000001
 
 Source: ``build/handoff/bsc_tile_timing.txt`` and ``bsc_top_timing.txt``.
 Every difference is rounding. The top's sign-off run and its read-back time
@@ -323,11 +322,15 @@ the hand-off abstracts").
 Outline and pins
 ----------------
 
-The tables of this section were read from the final databases (the tile
-built at ``d9adf6a``, the top built by the flow of commit
-``8b04811``). They give pin centres in um from the level's lower-left
-corner. Every signal pin is 0.20 um wide along the edge and 0.72 um deep,
-at the edge.
+The tables of this section and of its subsections "Top pins" and "Tile
+pins" were read with OpenROAD from the final databases of the release 1.3
+build, built by the flow of release 1.3 (``a09d877``), that is
+``build/bsc_tile/final.odb`` and ``build/bsc_top/final.odb``. The outlines
+and core areas are the blocks' die and core areas, the blocks are the
+instances of block masters, and the pins are the block terminals' pin
+shapes. They give pin centres in um from the level's lower-left corner.
+Every signal pin is 0.20 um wide along the edge and 0.72 um deep, at the
+edge.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -541,11 +544,11 @@ worst path through each of its ports.
      - space on the wire's layer
      - space on the layers above and below
    * - ``bsc_tile``
-     - under 0.5 ns of setup slack (35 nets), with 201 clock nets
+     - under 0.5 ns of setup slack (50 nets), with 74 clock nets
      - 1.0 um
      - none
    * - ``bsc_top``
-     - under 0.4 ns of setup slack (281 nets), with 3,455 clock nets
+     - under 0.4 ns of setup slack (87 nets), with 990 clock nets
      - 2.0 um
      - 1.0 um, paths only. Metal5 over the tiles keeps 1.0 um off the
        tiles' listed Metal4 wires.
@@ -565,45 +568,45 @@ GatPoly is not filled and has no window rule.
      - kit limits, block
      - kit limits, window
    * - Activ
-     - 38.9
-     - 37.2
-     - 35.9 to 40.3
+     - 38.4
+     - 36.7
+     - 35.5 to 39.5
      - 35 to 55
      - 25 to 65
    * - GatPoly
-     - 18.5
-     - 22.8
+     - 18.7
+     - 23.1
      - 
      - 15 or more
      - 
    * - Metal1
-     - 43.2
-     - 48.1
-     - 43.5 to 50.6
+     - 43.6
+     - 48.7
+     - 44.1 to 51.1
      - 35 to 60
      - 25 to 75
    * - Metal2
-     - 35.4
-     - 44.2
-     - 33.4 to 48.3
+     - 36.3
+     - 46.3
+     - 35.6 to 50.1
      - 35 to 60
      - 25 to 75
    * - Metal3
-     - 38.4
-     - 45.5
-     - 36.6 to 49.4
+     - 38.7
+     - 41.0
+     - 36.7 to 43.1
      - 35 to 60
      - 25 to 75
    * - Metal4
-     - 47.5
-     - 45.5
-     - 41.9 to 47.9
+     - 48.4
+     - 46.7
+     - 43.7 to 48.3
      - 35 to 60
      - 25 to 75
    * - Metal5
      - 0
-     - 47.9
-     - 44.3 to 50.0
+     - 48.8
+     - 45.5 to 50.3
      - 35 to 60
      - 25 to 75
    * - TopMetal1
@@ -620,10 +623,9 @@ GatPoly is not filled and has no window rule.
      - 
 
 Source: ``build/bsc_tile/density.txt`` and ``build/bsc_top/density.txt``,
-from ``make NAME-density`` on the final GDS of both levels of the clean build
-in the release 1.2 sign-off run. Holding the fill back cost the tile's Metal2 1.3
-points (36.7% with the first pass alone), which leaves it 0.4 points over
-its minimum (run record "Fill in the timing").
+from ``make NAME-density`` on the final GDS of both levels of the build
+of the flow of ``a09d877`` that the release 1.3 sign-off run repeated. The
+tile's Metal2 lies 1.3 points over its minimum.
 
 The top's abstract obstructs Metal1 to TopMetal1 over its outline, and
 these layers already meet the kit's limits there, so you add no fill on
@@ -658,28 +660,28 @@ hold is met on both.
      - hold, sign-off (no fill)
      - hold, fill grounded
    * - tile, slow
-     - +0.750
-     - +0.558
-     - +0.253
-     - +0.261
+     - +0.757
+     - +0.578
+     - +0.285
+     - +0.339
    * - tile, fast
-     - +1.826
-     - +1.824
-     - +0.067
-     - +0.068
+     - +1.835
+     - +1.833
+     - +0.075
+     - +0.087
    * - top, slow
-     - +0.084
-     - +0.004
-     - +0.062
-     - +0.048
+     - +0.488
+     - +0.394
+     - +0.209
+     - +0.210
    * - top, fast
-     - +1.750
-     - +1.699
-     - +0.027
-     - +0.044
+     - +1.769
+     - +1.719
+     - +0.056
+     - +0.056
 
 Source: the sign-off runs and the hand-off read-back
-(``build/handoff/LEVEL_timing.txt``) of the release 1.2 sign-off run. The top's figures time the tiles on their views
+(``build/handoff/LEVEL_timing.txt``) of the release 1.3 sign-off run. The top's figures time the tiles on their views
 (estimates).
 
 Metal above the tiles
@@ -690,12 +692,12 @@ wiring, its Metal5 and TopMetal1 fill and its grid lie over every tile.
 ``make tile-under-top`` extracts one tile with the top's shapes over it,
 every one grounded, and times it against the tile with its own fill. On
 ``u_tile0``, the instance under the most Metal5 wiring, the top's metal
-takes the tile's worst setup slack at the slow corner from +0.558 to +0.481
-ns, and no path through a tile port loses more than 0.038 ns (``stall``).
-Hold changes by at most 0.017 ns at the slow corner and 0.006 ns at the fast
-one (``bc_tag[1]``). Flat timing with the fill gives the stall paths into
-the tiles' clock gates at least +1.233 ns of setup slack and the epoch
-broadcast +3.803 ns at the slow corner, so the metal above breaks no path
+takes the tile's worst setup slack at the slow corner from +0.578 to +0.484
+ns, and no path through a tile port loses more than 0.029 ns (``stall``).
+Hold at a port changes by at most 0.0039 ns at the slow corner and 0.0008 ns
+at the fast one (``bc_u_b[15]``), in the release 1.3 sign-off run. Flat timing with the fill gives the stall paths into
+the tiles' clock gates at least +1.845 ns of setup slack and the epoch
+broadcast +4.209 ns at the slow corner, so the metal above breaks no path
 into a tile. Keep a tenth of the tile's margin at its pins, and run ``make
 tile-under-top`` again after you change the top's metal over the tiles.
 
@@ -856,22 +858,45 @@ uncertainty is 0.225 ns for setup and 0.05 ns for hold.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The top's ``clk`` tree drives its own registers and clock gates by a branch
-for each strip of the floorplan, each tile's clock pin at the end of a delay
-chain, and each SRAM clock pin 1.0 ns ahead of the registers (section
-"SRAMs"). The tile pins are driven early by the tile's own insertion, so the
-tiles' registers land among the top's. All arrivals are in ns, counted from
-the level's clock pin with the pin driven by ``sg13g2_buf_4`` as the
-constraints drive it, and midway between the early and the late arrival.
+The top's ``clk`` enters at the south pin (x = 967.68 um). A root
+``sg13g2_buf_16`` (``u_clk_root``) north of the pin, just beyond the south
+SRAM row, drives the SRAM branch, the branch buffers of the south strip and
+a trunk of ``sg13g2_buf_16``, one at least every 300 um. The trunk runs
+north up the channel between the tile columns to the channel between the
+tile rows, where it drives the tiles' branch and the middle strip. From
+there it runs west and east along that channel to the side strips, and north
+through the channel between the north element SRAMs to the north feeder
+strip and the engine strip. At the centre of each strip, branch buffers
+drive the strip's clock gates in clusters of eight and its free registers.
+Each clock gate stands among its registers and drives them over a tree of
+eight-way clusters. Every branch is delayed once, at its root, to the latest
+branch. Each SRAM clock pin runs 1.0 ns ahead of the register mean (section
+"SRAMs"), and the tiles' branch drives each tile's clock pin early by the
+tile's own insertion, so the tiles' registers land among the top's.
 
-Sources: the slow and fast figures of the registers of both levels, the
-tiles and the SRAMs come from the clock skew check (``make clock-skew``,
-``build/flat/skew.summary``) on the top built by the flow of commit
-``8b04811``. The top's own registers and the tile alone come from the
-sign-off runs at every corner. The other typical figures and the tile clock
-roots were measured with the same script (``scripts/clock_skew.tcl``) on
-the top built by the flow of commit ``90d38ba`` and have not been measured
-again on this build.
+Inside the tile, a root ``sg13g2_buf_16`` (``ctb_clk_l0_0``) beside the
+``clk`` pin drives the four clock gates and the reset synchronizer. Each
+gate stands at the centre of its registers over eight-way clusters, and the
+epoch gate is clocked by the front gate.
+
+All arrivals are in ns, counted from the level's clock pin with the pin
+driven by ``sg13g2_buf_4`` as the constraints drive it, and midway between
+the early and the late arrival.
+
+Sources: every figure comes from the release 1.3 build, built by the flow of
+release 1.3 (``a09d877``). The slow and fast figures of the registers of
+both levels, the tiles' registers, the SRAM clock pins and the ``hclk``
+spread come from the clock skew check (``make clock-skew``,
+``build/flat/skew.summary``). ``make clock-skew`` runs only those two
+corners, so the typical column comes from the same script
+(``scripts/clock_skew.tcl``) run by hand with the typical cell and SRAM
+views (``typ_1p20V_25C``) and the flow's nominal extraction of both levels
+(``final.spef``). The tile clock roots were measured in hand runs of the
+same script at all three corners, whose slow and fast figures equal the
+check's. The means of the top's own registers (``clk`` and ``hclk``) and of
+the tile alone are the ``clock_arrival`` figures of the sign-off runs of
+both levels (``build/signoff/LEVEL/report.json``), which time the tiles and
+SRAMs as macros and extract the layout without its fill.
 
 .. list-table:: ``clk``
    :header-rows: 1
@@ -881,42 +906,49 @@ again on this build.
      - typ
      - fast
    * - top's own registers (2,175), mean
-     - 2.700
-     - 1.699
-     - 1.142
+     - 2.002
+     - 1.258
+     - 0.838
    * - registers of both levels (3,587), earliest
-     - 2.515
-     - 1.654 (``90d38ba``)
-     - 1.034
+     - 1.889
+     - 1.184
+     - 0.789
    * - registers of both levels, mean
-     - 2.689
-     - 1.764 (``90d38ba``)
-     - 1.135
+     - 2.063
+     - 1.291
+     - 0.855
    * - registers of both levels, latest
-     - 3.020
-     - 2.002 (``90d38ba``)
-     - 1.251
+     - 2.261
+     - 1.402
+     - 0.924
    * - spread (limit 0.6)
-     - 0.505
-     - 0.349 (``90d38ba``)
-     - 0.217
+     - 0.372
+     - 0.218
+     - 0.135
    * - tiles' registers in the top (4 x 353)
-     - 2.626 to 2.764
-     - 1.677 to 1.758 (``90d38ba``)
-     - 1.098 to 1.176
-   * - tile clock roots in the top (input of ``u_tileN/clkbuf_0_clk``),
-       ``90d38ba``
-     - 1.147 to 1.153
-     - 0.722 to 0.727
-     - 0.486 to 0.490
+     - 2.019 to 2.178
+     - 1.261 to 1.356
+     - 0.833 to 0.891
+   * - tile clock roots in the top (input of ``u_tileN/ctb_clk_l0_0``)
+     - 1.169 to 1.191
+     - 0.725 to 0.738
+     - 0.481 to 0.489
    * - tile alone, its 353 registers from its own ``clk`` pin, mean
-     - 1.649
-     - 1.033
-     - 0.696
+     - 0.937
+     - 0.589
+     - 0.387
    * - SRAM clock pins
-     - 1.669 to 1.777
-     - 1.028 to 1.140 (``90d38ba``)
-     - 0.600 to 0.780
+     - 1.003 to 1.086
+     - 0.646 to 0.705
+     - 0.425 to 0.488
+
+The earliest registers of both levels are the top's lane outputs
+(``u_lane_ports.lane_data[52]_reg``) and the latest is the first stage of
+the core reset synchronizer (``u_core_reset.u_sync.meta_reg``) at every
+corner. The SRAM clock pins lead the register mean by 0.976 to 1.059 ns at
+the slow corner, where the check holds them to 0.85 to 1.15 ns, and by
+0.585 to 0.645 ns and 0.367 to 0.430 ns at the typical and fast corners,
+where it only reports them.
 
 .. list-table:: ``hclk``, 91 registers
    :header-rows: 1
@@ -926,16 +958,17 @@ again on this build.
      - typ
      - fast
    * - mean
-     - 0.874
-     - 0.549
-     - 0.371
+     - 0.787
+     - 0.495
+     - 0.329
    * - spread
-     - 0.121
-     - 0.077 (``90d38ba``)
-     - 0.052
+     - 0.099
+     - 0.064
+     - 0.046
 
 Clock slew at the register clock pins, at the typical corner, is at most
-78.2 ps in the top and 47.8 ps in the tile (limit 150 ps, sign-off runs).
+97.0 ps in the top (``u_feeder1.host_read_reg``) and 52.1 ps in the tile
+(limit 150 ps, sign-off runs of the release 1.3 build).
 
 Port reference
 ~~~~~~~~~~~~~~
@@ -948,9 +981,10 @@ SRAMs are macros, so the mean is that of the top's own registers. The table
 gives the register that each corner's reference resolves to and the mean
 that it stands for.
 
-Source: the effective constraints and the clock arrival figures of the
-sign-off runs of the tile built at ``d9adf6a`` and of the top built by the
-flow of commit ``8b04811``.
+Source: the ``-reference_pin`` of the functional constraints as the sign-off
+runs of the release 1.3 build hold them
+(``build/signoff/LEVEL/timing/func/CORNER/effective.sdc``), and the
+``clock_arrival`` figures of the same runs (``report.json``).
 
 .. list-table::
    :header-rows: 1
@@ -961,54 +995,61 @@ flow of commit ``8b04811``.
      - mean arrival (ns)
    * - top, ``clk``
      - slow
-     - ``u_core_regs.att1_shadow[17]_reg``
-     - 2.700
+     - ``u_handover_ctrl.epoch_u_a[0]_reg``
+     - 2.002
    * - top, ``clk``
      - typ
-     - ``u_core_regs.att0_shadow[1]_reg``
-     - 1.699
+     - ``u_handover_ctrl.epoch_u_b[14]_reg``
+     - 1.258
    * - top, ``clk``
      - fast
-     - ``u_feeder0.rec_data[27]_reg``
-     - 1.142
+     - ``u_core_regs.att0_shadow[19]_reg``
+     - 0.838
    * - top, ``hclk``
-     - slow, typ
-     - ``u_ahb_slave.req_wdata[7]_reg``
-     - 0.874, 0.549
-   * - top, ``hclk``
-     - fast
-     - ``u_ahb_slave.state[1]_reg``
-     - 0.371
-   * - tile, ``clk``
      - slow
-     - ``g_pack.word_pack[11]_reg``
-     - 1.649
-   * - tile, ``clk``
+     - ``u_ahb_slave.u_core_sync.q[0]_reg``
+     - 0.787
+   * - top, ``hclk``
      - typ
-     - ``g_lane[0].u_weight.level[0]_reg``
-     - 1.033
+     - ``u_ahb_slave.state[1]_reg``
+     - 0.495
+   * - top, ``hclk``
+     - fast
+     - ``u_ahb_slave.req_wdata[22]_reg``
+     - 0.329
+   * - tile, ``clk``
+     - slow, typ
+     - ``g_pack.word_pack[0]_reg``
+     - 0.937, 0.589
    * - tile, ``clk``
      - fast
-     - ``wt_data[21]_reg``
-     - 0.696
+     - ``g_pack.word_pack[7]_reg``
+     - 0.387
 
-The top's registers on port paths lie within 0.178 ns of the ``clk`` mean
-and 0.088 ns of the ``hclk`` mean at the slow corner (limits 0.5 and 0.6 ns).
+The top's registers on port paths lie within 0.186 ns of the ``clk`` mean
+(147 registers) and 0.075 ns of the ``hclk`` mean (82 registers) at the slow
+corner (limits 0.5 and 0.6 ns). At the same corner the tile's 174 port
+registers lie within 0.073 ns of its mean (limit 0.3 ns). These are the port
+skew items of the sign-off runs. In the top the earliest registers set them
+(``u_lane_ports.lane_data[52]_reg`` and ``u_ahb_slave.req_addr[2]_reg``),
+and in the tile a late one (``gain_b[2]_reg``).
 
 If you time the die against the top's Liberty model, the model carries the
 insertion delay and the margins of section "Timing model margins", and you
 need no adjustment for either. If you time a die register
 against the budgets below, the budgets hold as written when that register's
 clock arrives at the time ``clk`` reaches the top's pin plus the reference
-arrival above (2.700 ns at the slow corner). Any difference comes out of the
+arrival above (2.002 ns at the slow corner). Any difference comes out of the
 budget or adds to it.
 
 The project's flat timing reads the same constraints in one session with
 both levels, so its reference is taken from the registers of both levels.
-On the top built by the flow of commit ``8b04811`` their mean is
-2.689 ns at the slow corner and 1.135 ns at the fast corner (clock skew
-check), 0.011 and 0.007 ns earlier than the mean that the sign-off run's
-reference stands for.
+In the clock skew check of the release 1.3 build their mean is 2.063 ns at
+the slow corner and 0.855 ns at the fast corner, 0.061 and 0.017 ns later
+than the mean that the sign-off run's reference stands for. The top's own
+registers alone have a flat mean of 2.041 and 0.851 ns, 0.039 and 0.013 ns
+later than in the sign-off run. The flat session reads the extraction with
+the fill grounded, and the sign-off run extracts the layout without it.
 
 Port budgets
 ------------

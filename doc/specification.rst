@@ -704,6 +704,12 @@ shallower than two buffers is delayed at its clock pin, and a leaf buffer
 only where it is still more than 0.1 ns early. The tree so needs delay cells
 at some 20 branch roots and 100 clock gates, and at few leaves.
 
+At release 1.3 the tile's registers came to a mean of 0.94 ns and the top's
+own registers to 2.00 ns at the slow corner in the sign-off runs, and the
+top's tree took 21 delay cells at branch roots, 100 at clock gates and 367
+at leaves. The run record "Clock trees from a latency budget" compares each
+build with this budget.
+
 Floorplan
 ---------
 

@@ -434,6 +434,24 @@ the stage column says which parasitics.
      - 
      - ``make tile-under-top`` passes: worst port path change 0.037 ns (``stall``), bound 0.056 ns
      - 
+   * - :doc:`clock_trees` (both trees built from a latency budget, four tile and four top attempts)
+     - both
+     - tree stage for every attempt; routing, fill and sign-off for the last of each level
+     - +0.394 (top, flat, fill grounded, slow); +0.488 (top, sign-off)
+     - 0
+     - +0.056 (top, fast, flat with the fill and sign-off)
+     - 0 (global route)
+     - tile insertion 1.649 to 0.937 ns, top registers 2.714 to 2.022 ns at the tree stage, 1,967 to 488 delay cells; clock power 2.31 to 0.94 mW (tile), 10.63 to 4.52 mW (top)
+     - 264,470 (top cell area, sign-off)
+   * - :doc:`release_1.3` (``make signoff THREADS=8`` of ``a09d877`` from a fresh clone)
+     - both
+     - hand-off views
+     - +0.394 (top, slow, fill grounded; +0.488 in the sign-off run)
+     - 0
+     - +0.056 (top, fast, fill grounded and in the sign-off run)
+     - 0 (global route)
+     - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels; 22 passed, 0 failed; the same build as the development build 4c
+     - 264,470 (top cell area, sign-off)
 
 RTL freeze
 ----------

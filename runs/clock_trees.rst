@@ -13,8 +13,9 @@ budget in the specification's section "Clock plan".
 
 Figures at release 1.2 are from its sign-off build (``3c01530``). Figures of
 the new trees are from the development builds named in each table, built at
-8 threads, and from the final development build, whose sign-off runs and
-own checks are the ones listed at the end.
+8 threads. The last of them, build 4c, is the flow of ``a09d877``, and the
+release 1.3 sign-off run built it again from a fresh clone (run record
+"Release 1.3 sign-off run").
 
 Tile
 ----
@@ -83,7 +84,7 @@ fill.
      - +0.757, +0.0746 ns
    * - clock network power, total power (workload run)
      - 2.314 of 4.358 mW
-     - 0.920 of 2.974 mW
+     - 0.936 of 2.974 mW
 
 Top
 ---
@@ -206,9 +207,17 @@ registers a mean of 2.002 ns.
    * - hold, fast, with the fill (flat)
      - +0.044 ns
      - +0.056 ns
-   * - clock network power
-     - 10.631 mW
-     - see the release record
+   * - clock network power, the top's own cells, all with the tiles and SRAMs
+     - 10.631, 17.446, 34.877 mW
+     - 4.518, 11.307, 23.203 mW
+
+.. figure:: bsc_top_clock_1.3.png
+
+   The top's clock nets at release 1.3 (``make clock-picture``): the root,
+   trunk and branch buffers' nets in green, the strips' cluster buffers in
+   yellow, the clock gates and the trees below them in cyan, delay cells in
+   magenta, and the nets that the tree builder made (the tiles' branch and
+   ``hclk``) in red.
 
 The 1.2 gate enable figure is its worst path overall, which ended on the
 ``u_din_a_gate`` enable; the flat timing summary now has a row for every

@@ -10,7 +10,7 @@ holding a mix of old and new weights. The top level, `bsc_top`, holds four
 instances of the hardened tile `bsc_tile`, one per 256-element quadrant, and six
 256x64 SRAMs, on IHP SG13G2 at 133 MHz.
 
-![Top level of release 1.2 with its metal fill (blue): beam SRAMs along the north edge, the pointing engine in the strip below them, element SRAMs above and below the 2 x 2 tile array with a 129 um channel between the north ones, control logic in the west strip](runs/bsc_top_release_1.2.png)
+![Top level of release 1.3 with its metal fill (blue): beam SRAMs along the north edge, the pointing engine in the strip below them, element SRAMs above and below the 2 x 2 tile array with a 129 um channel between the north ones, control logic in the west strip](runs/bsc_top_release_1.3.png)
 
 Both levels are signed off (SIGNOFF PASS) on their filled databases and
 GDS, and every check of the project's own passes: the fill check, the scan
@@ -18,11 +18,10 @@ flush, the four-state reset simulation, the stage and floorplan checks, flat
 timing and clock skew across the hierarchy on the filled parasitics, flat
 timing on the sign-off runs' parasitics without fill, the tile under the
 top's metal, and the read-back of the hand-off views. The figures below
-come from the clean build of both levels in the release 1.2 sign-off run
-of commit `3c01530` and its sign-off runs (run records "Release 1.2 sign-off run" and "Fill in
-the timing"), unless a row names another run. The tile's routing is that of commit `d9adf6a`, and only its fill and
-final stages ran again. The releases, each named by its commit, are listed
-under "Releases".
+come from the clean build of both levels in the release 1.3 sign-off run
+of commit `a09d877` and its sign-off runs (run records "Release 1.3 sign-off
+run" and "Clock trees from a latency budget"), unless a row names another
+run. The releases, each named by its commit, are listed under "Releases".
 
 The RTL is frozen at commit `ed63f24`. A later RTL change needs a reason
 from a report, a review or a failing test.
@@ -39,28 +38,29 @@ they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 7.52 ns, met at the slow corner | with the fill: tile +0.558 ns, top +0.004 ns; sign-off runs without it: tile +0.750 ns, top +0.084 ns | hand-off read-back; sign-off runs |
-| hold | met at every corner | with the fill: tile +0.068 ns (fast); top +0.048 ns (slow), +0.044 ns (typical), +0.044 ns (fast). Without it: tile +0.067 ns; top +0.062, +0.053 and +0.027 ns | hand-off read-back; sign-off runs |
+| core clock | 7.52 ns, met at the slow corner | with the fill: tile +0.578 ns, top +0.394 ns; sign-off runs without it: tile +0.757 ns, top +0.488 ns | hand-off read-back; sign-off runs |
+| hold | met at every corner | with the fill: tile +0.087 ns (fast); top +0.210 ns (slow), +0.112 ns (typical), +0.056 ns (fast). Without it: tile +0.075 ns; top +0.209, +0.109 and +0.056 ns | hand-off read-back; sign-off runs |
 | fabric clock | 20 ns | top: endpoints in the bus slave (`hclk`) setup +4.26 ns (slow), hold +0.094 ns (fast) | the top's sign-off timing reports |
-| flat timing across the hierarchy | met | with the fill: setup +0.004 ns (slow), hold +0.048 ns (slow) and +0.044 ns (fast). Stall paths at the slow corner: +1.23 ns to the tiles' clock gates, +1.50 ns into the feeders, +1.30 ns to the element SRAM `A_MEN`, +0.078 ns to the top's own clock gates. Epoch broadcast +3.80 ns setup (slow), +0.26 ns hold (fast). Without the fill: setup +0.084 ns, hold +0.026 ns (fast) | `make flat-timing`, `make flat-timing-unfilled` |
+| flat timing across the hierarchy | met | with the fill: setup +0.394 ns (slow), hold +0.210 ns (slow) and +0.056 ns (fast); every clock gate enable of both levels +0.405 ns (slow). Stall paths at the slow corner: +1.85 ns to the tiles' clock gates, +2.05 ns into the feeders, +1.62 ns to the element SRAM `A_MEN`, +0.540 ns to the top's own clock gates. Epoch broadcast +4.21 ns setup (slow), +0.30 ns hold (fast). Without the fill: setup +0.488 ns, hold +0.056 ns (fast) | `make flat-timing`, `make flat-timing-unfilled` |
 | backpressure | no word lost, duplicated or mixed across a swap | passes: 12,288 words checked a lane, 966 to 1,593 cycles with ready low a lane, longest 200; 2 swaps, both with a stalled pass beside them; fails on a planted dropped, repeated or mixed word | bench run `backpressure`, run record "Backpressure run with lane and swap counts" |
-| core clock skew | 0.6 ns across both levels | 0.500 ns at the slow corner, 0.214 ns at the fast corner, with the fill | `make clock-skew` |
-| SRAM clock offset | 1.0 ns ahead of the registers | 0.930 to 1.056 ns at the slow corner (window 0.85 to 1.15 ns), with the fill | `make clock-skew` |
+| core clock skew | 0.6 ns across both levels | 0.372 ns at the slow corner, 0.135 ns at the fast corner, with the fill | `make clock-skew` |
+| SRAM clock offset | 1.0 ns ahead of the registers | 0.976 to 1.059 ns at the slow corner (window 0.85 to 1.15 ns), with the fill | `make clock-skew` |
+| clock insertion | from the clock plan (specification, section "Clock plan"; picture of the top's clock nets in runs/bsc_top_clock_1.3.png) | tile 0.937 ns (slow), 0.387 ns (fast), with 57 clock buffers and 11 delay cells; the top's own registers 2.002 ns (slow), 0.838 ns (fast), with 488 delay cells at the tree stage and 962 cells in its `clk` network | sign-off runs; run record "Clock trees from a latency budget" |
 | strobe to first word | at most 16 cycles | 11 | bench run `workload` |
 | full regeneration | 256 cycles | 256 | bench run `workload` |
 | weight lanes a tile | 1 to 2, planned 2 | 2 | run record "Tile synthesis" |
-| cells | limits 17,000 a tile and 16,500 at the top, twice the trial synthesis; the requirements estimate 16,000 and 13,000 | synthesized 8,414 a tile and 8,050 at the top; placed without fill 9,323 a tile and 17,366 at the top, 54,658 on the die. The function is complete at about half the estimate, and the placed count adds the clock tree, buffers, tie cells and the top's antenna diodes (specification, section "Size") | sign-off runs (size) |
+| cells | limits 17,000 a tile and 16,500 at the top, twice the trial synthesis; the requirements estimate 16,000 and 13,000 | synthesized 8,414 a tile and 8,050 at the top; placed without fill 9,181 a tile and 14,743 at the top, 51,467 on the die. The function is complete at about half the estimate, and the placed count adds the clock tree, buffers, tie cells and the top's antenna diodes (specification, section "Size") | sign-off runs (size) |
 | tile outline | 1.5:1, 58% starting utilization | 499.20 x 332.64 um (166,054 um2, goal 166,100), 58.0% | floorplan check; sign-off run (goals) |
 | die | at most 2,704,000 um2 at RTL freeze | 1829.28 x 1477.98 um (2,703,639 um2) | sign-off run (goals) |
 | channels between tiles | at most 50 um | 50 um | floorplan check on the routed top |
 | routing layers | tile Metal1 to Metal4, top Metal1 to Metal5 | tile on Metal2 to Metal4, top on Metal2 to Metal5; the router reports no violation at either level | sign-off runs |
 | layout rules and LVS | clean | DRC and LVS clean at both levels with the fill in (the top with the tiles and SRAMs as black boxes) | sign-off runs |
 | antennas | the kit's rule | the kit's deck and the sign-off run pass at both levels; a stricter copy of the deck, which credits a diffusion only where it joins at the layer being checked, gives no marker at either level | sign-off runs; run record "Antenna repair at the SRAM inputs" |
-| density | the kit's rules | met on every layer that a level owns (tile Metal1 to Metal4 35.4 to 47.5%, top Metal1 to Metal5 44.2 to 48.1% with windows from 33.4%, TopMetal1 32%, Activ 37 to 39%); TopMetal2 is left to the chip | `make NAME-density`, run record "Fill in the timing" |
-| fill | in the timing | one fill list in the database and the GDS alike, checked by `make NAME-fill-check`; kept back from the clock tree and the worst paths; the final SPEFs take it as grounded metal (tile +10.4%, top +8.3% capacitance) | run record "Fill in the timing" |
-| metal above the tiles | | the top's metal over `u_tile0` costs it 0.077 ns of setup and at most 0.038 ns on a port path (`stall`), under a tenth of its margin | `make tile-under-top`, run record "Tile timing under the top's metal" |
-| static IR drop | 1.5% a level, 3% in all | tile: 0.075%; top: 0.24% (2.85 mV), fed over its TopMetal1 pins (estimates) | sign-off runs |
-| power | | tile: 4.36 mW; top: 34.9 mW with the four tiles, in the workload run, without glitch power (estimates) | sign-off runs |
+| density | the kit's rules | met on every layer that a level owns (tile Metal1 to Metal4 36.3 to 48.4%, top Metal1 to Metal5 41.0 to 48.8% with windows from 35.6%, TopMetal1 32%, Activ 36.7 to 38.4%); TopMetal2 is left to the chip | `make NAME-density` |
+| fill | in the timing | one fill list in the database and the GDS alike, checked by `make NAME-fill-check`; kept back from the clock tree and the worst paths; the final SPEFs take it as grounded metal (tile +11.2%, top +9.6% capacitance) | run record "Fill in the timing" |
+| metal above the tiles | | the top's metal over `u_tile0` costs it 0.094 ns of setup and at most 0.029 ns on a port path (`stall`), under a tenth of its margin; port hold changes by at most 0.0008 ns | `make tile-under-top`, run record "Tile timing under the top's metal" |
+| static IR drop | 1.5% a level, 3% in all | tile: 0.050%; top: 0.13% (1.50 mV), fed over its TopMetal1 pins (estimates) | sign-off runs |
+| power | | tile: 2.97 mW, of which the clock network 0.94 mW; top: 23.2 mW with the four tiles and SRAMs, of which its own clock network 4.52 mW; in the workload run, without glitch power (estimates) | sign-off runs, `make clock-power` |
 | scan | full scan, chains within one clock | top: 2 chains (91 `hclk`, 2,175 `clk` flip-flops), tiles 177 and 176; the flush passes through all chains of both levels | `make scan-flush` |
 | reset | no control output unknown after reset | passes on the RTL and on the routed top netlist | `make reset-x` |
 | coverage | 90% of lines and branches | 99.7% and 98.9% | sign-off run (coverage) |
@@ -68,9 +68,8 @@ they are estimates.
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make signoff`, with the fill in the GDS, DEF and SPEF; read back on the hand-off files alone, no slack is negative, and read back on the sign-off runs' extraction, each gives the sign-off slack to 0.000001 ns at both levels; the abstracts carry antenna areas on every signal pin; each timing model is 0.002 ns pessimistic against the filled netlist at every port, in both modes at each corner | `make handoff`, run records "Hand-off timing models with on-chip variation" and "Hand-off timing models in shift mode" |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | sign-off runs |
 
-The tile is the build of commit `d9adf6a`, rebuilt unchanged by every later
-flow. Its figures are those of runs/signoff.csv, which the sign-off runs
-record with `--record` and then compare every run against.
+Both levels' sign-off figures are those of runs/signoff.csv, which the
+sign-off runs record with `--record` and then compare every run against.
 
 ## Releases
 
@@ -88,7 +87,8 @@ by checking out its commit.
 |---|---|---|---|---|
 | 1.0 | `09467cc` | run record "Release 1.0 sign-off run": SIGNOFF PASS at both levels, 14 passed, 0 failed, 48 minutes | first release | as listed in that commit's README |
 | 1.1 | `8b04811` | run record "Release 1.1 sign-off run": SIGNOFF PASS at both levels, 18 passed, 0 failed, 47 minutes | the top signed off on the tile views of each corner; the top's antenna repair counts the SRAM inputs' own metal; antenna areas in both abstracts; timing models with on-chip variation margins, checked port by port; metal and Activ fill of both levels with a density table; the clock tuning sizes launch paths; `make signoff` runs the stage check on the final databases | as listed in that commit's README |
-| 1.2 | `3c01530` | run record "Release 1.2 sign-off run": SIGNOFF PASS at both levels, 20 passed, 0 failed, 72 minutes | the fill in the final databases and the final SPEFs, kept back from the clock tree and the worst paths; both levels closed with it; the top's Metal5 fill kept off the tiles' sensitive wires (`make tile-under-top`); hand-off views from the filled layouts, with timing models margined in shift mode too; fill check and flat timing without fill | below |
+| 1.2 | `3c01530` | run record "Release 1.2 sign-off run": SIGNOFF PASS at both levels, 20 passed, 0 failed, 72 minutes | the fill in the final databases and the final SPEFs, kept back from the clock tree and the worst paths; both levels closed with it; the top's Metal5 fill kept off the tiles' sensitive wires (`make tile-under-top`); hand-off views from the filled layouts, with timing models margined in shift mode too; fill check and flat timing without fill | as listed in that commit's README |
+| 1.3 | `a09d877` | run record "Release 1.3 sign-off run": SIGNOFF PASS at both levels, 22 passed, 0 failed, 63 minutes | both clock trees built from a latency budget (specification, section "Clock plan"): tile insertion 1.649 to 0.937 ns, the top's registers 2.714 to 2.022 ns at the tree stage with 1,967 to 488 delay cells; the top's setup with the fill +0.004 to +0.394 ns; clock power 2.31 to 0.94 mW (tile) and 10.63 to 4.52 mW (top), total 34.9 to 23.2 mW; the repair stages' extraction annotates every clock pin; `make clock-power` and `make clock-picture` | below |
 
 These stay open:
 
@@ -102,18 +102,21 @@ These stay open:
   holds every mode and corner of both levels to a non-negative slack on it,
   and flat timing and the skew check read it. Grounded fill bounds setup,
   and the sign-off runs' extraction without fill bounds hold from the other
-  side. Floating fill was not extracted.
-- The top closes with the fill at +0.004 ns of setup on one path
-  (`run_pending_reg` to the `u_din_a_gate` clock gate), and its fast hold
-  without fill is +0.027 ns. The repair margin of 0.15 ns added little
-  slack there, and the path holds because the fill is kept off it.
-- The top's metal over the tiles was measured on `u_tile0` only, and its
-  fast hold bound on a port path is met by 0.0009 ns. The tile views leave
-  that metal out.
+  side. Floating fill was not extracted. The row was tried again at
+  release 1.3: the tile's sign-off extraction still gives 36.67 pF at the
+  typical corner against 40.77 pF with the fill grounded.
+- The clock trees are balanced at the tree stage on placement estimates,
+  and the tuning after routing only adds delay, so a leaf that routing makes
+  late stays late. The top's register spread is 0.372 ns at the slow
+  corner. The clock pin was not moved.
+- The top reaches +0.394 ns of setup with the fill because its repair on
+  global routes aims at +0.3 ns; the repair after routing only sizes cells.
+- The top's metal over the tiles was measured on `u_tile0` only. The tile
+  views leave that metal out.
 - `decks.density` is left out of both sign-off configurations, because the
   kit's density rules fail on the layers left to the level above (the
   tile's Metal5 to TopMetal2, the top's TopMetal2). The project's density
-  report covers every layer, but it does not gate. The tile's Metal2 is 0.4
+  report covers every layer, but it does not gate. The tile's Metal2 is 1.3
   points over its minimum.
 - The tile views that the top's flow and sign-off run read carry no
   on-chip variation in their check arcs, as the raw timing models do, and
@@ -121,8 +124,10 @@ These stay open:
   netlists, covers the paths into the tiles at the slow and fast corners.
 - The margined models need a timer that honours `when` conditions on the
   reset pins' arcs, and were margined at the hand-off SDC's loads.
-- The top's global-route sessions end within 0.011 ns of zero after their
-  repair. The flow still takes the best of three.
+- The top's global-route sessions end at +0.08 to +0.31 ns after their
+  repair to +0.3 ns, and the flow takes the best of three.
+- The tile's hold repair aims at 0.10 ns, which took 122 hold buffers more
+  than 0.05 ns, for its input paths to the epoch registers.
 - The antenna margin of 5% was chosen from one measured difference between
   the kit's deck and OpenROAD's checker (0.25%), not from a survey of nets.
 - The top's DRC and LVS treat the tiles and SRAMs as black boxes. No ATPG
@@ -168,7 +173,7 @@ illegal macros, unconnected supply pins), and `signoff run --early` on each
 placed database. It ends with a line `N passed, N failed`. On a clean
 checkout with an empty home folder, `.ci/run` took 602 s (10 minutes) at
 commit `949c5c8`, 672 s at the release commit `09467cc` and 508 s at the
-release commit `8b04811`, each beside a sign-off run, and 519 s at the release commit `3c01530`: 13 passed, 0 failed.
+release commit `8b04811`, each beside a sign-off run, 519 s at the release commit `3c01530` and 435 s at the release commit `a09d877`: 13 passed, 0 failed.
 
 The sign-off of the block is:
 
@@ -179,14 +184,16 @@ top reads its views), runs `signoff run` on `signoff/bsc_tile.toml` and then
 on `signoff/bsc_top.toml`, each in both modes at every corner, then the
 project's own checks: the scan flush through every chain of both levels, the
 four-state reset simulation of the RTL and of the routed top netlist, flat
-timing and clock skew across the hierarchy, and the floorplan checks of both
+timing and clock skew across the hierarchy, the clock networks' power and
+a picture of each level's clock nets, and the floorplan checks of both
 routed levels (tile outline and utilization, channels between the tiles,
 SRAM rows, lane pin order on the east edge). It ends with the hand-off views
 of both levels. Only SIGNOFF PASS from the `signoff` command signs a level
 off. The own checks stand beside it. From an empty build folder on 8
 threads it took 49 minutes at commit `8412107`, 19 of them in the top's
 detailed routing and 11 in the top's sign-off run, and 72 minutes at the
-release commit `3c01530`, with the fill stages of each level.
+release commit `3c01530`, with the fill stages of each level, and
+63 minutes at the release commit `a09d877`.
 
 Other targets are listed by `make help`. The main ones:
 
@@ -201,6 +208,8 @@ Other targets are listed by `make help`. The main ones:
     make scan-flush LEVEL=...    scan flush of a level's final netlist
     make flat-timing             flat timing of both levels, each corner in its own session
     make clock-skew              register skew and SRAM clock offset across both levels
+    make clock-power             clock network power of both levels from their sign-off runs
+    make clock-picture           the clock nets of each level over its floorplan
     tb/run_bench.sh              the bench runs outside signoff (--fault drop|repeat|mix plants a lane fault)
 
 Each stage saves a database under `build/LEVEL/` and is redone only when the
@@ -209,9 +218,11 @@ thread count. The top estimates its wires with per-layer values fitted to
 its own extraction (`flow/bsc_top/rc.tcl`), buffers every net that crosses
 the north element SRAM row at the gap it is routed through, and routes
 globally in three sessions, each of which routes every net afresh and
-repairs once; the best session goes on to detailed routing
-(`flow/common/pick_session.tcl`). With the north element SRAMs 129.4 um apart,
-the sessions end within 0.014 ns of zero after their repair. Detailed routing repairs antennas and
+repairs setup to +0.3 ns; the best session goes on to detailed routing
+(`flow/common/pick_session.tcl`). Both clock trees are built by hand from
+the specification's clock plan (`flow/common/clock_build.tcl`,
+`flow/bsc_tile/cts.tcl`, `flow/bsc_top/clock_tree.tcl`), with the tree
+builder left only the top's tile branch and `hclk`. Detailed routing repairs antennas and
 reroutes the nets of the router's markers in up to six rounds. The flow's
 extraction writes a copy of the SPEF for each corner, scaled as the
 sign-off run scales its own. The top then has a repair stage on its

@@ -434,15 +434,33 @@ the stage column says which parasitics.
      - 
      - ``make tile-under-top`` passes: worst port path change 0.037 ns (``stall``), bound 0.056 ns
      - 
-   * - :doc:`clock_trees` (both trees built from a latency budget, four tile and four top attempts)
-     - both
-     - tree stage for every attempt; routing, fill and sign-off for the last of each level
-     - +0.394 (top, flat, fill grounded, slow); +0.488 (top, sign-off)
+   * - :doc:`clock_trees`, section "Tile" (the clock plan's budget and the tile's tree, four attempts)
+     - ``bsc_tile``
+     - tree stage for each attempt; routing, fill and sign-off for attempts 2 to 4
+     - +0.757 (sign-off, slow)
      - 0
-     - +0.056 (top, fast, flat with the fill and sign-off)
+     - +0.075 (sign-off, fast; +0.024 in attempt 3)
      - 0 (global route)
-     - tile insertion 1.649 to 0.937 ns, top registers 2.714 to 2.022 ns at the tree stage, 1,967 to 488 delay cells; clock power 2.31 to 0.94 mW (tile), 10.63 to 4.52 mW (top)
+     - insertion 1.649 to 0.937 ns (budget 0.99), 220 to 57 clock buffers; clock power 2.31 to 0.94 mW
+     - 100,697 (tile cell area, sign-off)
+   * - :doc:`clock_trees`, section "Top" (the top's tree, four attempts at the tree stage, the last routed three times)
+     - ``bsc_top``
+     - tree stage for each attempt; routing, fill and sign-off for builds 4a to 4c
+     - +0.394 (flat, slow, fill grounded; +0.033 in build 4b); +0.488 (sign-off)
+     - 0
+     - +0.056 (fast, flat with the fill and sign-off)
+     - 0 (global route)
+     - registers 2.714 to 2.022 ns at the tree stage (budget 1.91 to 1.95 without the pin's wire), 1,967 to 488 delay cells; SRAM leads 0.976 to 1.059 ns; spread 0.372 ns
      - 264,470 (top cell area, sign-off)
+   * - :doc:`release_1.3`, section "Aims" (margin and power of both levels against release 1.2)
+     - both
+     - sign-off runs and the project's own checks of the release build
+     - +0.394 (top, filled); every clock gate enable +0.405
+     - 0
+     - +0.056 (top), +0.075 (tile), tile port hold under the top's metal -0.0008 against a bound of 0.0087
+     -
+     - clock power 2.31 to 0.94 mW (tile), 10.63 to 4.52 mW (top); total 4.36 to 2.97 mW and 34.9 to 23.2 mW
+     -
    * - :doc:`release_1.3` (``make signoff THREADS=8`` of ``a09d877`` from a fresh clone)
      - both
      - hand-off views

@@ -40,7 +40,7 @@ they are estimates.
 |---|---|---|---|
 | core clock | 7.52 ns, met at the slow corner | with the fill: tile +0.578 ns, top +0.394 ns; sign-off runs without it: tile +0.757 ns, top +0.488 ns | hand-off read-back; sign-off runs |
 | hold | met at every corner | with the fill: tile +0.087 ns (fast); top +0.210 ns (slow), +0.112 ns (typical), +0.056 ns (fast). Without it: tile +0.075 ns; top +0.209, +0.109 and +0.056 ns | hand-off read-back; sign-off runs |
-| fabric clock | 20 ns | top: endpoints in the bus slave (`hclk`) setup +4.26 ns (slow), hold +0.094 ns (fast) | the top's sign-off timing reports |
+| fabric clock | 20 ns | top: the worst path of group `hclk` in the functional mode, setup +8.38 ns (slow), hold +0.056 ns (fast), both at bus slave registers | the top's sign-off timing reports (`setup.rpt`, `hold.rpt`) |
 | flat timing across the hierarchy | met | with the fill: setup +0.394 ns (slow), hold +0.210 ns (slow) and +0.056 ns (fast); every clock gate enable of both levels +0.405 ns (slow). Stall paths at the slow corner: +1.85 ns to the tiles' clock gates, +2.05 ns into the feeders, +1.62 ns to the element SRAM `A_MEN`, +0.540 ns to the top's own clock gates. Epoch broadcast +4.21 ns setup (slow), +0.30 ns hold (fast). Without the fill: setup +0.488 ns, hold +0.056 ns (fast) | `make flat-timing`, `make flat-timing-unfilled` |
 | backpressure | no word lost, duplicated or mixed across a swap | passes: 12,288 words checked a lane, 966 to 1,593 cycles with ready low a lane, longest 200; 2 swaps, both with a stalled pass beside them; fails on a planted dropped, repeated or mixed word | bench run `backpressure`, run record "Backpressure run with lane and swap counts" |
 | core clock skew | 0.6 ns across both levels | 0.372 ns at the slow corner, 0.135 ns at the fast corner, with the fill | `make clock-skew` |

@@ -1290,10 +1290,10 @@ corner. The window of 0.85 to 1.15 ns is judged at the slow corner. At the
 faster corners the offset shrinks with the cell delays, and hold at the SRAM
 pins is judged by timing there.
 
-Source: the clock skew check (``build/flat/skew.summary``) on the top built
-by the flow of commit ``8b04811`` at the slow and fast corners. The
-typical column is from the same script on the top built by the flow of
-commit ``90d38ba`` and has not been measured again.
+Source: the clock skew check (``build/flat/skew.summary``) of the release
+1.3 sign-off run at the slow and fast corners. The typical column is from
+the same script (``scripts/clock_skew.tcl``) run at the typical corner on
+the same build, with the typical views and the flow's nominal extraction.
 
 .. list-table:: SRAM clock ahead of the register mean (ns)
    :header-rows: 1
@@ -1303,45 +1303,41 @@ commit ``90d38ba`` and has not been measured again.
      - typ
      - fast
    * - ``u_beam_a.u_mem``
-     - 0.912
-     - 0.624
-     - 0.355
+     - 1.059
+     - 0.635
+     - 0.399
    * - ``u_beam_b.u_mem``
-     - 1.007
-     - 0.639
-     - 0.377
+     - 0.976
+     - 0.585
+     - 0.367
    * - ``u_elem0.u_mem``
-     - 0.980
-     - 0.634
-     - 0.374
+     - 1.027
+     - 0.614
+     - 0.385
    * - ``u_elem1.u_mem``
-     - 1.010
-     - 0.672
-     - 0.388
+     - 1.042
+     - 0.624
+     - 0.392
    * - ``u_elem2.u_mem``
-     - 0.982
-     - 0.711
-     - 0.515
+     - 1.009
+     - 0.645
+     - 0.430
    * - ``u_elem3.u_mem``
-     - 1.020
-     - 0.737
-     - 0.534
+     - 0.995
+     - 0.633
+     - 0.420
 
 What was checked
 ----------------
 
-Source: the sign-off runs of both levels in the release 1.2 sign-off run
-(tile 29 checks passed, top 29), flat timing and the clock skew
+Source: the sign-off runs of both levels in the release 1.3 sign-off run
+(tile 28 checks passed, top 30), flat timing and the clock skew
 check on that build (``build/flat/``), and the hand-off checks (section
 "Hand-off checks"). The scan flush, the floorplan checks, the four-state
 reset simulation of the RTL and of the routed top, the stage check of the
 final databases, the fill checks and ``make tile-under-top`` were run on the
-same build. The antenna decks on the
-top's GDS are from the run record "Antenna repair at the SRAM inputs", on
-the same layout before fill. On the tile's GDS, which is
-unchanged apart from its fill, the kit's deck is from the run record "Top
-clock tuning after routing, and the tiles' pin rows" and the stricter deck
-from the run record "Antenna repair at the SRAM inputs".
+same build. The two antenna decks were run by hand on the final GDS of both
+levels of that build, outside the sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -1353,19 +1349,19 @@ from the run record "Antenna repair at the SRAM inputs".
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - setup, ``func``, slow, sign-off run (no fill)
-     - +0.750 ns
-     - +0.084 ns, tiles by their timing views (estimate)
+     - +0.757 ns
+     - +0.488 ns, tiles by their timing views (estimate)
    * - hold, ``func``, sign-off run (no fill)
-     - +0.067 ns (fast)
-     - +0.062 ns (slow) and +0.027 ns (fast), tiles by their timing views
+     - +0.075 ns (fast)
+     - +0.209 ns (slow) and +0.056 ns (fast), tiles by their timing views
        (estimate)
    * - setup and hold with the fill grounded (hand-off read-back)
-     - +0.558 ns (slow), +0.068 ns (fast)
-     - +0.004 ns (slow), +0.044 ns (fast)
+     - +0.578 ns (slow), +0.087 ns (fast)
+     - +0.394 ns (slow), +0.056 ns (fast)
    * - flat timing of both levels (``make flat-timing``), with the fill
      - 
-     - setup +0.004 ns and hold +0.048 ns (slow), setup +1.686 ns and hold
-       +0.044 ns (fast)
+     - setup +0.394 ns and hold +0.210 ns (slow), setup +1.715 ns and hold
+       +0.056 ns (fast)
    * - fill check (``make NAME-fill-check``)
      - database, GDS and fill list agree
      - database, GDS and fill list agree
@@ -1379,25 +1375,26 @@ from the run record "Antenna repair at the SRAM inputs".
      - within the kit's limits on every layer but Metal5 to TopMetal2
      - within the kit's limits on every layer but TopMetal2
    * - LVS, on the filled GDS
-     - clean (16,313 instances, 9,480 nets, 194 ports)
-     - clean with tiles and SRAMs as black boxes (89,835 instances, 16,916
-       nets, 266 ports)
+     - clean (no open, short or port fault)
+     - clean with tiles and SRAMs as black boxes
    * - antennas, ``check_antennas`` on the database
      - 0 nets
      - 0 nets. The tile inputs were not checked, because the top's own
        variant of the tile abstract carries no antenna areas.
    * - antennas, the kit's deck on the GDS (``run_drc.py --antenna_only``)
-     - no violation
-     - no violation
+     - no violation (87 s)
+     - no violation (311 s)
    * - antennas, the stricter deck on the GDS (below)
-     - no marker
-     - no marker
+     - no marker (77 s)
+     - 44 markers on four gates, with ratios of 200.2 to 206.8 against the
+       limit of 200 (288 s); the worst is a tile input gate under
+       ``u_tile0``'s north-west part, at (639.5, 880.9) um
    * - supply grid (nets, pins, connection, feed)
      - passes
      - passes
    * - static IR drop
-     - 0.075% (estimate)
-     - 0.24% (estimate)
+     - 0.050% (estimate)
+     - 0.13% (estimate)
    * - equivalence and gate-level simulation
      - pass, with ``scan_en`` = 0
      - pass, with ``scan_en`` = 0 and ``test_mode`` = 0
@@ -1432,9 +1429,10 @@ These were not checked, or not in full:
   deck was not run on a flat copy of the top with the tiles' fill in.
 * Antennas under a stricter deck. A copy of the kit's antenna deck that
   credits only an antenna diode joining the gate's net at the layer being
-  checked gave no marker on the top's GDS (235 s) or on the tile's (43 s),
-  outside the sign-off runs (run record "Antenna repair at the SRAM
-  inputs"). The flow now counts the SRAM inputs' own metal in its repair
+  checked gave no marker on the tile's GDS of release 1.3 and 44 markers on
+  four gates of the top's, at ratios of 200.2 to 206.8 against 200, outside
+  the sign-off runs. At release 1.2 it gave none on either level (run record
+  "Antenna repair at the SRAM inputs"). No repair was made for them. The flow now counts the SRAM inputs' own metal in its repair
   and protects every net within 5% of the rule. The margin of 5% rests on
   one measured checker difference of 0.25%.
 * The timing views of the tiles. The top's sign-off run times each tile on

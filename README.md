@@ -55,7 +55,7 @@ they are estimates.
 | channels between tiles | at most 50 um | 50 um | floorplan check on the routed top |
 | routing layers | tile Metal1 to Metal4, top Metal1 to Metal5 | tile on Metal2 to Metal4, top on Metal2 to Metal5; the router reports no violation at either level | sign-off runs |
 | layout rules and LVS | clean | DRC and LVS clean at both levels with the fill in (the top with the tiles and SRAMs as black boxes) | sign-off runs |
-| antennas | the kit's rule | the kit's deck and the sign-off run pass at both levels; a stricter copy of the deck, which credits a diffusion only where it joins at the layer being checked, gives no marker at either level | sign-off runs; run record "Antenna repair at the SRAM inputs" |
+| antennas | the kit's rule | the kit's deck and the sign-off run pass at both levels; a stricter copy of the deck, which credits a diffusion only where it joins at the layer being checked, gives no marker on the tile and 44 markers on four gates of the top, at ratios of 200.2 to 206.8 against 200 | sign-off runs; the two decks run by hand on the release 1.3 GDS |
 | density | the kit's rules | met on every layer that a level owns (tile Metal1 to Metal4 36.3 to 48.4%, top Metal1 to Metal5 41.0 to 48.8% with windows from 35.6%, TopMetal1 32%, Activ 36.7 to 38.4%); TopMetal2 is left to the chip | `make NAME-density` |
 | fill | in the timing | one fill list in the database and the GDS alike, checked by `make NAME-fill-check`; kept back from the clock tree and the worst paths; the final SPEFs take it as grounded metal (tile +11.2%, top +9.6% capacitance) | run record "Fill in the timing" |
 | metal above the tiles | | the top's metal over `u_tile0` costs it 0.094 ns of setup and at most 0.029 ns on a port path (`stall`), under a tenth of its margin; port hold changes by at most 0.0008 ns | `make tile-under-top`, run record "Tile timing under the top's metal" |
@@ -130,6 +130,9 @@ These stay open:
   than 0.05 ns, for its input paths to the epoch registers.
 - The antenna margin of 5% was chosen from one measured difference between
   the kit's deck and OpenROAD's checker (0.25%), not from a survey of nets.
+- The stricter copy of the antenna deck flags four gates of the release
+  1.3 top at ratios of 200.2 to 206.8 against 200 (release 1.2 had none).
+  The kit's own deck and the sign-off run pass, and no repair was made.
 - The top's DRC and LVS treat the tiles and SRAMs as black boxes. No ATPG
   was run, and the SRAM arrays have no test.
 

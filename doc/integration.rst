@@ -209,8 +209,9 @@ other pin has one set of arcs for both modes.
 Hold ``scan_en`` and ``test_mode`` by case analysis in each mode, as the
 hand-off SDCs do. If you leave them open, or your timer ignores ``when``
 conditions, both arcs apply. Shift mode is then unchanged, but the reset
-inputs become pessimistic in the functional mode, at the slow corner by
-0.634 ns at the tile's ``rst_n`` and by 2.507 ns at the top's.
+inputs become pessimistic in the functional mode. On the models of
+release 1.2 this was 0.634 ns at the tile's ``rst_n`` and 2.507 ns at the
+top's, at the slow corner; it was not measured again.
 
 .. list-table:: Margins added at the slow corner (ns)
    :header-rows: 1
@@ -219,29 +220,28 @@ inputs become pessimistic in the functional mode, at the slow corner by
      - tile
      - top
    * - input setup constraints
-     - +0.013 to +1.647
-     - +0.005 to +2.737
+     - +0.014 to +0.977
+     - -0.003 to +2.173
    * - input hold constraints
-     - +0.088 to +0.160
-     - +0.064 to +0.213
+     - +0.043 to +0.111
+     - +0.078 to +0.200
    * - clock-to-output rise and fall delays
-     - -0.043 to -0.027
-     - -0.077 to -0.027
+     - -0.063 to -0.048
+     - -0.075 to -0.025
 
 Source: the heads of ``build/handoff/LEVEL/LEVEL_slow.lib`` and
-``build/handoff/LEVEL_ports.txt``, written by ``make handoff`` at commit
-``3e1b9f4`` on the tile built at ``d9adf6a`` and the top built by the flow
-of commit ``8b04811`` (method in run records "Hand-off timing models with
+``build/handoff/LEVEL_ports.txt``, written by ``make handoff`` in the
+release 1.3 sign-off run (method in run records "Hand-off timing models with
 on-chip variation" and "Hand-off timing models in shift mode"). At every
 timed port of both levels, in both modes and at every corner, the model's
-setup and hold slack lies 0.001993 to 0.002314 ns below the netlist's. At
-the typical and fast corners the margins are smaller, for example +0.025 to
-+0.082 ns on the top's input hold constraints at the fast corner.
+setup and hold slack lies 0.001991 to 0.003105 ns below the netlist's. At
+the typical and fast corners the margins are smaller, for example +0.027 to
++0.074 ns on the top's input hold constraints at the fast corner.
 
 The largest input margins are on the reset inputs, which are budgeted with
 ``set_max_delay -ignore_clock_latency``. At the slow corner the tile's
-``rst_n`` takes +1.647 ns in the functional mode and +1.561 ns in shift
-mode, and the top's +2.737 and +1.468 ns. If you budget them against the
+``rst_n`` takes +0.977 ns in the functional mode and +0.948 ns in shift
+mode, and the top's +2.174 and +1.379 ns. If you budget them against the
 clock instead, the model is pessimistic there by about the clock insertion
 delay. The margins hold for the hand-off SDC's loads, transitions and
 budgets. Time the netlist with the hand-off SPEF and SDC if you use others.

@@ -1167,17 +1167,16 @@ low. The constraints give the reset pins no clocked budget and bound only
 the wires inside the block (section "Port budgets").
 
 Either reset can be asserted alone. A core reset alone abandons a running pass
-and engine run and keeps the SRAM contents. The slave then answers every
-access with ERROR until the second ``hclk`` edge after the core's reset ends.
-A fabric reset alone returns the slave to idle and leaves the core, its passes
-and tables untouched. The full effects are listed in *Ponoka-BSC
-specification*, section "Clocks, resets and modes".
+and engine run and keeps the SRAM contents. A fabric reset alone returns the
+slave to idle and leaves the core, its passes and tables untouched. The full
+effects, with the last edge at which the slave answers ERROR after a core
+reset and the first edge at which it takes a transfer after a fabric reset,
+are listed in *Ponoka-BSC specification*, section "Clocks, resets and
+modes".
 
-The bus master must start no transfer before the second ``hclk`` edge after
-``hresetn`` rises. Until that edge the slave holds ``hreadyout`` high
-without taking a transfer. An access while the core domain is in reset ends
-with a two-cycle ERROR response and has no effect (*Ponoka-BSC interface*,
-section "AHB-Lite access").
+An access while the core domain is in reset ends with a two-cycle ERROR
+response and has no effect (*Ponoka-BSC interface*, section "AHB-Lite
+access").
 
 In ``test_mode`` the synchronizers are bypassed, and the reset pins drive
 every flip-flop's clear directly. Hold both resets high while you shift.

@@ -110,8 +110,9 @@ Register map
      - 0
      - [0] pass running; [1] epoch ready; [2] engine busy; [5:4] search
        state (0 ``PARKED``, 1 ``SEARCH``, 2 ``HOLD``); [6] swap armed; [7]
-       serving beam (0 A, 1 B); [14:8] step; [18:16] tag of the last
-       committed pass; [23:20] search number
+       serving beam (0 A, 1 B); [14:8] step (in ``PARKED``, the last step
+       searched or held); [18:16] tag of the last committed pass; [23:20]
+       search number
    * - 0x000C
      - ``ACQ_CFG``
      - RW
@@ -190,9 +191,11 @@ Register map
      -
      - as table 0
 
-The active attitude set resets to the identity (R00 = R11 = 0x7FFF, others 0)
-and the active segments to 0. Reading a register returns its shadow value
-where it has one.
+Bits that a register does not name read 0, and writes to them are ignored.
+``FRAME``, ``SKIPPED`` and ``PASSES`` wrap from 65535 to 0. The active
+attitude set resets to the identity (R00 = R11 = 0x7FFF, others 0) and the
+active segments to 0. Reading a register returns its shadow value where it
+has one.
 
 Table access
 ~~~~~~~~~~~~

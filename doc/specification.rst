@@ -146,19 +146,28 @@ next commit, a tile's epoch register never changes under records of an
 earlier pass.
 
 After every strobe, and when ``CTRL.ENABLE`` rises, the pointing engine
-starts a run for frame ``FRAME + 1``. A run takes 47 cycles: a strobe
+starts a run for frame ``FRAME + 1``. A run takes 47 cycles. A strobe
 sampled 48 or more cycles after the strobe that started the run finds the
-epoch ready, and one sampled 47 or fewer cycles after it does not. A run that is still going at a strobe
-is abandoned and started again for the new frame, so the cosines always
-belong to the frame that the next strobe starts. At the start of each run
-the engine takes one snapshot of the active attitude set, the gains and the
-handover controller's next role state. Everything in one epoch therefore
+epoch ready, and one sampled 47 or fewer cycles after it does not. A run
+requested while the engine serves a host access to a beam SRAM, or in the
+cycle in which it takes one, starts up to 3 cycles later, and then needs a
+strobe sampled 51 or more cycles after. A run that is still going at a
+strobe is abandoned and started again for the new frame, so the cosines
+always belong to the frame that the next strobe starts. The run for a rising
+``CTRL.ENABLE`` starts one cycle after the write takes effect, and a strobe
+processed at the first edge after the write still commits the epoch that was
+ready, which is for the frame that the strobe starts. At the start of each
+run the engine takes one snapshot of the active attitude set, the gains and
+the handover controller's role state as the events of the strobe's cycle
+leave it (the dwell advance included). Everything in one epoch therefore
 comes from one role state.
 
 Strobes, the commit, the broadcast register and the feeders' start are held
 by the stall like the tile's stages. A strobe seen during a stall stays
 pending and is processed in the first cycle without a stall. The frame
-counter advances when the strobe is processed.
+counter advances when the strobe is processed. A ``modem_frame`` that is
+still high when the core's reset ends counts as a strobe sampled at the
+first edge after the reset.
 
 Acquisition and handover
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,9 +194,11 @@ beam.
        An accepted handover request arms the swap.
 
 While searching, the step advances once for every ``ACQ_CFG.DWELL`` passes
-sent at the current step, and wraps from ``ACQ_CFG.SPIRAL_LEN - 1`` to 0. A
-strobe that starts no pass does not count toward the dwell, and neither does
-a pass whose epoch was computed for another step.
+sent at the current step. A strobe that starts no pass does not count toward
+the dwell, and neither does a pass whose epoch was computed for another step
+or an earlier search. A ``DWELL`` lowered below the passes counted at the
+current step advances the step at the next counted pass. The step wraps to 0
+when step + 1 reaches or exceeds ``SPIRAL_LEN``.
 
 The modem reports a frame's quality ``ACQ_CFG.LATENCY`` frames later. The
 controller keeps an eight-entry history indexed by the low three bits of the
@@ -221,9 +232,9 @@ a swap, an accepted handover request, ``CTRL.ARM``, a quality report, the
 advance of the dwell. A failing report in ``SEARCH`` and a passing report of
 the held step in ``HOLD`` change nothing. Each accepted ``CTRL.ARM``
 increments the 4-bit search number, so the first search after reset is
-number 1. The step wraps to 0 when step + 1 reaches ``SPIRAL_LEN``. A strobe
-with ``ENABLE`` clear advances ``FRAME``, repeats the last history entry and
-starts an engine run, but starts no pass and is not counted.
+number 1. A strobe with ``ENABLE`` clear advances ``FRAME``, repeats the
+last history entry and starts an engine run, but starts no pass and is not
+counted.
 
 Pointing engine
 ~~~~~~~~~~~~~~~
@@ -268,7 +279,7 @@ signed 16-bit range:
 R00 to R12 are the active attitude rows in Q1.15. (du, dv) is the beam's
 offset: the spiral table entry of the current or held step for the acquiring
 beam while it searches or holds, and its offset register otherwise. The
-offset registers take the offsets of each committed epoch.
+offset registers take the offsets of each committed epoch and reset to 0.
 
 Tile arithmetic
 ~~~~~~~~~~~~~~~
@@ -519,11 +530,11 @@ with margin.
        an engine run are abandoned, the lanes go idle and the staged lower
        half is cleared. SRAM contents are kept. The slave answers every
        access with ERROR from the second ``hclk`` edge after ``rst_n`` falls
-       until the second edge after the core's reset ends, including an access
-       that was waiting for the core, and clears its request toggle. An
-       access that the core performed in the last cycles before its reset
-       can still be answered ERROR, because the reset clears the acknowledge
-       before the slave sees it.
+       up to and including the second ``hclk`` edge after the core's reset
+       ends, including an access that was waiting for the core, and clears
+       its request toggle. An access that the core performed in the last
+       cycles before its reset can still be answered ERROR, because the
+       reset clears the acknowledge before the slave sees it.
    * - ``hresetn`` alone
      - The slave returns to idle with its request toggle at 0. The core side
        of the handshake is held in reset through ``hresetn``'s own
@@ -533,8 +544,9 @@ with margin.
        A beam-table access that the core had started is completed without
        an acknowledge. The fabric reset ends at the second ``hclk`` edge
        after ``hresetn`` rises, when the slave's own synchronizer releases.
-       The master must start no transfer before that edge, since the slave
-       still holds ``hreadyout`` high without taking the transfer.
+       The first address phase may be sampled at the third ``hclk`` edge
+       after ``hresetn`` rises. One sampled earlier gets a zero-wait OKAY
+       and is dropped.
    * - both
      - Both of the above.
 

@@ -1179,7 +1179,7 @@ response and has no effect (*Ponoka-BSC interface*, section "AHB-Lite
 access").
 
 In ``test_mode`` the synchronizers are bypassed, and the reset pins drive
-every flip-flop's clear directly. Hold both resets high while you shift.
+every asynchronous clear directly. Hold both resets high while you shift.
 
 Scan
 ----

@@ -219,8 +219,9 @@ Outcomes where requests meet
      - ERROR at once, no effect. ``STATUS[0]`` tells you whether a pass
        runs. The access completes in bounded time whatever the link does.
    * - host access to a beam SRAM while the engine runs
-     - waits until the run ends, at most one run of 47 cycles, then
-       completes. The next run sees the new contents.
+     - waits until the run ends or a strobe restarts it, at most one run of
+       47 cycles, then completes. A restarted run starts after the access,
+       and the next run sees the new contents.
    * - write to ``ATT0`` to ``ATT2``, ``SEG`` or ``COMMIT`` during an
        engine run
      - the run keeps its snapshot. A commit takes effect in the next run.
@@ -249,7 +250,8 @@ Outcomes where requests meet
    * - ``CTRL.ARM`` while searching or holding
      - restarts the search at step 0 with a new search number.
    * - ``CTRL.ARM`` while a swap is armed
-     - ignored.
+     - ignored, unless the swap commits in the same cycle. The ARM then
+       starts a new search.
    * - two host writes to one register
      - in the order that the bus issued them.
 

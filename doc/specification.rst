@@ -202,19 +202,20 @@ when step + 1 reaches or exceeds ``SPIRAL_LEN``.
 
 The modem reports a frame's quality ``ACQ_CFG.LATENCY`` frames later. The
 controller keeps an eight-entry history indexed by the low three bits of the
-frame number. For each processed strobe it writes the search number, the
-step, the acquiring beam and whether the search was active, as sent in that
-frame. A strobe that starts no pass repeats the entry of the last pass sent,
-because the elements still hold that pass's weights.
+frame number. For each processed strobe it writes the step, the acquiring
+beam and whether the search was active, as sent in that frame. A strobe that
+starts no pass repeats the entry of the last pass sent, because the elements
+still hold that pass's weights. An accepted ``CTRL.ARM`` marks every entry
+inactive, and with them the entry of a pass whose engine run started before
+the ARM and that of the last pass sent. No entry written before an ARM is
+used after it, however often the 4-bit search number wraps.
 
 A report (``modem_qual_valid`` high for one cycle) measures frame
-``FRAME - ACQ_CFG.LATENCY``. It is used only if that history entry was
-active, has the current search number and names ``modem_qual_beam`` as the
-acquiring beam, and the controller is searching or holding. A level at or
-above ``ACQ_CFG.THRESHOLD`` passes. In ``HOLD`` only reports that measured
-the held step are used. This keeps late reports of steps sent before the
-return from releasing the hold, and keeps reports of an earlier search from
-holding a new one.
+``FRAME - ACQ_CFG.LATENCY``. It is used only if that history entry is active
+and names ``modem_qual_beam`` as the acquiring beam, and the controller is
+searching or holding. A level at or above ``ACQ_CFG.THRESHOLD`` passes. In
+``HOLD`` only reports that measured the held step are used, which keeps late
+reports of steps sent before the return from releasing the hold.
 
 ``modem_handover_req`` is accepted in any cycle in which it is high while the
 controller is in ``HOLD``. It arms the swap. From then on the search state
@@ -230,7 +231,10 @@ accepted before.
 When several events meet in one cycle they act in this order: the commit of
 a swap, an accepted handover request, ``CTRL.ARM``, a quality report, the
 advance of the dwell. A failing report in ``SEARCH`` and a passing report of
-the held step in ``HOLD`` change nothing. Each accepted ``CTRL.ARM``
+the held step in ``HOLD`` change nothing. A pass committed in the cycle in
+which a failing report releases the hold counts toward the dwell of the step
+that the report returns to, and an ARM in the cycle in which a swap commits
+starts a new search. Each accepted ``CTRL.ARM``
 increments the 4-bit search number, so the first search after reset is
 number 1. A strobe with ``ENABLE`` clear advances ``FRAME``, repeats the
 last history entry and starts an engine run, but starts no pass and is not
@@ -438,9 +442,11 @@ Flow control and the stall
 
 The four readies are sampled at the east edge into one register,
 ``stall_q``, which is set when any ready is low and drives ``stall``
-directly. It is set during reset. ``stall`` holds, in the same cycle, every feeder, every
-tile pipeline register through its clock gate, the element SRAMs' ``A_MEN``,
-the pending strobe, the commit and the broadcast register.
+directly. A core reset sets it at the third ``clk`` edge after ``rst_n``
+falls, like the other registers that reach an SRAM input (see Clocks, resets
+and modes). ``stall`` holds, in the same cycle, every feeder, every tile
+pipeline register through its clock gate, the element SRAMs' ``A_MEN``, the
+pending strobe, the commit and the broadcast register.
 
 The lane port registers are never held. Each cycle they load ``valid`` as the
 tile's ``wt_valid`` and not ``stall``, together with the tile's word. The
@@ -476,8 +482,10 @@ and the write of the upper half commits the whole word in one SRAM write, so
 the feeders and the engine never read a half-written word. The attitude rows
 and the segment pointers are written into a shadow set and copied to the
 active set by one write to ``COMMIT``. The engine snapshots the active set at
-the start of each run, and host accesses to a beam SRAM wait until the
-current run has ended, so a run never combines old and new coefficients.
+the start of each run. A host access to a beam SRAM waits until the current
+run ends or a strobe restarts it, and the restarted run starts after the
+access, so a run never combines old and new coefficients and an access waits
+at most one run.
 
 At the slow corner the SRAM inputs need up to 1.02 ns of hold and the read
 takes about 5.3 ns. Each SRAM's clock is therefore placed 1.0 ns ahead of the
@@ -510,15 +518,22 @@ Clocks, resets and modes
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. ``rst_n`` resets the core domain
 and ``hresetn`` the fabric domain. Each tile synchronizes its own ``rst_n``.
-In ``test_mode`` the synchronizers are bypassed so that the reset ports
-control the flip-flops directly.
+Two groups of core registers see a reset only at ``clk`` edges, through a
+two-stage synchronizer that asserts as well as releases at an edge. The
+registers whose outputs reach an SRAM input take ``rst_n`` this way, because
+an asynchronous clear would move the input between the SRAM's clock edge and
+the registers' edge, inside the macro's setup and hold window. They take
+their reset values at the third ``clk`` edge after ``rst_n`` falls. The core
+end of the bus handshake takes ``hresetn`` this way (see below). In
+``test_mode`` the synchronizers are bypassed so that the reset ports control
+the asynchronous clears directly.
 
 Each reset must be held low for at least 8 ``hclk`` periods (160 ns). A
 domain's reset ends when its synchronizer releases, at the second edge of
 its own clock after the reset pin rises. That
 covers two ``hclk`` edges for the slave to see a core reset, one more for it
-to clear its request, and the core's two-stage synchronizer on the request,
-with margin.
+to withdraw its request, and the core's two-stage synchronizer on the
+request, with margin.
 
 .. list-table::
    :header-rows: 1
@@ -528,18 +543,22 @@ with margin.
    * - ``rst_n`` alone
      - Every core register returns to its reset value: a running pass and
        an engine run are abandoned, the lanes go idle and the staged lower
-       half is cleared. SRAM contents are kept. The slave answers every
-       access with ERROR from the second ``hclk`` edge after ``rst_n`` falls
-       up to and including the second ``hclk`` edge after the core's reset
-       ends, including an access that was waiting for the core, and clears
-       its request toggle. An access that the core performed in the last
-       cycles before its reset can still be answered ERROR, because the
-       reset clears the acknowledge before the slave sees it.
+       half is cleared. SRAM contents are kept. The core end of the bus
+       handshake keeps its toggles, so a core reset never moves the
+       acknowledge toggle that the slave synchronizes. The slave answers
+       every access with ERROR from the second ``hclk`` edge after ``rst_n``
+       falls up to and including the second ``hclk`` edge after the core's
+       reset ends, including an access that was waiting for the core. While
+       it sees the core in reset it sets its request toggle to the
+       acknowledge toggle, which withdraws a waiting request. An access that
+       the core performed in the last cycles before its reset can still be
+       answered ERROR, because the reset can stop its acknowledge.
    * - ``hresetn`` alone
-     - The slave returns to idle with its request toggle at 0. The core side
-       of the handshake is held in reset through ``hresetn``'s own
-       synchronizer in the ``clk`` domain, so its acknowledge toggle is 0
-       when both sides leave reset. Core registers, passes and tables are
+     - The slave returns to idle with its request toggle at 0. While
+       ``hresetn``'s own synchronizer in the ``clk`` domain shows the fabric
+       reset, the core end of the handshake is cleared at each ``clk`` edge
+       and starts no access, so its acknowledge toggle is 0 when both sides
+       leave reset. Core registers, passes and tables are
        unaffected. An access that the core had not yet started is dropped.
        A beam-table access that the core had started is completed without
        an acknowledge. The fabric reset ends at the second ``hclk`` edge

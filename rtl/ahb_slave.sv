@@ -101,11 +101,12 @@ module ahb_slave (
     end
   end
 
-  // Force the request toggle to 0 while the core is seen in reset. The core end of the
-  // handshake is cleared by the same reset, so neither side repeats an earlier access.
+  // Withdraw the request while the core is seen in reset by setting the toggle to the acknowledge.
+  // A core reset leaves the acknowledge toggle as it was, so the core finds no request when it
+  // leaves reset and never answers one that the slave has ended with ERROR.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn)       req_toggle <= 1'b0;
-    else if (core_down) req_toggle <= 1'b0;
+    else if (core_down) req_toggle <= ack_seen;
     else if (issue)     req_toggle <= ~req_toggle;
   end
 

@@ -63,6 +63,18 @@ module bsc_top (
     .rst_n_out(fabric_rst_n)
   );
 
+  // Give the registers that drive SRAM inputs a core reset that is asserted at clk edges too. An
+  // asynchronous clear would move an SRAM input between the macro's clock edge, which runs 1.0 ns
+  // ahead, and the registers' edge, inside the macro's setup and hold window.
+  logic sync_rst_n;
+
+  sync_2ff #(.WIDTH(1)) u_sync_reset (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (rst_n),
+    .q    (sync_rst_n)
+  );
+
   // bus handshake
   logic        req_toggle, req_write, ack_toggle, ack_error;
   logic [15:0] req_addr;
@@ -120,8 +132,8 @@ module bsc_top (
   core_regs u_core_regs (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .sync_rst_n         (sync_rst_n),
     .hresetn            (hresetn),
-    .test_mode          (test_mode),
     .scan_en            (scan_en),
     .req_toggle         (req_toggle),
     .req_addr           (req_addr),
@@ -194,6 +206,7 @@ module bsc_top (
   pointing_engine u_pointing_engine (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .sync_rst_n     (sync_rst_n),
     .scan_en        (scan_en),
     .run_start      (run_start),
     .run_frame      (run_frame),
@@ -390,6 +403,7 @@ module bsc_top (
   feeder u_feeder0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .sync_rst_n(sync_rst_n),
     .scan_en   (scan_en),
     .pass_start(pass_start),
     .stall     (stall),
@@ -411,6 +425,7 @@ module bsc_top (
   feeder u_feeder1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .sync_rst_n(sync_rst_n),
     .scan_en   (scan_en),
     .pass_start(pass_start),
     .stall     (stall),
@@ -432,6 +447,7 @@ module bsc_top (
   feeder u_feeder2 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .sync_rst_n(sync_rst_n),
     .scan_en   (scan_en),
     .pass_start(pass_start),
     .stall     (stall),
@@ -453,6 +469,7 @@ module bsc_top (
   feeder u_feeder3 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .sync_rst_n(sync_rst_n),
     .scan_en   (scan_en),
     .pass_start(pass_start),
     .stall     (stall),
@@ -573,6 +590,7 @@ module bsc_top (
   lane_ports u_lane_ports (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .sync_rst_n(sync_rst_n),
     .scan_en   (scan_en),
     .wt_valid  (wt_valid),
     .wt_data   (wt_data),

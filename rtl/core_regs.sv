@@ -3,8 +3,8 @@
 module core_regs (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             sync_rst_n,
   input  logic             hresetn,
-  input  logic             test_mode,
   input  logic             scan_en,
 
   // bus handshake
@@ -67,33 +67,31 @@ module core_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h4253_4301;
 
-  // Hold the core end of the handshake in reset while either side is in reset, so both
-  // toggles are 0 when the two sides leave reset.
-  logic fabric_rst_n;
-  logic link_rst_n;
+  // Clear the core end of the handshake at clk edges only, while the fabric reset is seen through a
+  // synchronizer. Its flip-flops then change together, so the sequencer never samples them part-way
+  // through a clear, and a core reset alone leaves the acknowledge toggle where the slave saw it last.
+  logic link_up;
 
-  reset_sync u_fabric_reset (
-    .clk      (clk),
-    .rst_n_in (hresetn),
-    .test_mode(test_mode),
-    .rst_n_out(fabric_rst_n)
+  sync_2ff #(.WIDTH(1)) u_fabric_sync (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (hresetn),
+    .q    (link_up)
   );
-
-  assign link_rst_n = rst_n & fabric_rst_n;
 
   // synchronize the request toggle
   logic req_synced, req_seen;
 
   sync_2ff #(.WIDTH(1)) u_req_sync (
     .clk  (clk),
-    .rst_n(link_rst_n),
+    .rst_n(1'b1),
     .d    (req_toggle),
     .q    (req_synced)
   );
 
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) req_seen <= 1'b0;
-    else             req_seen <= req_synced;
+  always_ff @(posedge clk) begin
+    if (!link_up) req_seen <= 1'b0;
+    else          req_seen <= req_synced;
   end
 
   // access sequencer
@@ -111,9 +109,13 @@ module core_regs (
   logic       finish_error;
   logic [31:0] finish_rdata;
   logic       ack_owed;
+  logic       ack_due;
   logic [1:0] elem_count;
 
-  assign start = (state == IDLE) & (req_seen != ack_toggle);
+  // The fabric reset clears the request toggle at once, and that fall reaches req_seen one edge after
+  // link_up at the earliest, so the link state gates the start. No access starts while its acknowledge
+  // is still due.
+  assign start = (state == IDLE) & link_up & ~ack_due & (req_seen != ack_toggle);
 
   // latch the request
   logic        clk_access;
@@ -352,16 +354,18 @@ module core_regs (
   logic        clk_staging;
   logic [31:0] staging;
 
+  // The staged half and the element enables reach the SRAM pins, so they take the core reset only at
+  // clk edges.
   clock_gate u_gate_staging (
     .clk    (clk),
-    .enable (exec & table_space & stage_only & ~(elem_space & pass_running)),
+    .enable (~sync_rst_n | (exec & table_space & stage_only & ~(elem_space & pass_running))),
     .scan_en(scan_en),
     .gclk   (clk_staging)
   );
 
-  always_ff @(posedge clk_staging or negedge rst_n) begin
-    if (!rst_n) staging <= '0;
-    else        staging <= acc_wdata;
+  always_ff @(posedge clk_staging) begin
+    if (!sync_rst_n) staging <= '0;
+    else             staging <= acc_wdata;
   end
 
   // table ports
@@ -377,21 +381,27 @@ module core_regs (
   assign elem_go = exec & elem_space & ~pass_running & ~stage_only;
   assign beam_go = exec & table_space & table_index[2] & ~stage_only;
 
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      host_elem_en <= '0;
+    end else begin
+      host_elem_en <= '0;
+      if (elem_go) host_elem_en[table_index[1:0]] <= 1'b1;
+    end
+  end
+
   // sequence the access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
-      host_elem_en  <= '0;
       host_beam_req <= 1'b0;
       elem_count    <= '0;
     end else begin
-      host_elem_en <= '0;
       case (state)
         IDLE:   if (start) state <= DECODE;
         DECODE: state <= EXEC;
         EXEC: begin
           if (elem_go) begin
-            host_elem_en[table_index[1:0]] <= 1'b1;
             elem_count <= '0;
             state      <= ELEM;
           end else if (beam_go) begin
@@ -458,18 +468,26 @@ module core_regs (
     if (acc_write) finish_rdata = '0;
   end
 
-  // Acknowledge only an access whose request this side has seen since its last reset. One
-  // that was running when the fabric reset arrived still finishes, but without a toggle.
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      ack_owed   <= 1'b0;
-      ack_toggle <= 1'b0;
-    end else if (start) begin
-      ack_owed <= 1'b1;
-    end else if (finish && ack_owed) begin
-      ack_owed   <= 1'b0;
-      ack_toggle <= ~ack_toggle;
+  // Acknowledge only an access whose request this side has seen since the fabric reset. One that was
+  // running when the fabric reset arrived still finishes, but without a toggle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_owed <= 1'b0;
+      ack_due  <= 1'b0;
+    end else begin
+      ack_due <= link_up & finish & ack_owed;
+      if (!link_up)    ack_owed <= 1'b0;
+      else if (start)  ack_owed <= 1'b1;
+      else if (finish) ack_owed <= 1'b0;
     end
+  end
+
+  // Toggle the acknowledge one edge after the response is held. A core reset clears ack_due at once,
+  // so the toggle either happens with a complete response or not at all, and the reset itself never
+  // moves the toggle that the slave synchronizes.
+  always_ff @(posedge clk) begin
+    if (!link_up)     ack_toggle <= 1'b0;
+    else if (ack_due) ack_toggle <= ~ack_toggle;
   end
 
   // hold the response for the fabric

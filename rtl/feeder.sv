@@ -5,6 +5,7 @@ module feeder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   input  logic        scan_en,
 
   // pass control
@@ -38,18 +39,19 @@ module feeder
 
   assign last = (address == 8'd255);
 
+  // The read sequence drives the SRAM enable and address, so it takes the core reset only at clk edges.
   if (LANES == 2) begin : g_rate
     // one read every cycle
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)      fetch <= 1'b0;
+    always_ff @(posedge clk) begin
+      if (!sync_rst_n) fetch <= 1'b0;
       else if (!stall) fetch <= pass_start | (fetch & ~last);
     end
   end else begin : g_rate
     // one read every other cycle, so the record stays on rec_data for the tile's second beam
     logic streaming;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk) begin
+      if (!sync_rst_n) begin
         fetch     <= 1'b0;
         streaming <= 1'b0;
       end else if (!stall) begin
@@ -69,10 +71,10 @@ module feeder
     .gclk   (clk_address)
   );
 
-  always_ff @(posedge clk_address or negedge rst_n) begin
-    if (!rst_n)          address <= '0;
-    else if (pass_start) address <= '0;
-    else                 address <= address + 8'd1;
+  // Each pass starts the address at 0, so it needs no reset.
+  always_ff @(posedge clk_address) begin
+    if (pass_start) address <= '0;
+    else            address <= address + 8'd1;
   end
 
   // drive the SRAM

@@ -82,9 +82,8 @@ module handover_ctrl (
   localparam logic [1:0] SEARCH = 2'd1;
   localparam logic [1:0] HOLD   = 2'd2;
 
-  // history entry: search number, step, acquiring beam, active
+  // history entry: step, acquiring beam, active
   typedef struct packed {
-    logic [3:0] search_id;
     logic [6:0] step;
     logic       beam;
     logic       active;
@@ -105,7 +104,6 @@ module handover_ctrl (
   logic        commit;
   logic        skip;
   logic        enable_q;
-  logic        epoch_valid;
 
   // search state
   logic [1:0]  state;
@@ -113,6 +111,7 @@ module handover_ctrl (
   logic [7:0]  dwell_target;
   logic [7:0]  spiral_end;
   logic [6:0]  step_after;
+  logic [6:0]  step_after_next;
   logic [1:0]  state_next;
   logic [6:0]  step_next;
   logic [7:0]  dwell_next;
@@ -126,10 +125,19 @@ module handover_ctrl (
   logic        report_pass;
   logic        request_taken;
   logic        arm_taken;
+  logic        hold_taken;
+  logic        hold_released;
   logic        dwell_counts;
+  logic        release_counts;
 
   // run snapshot
   logic        snap_swap;
+  logic [6:0]  snap_step;
+  logic        snap_beam;
+  logic        snap_active;
+  logic [6:0]  sent_step;
+  logic        sent_beam;
+  logic        sent_active;
   entry_t      snap_entry;
   entry_t      last_sent;
   entry_t      history_entry;
@@ -160,13 +168,10 @@ module handover_ctrl (
     end
   end
 
-  // Ignore epoch_ready while run_start is high, because the engine clears it only at the end of this cycle.
-  assign epoch_valid = epoch_ready && !run_start;
-
   // take a strobe in a cycle without stall
   assign strobe_seen  = (frame_q && !frame_prev) || strobe_pending;
   assign strobe_taken = strobe_seen && !stall;
-  assign commit       = strobe_taken && enable && epoch_valid && !pass_running;
+  assign commit       = strobe_taken && enable && epoch_ready && !pass_running;
   assign skip         = strobe_taken && enable && !commit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -229,13 +234,25 @@ module handover_ctrl (
 
   always_ff @(posedge snapshot_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_swap  <= 1'b0;
-      snap_entry <= '0;
+      snap_swap <= 1'b0;
+      snap_step <= '0;
+      snap_beam <= 1'b0;
     end else begin
-      snap_swap  <= swap_armed;
-      snap_entry <= {search_id, step, !serving, state != PARKED};
+      snap_swap <= swap_armed;
+      snap_step <= step;
+      snap_beam <= !serving;
     end
   end
+
+  // An accepted ARM retires the snapshot and the last pass sent, so that no entry written before it is
+  // used after it, however often the 4-bit search number wraps.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)         snap_active <= 1'b0;
+    else if (run_start) snap_active <= (state != PARKED) && !arm_taken;
+    else if (arm_taken) snap_active <= 1'b0;
+  end
+
+  assign snap_entry = '{step: snap_step, beam: snap_beam, active: snap_active};
 
   // commit the epoch and the offsets
   clock_gate u_commit_gate (.clk(clk), .enable(commit), .scan_en(scan_en), .gclk(commit_gclk));
@@ -252,7 +269,8 @@ module handover_ctrl (
       off_a_v       <= '0;
       off_b_u       <= '0;
       off_b_v       <= '0;
-      last_sent     <= '0;
+      sent_step     <= '0;
+      sent_beam     <= 1'b0;
     end else begin
       epoch_u_a     <= u_a;
       epoch_v_a     <= v_a;
@@ -264,9 +282,18 @@ module handover_ctrl (
       off_a_v       <= used_off_a_v;
       off_b_u       <= used_off_b_u;
       off_b_v       <= used_off_b_v;
-      last_sent     <= snap_entry;
+      sent_step     <= snap_step;
+      sent_beam     <= snap_beam;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)         sent_active <= 1'b0;
+    else if (arm_taken) sent_active <= 1'b0;
+    else if (commit)    sent_active <= snap_active;
+  end
+
+  assign last_sent = '{step: sent_step, beam: sent_beam, active: sent_active};
 
   // log what each frame sends
   assign history_entry = commit ? snap_entry : last_sent;
@@ -276,6 +303,7 @@ module handover_ctrl (
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (strobe_taken),
+    .clear      (arm_taken),
     .write_index(run_frame[2:0]),
     .write_entry(history_entry),
     .read_index (frame[2:0] - latency),
@@ -283,21 +311,28 @@ module handover_ctrl (
   );
 
   // judge reports and requests
-  assign report_used = qual_valid_q && !swap_armed && state != PARKED && measured.active &&
-                       measured.search_id == search_id && measured.beam == qual_beam_q &&
-                       (state == SEARCH || measured.step == step);
-  assign report_pass = qual_level_q >= threshold;
+  assign report_used   = qual_valid_q && !swap_armed && state != PARKED && measured.active &&
+                         measured.beam == qual_beam_q && (state == SEARCH || measured.step == step);
+  assign report_pass   = qual_level_q >= threshold;
   assign request_taken = handover_req_q && state == HOLD && !swap_armed;
-  assign arm_taken     = arm_pulse && !swap_armed;
-  assign dwell_counts  = commit && state == SEARCH && !swap_armed && snap_entry.active &&
-                         snap_entry.search_id == search_id && snap_entry.step == step;
+  assign arm_taken     = arm_pulse && (!swap_armed || (commit && snap_swap));
+  assign hold_taken    = report_used && state == SEARCH && report_pass;
+  assign hold_released = report_used && state == HOLD && !report_pass && !request_taken;
 
   // step after the current one, wrapping at the spiral length
-  assign dwell_target = (dwell == 8'd0) ? 8'd1 : dwell;
-  assign spiral_end   = (spiral_len == 7'd0) ? 8'd128 : {1'b0, spiral_len};
-  assign step_after   = ({1'b0, step} + 8'd1 >= spiral_end) ? 7'd0 : step + 7'd1;
+  assign dwell_target    = (dwell == 8'd0) ? 8'd1 : dwell;
+  assign spiral_end      = (spiral_len == 7'd0) ? 8'd128 : {1'b0, spiral_len};
+  assign step_after      = ({1'b0, step} + 8'd1 >= spiral_end) ? 7'd0 : step + 7'd1;
+  assign step_after_next = ({1'b0, step_after} + 8'd1 >= spiral_end) ? 7'd0 : step_after + 7'd1;
 
-  // Take a request before a report or ARM of the same cycle, since the armed swap freezes the search.
+  // A committed pass counts toward the dwell at the step that the other events of its cycle leave, and
+  // only if its epoch was computed for that step since the last ARM.
+  assign dwell_counts   = commit && state == SEARCH && !swap_armed && !arm_taken && !hold_taken &&
+                          snap_entry.active && snap_entry.step == step;
+  assign release_counts = commit && hold_released && snap_entry.active && snap_entry.step == step_after;
+
+  // Apply the events of one cycle in order: the commit of a swap, a handover request, ARM, a report and
+  // the advance of the dwell.
   always_comb begin
     state_next      = state;
     step_next       = step;
@@ -307,20 +342,26 @@ module handover_ctrl (
     if (commit && snap_swap) begin
       state_next      = PARKED;
       swap_armed_next = 1'b0;
-    end else if (request_taken) begin
+    end
+    if (request_taken) begin
       swap_armed_next = 1'b1;
     end else if (arm_taken) begin
       state_next     = SEARCH;
       step_next      = '0;
       dwell_next     = '0;
       search_id_next = search_id + 4'd1;
-    end else if (report_used && state == SEARCH && report_pass) begin
+    end else if (hold_taken) begin
       state_next = HOLD;
       step_next  = measured.step;
-    end else if (report_used && state == HOLD && !report_pass) begin
+    end else if (hold_released) begin
       state_next = SEARCH;
-      step_next  = step_after;
-      dwell_next = '0;
+      if (release_counts && dwell_target == 8'd1) begin
+        step_next  = step_after_next;
+        dwell_next = '0;
+      end else begin
+        step_next  = step_after;
+        dwell_next = {7'd0, release_counts};
+      end
     end else if (dwell_counts) begin
       if (dwell_count + 8'd1 >= dwell_target) begin
         step_next  = step_after;
@@ -331,7 +372,7 @@ module handover_ctrl (
     end
   end
 
-  assign search_write = step_next != step || dwell_next != dwell_count || search_id_next != search_id;
+  assign search_write = arm_taken || hold_taken || hold_released || dwell_counts;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

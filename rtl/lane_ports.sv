@@ -3,6 +3,7 @@
 module lane_ports (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             sync_rst_n,
   input  logic             scan_en,
 
   // tile words
@@ -21,12 +22,13 @@ module lane_ports (
 
   // register the stall
   // The readies are combined ahead of the register, so that stall leaves a flip-flop directly on its long
-  // way to the tiles, the feeders and the SRAM enables.
+  // way to the tiles, the feeders and the SRAM enables. It gates the element SRAM enables, so it is set
+  // by the core reset only at clk edges.
   logic stall_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) stall_q <= 1'b1;
-    else        stall_q <= ~&lane_ready;
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) stall_q <= 1'b1;
+    else             stall_q <= ~&lane_ready;
   end
 
   assign stall = stall_q;

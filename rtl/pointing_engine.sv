@@ -3,6 +3,7 @@
 module pointing_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   input  logic        scan_en,
 
   // run request and role snapshot
@@ -75,6 +76,7 @@ module pointing_engine (
   logic        run_pending;
   logic        beam;
   logic [4:0]  phase;
+  logic        epoch_done;
 
   // host access
   logic        host_active;
@@ -152,8 +154,10 @@ module pointing_engine (
   // phase p + 3, and a product loaded in phase p leaves the multiplier in phase p + 3. The x, y and z
   // words are read three times, once for each coefficient, so that the one capture register always
   // holds the word that the current phase needs.
-  assign host_accept = host_beam_req && !host_active && !host_beam_done && !running &&
-                       !run_pending && !run_start;
+  // A waiting host access is also taken when a strobe restarts the run, and the new run then waits for
+  // it. Strobes closer than one run would otherwise keep the host out for as long as they come.
+  assign host_accept = host_beam_req && !host_active && !host_beam_done &&
+                       (run_start || (!running && !run_pending));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,16 +165,16 @@ module pointing_engine (
       run_pending    <= 1'b0;
       beam           <= 1'b0;
       phase          <= '0;
-      epoch_ready    <= 1'b0;
+      epoch_done     <= 1'b0;
       host_active    <= 1'b0;
       host_count     <= 1'b0;
       host_select    <= 1'b0;
       host_beam_done <= 1'b0;
     end else begin
       if (run_start) begin
-        epoch_ready <= 1'b0;
-        running     <= !host_active;
-        run_pending <= host_active;
+        epoch_done  <= 1'b0;
+        running     <= !(host_active || host_accept);
+        run_pending <= host_active || host_accept;
         beam        <= 1'b0;
         phase       <= '0;
       end else if (run_pending && !host_active) begin
@@ -181,8 +185,8 @@ module pointing_engine (
           phase <= '0;
           beam  <= !beam;
           if (beam) begin
-            running     <= 1'b0;
-            epoch_ready <= 1'b1;
+            running    <= 1'b0;
+            epoch_done <= 1'b1;
           end
         end else begin
           phase <= phase + 5'd1;
@@ -204,7 +208,9 @@ module pointing_engine (
     end
   end
 
-  assign engine_busy     = running || run_pending;
+  // report a run as started from the cycle that requests it
+  assign epoch_ready     = epoch_done && !run_start;
+  assign engine_busy     = running || run_pending || run_start;
   assign host_beam_rdata = host_select ? capture_b : capture_a;
 
   // take the snapshot
@@ -248,24 +254,31 @@ module pointing_engine (
   assign write_a = host_accept && !host_beam_sel && host_we;
   assign write_b = host_accept && host_beam_sel && host_we;
 
-  // drive the SRAM pins from flops
+  // Drive the SRAM pins from flops that take the core reset only at clk edges, so that the reset never
+  // moves a pin inside the macro's setup and hold window.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      beam_a_men <= 1'b0;
+      beam_a_wen <= 1'b0;
+      beam_a_ren <= 1'b0;
+      beam_b_men <= 1'b0;
+      beam_b_wen <= 1'b0;
+      beam_b_ren <= 1'b0;
+    end else begin
+      beam_a_men <= issue_a;
+      beam_a_wen <= write_a;
+      beam_a_ren <= issue_a && !write_a;
+      beam_b_men <= issue_b;
+      beam_b_wen <= write_b;
+      beam_b_ren <= issue_b && !write_b;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beam_a_men        <= 1'b0;
-      beam_a_wen        <= 1'b0;
-      beam_a_ren        <= 1'b0;
-      beam_b_men        <= 1'b0;
-      beam_b_wen        <= 1'b0;
-      beam_b_ren        <= 1'b0;
       capture_a_pending <= 1'b0;
       capture_b_pending <= 1'b0;
     end else begin
-      beam_a_men        <= issue_a;
-      beam_a_wen        <= write_a;
-      beam_a_ren        <= issue_a && !write_a;
-      beam_b_men        <= issue_b;
-      beam_b_wen        <= write_b;
-      beam_b_ren        <= issue_b && !write_b;
       capture_a_pending <= beam_a_men && beam_a_ren;
       capture_b_pending <= beam_b_men && beam_b_ren;
     end

@@ -7,7 +7,7 @@ SCAN_FLUSH_OPTIONS ?=
 RESET_X_NETLIST ?=
 RESET_X_OPTIONS ?=
 
-.PHONY: scan-flush reset-x place-netlist
+.PHONY: scan-flush reset-x reset-skew place-netlist
 
 # Shift a pattern through every scan chain of a level's netlist
 # SCAN_FLUSH_OPTIONS takes --break scd|sce to check a broken copy, or --simulator icarus.
@@ -20,6 +20,10 @@ scan-flush:
 reset-x:
 	scripts/reset_x.sh --out $(GATE_CHECKS_DIR) \
 	  $(if $(RESET_X_NETLIST),--gate $(RESET_X_NETLIST) --tile-netlist $(GATE_TILE_NETLIST)) $(RESET_X_OPTIONS)
+
+# Skew the asynchronous resets against the bus handshake and the SRAM pins, on the RTL
+reset-skew:
+	scripts/reset_skew.sh --out $(GATE_CHECKS_DIR)
 
 # Write the netlist of a level's placed database (or DATABASE=file), for checks ahead of routing
 PLACE_NETLIST = $(GATE_CHECKS_DIR)/$(LEVEL)_place.v

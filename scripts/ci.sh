@@ -23,6 +23,9 @@ step tile-function signoff_step "$out/tile-function" signoff/bsc_tile.toml --onl
 # No control output of the top unknown after reset, in a four-state simulation of the RTL
 step reset-x make reset-x
 
+# No repeated, answered or misplaced access when the asynchronous resets arrive with skew
+step reset-skew make reset-skew
+
 # The bench at one weight datapath a tile
 step bench-lanes1 tb/run_bench.sh --lanes 1 --out "$out/bench"
 

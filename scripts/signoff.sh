@@ -20,6 +20,7 @@ step tile-scan-flush make scan-flush LEVEL=bsc_tile
 step top-scan-flush make scan-flush LEVEL=bsc_top
 step reset-x make reset-x
 step reset-x-netlist make reset-x RESET_X_NETLIST=build/bsc_top/final.v RESET_X_OPTIONS=--scan-out-as-data
+step reset-skew make reset-skew
 step flat-timing make flat-timing
 step flat-timing-unfilled make flat-timing-unfilled
 step clock-skew make clock-skew

@@ -467,6 +467,71 @@ lines and branches. Both run in CI. No exclusion is listed. The run of
 commit ``ed63f24`` reached 99.7% of lines and 98.9% of branches at the
 top.
 
+Reset skew
+----------
+
+Both resets are asserted asynchronously, so in the layout each flip-flop sees
+its clear at its own time, and the clock of every SRAM leads the register
+clock by about 1 ns. ``make reset-skew`` models both in a four-state
+simulation of the RTL in Icarus (``tb/reset_skew_tb.sv``, run by
+``scripts/reset_skew.sh``) with the PDK's cell and SRAM models under
+``-DFUNCTIONAL``. It runs in CI after ``make reset-x``, takes about 20 s and
+ends with ``RESET-SKEW PASS`` or ``RESET-SKEW FAIL``. Every reset is held low
+for 160 ns.
+
+The testbench drives the bus at ``hclk`` and judges the outcome at the ports
+and at a few names that the design keeps: the handshake flip-flops of
+``u_core_regs`` (``req_seen``, ``ack_toggle``, ``ack_owed``,
+``u_req_sync.meta`` and ``u_req_sync.q``), its ``arm_pulse`` output, the
+``core_rst_n`` and ``ack_toggle`` inputs of ``u_ahb_slave``, and the inputs
+of the six SRAM wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - reset and skew
+     - expected
+   * - ``fabric``
+     - A CTRL write of ENABLE and ARM ends OKAY, and ``hresetn`` falls 0.2,
+       0.5, 1.5, 3.0, 5.0 or 7.0 ns before a ``clk`` edge. Each handshake
+       flip-flop that the fall clears at once is held at its old value for
+       300 ps in a run of its own, and one run has no skew. The log names
+       the flip-flops that were skewed.
+     - ``STATUS`` shows search number 1 after the reset, and ``arm_pulse``
+       is high in exactly one cycle.
+   * - ``core``
+     - An ID read ends OKAY, and a ``STATUS`` read waits for a core that has
+       not yet taken the request when ``rst_n`` falls 0.2 to 19.5 ns before
+       an ``hclk`` edge. The slave's ``core_rst_n`` stays high for 0.3 or
+       1.0 ns after it falls, or its ``ack_toggle`` keeps its old value for
+       1.0 ns, or nothing is skewed.
+     - The read ends with the two-cycle ERROR response. Nothing starts or is
+       acknowledged before the next request, and an ID read after the reset
+       returns 0x42534301 with OKAY.
+   * - ``elem``, ``beam``, ``pass``
+     - ``rst_n`` falls 1.0 ns before each ``clk`` edge in turn, from the
+       start of the activity to two edges past its last SRAM input change.
+       The activity is a write of element table 1, entry 37 (0x4928 and
+       0x492C), a write of beam A, entry 95 (0x62F8 and 0x62FC), or ENABLE
+       followed by a strobe, with both engine runs and the pass.
+     - No ``men``, ``wen``, ``ren``, ``addr`` or ``din`` of any SRAM changes
+       except in the time step of a rising ``clk`` edge.
+
+The script compiles with ``-ginterconnect``. Icarus otherwise merges a port
+with the net outside it, and a force on an input of ``u_ahb_slave`` would
+then delay the core's own copy of the reset too. Each SRAM trial starts at a
+multiple of 940 ns, the common period of both clocks, so that edge N of the
+activity is the same cycle in every trial. The trials re-initialise with
+both resets falling in the time step of a ``clk`` edge, where a change of an
+SRAM input is allowed.
+
+Each scenario writes its log to ``build/gate_checks/reset_skew``. An error
+names the run, and for the SRAM scenarios it lists the pins that changed
+first and the time. On the RTL of commit ``d72edf7`` the ARM write is
+performed again, the waiting read ends OKAY with the ID value, and the
+element and beam SRAM inputs change as ``rst_n`` falls.
+
 Checks of the netlists and the layout
 -------------------------------------
 
@@ -499,6 +564,9 @@ sign-off runs of both levels, and each can also be run alone.
        (``RESET_X_OPTIONS=--scan-out-as-data``).
      - ``RESET_X_OPTIONS=--break`` (the bus slave's state register without
        its reset)
+   * - ``make reset-skew``
+     - The reset skew check above, on the RTL.
+     - the RTL of commit ``d72edf7`` (all three hazards)
    * - ``make flat-timing``
      - Both levels' final netlists in ``sta``, each tile instance with the
        tile's parasitics read by its path, the signoff runs' parasitics of

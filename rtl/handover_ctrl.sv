@@ -252,7 +252,7 @@ module handover_ctrl (
     else if (arm_taken) snap_active <= 1'b0;
   end
 
-  assign snap_entry = '{step: snap_step, beam: snap_beam, active: snap_active};
+  assign snap_entry = {snap_step, snap_beam, snap_active};
 
   // commit the epoch and the offsets
   clock_gate u_commit_gate (.clk(clk), .enable(commit), .scan_en(scan_en), .gclk(commit_gclk));
@@ -293,7 +293,7 @@ module handover_ctrl (
     else if (commit)    sent_active <= snap_active;
   end
 
-  assign last_sent = '{step: sent_step, beam: sent_beam, active: sent_active};
+  assign last_sent = {sent_step, sent_beam, sent_active};
 
   // log what each frame sends
   assign history_entry = commit ? snap_entry : last_sent;

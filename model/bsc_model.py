@@ -106,6 +106,8 @@ class Entry:
     search: int = 0
     step: int = 0
     beam: int = 0
+    # accepted ARMs before the snapshot; the 4-bit search number wraps, this count does not
+    arms: int = field(default=0, compare=False)
 
 
 @dataclass(frozen=True)
@@ -142,6 +144,7 @@ class Controller:
     state: int = PARKED
     step: int = 0
     search: int = 0
+    arms: int = 0
     dwell_count: int = 0
     swap_armed: bool = False
     serving: int = 0
@@ -190,7 +193,7 @@ class Controller:
             active = self.state in (SEARCH, HOLD)
             if active:
                 offsets[acquiring] = spiral_offset(self.beams[acquiring], self.step)
-            entry = Entry(active, self.search, self.step, acquiring)
+            entry = Entry(active, self.search, self.step, acquiring, self.arms)
         rows = rows_from_regs(att)
         segments = (seg & 0x1F, (seg >> 8) & 0x1F)
         uv = [point(self.beams[b], segments[b], rows, frame, offsets[b]) for b in range(2)]
@@ -203,41 +206,60 @@ class Controller:
 
     # frame strobe
 
-    def strobe(self, start):
-        """Process one strobe. start says whether it starts a pass; returns the pass epoch or None."""
+    def strobe(self, start, request=False, arm=False, report=None):
+        """Process one strobe with the request, ARM and report (beam, level) of its cycle.
+
+        start says whether it starts a pass; returns the pass epoch or None."""
+        measured = self.measured()
         self.frame = (self.frame + 1) & MASK16
         committed = None
         if start:
-            epoch = replace(self.pending, tag=self.passes & 7)
-            self.last_tag = epoch.tag
+            committed = replace(self.pending, tag=self.passes & 7)
+            self.last_tag = committed.tag
             self.passes = (self.passes + 1) & MASK16
-            self.epoch_regs = epoch.regs()
-            self.offsets = list(epoch.offsets)
-            if epoch.swap:
-                self.serving = epoch.serving
+            self.epoch_regs = committed.regs()
+            self.offsets = list(committed.offsets)
+            if committed.swap:
+                self.serving = committed.serving
                 self.swap_armed = False
                 self.state = PARKED
-            elif (self.state == SEARCH and not self.swap_armed and epoch.entry.active
-                  and epoch.entry.search == self.search and epoch.entry.step == self.step):
-                self.dwell_count += 1
-                if self.dwell_count >= self.dwell:
-                    self.step = (self.step + 1) % self.spiral_len
-                    self.dwell_count = 0
-            self.last_entry = epoch.entry
-            committed = epoch
+            self.last_entry = committed.entry
         elif self.enable:
             self.skipped = (self.skipped + 1) & MASK16
+        self.events(request, arm, report, measured)
+
+        # the dwell comes last of the cycle's events
+        entry = committed.entry if committed else None
+        if (committed and not committed.swap and self.state == SEARCH and not self.swap_armed
+                and entry.active and entry.search == self.search and entry.step == self.step):
+            self.dwell_count += 1
+            if self.dwell_count >= self.dwell:
+                self.step = (self.step + 1) % self.spiral_len
+                self.dwell_count = 0
         self.history[self.frame & 7] = self.last_entry
         self.start_run()
         return committed
 
     # modem inputs
 
-    def report(self, beam, level):
+    def measured(self):
+        """History entry of the frame that a report now measures."""
+        return self.history[(self.frame - self.latency) & 7]
+
+    def events(self, request=False, arm=False, report=None, measured=None):
+        """A request, an ARM and a report (beam, level) of one cycle, in the order of the specification."""
+        if request:
+            self.request()
+        if arm:
+            self.arm()
+        if report is not None:
+            self.report(*report, measured=measured)
+
+    def report(self, beam, level, measured=None):
         if self.swap_armed or self.state not in (SEARCH, HOLD):
             return
-        entry = self.history[(self.frame - self.latency) & 7]
-        if not entry.active or entry.search != self.search or entry.beam != beam:
+        entry = self.measured() if measured is None else measured
+        if not entry.active or entry.search != self.search or entry.beam != beam or entry.arms != self.arms:
             return
         passing = level >= self.threshold
         if self.state == SEARCH:
@@ -252,6 +274,12 @@ class Controller:
         if self.state == HOLD:
             self.swap_armed = True
 
+    def arm(self):
+        if not self.swap_armed:
+            self.state, self.step, self.dwell_count = SEARCH, 0, 0
+            self.search = (self.search + 1) & 0xF
+            self.arms += 1
+
     # host access
 
     def write(self, addr, data):
@@ -261,9 +289,8 @@ class Controller:
             self.enable = data & CTRL_ENABLE
             if data & CTRL_CLEAR:
                 self.skipped = 0
-            if data & CTRL_ARM and not self.swap_armed:
-                self.state, self.step, self.dwell_count = SEARCH, 0, 0
-                self.search = (self.search + 1) & 0xF
+            if data & CTRL_ARM:
+                self.arm()
             if rise:
                 self.start_run()
                 return True

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Ponoka-BSC bench cases."""
 
+import copy
 import math
 import random
 import sys
@@ -24,15 +25,23 @@ AHB_MIN, AHB_MAX, BEAM_MAX = 8, 60, 270
 INF = math.inf
 
 # script operations
-OP = dict(END=0x00, WAIT=0x01, WAIT_IDLE=0x02, WAIT_SINCE=0x03, WAIT_WORD=0x04, PRINT=0x05,
-          STROBE=0x10, EPOCH=0x11, BURST=0x12, REPORT=0x20, REQUEST=0x21,
+OP = dict(END=0x00, WAIT=0x01, WAIT_IDLE=0x02, WAIT_SINCE=0x03, WAIT_WORD=0x04, PRINT=0x05, ALIGN=0x06,
+          STROBE=0x10, EPOCH=0x11, BURST=0x12, TRAIN=0x13, TRAIN_END=0x14, REPORT=0x20, REQUEST=0x21,
           WRITE=0x30, READ=0x31, READ_EPOCHS=0x32, BUS_IDLE=0x33, WRITE_STOPPED=0x34,
+          PROBE=0x35, OUTCOME=0x36, SWEEP_SEEN=0x37,
           LOAD_ELEM=0x40, LOAD_BEAM=0x41, SET_ELEM=0x42, SET_BEAM=0x43, CHECK_ELEM=0x44, SET_COPY=0x45,
           CHECK_BEAM=0x46,
           READY=0x50, STALL_WORD=0x51, STALL_STROBE=0x52, STALL_SERIES=0x53,
           RESET=0x60, RESET_ACCESS=0x61, FIGURES=0x70)
 
-STROBE_START, STROBE_REQUEST, STROBE_MERGE, STROBE_LATER = 1, 2, 4, 8
+STROBE_START, STROBE_REQUEST, STROBE_MERGE, STROBE_LATER, STROBE_NONE = 1, 2, 4, 8, 16
+
+# probe kinds: a strobe's edge (before, the cycle after, later), an ARM against a handover
+# request (request first, ARM first), an ARM against a swap commit (ARM taken, ARM ignored)
+PROBE_EDGE, PROBE_REQUEST, PROBE_COMMIT = 0, 1, 2
+
+# clk edges whose distance to the last hclk rise lies in this window, in ps, share one phase
+ALIGN_PS, ALIGN_WIDTH_PS = 10000, 160
 
 SPIRAL_LOADED = 48
 SEGMENTS_LOADED = 8
@@ -69,6 +78,9 @@ class Script:
         self.gap = None
         self.tail = None
         self.lanes_ready = 0xF
+        self.trail = []
+        self.train_strobes = 0
+        self.train_cycles = 0
 
     # encoding
 
@@ -161,13 +173,14 @@ class Script:
 
     # strobes
 
-    def decide(self, running=None):
-        """Whether a strobe now starts a pass, from the timing bounds."""
+    def decide(self, running=None, later=0):
+        """Whether a strobe now, or later cycles from now, starts a pass, from the timing bounds."""
         if not self.model.enable:
             return False
+        gap = None if self.gap is None else self.gap + later
         if running is not None:
             pass
-        elif self.idle:
+        elif self.idle or (self.tail is not None and self.tail <= later):
             running = False
         elif self.since_start.hi < PASS_MIN or (self.word_mark is not None and self.word_mark < 255):
             running = True
@@ -177,12 +190,8 @@ class Script:
             return False
         if not self.engine_valid:
             return False
-        if self.gap is not None and self.restart_at_strobe:
-            if self.gap < m.RUN_CYCLES:
-                return False
-            if self.gap > m.RUN_CYCLES:
-                return True
-            raise RuntimeError(f"{self.name}: strobe {len(self.lines)} ends as the engine run ends")
+        if gap is not None and self.restart_at_strobe:
+            return gap > m.RUN_CYCLES
         if self.since_restart.lo >= RUN_MAX:
             return True
         if self.since_restart.hi < RUN_MIN:
@@ -193,22 +202,33 @@ class Script:
         a = epoch.gain[0] | epoch.gain[1] << 8 | epoch.serving << 16 | epoch.tag << 17
         return a, epoch.regs()[0], epoch.regs()[1]
 
-    def strobe(self, request=False, merge=False, high=1, later=None, running=None):
-        """One strobe; a merged one falls into a stall with another strobe pending."""
-        if request:
-            self.model.request()
+    def strobe(self, request=False, merge=False, high=1, later=None, running=None, reports=()):
+        """One strobe; a merged one falls into a stall with another strobe pending.
+
+        reports are (beam, level, delay) with delay the cycles after the strobe, 0 for its own
+        edge. self.trail gets STATUS after the strobe and after each delayed report."""
         flags = (STROBE_REQUEST if request else 0) | (STROBE_MERGE if merge else 0) | \
             (STROBE_LATER if later is not None else 0)
         if merge:
+            if request:
+                self.model.request()
             self.emit("STROBE", flags | high << 8, d=later or 0)
             self.gap = None
             return False
-        start = self.decide(running)
+        start = self.decide(running, later or 0)
         choices = self.pending_choices or [self.model.pending]
         self.pending_choices = None
-        epoch = self.model.strobe(start)
+        same = [(beam, level) for beam, level, delay in reports if delay == 0]
+        assert len(same) <= 1
+        epoch = self.model.strobe(start, request=request, report=same[0] if same else None)
+        self.trail = [self.model.read(m.STATUS)]
+        for beam, level, delay in sorted(reports, key=lambda r: r[2]):
+            if delay:
+                self.model.report(beam, level)
+                self.trail.append(self.model.read(m.STATUS))
         flags |= STROBE_START if start else 0
-        self.emit("STROBE", flags | high << 8 | (len(choices) if start else 0) << 16, d=later or 0)
+        self.emit("STROBE", flags | high << 8 | (len(choices) if start else 0) << 16,
+                  *self.report_fields(reports), later or 0)
         if start:
             self.committed.append(epoch)
             if len(choices) == 1:
@@ -235,6 +255,47 @@ class Script:
         # the strobe is processed at its next edge only while every ready is high
         self.gap = 0 if later is None and self.lanes_ready == 0xF else None
         return start
+
+    @staticmethod
+    def report_fields(reports):
+        fields = [0, 0]
+        for index, (beam, level, delay) in enumerate(reports):
+            assert delay < 16
+            fields[index] = 1 << 16 | delay << 12 | beam << 8 | level
+        return fields
+
+    def modem(self, request=False, reports=(), later=None):
+        """A request and reports without a strobe, now or later cycles from now."""
+        same = [(beam, level) for beam, level, delay in reports if delay == 0]
+        self.model.events(request=request, report=same[0] if same else None)
+        for beam, level, delay in sorted(reports, key=lambda r: r[2]):
+            if delay:
+                self.model.report(beam, level)
+        flags = STROBE_NONE | (STROBE_REQUEST if request else 0) | (STROBE_LATER if later is not None else 0)
+        self.emit("STROBE", flags, *self.report_fields(reports), later or 0)
+        if later is None:
+            self.elapse(1, 2)
+
+    def train(self, period, count):
+        """Strobes period cycles apart that go on while the script continues; none can start a pass."""
+        assert 2 <= period < m.RUN_CYCLES and self.gap == 0 and not self.idle
+        self.emit("TRAIN", count, period)
+        self.train_strobes = count
+        self.train_cycles = period * count
+
+    def train_end(self):
+        """Waits for the last strobe of the train; the model takes the strobes here, after any
+        beam SRAM write made during the train, so that the last run sees it."""
+        self.emit("TRAIN_END")
+        for _ in range(self.train_strobes):
+            self.model.strobe(False)
+        self.elapse(0, INF)
+        self.since_start.lo = max(self.since_start.lo, self.train_cycles)
+        self.restart()
+        self.restart_at_strobe = True
+        self.strobe_is_start = False
+        self.since_strobe = Timer(0, 2)
+        self.since_restart = Timer(0, 2)
 
     def strobe_burst(self, count):
         """Strobes 2 cycles apart; each one restarts the engine, so none can start a pass."""
@@ -294,6 +355,26 @@ class Script:
     def check_all(self):
         for addr in m.REGISTERS:
             self.check(addr)
+
+    def align(self):
+        """Waits for a clk edge at one fixed phase to hclk, so that bus timing repeats exactly."""
+        self.emit("ALIGN", ALIGN_PS, ALIGN_WIDTH_PS)
+        self.elapse(1, 126)
+
+    def probe(self, sweep, label, kind, outcomes, marker, reference=0, addr=m.STATUS):
+        """A read that the bench sorts into one of the outcomes (value, check mask) by the bits
+        of marker, and then checks under that outcome's mask."""
+        assert 0 <= label < 256 and len(outcomes) <= 3
+        values = [value for value, _ in outcomes]
+        assert len({value & marker for value in values}) == len(values)
+        self.emit("PROBE", sweep | label << 8 | kind << 16, addr | reference << 16, marker, len(outcomes))
+        for value, check in outcomes:
+            self.emit("OUTCOME", 0, value, check)
+        self.elapse(AHB_MIN, AHB_MAX)
+
+    def sweep_seen(self, sweep, outcomes, kind):
+        """Fails unless every one of the outcomes was seen by some probe of the sweep."""
+        self.emit("SWEEP_SEEN", sweep, sum(1 << outcome for outcome in outcomes), kind)
 
     def read_epochs(self):
         self.emit("READ_EPOCHS")
@@ -1530,10 +1611,288 @@ def random_traffic(s, rng, rounds=6):
         s.frame()
 
 
+# host beam SRAM access under strobes that come faster than the engine run
+
+BEAM_BOUND = 38
+
+
+def beam_wait(tables):
+    s = Script("beam_wait", tables, seed=31)
+    s.setup()
+    s.configure(dwell=1, spiral=16, latency=2)
+    s.write(m.GAIN, 0x5C | 0xC5 << 8)
+    s.attitude(rotation(0.8, -0.2), 0x0102)
+    s.enable()
+    s.frame()
+    rng = s.random
+
+    # Each access goes to a field that the engine ignores, so no epoch depends on its timing.
+    # The upper half of a start-frame word and of a spiral step is not read.
+    s.say("strobe trains")
+    places = [(0, 95), (1, 4 * 21 + 3), (0, 128 + 60), (1, 128 + 100), (0, 4 * 30 + 3), (1, 255)]
+    for number, period in enumerate((4, 9, 17, 28, 39, 46)):
+        beam, entry = places[number]
+        value = rng.getrandbits(64)
+        known = 128 + rng.randrange(SPIRAL_LOADED)
+        s.quiet()
+        s.say("period", period)
+        s.strobe()
+        s.train(period, 800 // period + 1)
+        s.wait(100)
+        if number % 2:
+            s.read(m.beam_addr(1 - beam, known, 1), s.beams[1 - beam][known] >> 32, bound=BEAM_BOUND)
+        s.write(m.beam_addr(beam, entry, 0), value & 0xFFFFFFFF, bound=BEAM_BOUND)
+        s.write(m.beam_addr(beam, entry, 1), value >> 32, bound=BEAM_BOUND)
+        s.beams[beam][entry] = value
+        s.model.beams[beam][entry] = value
+        s.read(m.beam_addr(beam, entry, 1), value >> 32, bound=BEAM_BOUND)
+        s.read(m.beam_addr(beam, entry, 0), value & 0xFFFFFFFF, bound=BEAM_BOUND)
+        s.read(m.beam_addr(1 - beam, known, 0), s.beams[1 - beam][known] & 0xFFFFFFFF, bound=BEAM_BOUND)
+        s.train_end()
+        s.wait_idle(20)
+        s.quiet()
+        s.read(m.beam_addr(beam, entry, 0), value & 0xFFFFFFFF)
+        s.read(m.beam_addr(beam, entry, 1), value >> 32)
+        s.check_all()
+        s.frame()
+        s.read_epochs()
+    s.end()
+    return s
+
+
+# events of one cycle
+
+def acquiring(s):
+    return 1 - s.model.serving
+
+
+def hold_on_first(s):
+    """ARM, then a pass at step 0 and a passing report on it: HOLD at step 0."""
+    s.write(m.CTRL, m.CTRL_ENABLE | m.CTRL_ARM)
+    s.frame()
+    s.frame()
+    s.report(acquiring(s), 0xFF)
+    assert s.model.state == m.HOLD and s.model.step == 0
+
+
+def same_cycle(tables):
+    s = Script("same_cycle", tables, seed=32)
+    s.setup()
+    s.write(m.ACQ_CFG, 0x80000001)
+    s.write(m.GAIN, 0x66 | 0x99 << 8)
+    s.attitude(rotation(-0.4, 0.5), 0x0201)
+    s.enable()
+
+    s.say("request+rep")
+    hold_on_first(s)
+    s.modem(request=True, reports=[(acquiring(s), 0x00, 0)])
+    assert s.model.swap_armed and s.model.state == m.HOLD
+    s.check(m.STATUS)
+    s.frame()
+    assert s.model.pending.swap
+    s.check(m.STATUS)
+
+    s.say("swap+request")
+    s.strobe(request=True, reports=[(acquiring(s), 0x00, 0)])
+    assert s.model.state == m.PARKED and not s.model.swap_armed and s.model.serving == 1
+    s.check(m.STATUS)
+    s.wait_idle(20)
+    s.read_epochs()
+
+    s.say("search+req")
+    s.write(m.CTRL, m.CTRL_ENABLE | m.CTRL_ARM)
+    s.frame()
+    s.frame()
+    s.strobe(request=True, reports=[(acquiring(s), 0xFF, 0)])
+    assert s.model.state == m.HOLD and not s.model.swap_armed
+    s.check(m.STATUS)
+    s.wait_idle(20)
+    s.frame()
+    s.check(m.STATUS)
+    s.read_epochs()
+
+    # The last pass is for step 2 and the pending epoch for step 3. The hold at step 2 is released
+    # by a report in the cycle of the strobe that commits the step 3 epoch, so that pass counts.
+    s.say("release+dwell")
+    s.write(m.CTRL, m.CTRL_ENABLE | m.CTRL_ARM)
+    for _ in range(4):
+        s.frame(gap=50)
+    assert s.model.step == 3 and s.model.pending.entry.step == 3
+    s.report(acquiring(s), 0xFF)
+    assert s.model.state == m.HOLD and s.model.step == 2
+    s.check(m.STATUS)
+    s.strobe(reports=[(acquiring(s), 0x00, 0)])
+    assert s.model.state == m.SEARCH and s.model.step == 4
+    s.check(m.STATUS)
+    s.wait_idle(50)
+    for _ in range(2):
+        s.frame(gap=50)
+        s.check(m.STATUS)
+    s.quiet()
+    s.check_all()
+    s.end()
+    return s
+
+
+def arm_commit(tables):
+    s = Script("arm_commit", tables, seed=35)
+    s.setup()
+
+    # An ARM write lands in a cycle that depends on the phase of hclk to clk. At one fixed phase
+    # a sweep of handover requests finds that cycle, and a sweep of swap commits then meets it.
+    marker = 0x00F07FF0
+    for sweep, kind in ((1, PROBE_REQUEST), (2, PROBE_COMMIT)):
+        s.say("arm sweep", sweep)
+        for offset in ARM_OFFSETS:
+            s.reset(1)
+            s.ready(0xF, 1)
+            s.configure(dwell=1, spiral=16, latency=0)
+            s.write(m.GAIN, 0x66 | 0x99 << 8)
+            s.attitude(rotation(-0.4, 0.5), 0x0201)
+            s.enable()
+            hold_on_first(s)
+            if kind == PROBE_COMMIT:
+                s.request()
+                s.frame()
+                assert s.model.pending.swap
+            s.quiet()
+            first, second = copy.deepcopy(s.model), copy.deepcopy(s.model)
+            if kind == PROBE_REQUEST:
+                first.events(request=True, arm=True)
+                second.arm()
+                second.request()
+            else:
+                first.strobe(True, arm=True)
+                second.arm()
+                second.strobe(True)
+            s.align()
+            if kind == PROBE_REQUEST:
+                s.modem(request=True, later=offset)
+            else:
+                s.strobe(later=offset)
+            s.write(m.CTRL, m.CTRL_ENABLE | m.CTRL_ARM)
+            s.wait(2)
+            s.probe(sweep, offset, kind, [(first.read(m.STATUS), 0), (second.read(m.STATUS), 0)], marker,
+                    reference=1)
+            s.wait_idle(20)
+        s.sweep_seen(sweep, (0, 1), kind)
+    s.end()
+    return s
+
+
+ARM_OFFSETS = range(5, 20)
+
+
+# history entries across 16 ARM writes
+
+def search_wrap(tables):
+    s = Script("search_wrap", tables, seed=33)
+    s.setup()
+    s.write(m.GAIN, 0x48 | 0xB7 << 8)
+    s.attitude(rotation(1.7, 0.1), 0x0300)
+    s.enable()
+
+    for count in (16, 32):
+        s.say("nine frames")
+        s.write(m.ACQ_CFG, 0x80030001)
+        s.write(m.CTRL, m.CTRL_ENABLE | m.CTRL_ARM)
+        for _ in range(9):
+            s.frame()
+        search = s.model.search
+        assert all(entry.active and entry.search == search for entry in s.model.history)
+        assert s.model.pending.entry.step != 0
+        s.check(m.STATUS)
+
+        # Within one frame the search number comes back to its value, and every entry was
+        # written before the ARMs.
+        s.say("ARMs", count)
+        for _ in range(count):
+            s.write(m.CTRL, m.CTRL_ENABLE | m.CTRL_ARM)
+        assert s.model.search == search and s.model.state == m.SEARCH and s.model.step == 0
+        s.report(acquiring(s), 0xFF)
+        s.check(m.STATUS)
+        for latency in range(8):
+            s.write(m.ACQ_CFG, 0x80000001 | latency << 16)
+            s.report(acquiring(s), 0xFF)
+            assert s.model.state == m.SEARCH and s.model.step == 0
+            s.check(m.STATUS)
+
+        # The pending epoch was computed before the ARMs, for a step other than 0, so its pass
+        # neither counts nor leaves an entry that a report can use. The pass after it does both.
+        s.say("stale pass")
+        s.write(m.ACQ_CFG, 0x80000001)
+        s.frame()
+        s.report(acquiring(s), 0xFF)
+        assert s.model.state == m.SEARCH and s.model.step == 0
+        s.check(m.STATUS)
+        s.frame()
+        s.report(acquiring(s), 0xFF)
+        assert s.model.state == m.HOLD
+        s.check(m.STATUS)
+        s.read_epochs()
+    s.check_all()
+    s.end()
+    return s
+
+
+# STATUS in the cycle after a strobe
+
+STATUS_OFFSETS = range(30, 46)
+
+
+def status_start(tables):
+    s = Script("status_start", tables, seed=34)
+    s.setup()
+    s.configure(dwell=200, spiral=16, latency=0)
+    s.write(m.GAIN, 0x3A | 0xA3 << 8)
+    s.attitude(rotation(0.9, 0.3), 0x0201)
+    s.enable()
+
+    # s0 commits, s1 meets its pass and restarts the engine, and s2 comes gap cycles after s1.
+    # Reports around s2 move the search state at its processing edge and one edge later, so
+    # that the search state and the tag tell in which cycle each read took its value.
+    marker = 0x00F77FF0
+    for sweep, gap in ((3, 49), (4, 47)):
+        s.say("status gap", gap)
+        for phase in range(3):
+            for offset in STATUS_OFFSETS:
+                s.write(m.CTRL, 0)
+                s.write(m.CTRL, m.CTRL_ARM)
+                s.enable()
+                s.quiet()
+                s.align()
+                if phase:
+                    s.wait(phase)
+                assert s.strobe()
+                s.wait_word(250)
+                assert not s.strobe()
+                beam = acquiring(s)
+                before = s.model.read(m.STATUS)
+                if gap > m.RUN_CYCLES:
+                    assert s.strobe(later=gap, reports=[(beam, 0xFF, 1)])
+                    run = 0x5
+                else:
+                    assert not s.strobe(later=gap, reports=[(beam, 0xFF, 0), (beam, 0x00, 1)])
+                    run = 0x4
+                after, late = s.trail
+                s.wait(offset)
+                s.probe(sweep, offset, PROBE_EDGE, [(before, 0), (after | run, 0x7), (late | run, 0x7)], marker)
+                s.wait_idle(20)
+        s.sweep_seen(sweep, (1,), PROBE_EDGE)
+    s.write(m.CTRL, 0)
+    s.write(m.CTRL, m.CTRL_ARM)
+    s.enable()
+    s.frame()
+    s.check_all()
+    s.end()
+    return s
+
+
 RUNS = [workload, backpressure, acquisition, handover, shadow, strobes,
         lambda tables: reset_run(tables, 1, "reset_core", 21),
         lambda tables: reset_run(tables, 2, "reset_fabric", 22),
-        lambda tables: reset_run(tables, 3, "reset_both", 23)]
+        lambda tables: reset_run(tables, 3, "reset_both", 23),
+        beam_wait, same_cycle, arm_commit, search_wrap, status_start]
 
 
 def build_scripts(elements, beams):

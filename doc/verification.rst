@@ -34,6 +34,15 @@ every processed strobe and when ``CTRL.ENABLE`` rises. A strobe that starts
 a pass commits the snapshot that is pending, with a tag equal to the number
 of passes committed before it, modulo 8.
 
+Events that meet in one cycle act in the order that the specification gives
+in section "Acquisition and handover": the commit of a swap, a handover
+request, ``CTRL.ARM``, a quality report and then the dwell. A report in the
+cycle of a strobe reads the history entry before the strobe writes its own.
+Each history entry also holds the number of accepted ARM writes at the time
+of its snapshot. That count does not wrap, and a report uses only an entry
+whose snapshot was taken after the last accepted ARM, however many ARM
+writes bring the 4-bit search number back to its value.
+
 ``model/gen_cases.py`` builds the case files. Run it from the repository
 root after you change the model or a scenario:
 
@@ -68,7 +77,9 @@ It writes these files, each with a header line that names the generator.
 
 A script is a list of 128-bit commands: waits on clock cycles or on lane
 progress, strobes with the epochs they must commit, modem reports and
-requests, bus reads and writes with their expected data and response,
+requests (alone, in the cycle of a strobe or a set number of cycles after
+it), trains of strobes that go on while the script continues, bus reads and
+writes with their expected data and response, probes (see Probes below),
 ready patterns and resets. While it builds a script, the generator follows
 the time that each step can take. It refuses a strobe whose outcome depends
 on timing that the specification leaves open, so every expected result in a
@@ -89,10 +100,13 @@ script is certain. It uses these bounds:
 The run length is the one in the specification, section "Frames and
 strobes", and the model holds it as ``RUN_CYCLES``. When a strobe follows
 the strobe before it after plain waits only, with every ready high, the gap
-between their sampling edges is known exactly. A gap shorter than the run
-length then finds the epoch not ready and a longer one finds it ready. The
-generator refuses a gap of exactly the run length, because the specification
-does not say at which edge the run begins.
+between their sampling edges is known exactly. A gap of the run length or
+less then finds the epoch not ready and a longer one finds it ready. A run
+requested while the host holds a beam SRAM, or in the cycle in which the
+engine takes a host access, starts up to 3 cycles later. A strobe then finds
+the epoch ready only 51 or more cycles after the strobe that started the run.
+Every bus access ends the exact count of the gap, so no script depends on
+that delay.
 
 A COMMIT or GAIN write that lands during an engine run leaves the run's
 snapshot open to either value. The script then lists both complete epochs
@@ -155,8 +169,12 @@ The bus master drives and samples at falling ``hclk`` edges. Every access
 is checked for ``hreadyout`` low with OKAY while it waits, a two-cycle ERROR
 (low then high ``hreadyout``) where one is due, read data under the
 register's named bits, and a response within 20 ``hclk`` cycles (100 for a
-beam SRAM access during an engine run). Between accesses the bus must show
-``hreadyout`` high and OKAY. An access whose address phase is sampled while
+beam SRAM access during an engine run). While a strobe train runs, a beam
+SRAM access must end within 38 ``hclk`` cycles, the 20 of an access and 18
+for one engine run of 47 ``clk`` cycles. An access that exceeds its limit is
+reported once, and the bench then waits for its late response and prints
+how many cycles it took. Between accesses the bus must show ``hreadyout``
+high and OKAY. An access whose address phase is sampled while
 ``rst_n`` has been low for 3 ``hclk`` edges must end with ERROR, and one
 sampled more than 6 edges after ``rst_n`` rose must not.
 
@@ -164,6 +182,38 @@ A run passes when its last line is ``BENCH PASS``. The first ten
 mismatches are printed with time, place, expected and seen values, and the
 run then ends with ``BENCH FAIL``. A watchdog of 20 ms simulated time ends a
 run that hangs, and every wait on lane progress has its own limit.
+
+Probes
+~~~~~~
+
+Some outcomes depend on the cycle in which the core performs a bus access,
+which moves with the phase of ``hclk`` to ``clk``. For these the script
+issues a probe, a register read for which it lists up to three outcomes.
+The bench sorts the value into an outcome by its marker bits, checks it
+under that outcome's own mask and prints the outcome. A sweep repeats a
+probe at a range of offsets, and the script then requires that given
+outcomes were seen. Each trial of a sweep starts at a ``clk`` edge 10.00 to
+10.16 ns after a rising ``hclk`` edge, so its bus timing repeats exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - offsets
+     - markers
+     - outcomes
+   * - ``status_start``
+     - the read 30 to 45 cycles after the strobe before s2, with the
+       sequence started 0, 1 or 2 cycles after the aligned edge
+     - the tag and the search state, which a commit and reports move at the
+       edge that processes s2 and at the edge after it
+     - taken before s2, taken in the cycle after s2 was processed, taken
+       later
+   * - ``arm_commit``
+     - a handover request or a swap commit 5 to 19 cycles after the aligned
+       edge, with an ARM write started at that edge
+     - search state, swap armed, serving beam, step and search number
+     - request first or ARM first, then ARM taken or ARM ignored
 
 Runs
 ----
@@ -244,6 +294,44 @@ SRAMs over the bus, because the SRAM contents are unknown after power-up.
    * - ``+test=reset_both``
      - the same with both resets together, then six rounds of random
        traffic that end in a reset of both at a random point
+   * - ``+test=beam_wait``
+     - trains of strobes 4, 9, 17, 28, 39 and 46 cycles apart, each about
+       800 cycles long, so that every strobe restarts the engine before its
+       run ends. From 100 cycles into each train the host writes an entry
+       of beam A or B as two halves and reads both halves back, and reads a
+       spiral step of the other beam. Every access must end within the
+       limit for a strobe train, and the entry must read back after the
+       train. The
+       entries are start frames of unused segments and spiral steps past
+       the spiral length, so no epoch depends on when the write lands.
+   * - ``+test=same_cycle``
+     - events of one cycle: a handover request with a failing report in
+       ``HOLD`` (swap armed, report ignored), a swap commit with a request
+       and a report (both ignored), a request with a passing report in the
+       cycle of a strobe in ``SEARCH`` (hold, no swap), and at ``DWELL`` = 1
+       a failing report on the held step s in the cycle of the strobe that
+       commits the epoch for s + 1 (the search moves to s + 2)
+   * - ``+test=arm_commit``
+     - an ARM write against a handover request in ``HOLD`` at 15 offsets,
+       which finds the cycle of the ARM, then against the strobe that
+       commits a swap at the same offsets. The ARM must be taken whenever
+       the commit comes in its cycle or earlier, so the search then
+       restarts at step 0 with a new search number. A core reset follows
+       each trial.
+   * - ``+test=search_wrap``
+     - nine passes at ``LATENCY`` = 3 and ``DWELL`` = 1, so that all eight
+       history entries belong to the search, then 16 and, in a second
+       round, 32 ARM writes within one frame. Passing reports at each
+       ``LATENCY`` from 0 to 7 must be ignored, as must one on the pass
+       whose epoch was computed before the ARMs. A report on the next pass
+       then holds step 0.
+   * - ``+test=status_start``
+     - strobe s0 commits a pass, s1 meets that pass after its word 250,
+       and s2 comes 49 cycles after s1 (commit) or 47 (skipped, in the
+       run's last cycle). STATUS is read at offsets around s2 (see Probes),
+       and a read that took its value in the cycle after s2 was processed
+       must show the engine busy and the epoch not ready. Each of the two
+       sweeps must have such a read.
 
 Every reset is held for 160 ns, the minimum. After each one the bench
 starts an access in the first ``hclk`` cycle in which the slave can see it
@@ -351,6 +439,17 @@ writes the last sent entry into the history. Two normal passes follow.
    * - core reset with ones in pass start, broadcast load, offsets, roles
        and history
      - reset_core
+   * - host beam SRAM access while strobes restart every engine run
+     - beam_wait
+   * - order of a swap commit, a request, a report and the dwell in one
+       cycle
+     - same_cycle
+   * - ARM in the cycle of a swap commit
+     - arm_commit
+   * - history entries after 16 and 32 ARM writes
+     - search_wrap
+   * - ready and busy in the cycle after a strobe
+     - status_start
 
 Running the bench
 -----------------

@@ -1613,6 +1613,7 @@ def random_traffic(s, rng, rounds=6):
 
 # host beam SRAM access under strobes that come faster than the engine run
 
+# hclk cycles: 20 for an access and 18 for one engine run of 47 clk cycles
 BEAM_BOUND = 38
 
 

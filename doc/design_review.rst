@@ -2,10 +2,11 @@ Ponoka-BSC design review
 ========================
 
 The findings below come from the review of the plan, which worked concrete
-cases through it; its second part added the cases R2-1 to R2-5. Each finding
-shows a failing case of the plan as first written, the change that the
-specification now carries, and the test or run that covers it. The result column gives the state at the commit that
-the README names for its figures.
+cases through it; its second part added the cases R2-1 to R2-5. The cases
+R3-1 to R3-7 are defects found in the RTL of release 1.3 (``a09d877``). Each
+finding shows a failing case, the change that the specification and the RTL
+now carry, and the test or run that covers it. The result column gives the
+state at the commit that the README names for its figures.
 
 .. list-table::
    :header-rows: 1
@@ -38,13 +39,18 @@ the README names for its figures.
        access that nobody issued.
      - high
      - The core's reset state crosses into ``hclk``. The slave answers ERROR
-       while it sees the core in reset and holds its request toggle at 0.
-       ``hresetn`` is synchronized into ``clk`` and holds the core side of
-       the handshake in reset. Each reset lasts at least 8 ``hclk`` periods.
+       while it sees the core in reset and withdraws a waiting request by
+       setting its toggle to the acknowledge that it sees. A core reset never
+       moves the acknowledge toggle, which changes one edge after the
+       response is held. ``hresetn`` passes a two-stage synchronizer into
+       ``clk``, and while it shows the fabric reset the core end of the
+       handshake is cleared at ``clk`` edges and starts no access. Each reset
+       lasts at least 8 ``hclk`` periods.
      - bench runs ``reset_core``, ``reset_fabric`` and ``reset_both`` (each
        reset alone in every cycle of a handshake at both toggle parities,
-       then an access in the first cycle after release)
-     - bench passes
+       then an access in the first cycle after release); ``make reset-skew``
+       (R3-1 and R3-2)
+     - bench and ``make reset-skew`` pass
    * - DR-3
      - A stall in the cycle after the commit makes the feeders miss a
        one-cycle pass start, or the tiles miss the epoch load, so a pass is
@@ -133,12 +139,12 @@ the README names for its figures.
        on the returned step, and after a swap late good reports of the
        serving passes can hold a new search at once.
      - high
-     - Each frame's history entry carries the search number and step.
-       Reports of earlier searches are ignored, and while holding only
-       reports of the held step count. The hold lasts until a pass sent at
-       the held step fails.
-     - bench run ``acquisition`` (late good and bad reports, a new search after
-       a swap)
+     - Each frame's history entry carries the step, and an accepted ARM
+       marks every entry inactive, so reports of earlier searches are
+       ignored. While holding only reports of the held step count. The hold
+       lasts until a pass sent at the held step fails.
+     - bench runs ``acquisition`` (late good and bad reports, a new search
+       after a swap) and ``search_wrap`` (R3-6)
      - bench passes
    * - R2-2
      - After a core reset alone with both toggles at 1, the core leaves reset
@@ -146,10 +152,11 @@ the README names for its figures.
        cleared lower half. A fabric reset alone can clear the request one
        cycle before its own synchronized reset arrives.
      - high
-     - The slave holds its request toggle at 0 for as long as it sees the
-       core in reset. The core's request passes a two-stage synchronizer and
-       an edge-detect register, which are reset by ``hresetn``'s synchronizer, which asserts asynchronously.
-       The minimum reset length covers the slave's detection and the core's
+     - The slave withdraws its request for as long as it sees the core in
+       reset. The core's request passes a two-stage synchronizer and an
+       edge-detect register, which are cleared at ``clk`` edges while
+       ``hresetn``'s own synchronizer in ``clk`` shows the fabric reset. The
+       minimum reset length covers the slave's detection and the core's
        synchronizer.
      - bench runs ``reset_core`` and ``reset_fabric`` (odd parity, last
        access an upper-half write, access after release)
@@ -178,9 +185,89 @@ the README names for its figures.
        one frame mixes old and new coefficients.
      - medium
      - Host accesses to a beam SRAM wait until the current engine run has
-       ended.
-     - bench run ``shadow`` (beam SRAM write during a run)
+       ended or a strobe restarts it, and the restarted run starts after the
+       access.
+     - bench runs ``shadow`` (beam SRAM write during a run) and
+       ``beam_wait`` (R3-4)
      - bench passes
+   * - R3-1
+     - A fabric reset alone after an odd number of accesses, 0.2 ns before a
+       ``clk`` edge, with the asynchronous clear of ``ack_toggle`` 300 ps
+       after that of ``req_seen``: the sequencer, reset by ``rst_n`` only,
+       sees a request and performs the last ``CTRL`` write again.
+     - high
+     - As DR-2: the core end of the handshake is cleared at ``clk`` edges
+       from ``hresetn``'s own synchronizer, and the link state gates the
+       start, since the fall of the request toggle reaches the sequencer one
+       edge after it at the earliest.
+     - ``make reset-skew``, scenario ``fabric`` (each handshake flip-flop
+       cleared 300 ps late, six phases)
+     - passes; on the RTL of ``a09d877`` the search number reads 2
+   * - R3-2
+     - A core reset alone while a ``STATUS`` read waits, with the cleared
+       acknowledge at the slave 1.0 ns before the core reset: the read ends
+       OKAY with the data of the previous ``ID`` read.
+     - high
+     - As DR-2: a core reset never moves the acknowledge toggle, and the
+       slave withdraws the request while it sees the reset.
+     - ``make reset-skew``, scenario ``core`` (core reset 0.3 or 1.0 ns late
+       at the slave, or the acknowledge 1.0 ns late, six phases)
+     - passes; on the RTL of ``a09d877`` the read ends OKAY with 0x42534301
+   * - R3-3
+     - ``rst_n`` falls inside an SRAM's setup and hold window during a host
+       table write. The asynchronous clears of ``host_elem_en``, the
+       feeder's ``fetch``, ``staging`` and ``stall_q`` move ``A_MEN``,
+       ``A_WEN``, ``A_ADDR`` and ``A_DIN`` there, and the macro can write a
+       mixture of address and data.
+     - high
+     - The registers that drive SRAM inputs, in the feeders, ``core_regs``,
+       ``lane_ports`` and the pointing engine, take ``rst_n`` through a
+       synchronizer that asserts at a ``clk`` edge, so a reset changes an
+       SRAM input only where timing covers it.
+     - ``make reset-skew``, scenarios ``elem``, ``beam`` and ``pass``
+       (``rst_n`` 1.0 ns before every edge of an element write, a beam
+       write and a pass)
+     - passes; on the RTL of ``a09d877`` the element and beam SRAM inputs
+       change as ``rst_n`` falls
+   * - R3-4
+     - Strobes 4 to 46 cycles apart restart every run, so a host access to
+       a beam SRAM is never taken and holds the bus for as long as they
+       come.
+     - high
+     - A waiting host access is also taken in the cycle in which a strobe
+       restarts the run, and the restarted run starts after it, up to 3
+       cycles late.
+     - bench run ``beam_wait`` (strobe trains 4 to 46 cycles apart, 38
+       ``hclk`` cycles allowed per access)
+     - bench passes; on the RTL of ``a09d877`` no access is answered
+   * - R3-5
+     - A strobe and a failing report on the held step in one cycle: the
+       release and the advance of the dwell were exclusive, so the pass
+       committed for the step that the report returns to was not counted,
+       and an ARM in the cycle of a swap commit was dropped.
+     - medium
+     - The events of one cycle act in the specified order on the state
+       that the earlier ones leave.
+     - bench runs ``same_cycle`` and ``arm_commit``
+     - bench passes; on the RTL of ``a09d877`` the step stays one behind,
+       and the ARM is ignored
+   * - R3-6
+     - 16 ARM writes within eight frames wrap the 4-bit search number, and
+       a late report of the earlier search holds the new one.
+     - medium
+     - An accepted ARM marks every history entry, the snapshot and the last
+       pass sent inactive.
+     - bench run ``search_wrap`` (16 and 32 ARM writes, reports at every
+       latency)
+     - bench passes; on the RTL of ``a09d877`` the controller holds at step 4
+   * - R3-7
+     - ``STATUS`` reads epoch ready and engine idle in the cycle after a
+       strobe restarts the engine.
+     - low
+     - The engine reports busy and no epoch from the cycle in which a run is
+       requested.
+     - bench run ``status_start`` (``STATUS`` reads swept across the strobe)
+     - bench passes; on the RTL of ``a09d877`` bits 2:1 read 01
 
 Items open at release 1.0
 -------------------------

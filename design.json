@@ -31,7 +31,7 @@
     "files": ["tb/bsc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=backpressure", "+test=acquisition", "+test=handover", "+test=shadow", "+test=strobes", "+test=reset_core", "+test=reset_fabric", "+test=reset_both", "+test=beam_wait", "+test=same_cycle", "+test=arm_commit", "+test=search_wrap", "+test=status_start"]
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=acquisition", "+test=handover", "+test=shadow", "+test=strobes", "+test=reset_core", "+test=reset_fabric", "+test=reset_both", "+test=beam_status", "+test=event_order"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bsc_model.py",

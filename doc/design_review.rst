@@ -144,7 +144,7 @@ state at the commit that the README names for its figures.
        ignored. While holding only reports of the held step count. The hold
        lasts until a pass sent at the held step fails.
      - bench runs ``acquisition`` (late good and bad reports, a new search
-       after a swap) and ``search_wrap`` (R3-6)
+       after a swap) and ``event_order`` (R3-6)
      - bench passes
    * - R2-2
      - After a core reset alone with both toggles at 1, the core leaves reset
@@ -188,7 +188,7 @@ state at the commit that the README names for its figures.
        ended or a strobe restarts it, and the restarted run starts after the
        access.
      - bench runs ``shadow`` (beam SRAM write during a run) and
-       ``beam_wait`` (R3-4)
+       ``beam_status`` (R3-4)
      - bench passes
    * - R3-1
      - A fabric reset alone after an odd number of accesses, 0.2 ns before a
@@ -237,7 +237,7 @@ state at the commit that the README names for its figures.
      - A waiting host access is also taken in the cycle in which a strobe
        restarts the run, and the restarted run starts after it, up to 3
        cycles late.
-     - bench run ``beam_wait`` (strobe trains 4 to 46 cycles apart, 38
+     - bench run ``beam_status`` (strobe trains 4 to 46 cycles apart, 38
        ``hclk`` cycles allowed per access)
      - bench passes; on the RTL of ``a09d877`` no access is answered
    * - R3-5
@@ -248,7 +248,8 @@ state at the commit that the README names for its figures.
      - medium
      - The events of one cycle act in the specified order on the state
        that the earlier ones leave.
-     - bench runs ``same_cycle`` and ``arm_commit``
+     - bench run ``event_order`` (events of one cycle, ARM against a swap
+       commit)
      - bench passes; on the RTL of ``a09d877`` the step stays one behind,
        and the ARM is ignored
    * - R3-6
@@ -257,7 +258,7 @@ state at the commit that the README names for its figures.
      - medium
      - An accepted ARM marks every history entry, the snapshot and the last
        pass sent inactive.
-     - bench run ``search_wrap`` (16 and 32 ARM writes, reports at every
+     - bench run ``event_order`` (16 and 32 ARM writes, reports at every
        latency)
      - bench passes; on the RTL of ``a09d877`` the controller holds at step 4
    * - R3-7
@@ -266,7 +267,7 @@ state at the commit that the README names for its figures.
      - low
      - The engine reports busy and no epoch from the cycle in which a run is
        requested.
-     - bench run ``status_start`` (``STATUS`` reads swept across the strobe)
+     - bench run ``beam_status`` (``STATUS`` reads swept across the strobe)
      - bench passes; on the RTL of ``a09d877`` bits 2:1 read 01
 
 Items open at release 1.0

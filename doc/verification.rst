@@ -202,14 +202,14 @@ outcomes were seen. Each trial of a sweep starts at a ``clk`` edge 10.00 to
      - offsets
      - markers
      - outcomes
-   * - ``status_start``
+   * - ``beam_status``
      - the read 30 to 45 cycles after the strobe before s2, with the
        sequence started 0, 1 or 2 cycles after the aligned edge
      - the tag and the search state, which a commit and reports move at the
        edge that processes s2 and at the edge after it
      - taken before s2, taken in the cycle after s2 was processed, taken
        later
-   * - ``arm_commit``
+   * - ``event_order``
      - a handover request or a swap commit 5 to 19 cycles after the aligned
        edge, with an ARM write started at that edge
      - search state, swap armed, serving beam, step and search number
@@ -294,44 +294,44 @@ SRAMs over the bus, because the SRAM contents are unknown after power-up.
    * - ``+test=reset_both``
      - the same with both resets together, then six rounds of random
        traffic that end in a reset of both at a random point
-   * - ``+test=beam_wait``
-     - trains of strobes 4, 9, 17, 28, 39 and 46 cycles apart, each about
-       800 cycles long, so that every strobe restarts the engine before its
-       run ends. From 100 cycles into each train the host writes an entry
-       of beam A or B as two halves and reads both halves back, and reads a
-       spiral step of the other beam. Every access must end within the
-       limit for a strobe train, and the entry must read back after the
-       train. The
-       entries are start frames of unused segments and spiral steps past
+   * - ``+test=beam_status``
+     - STATUS ready and busy in the cycle after a strobe: strobe s0 commits
+       a pass, s1 meets that pass after its word 250, and s2 comes 49
+       cycles after s1 (commit) or 47 (skipped, in the run's last cycle).
+       STATUS is read at offsets around s2 (see Probes), and a read that
+       took its value in the cycle after s2 was processed must show the
+       engine busy and the epoch not ready. Each of the two sweeps must
+       have such a read.
+
+       Then the host beam SRAM wait, with trains of strobes 4, 9, 17, 28,
+       39 and 46 cycles apart, each about 800 cycles long, so that every
+       strobe restarts the engine before its run ends. From 100 cycles into
+       each train the host writes an entry of beam A or B as two halves and
+       reads both halves back, and reads a spiral step of the other beam.
+       Every access must end within the limit for a strobe train, and the
+       entry must read back after the train. The entries are start frames of unused segments and spiral steps past
        the spiral length, so no epoch depends on when the write lands.
-   * - ``+test=same_cycle``
+   * - ``+test=event_order``
      - events of one cycle: a handover request with a failing report in
        ``HOLD`` (swap armed, report ignored), a swap commit with a request
        and a report (both ignored), a request with a passing report in the
        cycle of a strobe in ``SEARCH`` (hold, no swap), and at ``DWELL`` = 1
        a failing report on the held step s in the cycle of the strobe that
        commits the epoch for s + 1 (the search moves to s + 2)
-   * - ``+test=arm_commit``
-     - an ARM write against a handover request in ``HOLD`` at 15 offsets,
-       which finds the cycle of the ARM, then against the strobe that
-       commits a swap at the same offsets. The ARM must be taken whenever
+
+       Then an ARM write against a handover request in ``HOLD`` at 15
+       offsets, which finds the cycle of the ARM, then against the strobe
+       that commits a swap at the same offsets. The ARM must be taken whenever
        the commit comes in its cycle or earlier, so the search then
        restarts at step 0 with a new search number. A core reset follows
        each trial.
-   * - ``+test=search_wrap``
-     - nine passes at ``LATENCY`` = 3 and ``DWELL`` = 1, so that all eight
-       history entries belong to the search, then 16 and, in a second
+
+       Last, nine passes at ``LATENCY`` = 3 and ``DWELL`` = 1, so that all
+       eight history entries belong to the search, then 16 and, in a second
        round, 32 ARM writes within one frame. Passing reports at each
        ``LATENCY`` from 0 to 7 must be ignored, as must one on the pass
        whose epoch was computed before the ARMs. A report on the next pass
        then holds step 0.
-   * - ``+test=status_start``
-     - strobe s0 commits a pass, s1 meets that pass after its word 250,
-       and s2 comes 49 cycles after s1 (commit) or 47 (skipped, in the
-       run's last cycle). STATUS is read at offsets around s2 (see Probes),
-       and a read that took its value in the cycle after s2 was processed
-       must show the engine busy and the epoch not ready. Each of the two
-       sweeps must have such a read.
 
 Every reset is held for 160 ns, the minimum. After each one the bench
 starts an access in the first ``hclk`` cycle in which the slave can see it
@@ -344,6 +344,10 @@ core reset), and a further ARM must move it by exactly one. An upper-half write 
 the staged lower half cleared by ``rst_n`` and kept by ``hresetn``, and the
 first entry must not be rewritten later. All registers are read back after
 every reset.
+
+The scenarios of ``beam_status`` and of ``event_order`` are separated by a
+reset of both domains, so each of them starts from reset values. The element
+tables are loaded only once in each of these runs.
 
 History probes
 ~~~~~~~~~~~~~~
@@ -440,16 +444,16 @@ writes the last sent entry into the history. Two normal passes follow.
        and history
      - reset_core
    * - host beam SRAM access while strobes restart every engine run
-     - beam_wait
+     - beam_status
    * - order of a swap commit, a request, a report and the dwell in one
        cycle
-     - same_cycle
+     - event_order
    * - ARM in the cycle of a swap commit
-     - arm_commit
+     - event_order
    * - history entries after 16 and 32 ARM writes
-     - search_wrap
+     - event_order
    * - ready and busy in the cycle after a strobe
-     - status_start
+     - beam_status
 
 Running the bench
 -----------------

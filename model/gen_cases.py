@@ -81,6 +81,7 @@ class Script:
         self.trail = []
         self.train_strobes = 0
         self.train_cycles = 0
+        self.parts = []
 
     # encoding
 
@@ -1617,9 +1618,8 @@ def random_traffic(s, rng, rounds=6):
 BEAM_BOUND = 38
 
 
-def beam_wait(tables):
-    s = Script("beam_wait", tables, seed=31)
-    s.setup()
+def beam_wait(s, elements=True):
+    s.setup(elements)
     s.configure(dwell=1, spiral=16, latency=2)
     s.write(m.GAIN, 0x5C | 0xC5 << 8)
     s.attitude(rotation(0.8, -0.2), 0x0102)
@@ -1657,8 +1657,6 @@ def beam_wait(tables):
         s.check_all()
         s.frame()
         s.read_epochs()
-    s.end()
-    return s
 
 
 # events of one cycle
@@ -1676,9 +1674,8 @@ def hold_on_first(s):
     assert s.model.state == m.HOLD and s.model.step == 0
 
 
-def same_cycle(tables):
-    s = Script("same_cycle", tables, seed=32)
-    s.setup()
+def same_cycle(s, elements=True):
+    s.setup(elements)
     s.write(m.ACQ_CFG, 0x80000001)
     s.write(m.GAIN, 0x66 | 0x99 << 8)
     s.attitude(rotation(-0.4, 0.5), 0x0201)
@@ -1731,13 +1728,10 @@ def same_cycle(tables):
         s.check(m.STATUS)
     s.quiet()
     s.check_all()
-    s.end()
-    return s
 
 
-def arm_commit(tables):
-    s = Script("arm_commit", tables, seed=35)
-    s.setup()
+def arm_commit(s, elements=True):
+    s.setup(elements)
 
     # An ARM write lands in a cycle that depends on the phase of hclk to clk. At one fixed phase
     # a sweep of handover requests finds that cycle, and a sweep of swap commits then meets it.
@@ -1777,8 +1771,6 @@ def arm_commit(tables):
                     reference=1)
             s.wait_idle(20)
         s.sweep_seen(sweep, (0, 1), kind)
-    s.end()
-    return s
 
 
 ARM_OFFSETS = range(5, 20)
@@ -1786,9 +1778,8 @@ ARM_OFFSETS = range(5, 20)
 
 # history entries across 16 ARM writes
 
-def search_wrap(tables):
-    s = Script("search_wrap", tables, seed=33)
-    s.setup()
+def search_wrap(s, elements=True):
+    s.setup(elements)
     s.write(m.GAIN, 0x48 | 0xB7 << 8)
     s.attitude(rotation(1.7, 0.1), 0x0300)
     s.enable()
@@ -1832,8 +1823,6 @@ def search_wrap(tables):
         s.check(m.STATUS)
         s.read_epochs()
     s.check_all()
-    s.end()
-    return s
 
 
 # STATUS in the cycle after a strobe
@@ -1841,9 +1830,8 @@ def search_wrap(tables):
 STATUS_OFFSETS = range(30, 46)
 
 
-def status_start(tables):
-    s = Script("status_start", tables, seed=34)
-    s.setup()
+def status_start(s, elements=True):
+    s.setup(elements)
     s.configure(dwell=200, spiral=16, latency=0)
     s.write(m.GAIN, 0x3A | 0xA3 << 8)
     s.attitude(rotation(0.9, 0.3), 0x0201)
@@ -1885,6 +1873,24 @@ def status_start(tables):
     s.enable()
     s.frame()
     s.check_all()
+
+
+# runs of several scenarios
+
+def combined(tables, name, parts):
+    s = Script(name, tables)
+    for number, (part, seed) in enumerate(parts):
+        # Reset both domains between scenarios, so each one starts as a run of its own. The
+        # element tables keep their contents through a reset and are loaded once.
+        if number:
+            s.say("next scenario", number)
+            s.quiet()
+            s.reset(3)
+            s.ready(0xF, 1)
+            s.quiet()
+        s.random = random.Random(seed)
+        s.parts.append(len(s.certain))
+        part(s, elements=not number)
     s.end()
     return s
 
@@ -1893,7 +1899,8 @@ RUNS = [workload, backpressure, acquisition, handover, shadow, strobes,
         lambda tables: reset_run(tables, 1, "reset_core", 21),
         lambda tables: reset_run(tables, 2, "reset_fabric", 22),
         lambda tables: reset_run(tables, 3, "reset_both", 23),
-        beam_wait, same_cycle, arm_commit, search_wrap, status_start]
+        lambda tables: combined(tables, "beam_status", [(status_start, 34), (beam_wait, 31)]),
+        lambda tables: combined(tables, "event_order", [(same_cycle, 32), (arm_commit, 35), (search_wrap, 33)])]
 
 
 def build_scripts(elements, beams):
@@ -1912,7 +1919,7 @@ def main():
     first = build_scripts(elements, beams)
     epochs = list(first[0].certain)
     for script in first[1:]:
-        epochs += script.certain[:1]
+        epochs += [script.certain[part] for part in script.parts or [0]]
     placed = place_boundary(elements, epochs)
     print(f"boundary records: {len(placed)} for {len(epochs)} pass epochs")
 

@@ -32,7 +32,7 @@ OP = dict(END=0x00, WAIT=0x01, WAIT_IDLE=0x02, WAIT_SINCE=0x03, WAIT_WORD=0x04, 
           LOAD_ELEM=0x40, LOAD_BEAM=0x41, SET_ELEM=0x42, SET_BEAM=0x43, CHECK_ELEM=0x44, SET_COPY=0x45,
           CHECK_BEAM=0x46,
           READY=0x50, STALL_WORD=0x51, STALL_STROBE=0x52, STALL_SERIES=0x53,
-          RESET=0x60, RESET_ACCESS=0x61, FIGURES=0x70)
+          RESET=0x60, RESET_ACCESS=0x61, RESET_BEAM=0x62, FIGURES=0x70)
 
 STROBE_START, STROBE_REQUEST, STROBE_MERGE, STROBE_LATER, STROBE_NONE = 1, 2, 4, 8, 16
 
@@ -475,6 +475,12 @@ class Script:
         if arm:
             self.model.write(m.CTRL, m.CTRL_ARM)
             self.search_known = bool(kind & 1)
+        self.elapse(40, INF)
+
+    def reset_beam(self, kind, offset, phase_ns, addr):
+        """A beam SRAM read with a reset offset hclk cycles into it, then an ID read."""
+        self.emit("RESET_BEAM", kind | offset << 8 | phase_ns << 16, addr)
+        self.after_reset(kind)
         self.elapse(40, INF)
 
     def figures(self, which):
@@ -1461,6 +1467,8 @@ def reset_run(tables, kind, name, seed):
     s.check_all()
     if kind == 1:
         held_resets(s, configure)
+    if kind == 2:
+        beam_resets(s)
     s.end()
     return s
 
@@ -1544,6 +1552,24 @@ def held_resets(s, configure):
             s.frame()
             s.read_epochs()
 
+    # With a ready low in mid-pass, the tile pipelines hold their words through the reset. They
+    # must not leave when the ready rises after it.
+    s.say("held pass")
+    for lanes in (0x2, 0xF):
+        s.quiet()
+        s.strobe()
+        s.wait_word(s.random.randrange(20, 230))
+        s.ready(lanes, 0)
+        s.wait(10)
+        s.reset(1)
+        s.wait(20)
+        s.ready(0xF, 1)
+        s.wait(40)
+        s.check_all()
+        configure()
+        s.frame()
+        s.read_epochs()
+
     s.say("after swap")
     hold_at(s, 3)
     swap_now(s)
@@ -1568,6 +1594,27 @@ def held_resets(s, configure):
     s.wait_word(100)
     s.reset(1)
     check_cleared(s, stale, parked=False)
+
+
+def beam_resets(s):
+    """Fabric resets while a host beam SRAM read waits for the engine run of a strobe."""
+    # The strobe moves against a read at one hclk phase, so that in some trials the read still
+    # waits in the core when the first access after the reset arrives.
+    s.say("beam read")
+    for later in BEAM_RESET_OFFSETS:
+        s.quiet()
+        s.align()
+        s.strobe(later=later)
+        step = 128 + s.random.randrange(SPIRAL_LOADED)
+        s.reset_beam(2, 2, 5, m.beam_addr(later & 1, step, 1))
+        s.wait_idle(20)
+        s.write(m.GAIN, s.random.getrandbits(16))
+        s.check(m.GAIN)
+    s.quiet()
+    s.check_all()
+
+
+BEAM_RESET_OFFSETS = range(0, 14)
 
 
 def random_traffic(s, rng, rounds=6):

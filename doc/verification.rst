@@ -290,7 +290,8 @@ SRAMs over the bus, because the SRAM contents are unknown after power-up.
        write, after an even and an odd number of accesses, then ``rst_n``
        while registers hold ones (see below)
    * - ``+test=reset_fabric``
-     - the same with ``hresetn``
+     - the same with ``hresetn``, then ``hresetn`` while a beam SRAM read
+       waits for an engine run (see below)
    * - ``+test=reset_both``
      - the same with both resets together, then six rounds of random
        traffic that end in a reset of both at a random point
@@ -317,7 +318,9 @@ SRAMs over the bus, because the SRAM contents are unknown after power-up.
        and a report (both ignored), a request with a passing report in the
        cycle of a strobe in ``SEARCH`` (hold, no swap), and at ``DWELL`` = 1
        a failing report on the held step s in the cycle of the strobe that
-       commits the epoch for s + 1 (the search moves to s + 2)
+       commits the epoch for s + 1 (the search moves to s + 2), the same
+       at step 3 of a spiral of 5 steps (the search wraps to step 0), and
+       12 passes at ``DWELL`` = 9
 
        Then an ARM write against a handover request in ``HOLD`` at 15
        offsets, which finds the cycle of the ARM, then against the strobe
@@ -384,6 +387,10 @@ reset shows only if it holds a 1 when ``rst_n`` falls. The end of
      - ``pass_start`` or ``bc_load``, held by the stall
    * - in the second cycle after the commit of a swap to beam B
      - the serving beam, beam B's offset register, ``bc_load``
+   * - in mid-pass, with the ready of lane 1 or of every lane low from 10
+       cycles before the reset until 20 cycles after it
+     - the valid bits of every tile's pipeline, held by the tile's clock
+       gates
    * - in mid-pass, after beam B serves and beam A has searched for 12
        frames at dwell 2
      - both offset registers, the serving beam, every history entry (active,
@@ -440,9 +447,11 @@ writes the last sent entry into the history. Two normal passes follow.
      - strobes
    * - core, fabric and combined resets
      - reset_core, reset_fabric, reset_both
-   * - core reset with ones in pass start, broadcast load, offsets, roles
-       and history
+   * - core reset with ones in pass start, broadcast load, offsets, roles,
+       history and the tiles' valid bits
      - reset_core
+   * - fabric reset while a beam SRAM access waits in the core
+     - reset_fabric
    * - host beam SRAM access while strobes restart every engine run
      - beam_status
    * - order of a swap commit, a request, a report and the dwell in one
@@ -454,6 +463,25 @@ writes the last sent entry into the history. Two normal passes follow.
      - event_order
    * - ready and busy in the cycle after a strobe
      - beam_status
+
+Fabric resets during a beam SRAM wait
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host access to a beam SRAM waits in the core until the engine run ends,
+and a fabric reset does not stop it there. The end of ``+test=reset_fabric``
+aligns to one ``hclk`` phase, places a strobe 0 to 13 cycles after the
+aligned edge and starts a read of a spiral step at that edge. ``hresetn``
+falls 2 ``hclk`` cycles and 5 ns after the address phase and is held for
+160 ns. An ID read follows at the third ``hclk`` edge after ``hresetn``
+rises, and it must return the ID value with OKAY. In the trials with an
+early strobe the beam read is still waiting when the ID request reaches the
+core, and the run prints an ID read of 11 to 15 ``hclk`` cycles for them,
+against 9 otherwise. A GAIN write and its read-back close each trial.
+
+Four more fabric resets follow, each with a ``GAIN`` write whose address
+phase is sampled at the second ``hclk`` edge after ``hresetn`` rises. The
+slave is still in reset there, so the write must get a zero-wait OKAY and
+leave ``GAIN`` unchanged.
 
 Running the bench
 -----------------
@@ -512,9 +540,29 @@ each:
 * A feeder's capture gate is held shut by a stall even between passes, and
   only a host read opens it then. ``+test=strobes`` reads every element
   table while a ready is low and no pass runs.
+* The stall is set by a core reset only at its third ``clk`` edge, so a
+  tile's valid bit without its reset is flushed by the pipeline unless a
+  stall already holds it. ``+test=reset_core`` resets the core in mid-pass
+  with a ready low and raises it after the reset, and a stale word then
+  leaves on the lanes.
+* An access that starts while another is still in the core shows only
+  after a fabric reset cuts a beam SRAM access that waits for the engine.
+  The beam read trials of ``+test=reset_fabric`` cover it.
+* A fabric reset synchronizer that releases one ``hclk`` edge early takes
+  an access sampled at the second edge after ``hresetn`` rises. The end of
+  ``+test=reset_fabric`` starts a ``GAIN`` write at that edge, which must
+  get a zero-wait OKAY and leave ``GAIN`` unchanged.
+* A stuck beam bit in a history entry shows only on a search of beam A.
+  Before the last core reset of ``+test=reset_core`` a passing and a failing
+  report for beam A are sent at every ``LATENCY``, so each entry holds and
+  releases the search once.
+* Bit 3 of the dwell count needs ``DWELL`` above 8, and the wrap of the step
+  two past a released hold needs an odd spiral length. ``+test=event_order``
+  runs 12 passes at ``DWELL`` = 9, and a release at step 3 of a spiral of 5
+  steps.
 
-These mutants survived the bench with seeds 1 to 5, in ``bsc_top`` and in
-``bsc_tile``:
+These mutants survived the bench with seeds 1 to 5 and with the default
+draw, in ``bsc_top`` and in ``bsc_tile``:
 
 .. list-table::
    :header-rows: 1
@@ -525,26 +573,45 @@ These mutants survived the bench with seeds 1 to 5, in ``bsc_top`` and in
      - The tiles then load the broadcast register once more, which after a
        reset holds its reset values. Every pass loads its own epoch two edges
        before its first record, so no lane word changes.
-   * - the output stage of a reset synchronizer never reset (a tile's, or
-       that of ``hresetn`` in the ``clk`` domain), or its first stage never
-       reset or stuck at 1
-     - The reset then asserts one ``clk`` edge late or releases one edge
-       early. In that cycle the lanes are held low by the top's own reset
-       and no bus request can arrive, so no port changes.
-   * - the first stage of the request synchronizer in ``core_regs`` never
-       reset
-     - During a reset it loads the request toggle, which the slave holds at
-       0 while either reset is seen, so it leaves the reset at 0.
+   * - the output stage of a tile's reset synchronizer never reset, or its
+       first stage never reset or stuck at 1
+     - The tile's reset then asserts one ``clk`` edge late or releases one
+       edge early. In that cycle the lane ports are held low by the top's
+       own reset and no record reaches the tile, so no port changes.
+   * - the output stage of ``u_fabric_reset`` never reset
+     - The slave then enters reset at the first ``hclk`` edge after
+       ``hresetn`` falls instead of at the fall. Only ``hreadyout``,
+       ``hresp`` and ``hrdata`` change, and only while ``hresetn`` is low,
+       when the master does not sample them. The core end of the handshake
+       sees ``hresetn`` through ``u_core_regs.u_fabric_sync``, so no access
+       is started or acknowledged differently. The sign-off check models
+       the asynchronous clear at clock edges, so a bench check of
+       ``hreadyout`` during the reset fails there even without a mutant.
+   * - ``rst_n_in`` stuck at 0 or 1 or inverted, or ``test_mode`` stuck at
+       0, in the multiplexer of a tile's ``reset_sync``
+     - That input is used only in ``test_mode``, which the bench holds low.
+   * - ``test_mode`` stuck at 1 or inverted in a tile's ``reset_sync``
+     - The tile's reset then follows ``rst_n`` without the synchronizer and
+       releases two edges before the top's, while no record reaches the
+       tile.
+   * - the enable of a tile's epoch clock gate inverted
+     - The tile then loads the broadcast epoch in every cycle except the one
+       of ``bc_load``. The top changes the broadcast only at a commit, when
+       no pass runs, and the epoch is in the tile before the first record
+       in both cases.
+   * - ``handover_req_q`` never reset
+     - A request is taken only in ``HOLD``. The controller leaves a core
+       reset in ``PARKED`` and reaches ``HOLD`` only after an ARM write and
+       a passing report, long after the register has reloaded from the
+       modem input.
+   * - a history entry never reset
+     - No report is used in ``PARKED``, where a core reset leaves the
+       controller, and the ARM write that starts a search marks every entry
+       inactive.
    * - bit 5 of the lane 0 word counter inverted
      - The counter then runs through another order of values, but it still
        reaches the end value every 256 words, and every pass ends at its
        256th word or is cut by a reset, which clears the counter.
-   * - ``rst_n_in`` stuck in ``reset_sync``
-     - the input is used only in ``test_mode``, which the bench holds low
-   * - ``test_mode`` stuck at 1 in the tile's ``reset_sync``
-     - The tile's reset then follows ``rst_n`` without the synchronizer and
-       releases two edges before the top's, while no record reaches the
-       tile.
    * - the test input of the ``hrdata`` clock gate stuck at 1
      - ``hrdata`` then loads ``ack_rdata`` in every ``hclk`` cycle. The
        core changes ``ack_rdata`` only with its acknowledge toggle, and the
@@ -552,14 +619,17 @@ These mutants survived the bench with seeds 1 to 5, in ``bsc_top`` and in
        read returns the same data. Only ``hrdata`` outside the data phase of
        a read differs, and neither AHB-Lite nor the interface defines it
        there.
-   * - ``dwell_next`` bit 3 in the cycle that a handover request is taken
-     - The dwell count is not used in ``HOLD`` or while a swap is armed, and
-       ARM or a release clears it before the search counts again.
    * - the offset gate of beam A one phase late (phase 15)
      - The spiral word is captured in phase 14 and held to the end of the
        beam, the offset registers change only at a commit, which needs an
        idle engine, and the offset is first used in phase 18. The engine
        result is therefore the same.
+   * - a majority bit of a carry-save stage stuck at 0 in one lane's tree
+       (level 7 of lane 1 in the tile, level 2 of lane 1 of tile 0 at the
+       top)
+     - Not equivalent. The fault removes a power of two from s only for
+       records whose partial sums set that bit in that stage, and no
+       boundary record of the runs does so. The bars allow for it.
 
 Coverage
 --------

@@ -32,7 +32,7 @@ OP = dict(END=0x00, WAIT=0x01, WAIT_IDLE=0x02, WAIT_SINCE=0x03, WAIT_WORD=0x04, 
           LOAD_ELEM=0x40, LOAD_BEAM=0x41, SET_ELEM=0x42, SET_BEAM=0x43, CHECK_ELEM=0x44, SET_COPY=0x45,
           CHECK_BEAM=0x46,
           READY=0x50, STALL_WORD=0x51, STALL_STROBE=0x52, STALL_SERIES=0x53,
-          RESET=0x60, RESET_ACCESS=0x61, RESET_BEAM=0x62, FIGURES=0x70)
+          RESET=0x60, RESET_ACCESS=0x61, RESET_BEAM=0x62, EARLY_WRITE=0x63, FIGURES=0x70)
 
 STROBE_START, STROBE_REQUEST, STROBE_MERGE, STROBE_LATER, STROBE_NONE = 1, 2, 4, 8, 16
 
@@ -481,6 +481,11 @@ class Script:
         """A beam SRAM read with a reset offset hclk cycles into it, then an ID read."""
         self.emit("RESET_BEAM", kind | offset << 8 | phase_ns << 16, addr)
         self.after_reset(kind)
+        self.elapse(40, INF)
+
+    def early_write(self, addr, value):
+        """A fabric reset, then a write that the slave must drop."""
+        self.emit("EARLY_WRITE", addr, value)
         self.elapse(40, INF)
 
     def figures(self, which):
@@ -1589,6 +1594,19 @@ def held_resets(s, configure):
         s.frame()
     assert s.model.serving == 1 and s.model.step > 2 and s.model.offsets[0] != (0, 0)
     assert all(entry.active and entry.beam == 0 for entry in s.model.history)
+
+    # A passing report on each entry holds its step, and a failing one releases the hold. The
+    # acquisition run probes the entries on beam B only.
+    for latency in range(8):
+        s.configure(dwell=2, spiral=16, latency=latency, threshold=0x70)
+        s.report(0, 0xFF)
+        assert s.model.state == m.HOLD
+        s.check(m.STATUS)
+        s.report(0, 0x00)
+        assert s.model.state == m.SEARCH
+        s.check(m.STATUS)
+    s.configure(dwell=2, spiral=16, latency=2, threshold=0x70)
+    assert all(entry.active and entry.beam == 0 for entry in s.model.history)
     stale = s.model.search
     s.strobe()
     s.wait_word(100)
@@ -1612,6 +1630,11 @@ def beam_resets(s):
         s.check(m.GAIN)
     s.quiet()
     s.check_all()
+
+    s.say("early write")
+    for _ in range(4):
+        s.early_write(m.GAIN, s.random.getrandbits(16))
+        s.check(m.GAIN)
 
 
 BEAM_RESET_OFFSETS = range(0, 14)
@@ -1773,6 +1796,32 @@ def same_cycle(s, elements=True):
     for _ in range(2):
         s.frame(gap=50)
         s.check(m.STATUS)
+
+    # With an odd spiral length the step two past the held one wraps to 0.
+    s.say("release+wrap")
+    s.write(m.ACQ_CFG, 0x80000501)
+    s.write(m.CTRL, m.CTRL_ENABLE | m.CTRL_ARM)
+    for _ in range(5):
+        s.frame(gap=50)
+    assert s.model.step == 4 and s.model.pending.entry.step == 4
+    s.report(acquiring(s), 0xFF)
+    assert s.model.state == m.HOLD and s.model.step == 3
+    s.check(m.STATUS)
+    s.strobe(reports=[(acquiring(s), 0x00, 0)])
+    assert s.model.state == m.SEARCH and s.model.step == 0
+    s.check(m.STATUS)
+    s.wait_idle(50)
+    s.frame(gap=50)
+    s.check(m.STATUS)
+
+    # A dwell of 9 needs bit 3 of the dwell count.
+    s.say("dwell 9")
+    s.write(m.ACQ_CFG, 0x80001009)
+    s.write(m.CTRL, m.CTRL_ENABLE | m.CTRL_ARM)
+    for _ in range(12):
+        s.frame(gap=50)
+        s.check(m.STATUS)
+    assert s.model.step == 1
     s.quiet()
     s.check_all()
 

@@ -584,9 +584,9 @@ draw, in ``bsc_top`` and in ``bsc_tile``:
        ``hresp`` and ``hrdata`` change, and only while ``hresetn`` is low,
        when the master does not sample them. The core end of the handshake
        sees ``hresetn`` through ``u_core_regs.u_fabric_sync``, so no access
-       is started or acknowledged differently. The sign-off check models
-       the asynchronous clear at clock edges, so a bench check of
-       ``hreadyout`` during the reset fails there even without a mutant.
+       is started or acknowledged differently. A bench check of
+       ``hreadyout`` during the reset fails in the sign-off check's own
+       simulation even without a mutant.
    * - ``rst_n_in`` stuck at 0 or 1 or inverted, or ``test_mode`` stuck at
        0, in the multiplexer of a tile's ``reset_sync``
      - That input is used only in ``test_mode``, which the bench holds low.

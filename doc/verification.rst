@@ -121,8 +121,8 @@ changes only if s then crosses a rounding boundary, so random records
 rarely show it. Most ordinary records are therefore placed at a boundary
 for a pass that the runs send. The generator first builds every script and
 takes the epochs of all workload passes and of the first pass of each other
-run. For one beam of one such epoch it keeps the record's calibration, draws
-y at random and solves for x (or the reverse) so that
+single-scenario run. For one beam of one such epoch it keeps the record's
+calibration, draws y at random and solves for x (or the reverse) so that
 (x*u + y*v + cal*2^17) mod 2^19 is one of 2^18 - 1, 2^18, 2^18 - 2,
 2^18 + 1, 2^18 - 16 and 2^18 + 15. A record just below the boundary shows
 every fault that adds, and one at the boundary every fault that subtracts.
@@ -135,6 +135,12 @@ each table, keep their random x and y. The scripts do not depend on the
 element tables, and the generator builds them again from the new tables and
 checks that they are unchanged. Each workload pass then meets at least two
 records on each side of the boundary for each beam in each quadrant.
+
+The combined runs ``beam_status`` and ``event_order`` add no epoch. Their
+(u, v) pairs would move every record of the round-robin, and the records
+would then miss a carry-save fault of ``u_tile0`` that the mutation check
+draws at the top. The element tables are therefore the same as in release
+1.3.
 
 Testbench
 ---------
@@ -516,7 +522,8 @@ RTL. These kinds of mutant need a directed test, and the bench has one for
 each:
 
 * A fault in the carry-save tree changes the phase only near a rounding
-  boundary, which the boundary records reach in every workload pass.
+  boundary, which the boundary records reach in every workload pass and in
+  the first pass of each other single-scenario run.
 * ``SKIPPED`` bit 15 needs 32,768 skipped strobes. The burst in
   ``+test=strobes`` sends them 2 cycles apart, which adds about 0.6 s to the
   run.
@@ -624,12 +631,12 @@ draw, in ``bsc_top`` and in ``bsc_tile``:
        beam, the offset registers change only at a commit, which needs an
        idle engine, and the offset is first used in phase 18. The engine
        result is therefore the same.
-   * - a majority bit of a carry-save stage stuck at 0 in one lane's tree
-       (level 7 of lane 1 in the tile, level 2 of lane 1 of tile 0 at the
-       top)
-     - Not equivalent. The fault removes a power of two from s only for
-       records whose partial sums set that bit in that stage, and no
-       boundary record of the runs does so. The bars allow for it.
+   * - bit 8 of ``b & c`` stuck at 0 in the majority of level 7 of lane 1's
+       tree, in the tile
+     - Not equivalent. The fault removes 2^9 from s only when rows b and c
+       of that stage hold bit 8 and row a does not, which random operands
+       rarely give. No record of the runs does so within 2^9 above a
+       rounding boundary. The bars allow for it.
 
 Coverage
 --------

@@ -2011,11 +2011,14 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     elements, beams = make_tables()
 
-    # place boundary records for every workload pass and the first pass of the other runs
+    # Boundary records go to every workload pass and to the first pass of each single-scenario run.
+    # The combined runs add no (u, v) pair, because a new pair moves every record of the round-robin
+    # and their pairs would lose the only records that reach some carry-save faults of the top.
     first = build_scripts(elements, beams)
     epochs = list(first[0].certain)
     for script in first[1:]:
-        epochs += [script.certain[part] for part in script.parts or [0]]
+        if not script.parts:
+            epochs += script.certain[:1]
     placed = place_boundary(elements, epochs)
     print(f"boundary records: {len(placed)} for {len(epochs)} pass epochs")
 

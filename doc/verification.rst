@@ -541,8 +541,8 @@ each:
   at a rounding step. ``+test=shadow`` solves for attitude rows that put
   both sums of one beam one unit below the step (2^14 - 1 modulo 2^15),
   with an even first product, for each beam.
-* An engine run requested in the two cycles in which the host holds a beam
-  SRAM must wait and then run. The strobes after the start of a beam SRAM
+* An engine run requested while the host holds a beam SRAM, or in the cycle
+  in which the engine takes the host, must wait and then run. The strobes after the start of a beam SRAM
   write in ``+test=shadow`` are spread over 32 cycles to meet that window.
 * A feeder's capture gate is held shut by a stall even between passes, and
   only a host read opens it then. ``+test=strobes`` reads every element
@@ -708,9 +708,11 @@ SRAM input is allowed.
 
 Each scenario writes its log to ``build/gate_checks/reset_skew``. An error
 names the run, and for the SRAM scenarios it lists the pins that changed
-first and the time. On the RTL of commit ``d72edf7`` the ARM write is
-performed again, the waiting read ends OKAY with the ID value, and the
-element and beam SRAM inputs change as ``rst_n`` falls.
+first and the time. On the RTL of release 1.3 (commit ``a09d877``) the ARM
+write is performed again, the waiting read ends OKAY with the ID value, and
+the element and beam SRAM inputs change as ``rst_n`` falls. The repaired
+RTL clears none of the watched flip-flops as ``hresetn`` falls, so its
+``fabric`` runs have no clear to skew and check the outcome alone.
 
 Checks of the netlists and the layout
 -------------------------------------
@@ -746,7 +748,7 @@ sign-off runs of both levels, and each can also be run alone.
        its reset)
    * - ``make reset-skew``
      - The reset skew check above, on the RTL.
-     - the RTL of commit ``d72edf7`` (all three hazards)
+     - the RTL of commit ``a09d877`` (all three hazards)
    * - ``make flat-timing``
      - Both levels' final netlists in ``sta``, each tile instance with the
        tile's parasitics read by its path, the signoff runs' parasitics of

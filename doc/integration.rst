@@ -14,11 +14,14 @@ the block flat and for any check that looks inside a tile. Its pins are all
 connected inside the top.
 
 Both levels are signed off (SIGNOFF PASS) on their filled databases and
-GDS. Every figure below names its source. Most come from the clean build of
-both levels in the release 1.3 sign-off run of commit ``a09d877``, their
-sign-off runs and the project's own checks on that build (run records
-"Release 1.3 sign-off run" and "Clock trees from a latency budget").
-Figures of earlier builds say so.
+GDS. Every figure below names its source. Most figures of the top, and
+those of both levels together, come from the release 1.4 build of commit
+``89345da``, its sign-off runs and the project's own checks on that build.
+The tile's sources and flow are those of release 1.3, and its build is
+byte-identical to that of the release 1.3 sign-off run of commit
+``a09d877``, from which its figures come (run records "Release 1.3 sign-off
+run" and "Clock trees from a latency budget"). Figures of earlier builds say
+so.
 Figures that rest on an abstract view or on a timing model of the tile are
 marked as estimates.
 
@@ -143,9 +146,10 @@ run:
   At every timed port, the model's setup and hold slack must lie between
   0.10 ns below the netlist's and the netlist's own.
 
-Source: ``make handoff`` in the release 1.3 sign-off run, after the
-sign-off runs of both levels (``build/handoff/LEVEL_timing.txt``,
-``LEVEL_lef.txt`` and ``LEVEL_ports.txt``). Every check passed at both
+Source: ``make handoff`` at the end of ``make signoff`` on the release 1.4
+build, after the sign-off runs of both levels
+(``build/handoff/LEVEL_timing.txt``, ``LEVEL_lef.txt`` and
+``LEVEL_ports.txt``). Every check passed at both
 levels. The filled read-back gives the figures of section "Fill in the
 timing".
 
@@ -162,10 +166,10 @@ timing".
      - 0.000001
      - 0.000001
    * - top, ``func``
-     - 0.000001
+     - 0.000000
      - 0.000001
    * - top, ``shift``
-     - 0.000001
+     - 0.000000
      - 0.000001
 
 Source: ``build/handoff/bsc_tile_timing.txt`` and ``bsc_top_timing.txt``.
@@ -221,27 +225,27 @@ top's, at the slow corner; it was not measured again.
      - top
    * - input setup constraints
      - +0.014 to +0.977
-     - -0.003 to +2.173
+     - +0.000 to +2.030
    * - input hold constraints
      - +0.043 to +0.111
-     - +0.078 to +0.200
+     - +0.074 to +0.202
    * - clock-to-output rise and fall delays
      - -0.063 to -0.048
-     - -0.075 to -0.025
+     - -0.057 to -0.028
 
 Source: the heads of ``build/handoff/LEVEL/LEVEL_slow.lib`` and
-``build/handoff/LEVEL_ports.txt``, written by ``make handoff`` in the
-release 1.3 sign-off run (method in run records "Hand-off timing models with
+``build/handoff/LEVEL_ports.txt``, written by ``make handoff`` on the
+release 1.4 build (method in run records "Hand-off timing models with
 on-chip variation" and "Hand-off timing models in shift mode"). At every
 timed port of both levels, in both modes and at every corner, the model's
-setup and hold slack lies 0.001991 to 0.003105 ns below the netlist's. At
-the typical and fast corners the margins are smaller, for example +0.027 to
-+0.074 ns on the top's input hold constraints at the fast corner.
+setup and hold slack lies 0.001991 to 0.002459 ns below the netlist's. At
+the typical and fast corners the margins are smaller, for example +0.026 to
++0.075 ns on the top's input hold constraints at the fast corner.
 
 The largest input margins are on the reset inputs, which are budgeted with
 ``set_max_delay -ignore_clock_latency``. At the slow corner the tile's
 ``rst_n`` takes +0.977 ns in the functional mode and +0.948 ns in shift
-mode, and the top's +2.174 and +1.379 ns. If you budget them against the
+mode, and the top's +2.030 and +1.376 ns. If you budget them against the
 clock instead, the model is pessimistic there by about the clock insertion
 delay. The margins hold for the hand-off SDC's loads, transitions and
 budgets. Time the netlist with the hand-off SPEF and SDC if you use others.
@@ -323,9 +327,9 @@ Outline and pins
 ----------------
 
 The tables of this section and of its subsections "Top pins" and "Tile
-pins" were read with OpenROAD from the final databases of the release 1.3
-build, built by the flow of release 1.3 (``a09d877``), that is
-``build/bsc_tile/final.odb`` and ``build/bsc_top/final.odb``. The outlines
+pins" were read with OpenROAD from the final databases
+``build/bsc_tile/final.odb`` of the release 1.3 build and
+``build/bsc_top/final.odb`` of the release 1.4 build. The outlines
 and core areas are the blocks' die and core areas, the blocks are the
 instances of block masters, and the pins are the block terminals' pin
 shapes. They give pin centres in um from the level's lower-left corner.
@@ -492,8 +496,8 @@ Routing layers
      - Metal2 to Metal5. Over a tile only Metal5, and not within two
        global-routing rows (14.4 um) of the tile's north and south edges.
    * - wire length by layer (um)
-     - Metal2 76,886, Metal3 126,137, Metal4 31,789
-     - Metal2 411,016, Metal3 691,472, Metal4 224,927, Metal5 462,978
+     - Metal2 75,207, Metal3 120,743, Metal4 29,695
+     - Metal2 393,539, Metal3 651,219, Metal4 226,628, Metal5 410,307
    * - supply layers
      - Metal1, Metal4
      - Metal1, Metal5, TopMetal1
@@ -501,7 +505,8 @@ Routing layers
      - Metal5 and up
      - TopMetal2
 
-Wire lengths come from the sign-off runs of the filled layouts. Metal1
+Wire lengths come from the sign-off runs of the filled layouts in the
+release 1.4 build. Metal1
 carries no signal wire at either level. The fill on these layers is
 described in section "Fill and density".
 
@@ -548,7 +553,7 @@ worst path through each of its ports.
      - 1.0 um
      - none
    * - ``bsc_top``
-     - under 0.4 ns of setup slack (87 nets), with 990 clock nets
+     - under 0.4 ns of setup slack (146 nets), with 1,051 clock nets
      - 2.0 um
      - 1.0 um, paths only. Metal5 over the tiles keeps 1.0 um off the
        tiles' listed Metal4 wires.
@@ -570,7 +575,7 @@ GatPoly is not filled and has no window rule.
    * - Activ
      - 38.4
      - 36.7
-     - 35.5 to 39.5
+     - 35.5 to 39.6
      - 35 to 55
      - 25 to 65
    * - GatPoly
@@ -582,31 +587,31 @@ GatPoly is not filled and has no window rule.
    * - Metal1
      - 43.6
      - 48.7
-     - 44.1 to 51.1
+     - 44.0 to 51.0
      - 35 to 60
      - 25 to 75
    * - Metal2
      - 36.3
-     - 46.3
-     - 35.6 to 50.1
+     - 46.1
+     - 35.5 to 50.1
      - 35 to 60
      - 25 to 75
    * - Metal3
      - 38.7
      - 41.0
-     - 36.7 to 43.1
+     - 36.9 to 42.1
      - 35 to 60
      - 25 to 75
    * - Metal4
      - 48.4
-     - 46.7
-     - 43.7 to 48.3
+     - 46.9
+     - 43.9 to 48.7
      - 35 to 60
      - 25 to 75
    * - Metal5
      - 0
-     - 48.8
-     - 45.5 to 50.3
+     - 48.9
+     - 45.1 to 50.4
      - 35 to 60
      - 25 to 75
    * - TopMetal1
@@ -622,10 +627,12 @@ GatPoly is not filled and has no window rule.
      - 25 to 70
      - 
 
-Source: ``build/bsc_tile/density.txt`` and ``build/bsc_top/density.txt``,
-from ``make NAME-density`` on the final GDS of both levels of the build
-of the flow of ``a09d877`` that the release 1.3 sign-off run repeated. The
-tile's Metal2 lies 1.3 points over its minimum.
+Source: ``build/bsc_tile/density.txt``, from ``make NAME-density`` on the
+tile's final GDS of the build of the flow of ``a09d877`` that the release
+1.3 sign-off run repeated, and for the top the same script
+(``scripts/density.py``) run by hand on ``build/bsc_top/final.gds`` of the
+release 1.4 build, whose build folder holds no ``density.txt``. The tile's
+Metal2 lies 1.3 points over its minimum.
 
 The top's abstract obstructs Metal1 to TopMetal1 over its outline, and
 these layers already meet the kit's limits there, so you add no fill on
@@ -670,19 +677,20 @@ hold is met on both.
      - +0.075
      - +0.087
    * - top, slow
-     - +0.488
-     - +0.394
-     - +0.209
-     - +0.210
+     - +0.174
+     - +0.126
+     - +0.175
+     - +0.193
    * - top, fast
-     - +1.769
-     - +1.719
-     - +0.056
-     - +0.056
+     - +1.700
+     - +1.664
+     - +0.041
+     - +0.045
 
 Source: the sign-off runs and the hand-off read-back
-(``build/handoff/LEVEL_timing.txt``) of the release 1.3 sign-off run. The top's figures time the tiles on their views
-(estimates).
+(``build/handoff/LEVEL_timing.txt``), of the release 1.3 sign-off run for
+the tile and of the release 1.4 build for the top. The top's figures time
+the tiles on their views (estimates).
 
 Metal above the tiles
 ~~~~~~~~~~~~~~~~~~~~~
@@ -692,14 +700,15 @@ wiring, its Metal5 and TopMetal1 fill and its grid lie over every tile.
 ``make tile-under-top`` extracts one tile with the top's shapes over it,
 every one grounded, and times it against the tile with its own fill. On
 ``u_tile0``, the instance under the most Metal5 wiring, the top's metal
-takes the tile's worst setup slack at the slow corner from +0.578 to +0.484
-ns, and no path through a tile port loses more than 0.029 ns (``stall``).
-Hold at a port changes by at most 0.0039 ns at the slow corner and 0.0008 ns
-at the fast one (``bc_u_b[15]``), in the release 1.3 sign-off run. Flat timing with the fill gives the stall paths into
-the tiles' clock gates at least +1.845 ns of setup slack and the epoch
-broadcast +4.209 ns at the slow corner, so the metal above breaks no path
-into a tile. Keep a tenth of the tile's margin at its pins, and run ``make
-tile-under-top`` again after you change the top's metal over the tiles.
+takes the tile's worst setup slack at the slow corner from +0.578 to +0.486
+ns, and no path through a tile port loses more than 0.030 ns (``stall``).
+Hold at a port changes by at most 0.0044 ns at the slow corner and 0.0009 ns
+at the fast one (``bc_u_b[15]``), on the release 1.4 build. Flat timing
+with the fill gives the stall paths into the tiles' clock gates at least
++3.276 ns of setup slack and the epoch broadcast +4.060 ns at the slow
+corner, so the metal above breaks no path into a tile. Keep a tenth of the
+tile's margin at its pins, and run ``make tile-under-top`` again after you
+change the top's metal over the tiles.
 
 Supplies and power grid
 -----------------------
@@ -883,10 +892,10 @@ All arrivals are in ns, counted from the level's clock pin with the pin
 driven by ``sg13g2_buf_4`` as the constraints drive it, and midway between
 the early and the late arrival.
 
-Sources: every figure comes from the release 1.3 build, built by the flow of
-release 1.3 (``a09d877``). The slow and fast figures of the registers of
-both levels, the tiles' registers, the SRAM clock pins and the ``hclk``
-spread come from the clock skew check (``make clock-skew``,
+Sources: every figure comes from the release 1.4 build (``89345da``), whose
+tile is byte-identical to that of release 1.3. The slow and fast figures of
+the registers of both levels, the tiles' registers, the SRAM clock pins and
+the ``hclk`` spread come from the clock skew check (``make clock-skew``,
 ``build/flat/skew.summary``). ``make clock-skew`` runs only those two
 corners, so the typical column comes from the same script
 (``scripts/clock_skew.tcl``) run by hand with the typical cell and SRAM
@@ -905,50 +914,51 @@ SRAMs as macros and extract the layout without its fill.
      - slow
      - typ
      - fast
-   * - top's own registers (2,175), mean
-     - 2.002
-     - 1.258
-     - 0.838
-   * - registers of both levels (3,587), earliest
-     - 1.889
-     - 1.184
-     - 0.789
+   * - top's own registers (2,138), mean
+     - 2.039
+     - 1.280
+     - 0.851
+   * - registers of both levels (3,550), earliest
+     - 1.911
+     - 1.195
+     - 0.791
    * - registers of both levels, mean
-     - 2.063
-     - 1.291
-     - 0.855
+     - 2.084
+     - 1.304
+     - 0.863
    * - registers of both levels, latest
-     - 2.261
-     - 1.402
-     - 0.924
+     - 2.230
+     - 1.406
+     - 0.931
    * - spread (limit 0.6)
-     - 0.372
-     - 0.218
-     - 0.135
+     - 0.319
+     - 0.211
+     - 0.140
    * - tiles' registers in the top (4 x 353)
-     - 2.019 to 2.178
-     - 1.261 to 1.356
-     - 0.833 to 0.891
+     - 2.026 to 2.182
+     - 1.266 to 1.359
+     - 0.836 to 0.893
    * - tile clock roots in the top (input of ``u_tileN/ctb_clk_l0_0``)
-     - 1.169 to 1.191
-     - 0.725 to 0.738
-     - 0.481 to 0.489
+     - 1.176 to 1.196
+     - 0.730 to 0.742
+     - 0.484 to 0.492
    * - tile alone, its 353 registers from its own ``clk`` pin, mean
      - 0.937
      - 0.589
      - 0.387
    * - SRAM clock pins
-     - 1.003 to 1.086
-     - 0.646 to 0.705
-     - 0.425 to 0.488
+     - 1.035 to 1.098
+     - 0.645 to 0.716
+     - 0.421 to 0.498
 
-The earliest registers of both levels are the top's lane outputs
-(``u_lane_ports.lane_data[52]_reg``) and the latest is the first stage of
-the core reset synchronizer (``u_core_reset.u_sync.meta_reg``) at every
-corner. The SRAM clock pins lead the register mean by 0.976 to 1.059 ns at
-the slow corner, where the check holds them to 0.85 to 1.15 ns, and by
-0.585 to 0.645 ns and 0.367 to 0.430 ns at the typical and fast corners,
-where it only reports them.
+The earliest register of both levels is a lane output of the top
+(``u_lane_ports.lane_data[91]_reg``) at every corner. The latest is
+``u_core_regs.att_r00[14]_reg`` at the slow corner and
+``u_handover_ctrl.epoch_v_a[7]_reg`` at the typical and fast corners. The
+SRAM clock pins lead the register mean by 0.986 to 1.049 ns at the slow
+corner, where the check holds them to 0.85 to 1.15 ns, and by 0.588 to
+0.659 ns and 0.365 to 0.442 ns at the typical and fast corners, where it
+only reports them.
 
 .. list-table:: ``hclk``, 91 registers
    :header-rows: 1
@@ -958,17 +968,17 @@ where it only reports them.
      - typ
      - fast
    * - mean
-     - 0.787
-     - 0.495
-     - 0.329
+     - 0.789
+     - 0.497
+     - 0.330
    * - spread
-     - 0.099
-     - 0.064
+     - 0.095
+     - 0.063
      - 0.046
 
 Clock slew at the register clock pins, at the typical corner, is at most
-97.0 ps in the top (``u_feeder1.host_read_reg``) and 52.1 ps in the tile
-(limit 150 ps, sign-off runs of the release 1.3 build).
+114.9 ps in the top (``u_pointing_engine.beam_b_wen_reg``) and 52.1 ps in
+the tile (limit 150 ps, sign-off runs of the release 1.4 build).
 
 Port reference
 ~~~~~~~~~~~~~~
@@ -982,7 +992,7 @@ gives the register that each corner's reference resolves to and the mean
 that it stands for.
 
 Source: the ``-reference_pin`` of the functional constraints as the sign-off
-runs of the release 1.3 build hold them
+runs of the release 1.4 build hold them
 (``build/signoff/LEVEL/timing/func/CORNER/effective.sdc``), and the
 ``clock_arrival`` figures of the same runs (``report.json``).
 
@@ -995,28 +1005,28 @@ runs of the release 1.3 build hold them
      - mean arrival (ns)
    * - top, ``clk``
      - slow
-     - ``u_handover_ctrl.epoch_u_a[0]_reg``
-     - 2.002
+     - ``u_pointing_engine.used_off_a_u[11]_reg``
+     - 2.039
    * - top, ``clk``
      - typ
-     - ``u_handover_ctrl.epoch_u_b[14]_reg``
-     - 1.258
+     - ``u_handover_ctrl.off_b_u[0]_reg``
+     - 1.280
    * - top, ``clk``
      - fast
-     - ``u_core_regs.att0_shadow[19]_reg``
-     - 0.838
+     - ``u_core_regs.elem_half[21]_reg``
+     - 0.851
    * - top, ``hclk``
      - slow
-     - ``u_ahb_slave.u_core_sync.q[0]_reg``
-     - 0.787
+     - ``u_ahb_slave.u_core_sync.meta[1]_reg``
+     - 0.789
    * - top, ``hclk``
      - typ
-     - ``u_ahb_slave.state[1]_reg``
-     - 0.495
+     - ``u_ahb_slave.req_wdata[4]_reg``
+     - 0.497
    * - top, ``hclk``
      - fast
-     - ``u_ahb_slave.req_wdata[22]_reg``
-     - 0.329
+     - ``u_ahb_slave.u_ack_sync.meta_reg``
+     - 0.330
    * - tile, ``clk``
      - slow, typ
      - ``g_pack.word_pack[0]_reg``
@@ -1026,12 +1036,12 @@ runs of the release 1.3 build hold them
      - ``g_pack.word_pack[7]_reg``
      - 0.387
 
-The top's registers on port paths lie within 0.186 ns of the ``clk`` mean
-(147 registers) and 0.075 ns of the ``hclk`` mean (82 registers) at the slow
+The top's registers on port paths lie within 0.215 ns of the ``clk`` mean
+(147 registers) and 0.072 ns of the ``hclk`` mean (82 registers) at the slow
 corner (limits 0.5 and 0.6 ns). At the same corner the tile's 174 port
 registers lie within 0.073 ns of its mean (limit 0.3 ns). These are the port
 skew items of the sign-off runs. In the top the earliest registers set them
-(``u_lane_ports.lane_data[52]_reg`` and ``u_ahb_slave.req_addr[2]_reg``),
+(``u_lane_ports.lane_data[91]_reg`` and ``u_ahb_slave.req_addr[13]_reg``),
 and in the tile a late one (``gain_b[2]_reg``).
 
 If you time the die against the top's Liberty model, the model carries the
@@ -1039,15 +1049,15 @@ insertion delay and the margins of section "Timing model margins", and you
 need no adjustment for either. If you time a die register
 against the budgets below, the budgets hold as written when that register's
 clock arrives at the time ``clk`` reaches the top's pin plus the reference
-arrival above (2.002 ns at the slow corner). Any difference comes out of the
+arrival above (2.039 ns at the slow corner). Any difference comes out of the
 budget or adds to it.
 
 The project's flat timing reads the same constraints in one session with
 both levels, so its reference is taken from the registers of both levels.
-In the clock skew check of the release 1.3 build their mean is 2.063 ns at
-the slow corner and 0.855 ns at the fast corner, 0.061 and 0.017 ns later
+In the clock skew check of the release 1.4 build their mean is 2.084 ns at
+the slow corner and 0.863 ns at the fast corner, 0.045 and 0.012 ns later
 than the mean that the sign-off run's reference stands for. The top's own
-registers alone have a flat mean of 2.041 and 0.851 ns, 0.039 and 0.013 ns
+registers alone have a flat mean of 2.073 and 0.862 ns, 0.034 and 0.011 ns
 later than in the sign-off run. The flat session reads the extraction with
 the fill grounded, and the sign-off run extracts the layout without it.
 
@@ -1166,6 +1176,14 @@ The minimum counts clock edges, so keep both clocks running while a reset is
 low. The constraints give the reset pins no clocked budget and bound only
 the wires inside the block (section "Port budgets").
 
+Two groups of the top's flip-flops take a reset only at ``clk`` edges. The
+registers that drive SRAM inputs take ``rst_n`` through ``u_sync_reset``, a
+two-stage synchronizer without reset, and reach their reset values at the
+third ``clk`` edge after ``rst_n`` falls, because an asynchronous clear could
+move an SRAM input inside the macro's setup and hold window. The core end of
+the bus handshake takes ``hresetn`` through its own synchronizer in the
+``clk`` domain, ``u_core_regs.u_fabric_sync``, which has no reset either.
+
 Either reset can be asserted alone. A core reset alone abandons a running pass
 and engine run and keeps the SRAM contents. A fabric reset alone returns the
 slave to idle and leaves the core, its passes and tables untouched. The full
@@ -1178,8 +1196,12 @@ An access while the core domain is in reset ends with a two-cycle ERROR
 response and has no effect (*Ponoka-BSC interface*, section "AHB-Lite
 access").
 
-In ``test_mode`` the synchronizers are bypassed, and the reset pins drive
-every asynchronous clear directly. Hold both resets high while you shift.
+In ``test_mode`` the reset synchronizers (``u_core_reset``,
+``u_fabric_reset`` and each tile's ``u_reset_sync``) are bypassed, and the
+reset pins drive every asynchronous clear directly. ``u_sync_reset`` and
+``u_core_regs.u_fabric_sync`` are not bypassed, so the flip-flops behind
+them still take their resets at ``clk`` edges. Hold both resets high while
+you shift.
 
 Scan
 ----
@@ -1188,8 +1210,8 @@ Every flip-flop of both levels is a scan flip-flop on a chain, and no chain
 mixes the clocks. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
 
 Source: the scan flush check (``make scan-flush``) on the final netlists of
-both levels, run on the top built by the flow of commit ``8b04811`` and
-its tile (10 chains in 42 s, 2 chains in 8 s).
+both levels, run by ``make signoff`` on the release 1.4 build (10 chains in
+81 s, 2 chains in 14 s).
 
 .. list-table::
    :header-rows: 1
@@ -1204,7 +1226,7 @@ its tile (10 chains in 42 s, 2 chains in 8 s).
      - the top's AHB-Lite slave
    * - 1
      - ``clk``
-     - 2,175
+     - 2,138
      - the rest of the top
    * - 2, 3
      - ``clk``
@@ -1223,8 +1245,8 @@ its tile (10 chains in 42 s, 2 chains in 8 s).
      - 177, 176
      - tile 3
 
-The longest chain has 2,175 flip-flops, so a load or an unload at the
-signed-off shift period of 40 ns (25 MHz) takes 87.0 us. The flush check
+The longest chain has 2,138 flip-flops, so a load or an unload at the
+signed-off shift period of 40 ns (25 MHz) takes 85.5 us. The flush check
 shifts a random pattern through all ten chains and sees each output repeat
 its input after exactly the traced length.
 
@@ -1243,16 +1265,18 @@ its input after exactly the traced length.
    * - ``test_mode``
      - 0
      - 1
-     - bypasses the reset synchronizers
+     - bypasses the reset synchronizers ``u_core_reset``, ``u_fabric_reset``
+       and each tile's ``u_reset_sync``
 
 Both pins are held as constants in each signed-off mode, so nothing times
 their transitions. ``scan_en`` reaches every flip-flop of both clocks through
 a buffer tree of about 2 ns (``constraints/bsc_top/flow.sdc``), so let it
 settle before a capture cycle. ``scan_out`` is defined only in shift mode.
 
-In shift mode the sign-off runs give setup slack of +6.268 ns (top) and
-+8.907 ns (tile) at the slow corner, and hold slack of +0.039 ns and
-+0.067 ns at the fast corner, the worst hold of each level in that mode.
+In shift mode the sign-off runs of the release 1.4 build give setup slack of
++6.646 ns (top) and +8.922 ns (tile) at the slow corner, and hold slack of
++0.041 ns and +0.075 ns at the fast corner, the worst hold of each level in
+that mode.
 
 SRAMs
 -----
@@ -1290,7 +1314,7 @@ faster corners the offset shrinks with the cell delays, and hold at the SRAM
 pins is judged by timing there.
 
 Source: the clock skew check (``build/flat/skew.summary``) of the release
-1.3 sign-off run at the slow and fast corners. The typical column is from
+1.4 build at the slow and fast corners. The typical column is from
 the same script (``scripts/clock_skew.tcl``) run at the typical corner on
 the same build, with the typical views and the flow's nominal extraction.
 
@@ -1302,41 +1326,45 @@ the same build, with the typical views and the flow's nominal extraction.
      - typ
      - fast
    * - ``u_beam_a.u_mem``
-     - 1.059
-     - 0.635
-     - 0.399
-   * - ``u_beam_b.u_mem``
-     - 0.976
-     - 0.585
-     - 0.367
-   * - ``u_elem0.u_mem``
-     - 1.027
-     - 0.614
+     - 1.049
+     - 0.622
      - 0.385
+   * - ``u_beam_b.u_mem``
+     - 0.994
+     - 0.594
+     - 0.369
+   * - ``u_elem0.u_mem``
+     - 1.040
+     - 0.618
+     - 0.382
    * - ``u_elem1.u_mem``
-     - 1.042
-     - 0.624
-     - 0.392
+     - 0.986
+     - 0.588
+     - 0.365
    * - ``u_elem2.u_mem``
-     - 1.009
-     - 0.645
-     - 0.430
+     - 1.026
+     - 0.657
+     - 0.438
    * - ``u_elem3.u_mem``
-     - 0.995
-     - 0.633
-     - 0.420
+     - 1.020
+     - 0.659
+     - 0.442
 
 What was checked
 ----------------
 
-Source: the sign-off runs of both levels in the release 1.3 sign-off run
-(tile 28 checks passed, top 30), flat timing and the clock skew
-check on that build (``build/flat/``), and the hand-off checks (section
-"Hand-off checks"). The scan flush, the floorplan checks, the four-state
-reset simulation of the RTL and of the routed top, the stage check of the
-final databases, the fill checks and ``make tile-under-top`` were run on the
-same build. The two antenna decks were run by hand on the final GDS of both
-levels of that build, outside the sign-off runs.
+Source: the sign-off runs of both levels on the release 1.4 build (tile 27
+checks passed, top 29, each writing its figures to ``runs/signoff.csv``
+instead of comparing them), flat timing and the clock skew check on that
+build (``build/flat/``), and the hand-off checks (section "Hand-off
+checks"). The tile's timing figures equal those of release 1.3. The scan
+flush, the floorplan checks, the four-state reset simulation of the routed
+top, the stage check of the final databases, the fill checks and ``make
+tile-under-top`` were run on the same build. The four-state reset
+simulation of the RTL was run by hand on the RTL of ``89345da``, and the
+top's density by hand on its final GDS. The two antenna decks were run by
+hand on the final GDS of both levels of the release 1.3 build, outside the
+sign-off runs, and were not run on the top's GDS of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -1349,18 +1377,18 @@ levels of that build, outside the sign-off runs.
      - SIGNOFF PASS
    * - setup, ``func``, slow, sign-off run (no fill)
      - +0.757 ns
-     - +0.488 ns, tiles by their timing views (estimate)
+     - +0.174 ns, tiles by their timing views (estimate)
    * - hold, ``func``, sign-off run (no fill)
      - +0.075 ns (fast)
-     - +0.209 ns (slow) and +0.056 ns (fast), tiles by their timing views
+     - +0.175 ns (slow) and +0.041 ns (fast), tiles by their timing views
        (estimate)
    * - setup and hold with the fill grounded (hand-off read-back)
      - +0.578 ns (slow), +0.087 ns (fast)
-     - +0.394 ns (slow), +0.056 ns (fast)
+     - +0.126 ns (slow), +0.045 ns (fast)
    * - flat timing of both levels (``make flat-timing``), with the fill
      - 
-     - setup +0.394 ns and hold +0.210 ns (slow), setup +1.715 ns and hold
-       +0.056 ns (fast)
+     - setup +0.126 ns and hold +0.193 ns (slow), setup +1.664 ns and hold
+       +0.045 ns (fast)
    * - fill check (``make NAME-fill-check``)
      - database, GDS and fill list agree
      - database, GDS and fill list agree
@@ -1382,18 +1410,19 @@ levels of that build, outside the sign-off runs.
        variant of the tile abstract carries no antenna areas.
    * - antennas, the kit's deck on the GDS (``run_drc.py --antenna_only``)
      - no violation (87 s)
-     - no violation (311 s)
+     - no violation (311 s), on the top's GDS of release 1.3
    * - antennas, the stricter deck on the GDS (below)
      - no marker (77 s)
      - 44 markers on four gates, with ratios of 200.2 to 206.8 against the
-       limit of 200 (288 s); the worst is a tile input gate under
-       ``u_tile0``'s north-west part, at (639.5, 880.9) um
+       limit of 200 (288 s), on the top's GDS of release 1.3; the worst is a
+       tile input gate under ``u_tile0``'s north-west part, at (639.5,
+       880.9) um
    * - supply grid (nets, pins, connection, feed)
      - passes
      - passes
    * - static IR drop
      - 0.050% (estimate)
-     - 0.13% (estimate)
+     - 0.14% (estimate)
    * - equivalence and gate-level simulation
      - pass, with ``scan_en`` = 0
      - pass, with ``scan_en`` = 0 and ``test_mode`` = 0

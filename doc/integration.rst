@@ -1353,18 +1353,17 @@ the same build, with the typical views and the flow's nominal extraction.
 What was checked
 ----------------
 
-Source: the sign-off runs of both levels on the release 1.4 build (tile 27
-checks passed, top 29, each writing its figures to ``runs/signoff.csv``
-instead of comparing them), flat timing and the clock skew check on that
-build (``build/flat/``), and the hand-off checks (section "Hand-off
-checks"). The tile's timing figures equal those of release 1.3. The scan
-flush, the floorplan checks, the four-state reset simulation of the routed
-top, the stage check of the final databases, the fill checks and ``make
-tile-under-top`` were run on the same build. The four-state reset
-simulation of the RTL was run by hand on the RTL of ``89345da``, and the
-top's density by hand on its final GDS. The two antenna decks were run by
-hand on the final GDS of both levels of the release 1.3 build, outside the
-sign-off runs, and were not run on the top's GDS of release 1.4.
+Source: the release 1.4 sign-off run (``make signoff`` of ``89345da`` from
+a fresh clone): the sign-off runs of both levels (tile 28 checks passed,
+top 30), flat timing and the clock skew check (``build/flat/``), the
+hand-off checks (section "Hand-off checks"), the scan flush, the floorplan
+checks, the four-state reset simulation of the RTL and of the routed top,
+the reset skew simulation of the RTL, the stage check of the final
+databases, the fill checks and ``make tile-under-top``. The tile's timing
+figures equal those of release 1.3. The top's density was read by hand on
+its final GDS, and the two antenna decks were run by hand on the top's
+final GDS of release 1.4 and on the tile's of release 1.3, which release
+1.4 repeats, outside the sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -1410,13 +1409,12 @@ sign-off runs, and were not run on the top's GDS of release 1.4.
        variant of the tile abstract carries no antenna areas.
    * - antennas, the kit's deck on the GDS (``run_drc.py --antenna_only``)
      - no violation (87 s)
-     - no violation (311 s), on the top's GDS of release 1.3
+     - no violation (395 s), on the top's GDS of release 1.4
    * - antennas, the stricter deck on the GDS (below)
      - no marker (77 s)
-     - 44 markers on four gates, with ratios of 200.2 to 206.8 against the
-       limit of 200 (288 s), on the top's GDS of release 1.3; the worst is a
-       tile input gate under ``u_tile0``'s north-west part, at (639.5,
-       880.9) um
+     - 16 markers on four gates at two places, (812.0, 1030.7) and
+       (1269.5, 1010.0) um, with ratios of 200.7 and 201.0 against the
+       limit of 200 (366 s), on the top's GDS of release 1.4
    * - supply grid (nets, pins, connection, feed)
      - passes
      - passes
@@ -1457,9 +1455,11 @@ These were not checked, or not in full:
   deck was not run on a flat copy of the top with the tiles' fill in.
 * Antennas under a stricter deck. A copy of the kit's antenna deck that
   credits only an antenna diode joining the gate's net at the layer being
-  checked gave no marker on the tile's GDS of release 1.3 and 44 markers on
-  four gates of the top's, at ratios of 200.2 to 206.8 against 200, outside
-  the sign-off runs. At release 1.2 it gave none on either level (run record
+  checked gave no marker on the tile's GDS of release 1.3, which release 1.4
+  repeats, and 16 markers on four gates of the release 1.4 top's, at ratios
+  of 200.7 and 201.0 against 200, outside the sign-off runs (release 1.3: 44
+  markers on four gates, 200.2 to 206.8). At release 1.2 it gave none on
+  either level (run record
   "Antenna repair at the SRAM inputs"). No repair was made for them. The flow now counts the SRAM inputs' own metal in its repair
   and protects every net within 5% of the rule. The margin of 5% rests on
   one measured checker difference of 0.25%.

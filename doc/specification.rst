@@ -86,23 +86,20 @@ the synthesized count is twice the count of trial synthesis.
    * - ``bsc_tile``
      - 16,000
      - 8,414
-     - 9,323
+     - 9,181
      - 17,000
    * - ``bsc_top``
      - 13,000
-     - 8,050
-     - 17,408
+     - 7,918
+     - 14,704
      - 16,500
 
-The synthesized counts are those of the sign-off runs. The placed counts
-were read from the final databases, the tile built at commit ``d9adf6a``
-and the top built by the flow of commit ``90d38ba``. With four tiles,
-54,700 cells are placed on the die. The placed count of a level adds the
+Both counts are those of the release 1.4 sign-off runs. With four tiles,
+51,428 cells are placed on the die. The placed count of a level adds the
 clock tree, the repair and hold buffers and a tie cell for every flip-flop
 without a reset, because every flip-flop of the library has a reset pin. At
-the top it also adds the delay chains of the SRAM and tile clocks and 1,164
-antenna diodes, 768 of them at the tiles' pins. Logic cells without buffers, ties
-and diodes are 6,958 a tile and 6,947 at the top.
+the top it also adds the delay chains of the SRAM and tile clocks and the
+antenna diodes at the tiles' pins.
 
 Data flow
 ---------
@@ -735,11 +732,11 @@ shallower than two buffers is delayed at its clock pin, and a leaf buffer
 only where it is still more than 0.1 ns early. The tree so needs delay cells
 at some 20 branch roots and 100 clock gates, and at few leaves.
 
-At release 1.3 the tile's registers came to a mean of 0.94 ns and the top's
-own registers to 2.00 ns at the slow corner in the sign-off runs, and the
-top's tree took 21 delay cells at branch roots, 100 at clock gates and 367
-at leaves. The run record "Clock trees from a latency budget" compares each
-build with this budget.
+At release 1.4 the tile's registers came to a mean of 0.94 ns and the top's
+own registers to 2.04 ns at the slow corner in the sign-off runs, and the
+top's tree took 532 delay cells at the tree stage, 19 of them at branch
+roots and 121 at clock gates. The run records "Clock trees from a latency
+budget" and "Release 1.4 sign-off run" compare the builds with this budget.
 
 Floorplan
 ---------

@@ -643,9 +643,9 @@ Coverage
 
 ``signoff run signoff/bsc_top.toml --only coverage`` and the same on
 ``signoff/bsc_tile.toml`` hold all bench runs together to 90% of the RTL's
-lines and branches. Both run in CI. No exclusion is listed. The run of
-commit ``ed63f24`` reached 99.7% of lines and 98.9% of branches at the
-top.
+lines and branches. Both run in CI. No exclusion is listed. The release
+1.4 sign-off run of ``89345da`` reached 99.7% of lines and 99.0% of
+branches at the top, and 100% and 92.9% at the tile.
 
 Reset skew
 ----------

@@ -470,13 +470,33 @@ the stage column says which parasitics.
      - 0 (global route)
      - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels; 22 passed, 0 failed; the same build as the development build 4c
      - 264,470 (top cell area, sign-off)
+   * - :doc:`release_1.4`, section "Defects and their tests" (development build of ``8681746``, the repaired RTL)
+     - both
+     - hand-off views
+     - +0.126 (top, slow, fill grounded; +0.174 in the sign-off run)
+     - 0
+     - +0.045 (top, fast, fill grounded; +0.041 in the sign-off run)
+     - 0 (global route)
+     - 0 (router, KLayout deck); SIGNOFF FAIL: the tile's mutation check (12 of 20 control mutants) and recorded figures, the top's levels and recorded figures; Icarus could not read two assignment patterns of the RTL, so the reset X check failed
+     - 261,978 (top cell area, sign-off)
+   * - :doc:`release_1.4` (``make signoff THREADS=8`` of ``89345da`` from a fresh clone)
+     - both
+     - hand-off views
+     - +0.126 (top, slow, fill grounded; +0.174 in the sign-off run)
+     - 0
+     - +0.045 (top, fast, fill grounded; +0.041 in the sign-off run)
+     - 0 (global route)
+     - 0 (router, KLayout deck); LVS clean; SIGNOFF PASS at both levels; 23 passed, 0 failed; the same build as the development build of ``8681746``
+     - 261,978 (top cell area, sign-off)
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``ed63f24``, the last RTL change (``stall_q``
-takes the readies combined ahead of the register, after the top's clock
-tree showed the stall path to the SRAM enables 0.29 ns short). At that
-commit the bench, the mutants and coverage pass (CI and the sign-off runs
-of both levels). A later RTL change needs a reason from a report, a review
-or a failing test.
+The RTL was frozen at commit ``ed63f24`` (``stall_q`` takes the readies
+combined ahead of the register, after the top's clock tree showed the stall
+path to the SRAM enables 0.29 ns short). It changed again at ``8681746`` and
+``71a2458`` for the defects R3-1 to R3-7 of the design review, each shown by
+a bench run or by the reset skew simulation failing on the RTL of release
+1.3 (run record "Release 1.4 sign-off run"). At ``89345da`` the bench, the
+mutants and coverage pass (CI and the sign-off runs of both levels). A
+later RTL change needs a reason from a report, a review or a failing test.

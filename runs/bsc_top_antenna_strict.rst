@@ -122,3 +122,25 @@ A repair that counts that metal, or a diode beside each SRAM input whose
 internal metal is large (``A_ADDR[6]`` carries 10.95 um2, ``A_DIN[13]`` and
 ``A_DIN[43]`` 1.79 um2), was not built or run. The second gate is 0.1% over, with the
 tile pin diode ``antenna_314`` on its net joined only from a higher metal.
+
+Release 1.4
+-----------
+
+Both decks were run by hand on the top's GDS of release 1.4
+(``build/bsc_top/final.gds`` of the development build, which the release
+build repeats byte for byte). The kit's deck (``run_drc.py --antenna_only``)
+passed in 395 s. The stricter copy took 366 s and gave 16 markers on four
+gates at two places, each marked on Metal4 and every layer above it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place (um)
+     - cumulative ratio after Metal2, Metal3, Metal4 (limit 200)
+   * - (812.0, 1030.7) and (812.0, 1032.3)
+     - 46.1, 123.1, 201.0
+   * - (1269.5, 1010.0) and (1269.5, 1011.4)
+     - 28.6, 174.8, 200.7
+
+Release 1.3 had 44 markers on four gates, at ratios of 200.2 to 206.8. No
+repair was made, and the sign-off run's antenna check passes.
